@@ -1,0 +1,590 @@
+=======================
+Nacrite-SRG interface
+=======================
+
+``srg`` takes records on one AXI4-Stream port and returns them as sorted runs on another.
+Software sees a small APB register block with record and run counters, parity status and
+an interrupt. This document gives what can be seen at the ports and registers, fully
+enough to verify the block from them.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - name
+     - width
+     - dir
+     - clock
+     - description
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 78.125 MHz (12.8 ns)
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low, released in ``clk``
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low, released in ``pclk``
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     - input record valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - clk
+     - input record accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - clk
+     - input record, layout below
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk
+     - marks the last record of a stream
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - output record valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - clk
+     - output record taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - clk
+     - output record, layout below
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - marks the last record of a run
+   * - ``psel``
+     - 1
+     - in
+     - pclk
+     - APB select
+   * - ``penable``
+     - 1
+     - in
+     - pclk
+     - APB access phase
+   * - ``pwrite``
+     - 1
+     - in
+     - pclk
+     - APB write when high
+   * - ``paddr``
+     - 12
+     - in
+     - pclk
+     - APB byte address
+   * - ``pwdata``
+     - 32
+     - in
+     - pclk
+     - APB write data
+   * - ``prdata``
+     - 32
+     - out
+     - pclk
+     - APB read data, valid in the access phase of a read
+   * - ``pready``
+     - 1
+     - out
+     - pclk
+     - high except while the APB side is in reset
+   * - ``pslverr``
+     - 1
+     - out
+     - pclk
+     - error response, valid in the access phase
+   * - ``irq``
+     - 1
+     - out
+     - pclk
+     - interrupt, level, active high
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 0 in functional use. 1 opens every clock gate and bypasses both reset synchronizers
+   * - ``scan_en``
+     - 1
+     - in
+     - shift
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - shift
+     - scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+   * - ``scan_out``
+     - 8
+     - out
+     - shift
+     - scan chain outputs, same chains
+
+Streams
+=======
+
+Both streams follow AXI4-Stream. A transfer happens at a rising edge of ``clk`` where
+``tvalid`` and ``tready`` are both high. ``s_axis_tready`` comes from a flip-flop and does
+not depend on ``s_axis_tvalid`` in the same cycle. Once the block raises ``m_axis_tvalid``
+it holds it, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the transfer or a
+core reset. ``m_axis_tdata`` and ``m_axis_tlast`` have no meaning while ``m_axis_tvalid``
+is low.
+There are no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser`` signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - bits
+     - field
+     - use
+   * - ``[31:0]``
+     - key
+     - sort key, unsigned
+   * - ``[59:32]``
+     - row ID
+     - carried with the key, never compared
+   * - ``[63:60]``
+     - reserved
+     - ignored on ``s_axis``, driven 0 on ``m_axis``
+
+Runs and TLAST
+--------------
+
+A stream is the records from the first after a clear up to and including the one with
+``s_axis_tlast``. That record is sorted like any other. The output of a stream is every
+input record exactly once (key and row ID unchanged), cut into runs. Within a run, keys
+never decrease, and ``m_axis_tlast`` marks the last record of each run, so the last record
+of the stream's output always has it.
+
+The key sequence and the TLAST positions are fixed by replacement selection over 1,023
+records, as the specification describes. A record is assigned to the next run when its
+key is below that of the record it replaces at the root, and an equal key stays in the
+current run. Records of the same run with equal keys may leave in any order among
+themselves, so a checker compares each such group as a set of row IDs.
+
+During fill (the first 1,023 records of a stream) nothing leaves. After that, each
+accepted record releases one record. After TLAST the block flushes all stored records,
+clears the heap and accepts the next stream.
+
+Backpressure
+------------
+
+``s_axis_tready`` is low while the core is in reset, from the handshake of the record with
+TLAST until the clear that follows the flush has ended, and during that clear. It is also
+low when the input buffer holds two records. The heap never stalls for ``m_axis_tready``.
+Input stops at ``s_axis_tready`` instead, when the four-entry output FIFO has no room left
+for the records still in flight. ``m_axis_tready`` may be held low for any time, and no
+record is lost or reordered.
+
+Throughput and latency
+----------------------
+
+The block sustains one record in and one out every two ``clk`` cycles, 39.06 M records/s
+at 78.125 MHz, while neither stream is held up. Between streams it spends at least 2,567
+cycles on flush, drain and clear.
+
+Once the heap is full (from the 1,024th record of a stream on), ``m_axis_tvalid`` for the
+record that an accepted record releases rises at most five ``clk`` cycles after the
+``s_axis`` handshake edge, when ``m_axis_tready`` has been high since the stream began.
+
+APB registers
+=============
+
+The APB port follows AMBA APB with ``pready`` and ``pslverr``, without ``pprot`` or
+``pstrb``. With the APB side out of reset, ``pready`` is always high, so every transfer
+ends in its first access phase. Registers are 32 bits at word-aligned offsets of
+``paddr[11:0]``. An access to any other address, misaligned ones included, gets
+``pslverr = 1`` and read data 0, and a write there changes nothing. Reserved bits read 0,
+and writes to read-only registers or bits are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - interrupt enable
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - state of the core, injection pending
+   * - 0x00C
+     - ``PARITY``
+     - RO, bit 0 W1C
+     - parity error status
+   * - 0x010
+     - ``RECORDS_IN``
+     - RO
+     - records accepted on ``s_axis``
+   * - 0x014
+     - ``RECORDS_OUT``
+     - RO
+     - records sent on ``m_axis``
+   * - 0x018
+     - ``RUNS``
+     - RO
+     - runs sent on ``m_axis``
+   * - 0x01C
+     - ``INJECT``
+     - RW
+     - parity error injection
+
+The reset column names the reset that sets each field. "Snapshot" fields show the core's
+values as of the last snapshot (see Snapshots below). They are zero after ``presetn``
+until the first snapshot is loaded.
+
+ID (0x000)
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - ``[31:0]``
+     - ``ID``
+     - RO
+     - 0x5352_4701
+     - constant
+
+CTRL (0x004)
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - ``[0]``
+     - ``IRQ_EN``
+     - RW
+     - 0 (``presetn``)
+     - lets ``PARITY.ERR`` drive ``irq``
+
+STATUS (0x008)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - ``[1:0]``
+     - ``PHASE``
+     - RO
+     - 0 (``presetn``), snapshot
+     - sequencer state: 0 clear, 1 run, 2 flush, 3 drain
+   * - ``[8]``
+     - ``INJ_PENDING``
+     - RO
+     - 0 (``presetn``)
+     - an injection request has not yet been acknowledged by the core, same as
+       ``INJECT[0]``
+
+PARITY (0x00C)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - ``[0]``
+     - ``ERR``
+     - W1C
+     - 0 (``presetn``)
+     - sticky, set when a snapshot brings a changed error count
+   * - ``[4:1]``
+     - ``LEVEL``
+     - RO
+     - 0 (``presetn``), snapshot
+     - level (5 to 9) of the last reported error
+   * - ``[13:5]``
+     - ``ADDRESS``
+     - RO
+     - 0 (``presetn``), snapshot
+     - node address within that level
+   * - ``[23:16]``
+     - ``COUNT``
+     - RO
+     - 0 (``presetn``), snapshot
+     - errors since core reset, wraps at 256
+
+RECORDS_IN, RECORDS_OUT, RUNS (0x010, 0x014, 0x018)
+---------------------------------------------------
+
+The three counters run from the last core reset and wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 20 40
+
+   * - register
+     - bits
+     - access
+     - reset
+     - counts
+   * - ``RECORDS_IN``
+     - ``[31:0]``
+     - RO
+     - 0 (``presetn``), snapshot
+     - ``s_axis`` handshakes
+   * - ``RECORDS_OUT``
+     - ``[31:0]``
+     - RO
+     - 0 (``presetn``), snapshot
+     - ``m_axis`` handshakes
+   * - ``RUNS``
+     - ``[31:0]``
+     - RO
+     - 0 (``presetn``), snapshot
+     - ``m_axis`` handshakes with ``m_axis_tlast``
+
+INJECT (0x01C)
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 40
+
+   * - bits
+     - field
+     - access
+     - reset
+     - description
+   * - ``[0]``
+     - ``REQUEST`` / ``PENDING``
+     - W / R
+     - 0 (``presetn``)
+     - write 1 to request an injection. Reads 1 while a request is pending
+   * - ``[4:1]``
+     - ``LEVEL``
+     - RW
+     - 0 (``presetn``)
+     - write: the SRAM level to inject at (``FLOP_LEVELS`` to 9, so 6 to 9 as
+       planned). Read: the level of the last accepted request
+
+A write with ``[0] = 1`` and a level outside ``FLOP_LEVELS`` to 9, or any write with
+``[0] = 1`` while a request is pending, changes nothing and gets ``pslverr = 1``. A write
+with ``[0] = 0`` changes nothing and gets no error.
+
+Interrupt
+---------
+
+``irq`` is ``PARITY.ERR & CTRL.IRQ_EN`` through a ``pclk`` flip-flop, so it follows either
+bit one ``pclk`` edge later. It is low during the APB reset.
+
+Snapshots
+---------
+
+The counters, ``PHASE`` and the ``PARITY`` fields other than ``ERR`` are copied from the
+core to the APB side as one snapshot by a handshake that runs continuously. All of them
+change together, at one ``pclk`` edge. A new snapshot is loaded at least every 4 ``pclk``
+plus 4 ``clk`` cycles (131.2 ns at the nominal clocks), and an event in the core shows in
+the registers within 8 ``pclk`` plus 4 ``clk`` cycles (211.2 ns). ``RECORDS_IN`` therefore
+equals the number of accepted records once the input has been idle for that long, and
+likewise for the other counters.
+
+Parity errors and injection
+---------------------------
+
+Every read of the heap's SRAM levels checks parity on both children it reads. A level
+reports at most one error per cycle (the left child first, when both are bad), and the
+count grows by the number of levels that report in a cycle. ``LEVEL`` and ``ADDRESS``
+give the most recent cycle with an error, and the lowest reporting level when several
+report in one cycle. A bad word is counted again at every read until an op overwrites it,
+so one injection usually counts more than once.
+
+An accepted injection request arms its level. The next write of an op at that level
+(never a write of the clear) stores the word with macro A's parity bit inverted. The
+request stops being pending when the core has armed the level, which may be before that
+write happens. The bad word is reported when a later op reads it, which happens before any
+op overwrites it. A word written by one of the last flush ops may be cleared before it is
+read, so an injection that lands there may never be reported. A test should request its
+injections while a stream is still being accepted.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in
+its own clock, so the logic behind it leaves reset at the second or third edge of its
+clock after the pin rises. Both clocks must run during either reset.
+
+Core reset alone
+----------------
+
+``rst_n`` clears the heap and its order bits, the sequencer (which then runs a clear), the
+input buffer, the output FIFO, the credit, the counters, the parity count, level and
+address, and every armed injection. Records inside the block are lost.
+``m_axis_tvalid`` and ``s_axis_tready`` fall as the reset is asserted. ``s_axis_tready``
+rises again when the 512-cycle clear has ended, within 520 ``clk`` cycles after ``rst_n``
+rises. The next record accepted starts a new stream.
+
+The APB side keeps running and keeps ``CTRL``, ``ERR`` and the injection level. The
+snapshot registers keep their last values until the first snapshot after the reset
+arrives, which carries zero counters, count, level and address, ``PHASE = 0``, and never
+sets ``ERR``. A parity error detected less than 8 ``pclk`` plus 4 ``clk`` cycles before
+``rst_n`` falls may not reach the APB side.
+
+An injection that is pending or armed at a core reset is acknowledged and dropped. A
+request written while ``rst_n`` is low is dropped as well, and one written 8 or more
+``clk`` cycles after ``rst_n`` rises is handled normally. Between the two it is either
+dropped or injected. While the core is in reset, and for up to 4 ``clk`` plus 3 ``pclk``
+cycles after it leaves reset, ``INJ_PENDING`` may read 1 without a new request, and an
+``INJECT`` write in that time gets ``pslverr = 1``.
+
+APB reset alone
+---------------
+
+``presetn`` resets ``CTRL``, ``ERR``, the snapshot registers, the injection request and
+``irq``. ``pready`` is low until the APB side leaves reset, so a transfer that starts
+during the reset waits. The core keeps sorting and its counters keep counting. The first
+snapshot after the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets
+``ERR``. Until then the snapshot registers read 0.
+
+A request that is pending when ``presetn`` is asserted is either injected at its level or
+dropped, and never injected at another level. For up to 3 ``pclk`` plus 4 ``clk`` cycles
+after the APB side leaves reset, ``INJ_PENDING`` may read 1 while the core acknowledges
+the reset of the request, and an ``INJECT`` write in that time gets ``pslverr = 1``.
+
+Both resets
+-----------
+
+With both resets asserted together, each does what it does alone. After both, ``ERR`` is
+0 and the first snapshot reads zero.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 8 ``pclk`` cycles
+     - The APB side must see the core's request toggle return to 0 through its
+       synchronizer (up to 3 ``pclk`` edges) and answer it (1 edge) before the core
+       restarts, or both sides could use the holding register at once. We double that to
+       8 ``pclk`` cycles. The core's own logic needs 3 ``clk`` edges for its synchronizers,
+       and 16 ``clk`` cycles (204.8 ns) cover the 8 ``pclk`` cycles (160 ns) at the nominal
+       clocks.
+   * - ``presetn``
+     - 8 ``pclk`` cycles and 8 ``clk`` cycles
+     - The core must see the acknowledge and injection toggles return to 0 (up to 3 ``clk``
+       edges), finish the one holding-register load or acknowledge that this may start (1
+       edge) before the APB side samples again. We double that to 8 ``clk`` cycles. The
+       APB side's synchronizers need 3 ``pclk`` edges, which 8 ``pclk`` cycles cover with
+       margin.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - records of equal class and key
+     - leave in any order among themselves
+   * - APB read in the access phase that ends at the ``pclk`` edge where a snapshot loads
+     - returns the value from before that edge
+   * - two registers read one after the other
+     - may come from different snapshots. The fields of one register always come from one
+       snapshot
+   * - write of 1 to ``ERR`` at the edge where a snapshot with a changed count loads
+     - ``ERR`` stays 1, set wins
+   * - injection request while the sequencer clears, or while no op reaches the level
+     - acknowledged, and the level stays armed until the first op write there
+   * - two requests for one level before its next op write
+     - one injection
+   * - requests for two levels
+     - each level injects at its own next op write
+   * - ``INJECT`` write while a request is pending
+     - ignored, ``pslverr = 1``
+   * - parity errors at two levels in one cycle
+     - count grows by 2, ``LEVEL`` and ``ADDRESS`` give the lower level
+   * - both children of one level bad in one read
+     - counted once, ``ADDRESS`` gives the left child
+   * - core reset during a snapshot transfer
+     - the APB side loads either the snapshot from before the reset or none, never a mix,
+       then the first snapshot after the reset
+   * - APB reset during a snapshot transfer
+     - the core waits for the acknowledge, and the APB side loads a whole snapshot after
+       its reset
+   * - core reset with an injection pending or armed
+     - acknowledged, nothing injected
+   * - APB reset with an injection pending
+     - injected at its level or dropped
+   * - ``s_axis`` record offered during core reset, flush, drain or clear
+     - not accepted, ``s_axis_tready`` low
+   * - APB transfer during the APB reset
+     - waits with ``pready`` low, then completes normally
+   * - first APB access after ``presetn``
+     - completes normally. Snapshot registers may still read 0
+   * - first ``s_axis`` record after ``rst_n``
+     - accepted when ``s_axis_tready`` rises after the clear, and starts a new stream
+
+Test
+====
+
+In functional use ``test_mode`` and ``scan_en`` are 0. For scan, ``test_mode = 1`` opens
+every clock gate and passes ``rst_n`` and ``presetn`` straight to the flip-flops, and both
+clock ports carry the 25 MHz shift clock. With ``scan_en = 1`` each rising edge shifts
+every chain by one bit from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
+``clk`` flip-flops and chain 7 the ``pclk`` ones. The chain lengths come from the layout
+flow. The SRAM contents are not on any chain.

@@ -1,0 +1,788 @@
+===========================
+Nacrite-SRG specification
+===========================
+
+Nacrite-SRG turns a stream of key and row-ID records into sorted runs by replacement
+selection. It holds 1,023 records in a pipelined binary min-heap of ten levels (0 to 9).
+Levels 0 to 5 are held in flip-flops and levels 6 to 9 in eight sky130 SRAM macros. Each
+accepted record replaces the minimum that leaves the root and sifts down one level per
+core cycle. A new record is issued every second cycle, so the engine sustains one record
+every two cycles of the 78.125 MHz core clock, 39.06 M records/s. The block is flat, in
+sky130hd, and goes to chip integration as one hard macro named ``srg``.
+
+What is seen at the ports and registers, and every rule that a testbench checks there, is
+given in the interface description. Pins, budgets and hand-off views for the chip are in
+the integration notes. This document explains how the block works and derives its sizes.
+
+Records and ordering
+====================
+
+A node is 62 bits wide. The input record maps onto it as follows. On output the key and
+row ID go back to the same stream bits, and ``tdata[63:60]`` is driven 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - node bits
+     - field
+     - stream bits
+     - meaning
+   * - ``[61]``
+     - ``valid``
+     - none
+     - 1 for a record, 0 for an empty node
+   * - ``[60]``
+     - ``tag``
+     - none
+     - run tag of a record, or which empty node this is
+   * - ``[59:28]``
+     - ``key``
+     - ``tdata[31:0]``
+     - sort key, unsigned
+   * - ``[27:0]``
+     - ``row_id``
+     - ``tdata[59:32]``
+     - carried along, never compared
+
+Nodes compare on a two-bit class and then on the key. The class depends on the ``run``
+register, which holds the tag of the last record out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - class
+     - node
+     - meaning
+   * - 0
+     - ``valid = 0``, ``tag = 0``
+     - empty-low, sorts before every record (all 62 bits zero)
+   * - 1
+     - ``valid = 1``, ``tag == run``
+     - record of the current run
+   * - 2
+     - ``valid = 1``, ``tag != run``
+     - record of the next run
+   * - 3
+     - ``valid = 0``, ``tag = 1``
+     - empty-high, sorts after every record (key and row ID zero)
+
+``less(a, b, run)`` is the 34-bit unsigned comparison of ``{class(a, run), a.key}``
+against ``{class(b, run), b.key}``. Because the row ID is never compared, two records of
+equal class and key may leave in either order.
+
+Replacement selection
+=====================
+
+Tagging
+-------
+
+Every op replaces the root. The incoming record is tagged in the cycle before its slot,
+while the root is stable. It takes the tag of the root that it replaces, inverted when its
+key is below that root's key, so a record that can no longer join the current run is
+marked for the next one. While the root is empty-low (during fill) the record takes the
+``run`` register instead. Flush records skip the tagger and enter as empty-high.
+
+Run flip
+--------
+
+Only two tags are ever in the heap. ``run`` takes the tag of the leaving root in the
+level-0 step that emits it, and that step already ranks against the new value
+(``run_eff``). This matters when the first record of a new run leaves while a record
+below its key enters. The incoming record carries the old run's tag, which is now the
+next run, so it must rank as class 2 in that same step. Every other record in the heap or
+in flight at that moment is of the new run, so the flip never reorders two stored records
+or an order bit. The levels below the root compare with the registered ``run``.
+
+Fill, flush and clear
+---------------------
+
+After the clear, all 1,023 nodes are empty-low. Each op removes the root, so during fill
+the leaving root is empty-low and is dropped, and after 1,023 inputs the heap holds only
+records. From the 1,024th input on, every op emits one record. A stream shorter than the
+heap works the same way and emits nothing until the flush.
+
+The input record with TLAST ends the stream. The sequencer then issues 1,023 flush ops,
+each an empty-high record, which push every stored record out in order. When the last
+flush op has left level 9, the heap is cleared back to empty-low and the next stream
+starts with a fill. The clear also zeroes every order bit and invalidates the forward
+registers, so no state of one stream reaches the next.
+
+A record leaves with TLAST when the new root (the next record out) is empty-high or of the
+other tag. The new root is known in the same step, so the root marks TLAST as it emits.
+
+Example
+-------
+
+The example uses a heap of three records (levels 0 and 1) to keep it short. The engine
+behaves the same way at 1,023. Keys arrive as 5, 3, 8, 1, 9, 2 and 7, and 7 carries
+TLAST. Tag 0 is the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 16 42
+
+   * - op
+     - leaving root
+     - incoming
+     - out
+     - note
+   * - 1 to 3
+     - empty-low
+     - 5, 3, 8
+     - none
+     - fill, each takes ``run`` = 0
+   * - 4
+     - 3 (tag 0)
+     - 1
+     - 3
+     - 1 < 3, so 1 is tagged 1 (next run)
+   * - 5
+     - 5
+     - 9
+     - 5
+     - 9 stays in run 0
+   * - 6
+     - 8
+     - 2
+     - 8
+     - tagged 1
+   * - 7
+     - 9
+     - 7 (TLAST)
+     - 9, TLAST
+     - 7 < 9, so 7 is tagged 1. The new root 1 has tag 1, so 9 ends the run
+   * - 8
+     - 1 (tag 1)
+     - flush
+     - 1
+     - ``run`` flips to 1 in this step
+   * - 9
+     - 2
+     - flush
+     - 2
+     -
+   * - 10
+     - 7
+     - flush
+     - 7, TLAST
+     - new root is empty-high
+
+The output is the run 3, 5, 8, 9 followed by the run 1, 2, 7. The first run is longer
+than the heap, which is what replacement selection gives. On random keys runs average
+about twice the heap size.
+
+The heap pipeline
+=================
+
+Ops and slots
+-------------
+
+A ``phase`` bit toggles every core cycle after reset. Cycles with ``phase = 1`` are slots.
+Each slot carries at most one op (an input record or a flush record), or a bubble. Op n
+issued in slot t does its level-L step in cycle t + L, so op n+1 follows two cycles
+behind it at every level. Module L does all of its register updates in cycles of the
+parity of t + L, and derives that enable from ``phase`` and its own level number.
+
+The step
+--------
+
+A level-L step at position i works on three records: the sifting record R and the
+sibling s of position i, both registered at the end of the step above, and the smaller
+child c of position i. The order bit of the children's pair picks c, and ``other`` is the
+child not picked. Three comparisons run in parallel.
+
+* ``stop = !less(c, R)``. R wins ties and stays.
+* ``w = stop ? R : c`` is written at position i.
+* The order bit of i's pair becomes ``pos[0] ? less(w, s) : !less(w, s)``. We compute
+  ``less(R, s)`` and ``less(c, s)`` in parallel and select, so the bit costs no extra
+  comparison depth. When w and s tie, either may count as the smaller, so the bit's
+  value then does not matter.
+
+An active step writes w, updates the order bit and passes ``{R, other}`` down with
+``act = act & !stop``. An inactive step writes nothing and passes ``act = 0``. ``opv``
+marks an issued op and stays set all the way down, so reads and parity checks happen for
+every issued op, active or not. The leaf step at level 9 has empty-high children tied at
+its inputs, so it always stops, writes R and updates its pair's bit. The root step at
+level 0 has no order bit and no sibling, emits the leaving root when it is valid, and
+ranks against ``run_eff`` as described above.
+
+``ORD[L][p] = 1`` means that node 2p+1 of level L is smaller than node 2p. There are 511
+order bits (levels 1 to 9), all cleared to 0.
+
+Lookahead of the position
+-------------------------
+
+Because the path follows the order bits, op n's position at level L is known two cycles
+before its level-L step. Module L computes it in cycle t + L - 2 as
+``pos_n(L) = {pos_n(L-1), ORD[L][pos_n(L-1)]}``. In that same cycle op n-1 does its level-L
+step and may change that very bit, so the lookahead takes op n-1's new bit instead when op
+n-1 is active at level L and its pair index (``pos_{n-1}(L) >> 1``) equals
+``pos_n(L-1)``. Without this bypass, two ops that share a path pick the larger child and
+break heap order. The result is ``pos_d`` (combinational) and ``pos_q`` (registered, held
+for two cycles). Positions are binary at every module boundary.
+
+Reads one cycle ahead, and the one forward
+------------------------------------------
+
+Module L reads both children of ``pos_n(L-1)`` (level-L nodes 2p and 2p+1) in cycle
+t + L - 2 into its read register, so op n's level-(L-1) step in cycle t + L - 1 starts
+from flip-flops and has the whole cycle. That read misses exactly one write, the winner
+of op n-1's level-L step at the end of that same cycle. In cycle t + L - 1 a forward mux
+replaces the child whose index equals the winner register's position, when the winner
+register is valid. This is the only data forward in the design, and flip-flop and SRAM
+levels use the same structure.
+
+Schedule
+--------
+
+The table shows ops n, n+1 and n+2 (slots t, t+2 and t+4) across the first five levels.
+"look" is the position lookahead, "read" the child read into the read register, "fwd" the
+forward and parity check that feed the step one level up, and "step" the level step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 18 22 14
+
+   * - cycle
+     - level 0
+     - level 1
+     - level 2
+     - level 3
+     - level 4
+   * - t-1
+     - tag n
+     - look, read n
+     -
+     -
+     -
+   * - t
+     - step n
+     - fwd n
+     - look, read n
+     -
+     -
+   * - t+1
+     - tag n+1
+     - step n, look and read n+1
+     - fwd n
+     - look, read n
+     -
+   * - t+2
+     - step n+1
+     - fwd n+1
+     - step n, look and read n+1
+     - fwd n
+     - look, read n
+   * - t+3
+     - tag n+2
+     - step n+1, look and read n+2
+     - fwd n+1
+     - step n, look and read n+1
+     - fwd n
+   * - t+4
+     - step n+2
+     - fwd n+2
+     - step n+1, look and read n+2
+     - fwd n+1
+     - step n, look and read n+1
+
+The pattern continues to level 9, where op n's step is in cycle t + 9. An SRAM level needs
+its read address one cycle before the read, so module L-1's ``pos_d`` for op n drives
+level L's macro addresses in cycle t + L - 3.
+
+SRAM levels
+===========
+
+Macros and ports
+----------------
+
+Each of levels 6 to 9 is a pair of 1RW+1R macros at the same address, both clocked by
+``clk`` on both ports. Macro A (``u_mem_a``) holds ``node[61:31]`` in bits 30 to 0, and
+macro B (``u_mem_b``) holds ``node[30:0]``. Bit 31 of each word is even parity over the
+other 31 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - level
+     - nodes
+     - macros
+     - words used
+   * - 6
+     - 64
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 0 to 63
+   * - 7
+     - 128
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 0 to 127
+   * - 8
+     - 256
+     - 2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 0 to 255
+   * - 9
+     - 512
+     - 2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 0 to 511
+
+Port 0 reads the left child and takes every write. Port 1 reads the right child, and its
+chip select is high when it does not read. ``wmask0`` is tied to 1111. At
+``FLOP_LEVELS = 5`` level 5 becomes a fifth SRAM level with two more 256x32 macros, using
+words 0 to 31.
+
+Read and write edges
+--------------------
+
+The macros register their pins at the rising edge, give read data after the following
+falling edge, and write at that falling edge. A level's reads are latched at rising edges
+of one parity and its writes at the other, so the two never meet on a port. The table
+shows level L for op n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 32 26
+
+   * - cycle
+     - port 0 pins
+     - port 1 pins
+     - macro, at the edge that starts the cycle
+     - read register
+   * - t+L-3
+     - read 2p (op n)
+     - read 2p+1 (op n)
+     - latches op n-2's write, writes it at the falling edge
+     - op n-1's children
+   * - t+L-2
+     - write of op n-1
+     - idle
+     - latches op n's reads, data after the falling edge
+     - captures op n's children at the end
+   * - t+L-1
+     - read (op n+1)
+     - read (op n+1)
+     - latches op n-1's write, writes it at the falling edge
+     - op n's children, forward of op n-1's winner, parity check
+   * - t+L
+     - write of op n
+     - idle
+     - latches op n+1's reads
+     - captures op n+1's children at the end
+
+The write pins carry ``pos_q`` as address, w with its parity bits as data and
+``web0 = !act``. In the other cycles port 0 carries the left-child read address from
+module L-1's ``pos_d``.
+
+Read data window
+----------------
+
+Read data is valid from the falling edge plus the macro's access time (0.34 to 0.48 ns in
+the typical view, 0.58 ns as we budget it at ss) until the next rising edge. The read
+register captures it at that rising edge, which leaves about 3.9 ns of slack against its
+budget and no designed hold margin at all. The macro's simulation model drives its outputs
+unknown one time unit after the rising edge, and its Liberty has no arc for the data drop, so static
+timing sees only the setup side. We close the hold side with a rule of our own.
+
+For every read register bit, at each corner and for both revisions::
+
+    t_drop + d_min  >  s + ocv + t_hold + u_hold
+
+* ``t_drop`` is the earliest time after the macro's rising clock edge at which its read
+  data may change. We take it as zero, because the timing model gives none.
+* ``d_min`` is the minimum delay from the macro's data pin to the register's D pin.
+* ``s`` is the capture skew, the clock arrival at the read register minus the arrival at
+  the macro clock pin of that port (``clk0`` for port 0 data, ``clk1`` for port 1),
+  positive when the register is late.
+* ``ocv`` is the 5% derate on both clock paths after their common point and on the data
+  path.
+* ``t_hold`` is the register's hold time and ``u_hold`` the hold uncertainty (40 ps, 60 ps
+  in revision B).
+
+The read registers are clocked no later than their macro's clock pin (``s <= 0``), and
+no more than 0.2 ns earlier, so the setup side keeps its margin. The read registers sit
+at the macro edge that carries their port's data (port 0 at the bottom edge, port 1 at
+the top) on the same clock branch as the macro. A script of the project checks the
+condition on the clocked layout (after clock tree synthesis, after routing and after the
+revision-B ECO) with its parasitics, and fails on any bit that misses it. ``make
+signoff`` runs it.
+
+Parity and injection
+--------------------
+
+Parity is checked on every read that belongs to an issued op, on both children and both
+halves, after the forward mux. The winner register carries the parity bits exactly as
+written, so an injected error is seen even when the next op reads the word through the
+forward. Each level reports at most one error per cycle, with the address of the first bad
+child (left first). What the registers show is in the interface description.
+
+An injection arms one SRAM level. Its next op write (never a clear write) inverts macro
+A's parity bit, and the level then drops the arm. Each macro input is driven by a
+buffer of its own placed at the pin, because the macros' Liberty sets a 0.04 ns transition
+limit on address and mask pins that no kit cell meets at ss. The SDC holds those pins to
+0.2 ns, and the sign-off configuration lists them with that reason.
+
+Flip-flop levels
+================
+
+Levels 0 to 5 hold 63 nodes, 3,906 flip-flops. Each node is written at the end of its own
+level's step. Positions inside a flop level also have one-hot copies, so a child read is
+one AND-OR level instead of a mux tree. Level 4's read over level 5 (16 pairs of 62 bits)
+is the widest. Each node register has its own ``srg_clock_gate`` (a wrapper on
+``sky130_fd_sc_hd__sdlclkp_1``), enabled by its write decode or by the clear, and opened
+by ``test_mode``. The read registers, forward and step logic are the same as in the SRAM
+levels, and a flop level reports no parity.
+
+Sequencer
+=========
+
+``srg_sequencer`` has four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - state
+     - what the slots carry
+     - leaves when
+   * - CLEAR
+     - nothing. Every SRAM word is written empty-low with good parity through port 0 at
+       ``clr_addr`` 0 to 511 (a level writes only addresses below its size), every flop
+       node is loaded with empty-low, every order bit with 0, the winner registers are
+       invalidated and the root is empty-low
+     - 512 cycles have passed
+   * - RUN
+     - the head record of the ingress buffer, when present and credit allows
+     - the record with TLAST is issued
+   * - FLUSH
+     - 1,023 empty-high ops, one per slot, each under credit
+     - the last flush op is issued
+   * - DRAIN
+     - nothing
+     - the last flush op has done its level-9 step, 9 cycles after its slot
+
+Core reset enters CLEAR. A new stream is taken only in RUN, so the gap between the TLAST
+handshake of one stream and the first record of the next is at least 2,046 cycles of
+flush, 9 of drain and 512 of clear.
+
+The heap itself never stalls. The credit counter guards the egress FIFO instead. It
+starts at 4 (the FIFO depth), drops by one for every issued op, and gains one at each slot
+whose op emitted nothing and at each ``m_axis`` handshake. An op is issued only with credit
+above zero, so every op in flight has a FIFO entry waiting for its emission.
+``m_axis_tready`` held low therefore stops input at ``s_axis_tready`` and nowhere else.
+
+Ingress, egress and latency
+===========================
+
+``srg_ingress`` holds a two-entry skid buffer behind ``s_axis``, whose ``s_axis_tready``
+comes from a flip-flop. In the cycle before a slot (``phase = 0``) the sequencer's take or
+flush command loads the issue register, with the head record tagged against the root or
+with empty-high. ``srg_egress`` is a four-entry FIFO of records with their TLAST bit, and
+its head drives ``m_axis`` from flip-flops.
+
+The interface description allows at most five cycles from an ``s_axis`` handshake to
+``m_axis_tvalid`` of the record that it releases, without backpressure. We count it as
+follows, from the handshake edge E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - event
+   * - E
+     - record enters the skid buffer
+   * - E + 1 or E + 2
+     - end of the take cycle (the first cycle with ``phase = 0`` after E), which loads the
+       issue register
+   * - E + 3
+     - end of the take cycle when a record ahead of it takes the first one. That can only
+       happen when E ends a slot cycle, because a record already waiting in a take cycle
+       is taken in it, and the buffer accepts no third record
+   * - take + 1
+     - end of the slot. The root step writes the leaving root and its TLAST into the FIFO,
+       and the FIFO head register raises ``m_axis_tvalid`` from this edge
+
+The worst case is E + 4, which keeps one cycle in hand against the limit of five. The
+record that leaves is the root that the new record replaces, so the rule applies once the
+heap is full, from the 1,024th record of a stream on. Credit never runs out without
+backpressure, because each op holds its credit for about three cycles and there are four.
+
+Clocks, resets and test
+=======================
+
+``clk`` (12.8 ns) clocks the whole heap, the macros, the sequencer, the streams and the
+core half of ``srg_apb_regs``. ``pclk`` (20 ns) clocks the APB registers. The two are
+asynchronous. There are no negative-edge flip-flops.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+``srg_reset_sync`` (two flip-flops) in their own domains, ``u_rst_sync_core`` and
+``u_rst_sync_apb``. The effect of each reset alone, the minimum lengths and their reasons
+are part of the interface description. The SRAM contents are not reset. The clear that
+follows every core reset writes them.
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the
+``pclk`` ones, and placement stitches them. The RTL carries the ports (``test_mode``,
+``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) with ``scan_out`` tied low. With
+``test_mode = 1`` every clock gate is open and both reset synchronizers are bypassed, so
+the reset pins reach the flip-flops directly. In shift mode both clock ports carry the
+40 ns shift clock and ``scan_en`` is a timed input.
+
+Crossings
+=========
+
+No multi-bit value crosses between the clocks unqualified. Every crossing is a toggle
+handshake or a two-flop synchronizer (``srg_sync``), and the SDC bounds each crossing path
+by one period of the destination clock, so the data settles before the toggle that
+qualifies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - what
+     - direction
+     - how
+   * - counters, parity count, level and address, state, ``fresh``
+     - clk to pclk
+     - holding register with a request toggle, acknowledged by a toggle back
+   * - injection request ``{enable, level}``
+     - pclk to clk
+     - held register with a request toggle, acknowledged by a toggle back
+   * - ``rst_n``, ``presetn`` release
+     - into own domain
+     - ``srg_reset_sync``
+
+Snapshot
+--------
+
+The core loads its holding register whenever the synchronized acknowledge equals its
+request toggle, and then toggles the request. The holding register and the request toggle
+change only through that load. The request toggle resets to 0 with ``rst_n``, and the
+holding register has no reset and does not load while the core is in reset. The pclk side
+loads its shadow when the synchronized request differs from its acknowledge toggle, and
+sets the acknowledge equal to the request in the same edge. ``fresh`` marks the first
+snapshot after a core reset.
+
+The parity sticky bit is set in pclk when a loaded snapshot's error count differs from
+the previous shadow's, except on the first load after ``presetn`` and on a snapshot with
+``fresh = 1``. This is why clearing the status can never erase an unreported error. The
+count itself crosses, not an error pulse, and a clear that meets a count change loses to
+it. No op reads a macro during the 512-cycle clear, so no error can arise between a core
+reset and its fresh snapshot.
+
+Injection request
+-----------------
+
+An APB write loads the held register ``{enable = 1, level}`` and toggles the pclk request.
+The core detects the synchronized toggle change, samples the held register, arms that
+level when ``enable = 1``, and sets its acknowledge toggle equal. ``presetn`` resets the
+pclk toggle and ``enable``, so a toggle change caused by ``presetn`` alone is acknowledged
+without an injection. For four cycles after a core reset the core copies the synchronized
+request toggle into its acknowledge without arming, so a request pending at the reset is
+acknowledged and dropped whatever the toggle values were. Core reset also clears every
+arm.
+
+Sizes and margins
+=================
+
+Macro area
+----------
+
+From the kit's LEF views, the 256x32 macro is 479.78 x 397.5 um and the 512x32 macro
+683.1 x 416.54 um. The eight macros take
+
+    6 x 479.78 x 397.5 + 2 x 683.1 x 416.54 = 1,144,275 + 569,077 = 1,713,352 um2,
+
+about 1.71 mm2. At ``FLOP_LEVELS = 5`` two more 256x32 macros bring this to 2.09 mm2.
+
+Outline
+-------
+
+The outline is a rectangle of 1.6:1 with its long edges north and south. Standard cells
+(scan flip-flops and tap cells included) and macros fill 45% of the core. A first count
+gives about 8,200 flip-flops, which as ``sdfxtp_1`` (26.3 um2) take 0.22 mm2, and 20,000
+to 25,000 other cells at about 6 um2, so about 0.35 mm2 of cells. The core area is then
+(0.35 + 1.71) / 0.45 = 4.59 mm2, or 2,709 x 1,693 um. The exact figure comes from the
+first synthesized netlist with scan flip-flops and taps, and the outline is fixed from it
+at RTL freeze. The die adds the layout flow's core margin on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - cells (mm2)
+     - macros (mm2)
+     - core W x H (um)
+   * - estimate, ``FLOP_LEVELS = 6``
+     - 0.35
+     - 1.71
+     - 2,709 x 1,693
+   * - estimate, ``FLOP_LEVELS = 5``
+     - 0.30
+     - 2.09
+     - 2,918 x 1,824
+   * - first synthesized netlist with scan flip-flops and taps
+     - to be measured
+     - 1.71
+     - to be measured
+
+The requirements estimate 36,000 cells, above our count. The first synthesis decides
+``FLOP_LEVELS`` and replaces the estimate.
+
+Timing budgets
+--------------
+
+All figures are at ss, 1.60 V, 100 C with 5% OCV, 10% on the typical-only SRAM views,
+0.4 ns setup uncertainty, 0.9 ns clock-to-output and 0.48 ns setup for scan flip-flops. A
+budget is the period less the setup uncertainty and a capture margin. At a flip-flop the
+margin is 1.0 ns (0.48 ns setup and 0.52 ns for skew and OCV on the clock paths). At a
+macro address pin it is 0.5 ns (0.11 ns setup with the derate and 0.39 ns for skew),
+smaller because the launching order bits and lookahead sit beside the macros on the same
+clock branch. The estimates come from the ss Liberty's cell delays and are replaced by
+placed timing. Those that involve the macros rest on the typical-only SRAM model and are
+estimates in any case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - budget (ns)
+     - estimate (ns)
+   * - read register, forward mux, child select, three compares, winner mux, to a node
+       flip-flop or the macro write pins
+     - 12.8 - 0.4 - 1.0 = 11.4
+     - 0.9 + 0.8 + 0.8 + 3.5 + 1.3 + 0.8 + 1.0 wire = 9.1
+   * - compare, next order bit, lookahead bypass, port-0 address select, pin buffer, to
+       the next level's macro address
+     - 12.8 - 0.4 - 0.5 = 11.9
+     - 0.9 + 0.8 + 0.8 + 3.5 + 0.5 + 0.8 + 0.8 + 1.2 wire + 0.3 = 9.6
+   * - level-5 one-hot read (16 pairs) into the read register
+     - 11.4
+     - 0.9 + 1.3 + 2.0 = 4.2
+   * - macro read data (falling edge + 0.58) into the read register
+     - 11.4
+     - 6.98 + 0.5 wire = 7.5
+   * - ``s_axis`` input to the skid buffer
+     - 12.8 - 5.1 - 0.9 = 6.8
+     - 1.5
+   * - output register to ``m_axis``
+     - 12.8 - 6.4 - 0.4 = 6.0
+     - 1.8
+   * - APB input to a pclk register
+     - 20 - 9 - 0.9 = 10.1
+     - not estimated
+   * - pclk register to an APB output or ``irq``
+     - 20 - 9 - 0.4 = 10.6
+     - not estimated
+
+The compare-to-address path is the tightest, which is why each level's order bits and
+lookahead sit beside the macros that they address rather than in a central block. Hold
+is checked at ss and ff with 40 ps uncertainty (60 ps in revision B).
+
+Clock insertion and the trunk
+-----------------------------
+
+The chip's core tree is balanced to 3.5 ns at every block, so the insertion delay from the
+``clk`` pin to every flip-flop and to all 16 macro clock pins (``clk0`` and ``clk1`` of
+eight macros) must not exceed 3.5 ns at ss. A longer tree would come out of both
+neighbors' stream budgets. From the clock pin at the south center, the farthest macro
+clock pins are those of level 7 in the north-west. ``clk1`` of ``L7a`` sits on the macro's
+top edge, about 850 um across and 1,630 um up, 2.5 mm in a straight Manhattan line and
+about 3.0 mm along the channels around the macro.
+
+We therefore build a trunk of ``clkbuf_16`` stages on met3 and met4, balanced at the
+branch points. At ss a stage that drives about 0.5 mm of wire and the next stage (about
+0.1 pF) takes about 0.4 ns, so six stages reach the farthest macro in about 2.4 ns. Two
+branch and leaf levels add about 0.8 ns, so the target after the clock tree is 3.2 ns,
+0.3 ns below the cap. Every clock net keeps its transition under 0.75 ns. The ``pclk`` tree
+is local to the APB block in the south-west corner.
+
+Power grid and IR drop
+----------------------
+
+The grid has met1 rails, met4 vertical stripes and met5 horizontal straps on a pitch that
+matches the chip's straps. The block's supply pins are those met5 straps, which the chip's
+straps continue. Over each macro, met5 straps join its met4 ring, so the macros'
+``vccd1`` and ``vssd1`` are on the same nets as ``VPWR`` and ``VGND``. Signals and clocks
+stay on met1 to met4.
+
+Every target holds at ss, 1.60 V, 100 C, so we analyze IR drop there. The limit is 2% per
+rail, 0.02 x 1.60 V = 32 mV on ``VPWR`` and 32 mV on ``VGND``. Each macro draws 8 mW at full
+activity, 8 mW / 1.60 V = 5.0 mA, so the eight macros add 40 mA (50 mA at
+``FLOP_LEVELS = 5``). The cell current comes from the workload run's activity. The 32 mV
+is this block's share, and the chip's own drop adds to it.
+
+Floorplan
+=========
+
+The macros follow the data flow. The chain runs 6, 7, 8, 9 along a U: level 6 on the west
+side, 7 and 8 along the north edge, 9 on the east side. Each level's step logic, read
+registers, order bits and lookahead sit on the inner side of its pair, between it and the
+next level. Levels 0 to 5 and their order bits fill the middle. The root, tagger and
+egress are at the south center between the two streams, and the APB block is in the
+south-west corner below level 6, where the west-edge pins reach it past no macro.
+
+::
+
+   north +-------------------------------------------------------+
+         |  [L7a]   [L7b]   [L8a]   [L8b]                        |
+         |                                                       |
+         | [L6a]     level 6 to 8 logic on the inner side  [L9a] |
+   west  | [L6b]     levels 0 to 5, order bits             [L9b] |
+   APB   |                                                       |
+   scan  | APB regs          ingress   root   egress             |
+   irq   +------ s_axis (west half) -- clk -- m_axis (east half) -+
+                                      south
+
+Every macro edge carries pins, so each macro keeps a channel of at least 60 um on all
+four sides, with rows and taps in it. Macros are oriented so that port 0 (write and left
+child, on the bottom edge with its control pins at the side) faces the logic that writes
+the level. With the estimated core of 2,709 x 1,693 um the placement fits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - run
+     - sum (um)
+     - space (um)
+   * - north row, four 256x32 macros
+     - 5 x 60 + 4 x 479.78 = 2,219
+     - 2,709
+   * - west column, north row over L6a and L6b
+     - 4 x 60 + 3 x 397.5 = 1,433
+     - 1,693
+   * - east column, north row over L9a and L9b
+     - 4 x 60 + 397.5 + 2 x 416.54 = 1,471
+     - 1,693
+   * - across the middle, L6 and L9
+     - 4 x 60 + 479.78 + 683.1 = 1,403
+     - 2,709
+
+This leaves about 1.3 mm between the side columns for levels 0 to 5 and 220 to 260 um below
+the side columns for the APB block and the stream logic. At ``FLOP_LEVELS = 5`` the floorplan
+is redone with level 5's pair at the start of the U.
+
+The streams' pins sit on the south edge, the input in the west half and the output in the
+east half, with ``clk`` and ``rst_n`` between them. APB, ``pclk``, ``presetn``, ``irq`` and
+the scan ports sit on the south half of the west edge. That puts 67 pins in each half of
+the south edge (about 20 um apart) and 102 on the south half of the west edge (about 8 um
+apart), 238 in all. The integration notes list them.
+
+Revision B
+==========
+
+Revision B tightens the hold uncertainty to 60 ps and the signal transition limit to
+1.0 ns, for the extended-temperature stepping. It is an ECO script on revision A's routed
+database. RTL, macros, pins, flip-flop placement and the clock tree stay frozen. The ECO
+may insert buffers and resize or move cells, adding at most 3% of instances and moving at
+most 2%, and hold buffers stay under 8% of cell area. It must meet every setup target of
+revision A, hold at both corners with the new margin, and the new transition limit. Its
+sign-off configuration ``srg_revb`` carries revision A's limits, a frozen table and its
+own targets. We keep cell density near the register clusters under about 65% in revision
+A, so that the ECO's buffers find room. The read-data rule above is checked again on the
+revision-B layout, because hold buffers change ``d_min``.
