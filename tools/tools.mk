@@ -1,0 +1,48 @@
+# Command lines of gatesyn (synthesis), laypnr (layout), poppy (simulation) and eqcheck (equivalence)
+
+THREADS ?= 8
+PNR_EXE ?= $(shell command -v laypnr)
+SIGNOFF_HOME ?= $(realpath $(dir $(realpath $(shell command -v signoff)))..)
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+    $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Synthesis
+$(SYNTH_DIR)/srg.v: tools/synth.tcl design.json $(RTL_FILES) $(SDC_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) RTL_FILES="$(RTL_FILES)" \
+	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
+
+# Layout through global placement, by the stock flow on laypnr with the gatesyn netlist. The netlist and the flow
+# SDC are put in place by hand and named with -o, so that the flow's own synthesis step never runs.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+    WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/srg.v) SDC_FILE=$(abspath $(FLOW_SDC)) SIGNOFF_HOME=$(SIGNOFF_HOME)
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/base
+
+$(PLACE_DIR)/srg.def: $(SYNTH_DIR)/srg.v $(FLOW_CONFIG) $(FLOW_FILES) $(SDC_FILES)
+	rm -rf $(FLOW_WORK) $(PLACE_DIR)
+	mkdir -p $(FLOW_RESULTS) $(PLACE_DIR)
+	cp $(SYNTH_DIR)/srg.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc place
+	$(ORFS) 3_place.odb.def 3_place.odb.v
+	cp $(FLOW_RESULTS)/3_place.odb.v $(PLACE_DIR)/srg.v
+	cp $(FLOW_RESULTS)/3_place.odb.def $(PLACE_DIR)/srg.def
+
+# Equivalence of the placed netlist with the RTL, in scan's functional setting. eqcheck refuses paths through a
+# link and inputs in its working folder, so it runs in the real folder behind build/, with its inputs in in/.
+$(EQ_DIR)/pass: $(PLACE_DIR)/srg.def $(RTL_FILES) tools/eqcheck/srg.job tools/eqcheck/drop_scan_out.tcl
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	gatesyn ref --top srg $(addprefix --lib ,$(SLOW_LIB) $(SRAM_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/eqcheck/drop_scan_out.tcl $(PLACE_DIR)/srg.v $(EQ_DIR)/in/net.v
+	cp tools/eqcheck/srg.job $(EQ_DIR)/srg.job
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config srg.job > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+	touch $@
