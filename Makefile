@@ -1,0 +1,40 @@
+# Nacrite-SRG: synthesis, placement, equivalence and sign-off runs, all built into build/
+
+BUILD := build
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_DIR := $(BUILD)/synth
+FLOW_CONFIG ?= flow/config.mk
+FLOW_FILES := $(filter-out $(FLOW_CONFIG),$(wildcard $(dir $(FLOW_CONFIG))*))
+FLOW_SDC := constraints/srg_flow.sdc
+FLOW_WORK := $(BUILD)/pnr
+PLACE_DIR := $(BUILD)/place
+EQ_DIR := $(BUILD)/eqcheck
+SIGNOFF_CONFIG := signoff/srg.toml
+
+include tools/tools.mk
+
+.PHONY: all synth place eqcheck early bench ci signoff clean
+
+all: ci
+
+synth: $(SYNTH_DIR)/srg.v
+
+place: $(PLACE_DIR)/srg.def
+
+eqcheck: $(EQ_DIR)/pass
+
+early: $(PLACE_DIR)/srg.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench place eqcheck early
+
+signoff:
+	@echo "make signoff: the flow ends at global placement so far, so there is no layout to sign off" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/*
