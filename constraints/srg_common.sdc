@@ -1,7 +1,7 @@
 # Constraints shared by every mode, read after the mode's clocks, case analysis and budgets
 
-# Sign-off helper
-# The helper ships with the sign-off command. SIGNOFF_HOME names that install, else we follow the link that PATH
+# Sign-off procedures for port budgets
+# sdc.tcl ships with the sign-off command. SIGNOFF_HOME names that install, else we follow the link that PATH
 # gives for signoff.
 if {[info exists ::env(SIGNOFF_HOME)]} {
     set signoff_home $::env(SIGNOFF_HOME)
