@@ -1,0 +1,72 @@
+# Nacrite-SRG revision A: what the implementation gives sign-off
+include = "signoff/srg.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/srg.v"
+def = "build/final/srg.def"
+gds = "build/final/srg.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/srg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srg_shift.sdc"]
+
+# Kit SRAMs
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, below what any kit cell gives at ss; each pin has its own buffer beside it"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_core.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_sync_apb.stage"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# Core and APB clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_snapshot.request", "u_apb_regs.u_snapshot.acknowledge", "u_apb_regs.u_inject.request", "u_apb_regs.u_inject.acknowledge"]
+reason = "request and acknowledge toggles of the snapshot and injection handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_snapshot.held", "u_apb_regs.u_inject.held", "u_apb_regs.inject_enable"]
+reason = "held registers that the other side loads only once its synchronized request toggle has changed"
+
+# Power and IR drop at the slow corner, where the specification's targets hold
+[power]
+corner = "ss_100C_1v60"
