@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = met4
 # placer out of the pin channels.
 export PLACE_DENSITY = 0.45
 export MACRO_PLACE_HALO = 40 40
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl

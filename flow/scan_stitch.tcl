@@ -356,3 +356,6 @@ while {[llength $sinks] > $fanout} {
   incr level
 }
 utl::info FLW 832 "scan_en drives [llength $enables] enables, [dict size $old_buffers] placement buffers removed."
+
+# New buffers on the supplies
+global_connect
