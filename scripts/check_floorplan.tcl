@@ -37,7 +37,7 @@ proc um {value} {
 }
 
 proc area_um2 {box} {
-  return [expr {[um [$box dx]] * [um [$box dy]]}]
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
 # Cells, taps and macros over the core
@@ -86,8 +86,8 @@ if {abs($start_utilization - 45.0) <= 1.0} {
 }
 
 set die [$block getDieArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
 set ratio [expr {$die_width / $die_height}]
 if {abs($ratio / 1.6 - 1) <= 0.005} {
   pass [format "outline %.2f x %.2f um, %.3f:1, long edges north and south" $die_width $die_height $ratio]
