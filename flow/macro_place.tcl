@@ -14,10 +14,6 @@ set edge_channel 60.0
 set macro_channel 60.0
 set pair_channel 100.0
 
-# Top edges 0.8 um above a multiple of 6.9 um route cleanly over the macro pins
-set top_grid 6.9
-set top_offset 0.8
-
 # Orientation keeps the met4 supply bars upright, so the met5 straps cross them.
 # Mirroring turns the port-0 address pins (west edge in R0) toward the pair's
 # partner in the north row and toward the core in the columns.
@@ -53,9 +49,9 @@ proc macro_size {inst} {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
+# Top edges 0.8 um above a multiple of 6.9 um route cleanly over the macro pins
 proc top_on_grid {top} {
-  set k [expr {floor(($top - $::top_offset) / $::top_grid)}]
-  return [expr {$k * $::top_grid + $::top_offset}]
+  return [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
 }
 
 # Macro edges on the site grid, rounded away from the core edge
