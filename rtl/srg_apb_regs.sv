@@ -70,8 +70,9 @@ module srg_apb_regs #(
   logic ready;
   logic snapshot_valid;
   logic [SNAPSHOT_WIDTH-1:0] snapshot;
-  logic snapshot_fresh;
-  logic [7:0] snapshot_error_count;
+  logic shadow_fresh;
+  logic [7:0] previous_error_count;
+  logic compare;
   logic [31:0] shadow_rec_in;
   logic [31:0] shadow_rec_out;
   logic [31:0] shadow_runs;
@@ -258,9 +259,6 @@ module srg_apb_regs #(
   end
 
   // snapshot fields in pclk
-  assign snapshot_fresh = snapshot[119];
-  assign snapshot_error_count = snapshot[103:96];
-
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       shadow_rec_in <= '0;
@@ -270,16 +268,24 @@ module srg_apb_regs #(
       shadow_error_level <= '0;
       shadow_error_node <= '0;
       shadow_state <= '0;
+      shadow_fresh <= 1'b0;
+      previous_error_count <= '0;
       loaded <= 1'b0;
-    end else if (snapshot_valid) begin
-      shadow_rec_in <= snapshot[31:0];
-      shadow_rec_out <= snapshot[63:32];
-      shadow_runs <= snapshot[95:64];
-      shadow_error_count <= snapshot_error_count;
-      shadow_error_level <= snapshot[107:104];
-      shadow_error_node <= snapshot[116:108];
-      shadow_state <= snapshot[118:117];
-      loaded <= 1'b1;
+      compare <= 1'b0;
+    end else begin
+      compare <= snapshot_valid && loaded;
+      if (snapshot_valid) begin
+        shadow_rec_in <= snapshot[31:0];
+        shadow_rec_out <= snapshot[63:32];
+        shadow_runs <= snapshot[95:64];
+        shadow_error_count <= snapshot[103:96];
+        shadow_error_level <= snapshot[107:104];
+        shadow_error_node <= snapshot[116:108];
+        shadow_state <= snapshot[118:117];
+        shadow_fresh <= snapshot[119];
+        previous_error_count <= shadow_error_count;
+        loaded <= 1'b1;
+      end
     end
   end
 
@@ -331,9 +337,10 @@ module srg_apb_regs #(
 
   assign pready = ready;
 
-  // Parity flag: a count change sets it, except on the first snapshot after either reset, and a set wins over
-  // a clear in the same cycle
-  assign error_set = snapshot_valid && loaded && !snapshot_fresh && (snapshot_error_count != shadow_error_count);
+  // Parity flag: a count change sets it in the cycle after the snapshot is taken, except on the first snapshot
+  // after either reset, and a set wins over a clear in the same cycle. The compare uses only pclk registers, so
+  // the held word reaches nothing but the shadow.
+  assign error_set = compare && !shadow_fresh && (shadow_error_count != previous_error_count);
   assign error_flag_next = error_set || (error_flag && !parity_clear);
   assign irq_enable_next = ctrl_write ? pwdata[0] : irq_enable;
 
