@@ -19,6 +19,10 @@ set_input_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [get_ports scan_
 set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$pclk_outside -max [expr {0.5 * $pclk_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$pclk_outside -min 0.0 -add_delay [get_ports scan_en]
+# Each clock times scan_en for its own flops only. Its pclk budget says nothing of the clk flops and the other
+# way round, and the crossing bound would otherwise leave 2.8 ns to reach every clk flop.
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 
 # Test mode
 # test_mode is static in every mode, so its paths are bounded by one core period and not held to a hold check.
