@@ -85,7 +85,6 @@ module srg_apb_regs #(
   logic error_flag_next;
   logic error_set;
   logic irq_enable;
-  logic irq_enable_next;
   logic inject_enable;
   logic inject_pending;
   logic [3:0] inject_level;
@@ -342,7 +341,6 @@ module srg_apb_regs #(
   // the held word reaches nothing but the shadow.
   assign error_set = compare && !shadow_fresh && (shadow_error_count != previous_error_count);
   assign error_flag_next = error_set || (error_flag && !parity_clear);
-  assign irq_enable_next = ctrl_write ? pwdata[0] : irq_enable;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -352,8 +350,10 @@ module srg_apb_regs #(
       inject_enable <= 1'b0;
     end else begin
       error_flag <= error_flag_next;
-      irq_enable <= irq_enable_next;
-      irq <= error_flag_next && irq_enable_next;
+      if (ctrl_write) begin
+        irq_enable <= pwdata[0];
+      end
+      irq <= error_flag && irq_enable;
       if (inject_write && !inject_pending) begin
         inject_enable <= 1'b1;
       end
