@@ -36,6 +36,11 @@ set_design_rules -same_polarity
 read_rtl -top srg {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/srg_func.sdc
 
+# Margin for layout
+# At 12.8 ns alone the compares come out as ripple chains with 10 ps to spare, which placement and the clock tree
+# can't hold. We build clk for 3 ns of extra setup uncertainty, about 350 cells more.
+set_clock_uncertainty -setup 3.4 [get_clocks clk]
+
 # Instantiated cells
 # Clock gates and SRAM pin buffers stay as written, a gate with a constant enable too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
