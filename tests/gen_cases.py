@@ -161,6 +161,20 @@ def main():
         + " ".join(str(p) for p in spine_positions(path_bits)) + " at levels 0 to 9)",
         [spine], generator)))
 
+    # A second plant whose first leaf written sits beside the path, so a bad word
+    # there is read by every op that follows the path
+    wrap_bits = [1, 0, 0, 0, 0, 0, 0, 0, 1]
+    wrap = planted_fill(generator, rows, wrap_bits, None) + ascending_tail(rows, 320)
+    summary.append(("wrap", *write_case(
+        "wrap", "planted heap whose ops all follow one path (positions "
+        + " ".join(str(p) for p in spine_positions(wrap_bits)) + " at levels 0 to 9)",
+        [wrap], generator)))
+
+    # Keys of random width, so that compares are decided at every bit position
+    scaled = [(generator.getrandbits(generator.randint(1, 32)), rows()) for _ in range(4000)]
+    summary.append(("scaled", *write_case(
+        "scaled", "4000 random keys of random width from 1 to 32 bits", [scaled], generator)))
+
     for name, count_in, count_out in summary:
         print(f"{name:10s} {count_in:6d} in {count_out:6d} out")
 
