@@ -46,3 +46,23 @@ $(EQ_DIR)/pass: $(PLACE_DIR)/srg.def $(RTL_FILES) tools/eqcheck/srg.job tools/eq
 	cp tools/eqcheck/srg.job $(EQ_DIR)/srg.job
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config srg.job > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 	touch $@
+
+# Placed-design gate: the scripts' own failures, and every timer warning of a mode's constraints (an unmatched
+# name, an unconstrained endpoint, a port without a budget)
+PLACED_LIBS = $(SLOW_LIB) $(wildcard $(FLOW_WORK)/sram_views/*.lib)
+TIMER_WARNINGS = '^\[WARNING STA-|^Warning: There (is|are) '
+
+$(PLACE_DIR)/checked: $(PLACE_DIR)/srg.def scripts/check_placed.tcl scripts/check_floorplan.tcl $(SDC_FILES)
+	rm -f $@
+	for mode in func shift; do \
+	    PLACED=$(FLOW_RESULTS)/3_place.odb LIBS="$(PLACED_LIBS)" SDC=constraints/srg_$$mode.sdc \
+	        $(PNR_EXE) -no_splash -exit scripts/check_placed.tcl > $(PLACE_DIR)/check_$$mode.log 2>&1 \
+	        || { grep FAIL $(PLACE_DIR)/check_$$mode.log; exit 1; }; \
+	    if grep -E $(TIMER_WARNINGS) $(PLACE_DIR)/check_$$mode.log; then exit 1; fi; \
+	    grep "check_placed:" $(PLACE_DIR)/check_$$mode.log; \
+	done
+	PLACED=$(FLOW_RESULTS)/3_place.odb FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb \
+	    $(PNR_EXE) -no_splash -exit scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -v "^ok" $(PLACE_DIR)/check_floorplan.log | tail -20; exit 1; }
+	grep "check_floorplan:" $(PLACE_DIR)/check_floorplan.log
+	touch $@
