@@ -14,13 +14,15 @@ SIGNOFF_CONFIG := signoff/srg.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place eqcheck early bench ci signoff clean
+.PHONY: all synth place placed-checks eqcheck early bench ci signoff clean
 
 all: ci
 
 synth: $(SYNTH_DIR)/srg.v
 
 place: $(PLACE_DIR)/srg.def
+
+placed-checks: $(PLACE_DIR)/checked
 
 eqcheck: $(EQ_DIR)/pass
 
@@ -30,7 +32,16 @@ early: $(PLACE_DIR)/srg.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: bench place eqcheck early
+# Landing checks; each step is tried and the last line counts them
+CI_STEPS := bench place placed-checks eqcheck early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	@echo "make signoff: the flow ends at global placement so far, so there is no layout to sign off" >&2

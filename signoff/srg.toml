@@ -70,3 +70,14 @@ reason = "held registers that the other side loads only once its synchronized re
 # Power and IR drop at the slow corner, where the specification's targets hold
 [power]
 corner = "ss_100C_1v60"
+
+# Inputs with no function
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[63]", "s_axis_tdata[62]", "s_axis_tdata[61]", "s_axis_tdata[60]"]
+reason = "tdata[63:60] of the input stream are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[22]", "pwdata[21]", "pwdata[20]", "pwdata[19]", "pwdata[18]", "pwdata[17]", "pwdata[16]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[12]", "pwdata[11]", "pwdata[10]", "pwdata[9]", "pwdata[8]", "pwdata[7]", "pwdata[6]", "pwdata[5]"]
+reason = "no register has a writable field above bit 4"
