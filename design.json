@@ -54,7 +54,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lengths",
+      "+test=order",
+      "+test=keys",
+      "+test=bypass",
+      "+test=backpressure",
+      "+test=parity",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",
