@@ -66,3 +66,9 @@ $(PLACE_DIR)/checked: $(PLACE_DIR)/srg.def scripts/check_placed.tcl scripts/chec
 	    || { grep -v "^ok" $(PLACE_DIR)/check_floorplan.log | tail -20; exit 1; }
 	grep "check_floorplan:" $(PLACE_DIR)/check_floorplan.log
 	touch $@
+
+# Four-state simulation from the resets: no control output unknown
+$(BUILD)/fourstate/pass: tools/fourstate.sh tb/srg_fourstate_tb.sv design.json $(RTL_FILES)
+	rm -f $@
+	FOURSTATE_DIR=$(abspath $(BUILD)/fourstate) bash tools/fourstate.sh
+	touch $@
