@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/srg.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks eqcheck early bench ci signoff clean
+.PHONY: all synth place placed-checks eqcheck early bench fourstate ci signoff clean
 
 all: ci
 
@@ -27,13 +27,15 @@ placed-checks: $(PLACE_DIR)/checked
 eqcheck: $(EQ_DIR)/pass
 
 early: $(PLACE_DIR)/srg.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def --out $(BUILD)/signoff/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+fourstate: $(BUILD)/fourstate/pass
 
 # Landing checks; each step is tried and the last line counts them
-CI_STEPS := bench place placed-checks eqcheck early
+CI_STEPS := bench fourstate place placed-checks eqcheck early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
