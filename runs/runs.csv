@@ -1,0 +1,7 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+real1,8451078^,placement,-0.68,-358.7,,1 track,,339702,26593,first real netlist; placer buffers scan_en; density 0.55
+real2,8451078^,placement,-1.83,-3588,,55 tracks,,339702,26593,density 0.45 and macro halo 10 um; global route overflows
+real3,8451078^,placement,-1.40,-3123,,0,,339702,26593,halo back to 40 um
+a1,8451078,global route,-1.72,-4870,-0.61,1 track,,339702,26593,committed flow; scan_en bound to 2.8 ns across clocks
+a1fix,0eb10ce,global route,0.00,0,0.11,0,,339702,26593,scan_en timed against each clock's own flops
+place-margin,238bb65,placement,0.00,0,,0,,339702,26474,synthesis with 3.4 ns extra clk margin; worst slack +1.59 ns
