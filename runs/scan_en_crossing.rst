@@ -4,12 +4,9 @@ Placement: scan_en bound across clocks
 Runs a1 and a1fix, global route after the stock clock tree, ss_100C_1v60 with 5% OCV and 0.4 ns setup
 uncertainty, netlist of 26,593 cells (8,157 flops).
 
-The committed flow constraints missed the placement goal by far. Every failing endpoint was a scan enable pin
-of a clk flop, about 7,000 of them::
-
-    startpoint  scan_en (input port clocked by pclk)
-    endpoint    u_level4.g_node[12].value_q[33]/SCE (rising edge-triggered flip-flop clocked by clk)
-    max_delay   12.80  input delay 10.00 (pclk)  slack -1.72
+The committed flow constraints missed the placement goal by far. Every failing endpoint was the scan enable pin
+of a clk flop, about 7,000 of them, with scan_en's 10 ns pclk input delay as the start and the 12.8 ns
+crossing bound as the requirement.
 
 The flow SDC times scan_en against both clocks, so that repair buffers its tree for the shift paths of each
 chain. The crossing bound between pclk and clk (12.8 ns) then also applied to scan_en's pclk budget (10 ns), which
