@@ -11,9 +11,15 @@ review, and its findings are added here.
 Findings
 ========
 
+The status is "tested, passes" when the named bench run or flow check passes on the
+current design, and "run pending" when its check exists but needs a layout stage that is
+not built yet. All twelve bench runs pass (39.062 M records/s, 4 cycles of latency), and so
+do coverage and mutants (30 of 30, and 17 of 20 at the first draw). Placed timing is from
+commit 238bb65, at ss with the flow constraints.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 26 20 10
+   :widths: 5 28 9 24 24 10
 
    * - id
      - failing case
@@ -26,117 +32,122 @@ Findings
        before the compare ends. Timing cannot see it.
      - serious
      - macros on ``clk``, reads one cycle ahead into read registers
-     - ``workload`` on the routed netlist with the kit's SRAM model, placed timing of
-       macro to read register
-     - fixed, run pending
+     - every bench run on the kit's SRAM model, ``workload`` the longest. Placed timing
+       of macro to read register
+     - tested, passes
    * - R2
-     - Descending keys. The first next-run record leaves while a smaller one enters, which
-       ranks against the stale ``run`` and turns every later record into a run of one.
+     - Descending keys. The first next-run record leaves while a smaller one enters, ranks
+       against the stale ``run``, and every later record becomes a run of one.
      - serious
-     - ``run`` flips in the root step that emits, and that step ranks against it
-     - ``keys`` (descending, sawtooth) against the model's TLAST positions
-     - fixed, run pending
+     - ``run`` flips in the root step that emits, which ranks against the new value
+     - ``order`` (descending keys, sawtooth) against the model's TLAST positions
+     - tested, passes
    * - R3
-     - After a flush only the SRAM was cleared. The next stream met empty-high children in
-       the flop levels and left in arrival order. An early clear also lost a level-9 write.
+     - Only the SRAM was cleared after a flush, so the next stream met empty-high children
+       in the flop levels. An early clear also lost a level-9 write.
      - serious
-     - clear every level, order bit and forward register, after the last flush op
-     - ``sizes`` (back-to-back streams, the second longer than the heap)
-     - fixed, run pending
+     - clear every level, order bit and forward flag after the last flush op's level-9
+       step
+     - ``lengths`` (1, 1,022, 1,023, 1,024 and 2,500 records back to back)
+     - tested, passes
    * - R4
-     - Two ops on one path. Op n reads an order bit that op n-1 changes in the same cycle
-       and takes the larger child.
+     - Op n reads an order bit that op n-1 changes in the same cycle and takes the larger
+       child.
      - serious
      - lookahead two cycles early with a bypass of op n-1's update
-     - ``keys`` (consecutive ops down one path, alternating child order), placed timing
+     - ``bypass`` (ops down one path, children alternating level by level). Placed timing
        of compare to address
-     - fixed, run pending
+     - tested, passes
    * - R5
      - An injected word read through the forward skipped the parity check and was then
-       overwritten with good parity.
+       rewritten with good parity.
      - minor
-     - check parity after the forward, forward register carries parity
-     - ``parity`` at every SRAM level, including a read through the forward
-     - fixed, run pending
+     - check parity after the forward, winner register keeps the parity bits
+     - ``parity`` (every SRAM level, each bad word read through the forward)
+     - tested, passes
    * - R6
      - Flush records went through the tagger and some became empty-low, so only every
        second flush op emitted.
      - moderate
      - flush records skip the tagger
-     - ``sizes`` (flush after runs of each tag)
-     - fixed, run pending
+     - ``lengths`` and ``order`` (flushes after runs of either tag)
+     - tested, passes
    * - R7
-     - Injection request and level crossed on separate synchronizers and could inject at
-       the wrong level. A core reset re-armed a stale request.
+     - Request and level crossed on separate synchronizers and could inject at the wrong
+       level. A core reset re-armed a stale request.
      - moderate
      - toggle handshake from a held register, core reset drops the request
-     - ``parity``, ``resets``, sign-off crossing check
-     - fixed, run pending
+     - ``parity``, ``core_reset``, ``reset_sweep``. Sign-off crossings check on the final
+       netlist
+     - bench tested, passes. Crossings run pending
    * - R8
-     - Half-cycle address path with the inverted macro clock came to 5.3 to 5.7 ns against
-       5.2 ns.
+     - The half-cycle address path with the inverted macro clock came to 5.3 to 5.7 ns
+       against 5.2 ns.
      - moderate
      - full-cycle paths, order bits beside the macros they address
-     - placed timing at ss, macro address pins
-     - fixed, run pending
+     - placed timing at ss at the macro address pins (worst slack +1.59 ns)
+     - tested, passes
    * - R9
      - The macros' 0.04 ns slew limit on address and mask pins is below what any kit
        buffer gives at ss, on all 132 pins.
      - moderate
-     - buffer at each macro input, 0.2 ns in the SDC with a stated reason, ``wmask0``
-       tied
-     - sign-off electrical check on the routed layout
-     - fixed, run pending
+     - buffer at each macro input held to 0.2 ns with a stated reason, ``wmask0`` tied
+     - ``scripts/check_sram_slew.tcl`` and sign-off electrical on the routed layout
+     - run pending
    * - R10
-     - Level-4 read as a 16:1 mux tree took 4.8 ns, and with the compare 11.5 ns against
-       11.8 ns.
+     - The level-4 read as a 16:1 mux tree took 4.8 ns, and with the compare 11.5 ns
+       against 11.8 ns.
      - moderate
      - one-hot positions, read one cycle ahead into a read register
-     - placed timing at ss with scan flip-flops
-     - fixed, run pending
+     - placed timing at ss with scan flip-flops (worst slack +1.59 ns)
+     - tested, passes
    * - R11
      - The outline came from the requirements' cell estimate, and ``FLOP_LEVELS = 5``
        would add two macros with no place.
      - minor
-     - size the outline from the first netlist with scan and taps, redo the floorplan at 5
-     - utilization check at the floorplan
-     - fixed, run pending
+     - outline sized from the first full netlist with scan and taps. ``FLOP_LEVELS``
+       stays 6
+     - floorplan check in CI (45.1% at the floorplan)
+     - tested, passes
    * - C1
      - Macro read data drops after the rising edge at which the read register takes it.
        A register clocked late against its macro captures unknown data, and timing cannot
        see it.
      - serious
-     - read registers clocked no later than their macro's clock pin, and a project
-       script checks the margin on the clocked layout at every corner and revision
-     - the read-data script after the clock tree, after routing and after the ECO
-     - open, script after the clock tree
+     - read registers clocked no later than their macro's clock pin, margin checked on
+       the clocked layout at every corner and revision
+     - ``scripts/check_read_race.tcl`` after the clock tree, after routing and after the
+       ECO
+     - run pending
    * - C2
      - Clearing the parity status could erase an error that had not been reported yet.
      - moderate
      - the error count crosses with level and address, ``ERR`` is set in ``pclk`` on a
        count change, and set wins over clear
-     - ``parity`` with a W1C racing a second error
-     - fixed, run pending
+     - ``parity`` (``ERR`` set again by each error after a clear). The bench does not
+       force a clear into the setting edge
+     - tested, passes
    * - C3
      - A core reset cancelled or replayed a pending injection depending on the toggle
        history.
      - moderate
-     - after reset the core copies the synchronized request toggle for 4 cycles without
+     - for 4 cycles after reset the core copies the synchronized request toggle without
        arming
-     - ``resets`` with a request pending at each toggle value
-     - fixed, run pending
+     - ``reset_sweep`` (a core reset at each of 14 cycles after a request, toggle at both
+       values), ``core_reset`` (request during the reset)
+     - tested, passes
    * - C4
      - IR drop was to be checked at 1.80 V while every target holds at 1.60 V.
      - moderate
      - analyze at ss, 1.60 V, with 5.0 mA per macro against 32 mV per rail
-     - sign-off IR check at the slow corner
-     - fixed, run pending
+     - sign-off ir with the power corner ``ss_100C_1v60``, on a routed layout
+     - run pending
 
 Bench runs
 ==========
 
-The runs named above are the planned runs of the top-level testbench, each selected with
-``+test=NAME``. This table is the one place that names them.
+The top-level testbench ``tb/srg_tb.sv`` selects a run with ``+test=NAME``. This table is
+the one place that names them.
 
 .. list-table::
    :header-rows: 1
@@ -145,20 +156,33 @@ The runs named above are the planned runs of the top-level testbench, each selec
    * - run
      - covers
    * - ``workload``
-     - sustained random records without backpressure, measured throughput
-   * - ``stalls``
-     - random backpressure on both streams
-   * - ``sizes``
-     - short, exact-size and long streams, back to back
+     - a long stream without backpressure, measured throughput and latency, activity for
+       power
+   * - ``lengths``
+     - streams of 1, 1,022, 1,023, 1,024 and 2,500 records back to back, light
+       backpressure
+   * - ``order``
+     - descending keys and a sawtooth, ``STATUS`` read during flush and clear
    * - ``keys``
-     - descending, sawtooth and equal keys, ops that share a path
+     - equal keys, few keys, keys 0 and 0xFFFFFFFF, keys of every width
+   * - ``bypass``
+     - consecutive ops down one path, with the children alternating at each level in turn
+   * - ``backpressure``
+     - heavy random backpressure on both streams in fill, steady state, flush and clear,
+       counters read during traffic
    * - ``parity``
-     - injection at every SRAM level, W1C against a new error, interrupt
-   * - ``apb``
-     - every register, error responses, accesses right after each reset
-   * - ``resets``
-     - each reset alone and both together in mid-traffic, pending injections
+     - injection at every SRAM level of a planted heap, two levels in one op and in one
+       cycle, clears, interrupt, a request during the clear, count wrap
+   * - ``registers``
+     - register map, reset values, error responses, a read in the first cycle after the
+       APB reset, ``INJ_PENDING`` during a core reset
+   * - ``core_reset``
+     - core reset in fill, steady state, flush and clear, with requests before and during
+       it
+   * - ``apb_reset``
+     - APB reset in each phase while the core sorts, reads during and right after it
+   * - ``both_resets``
+     - both resets together and overlapping either way
    * - ``reset_sweep``
-     - resets at their minimum length in each cycle of a transfer between clocks
-   * - ``latency``
-     - handshake to ``m_axis_tvalid`` of the released record
+     - resets at their minimum length, the core's over 14 ``clk`` cycles of a pending
+       request and the APB side's over 10 ``pclk`` cycles

@@ -11,38 +11,42 @@ behavior are in the interface description.
 Pins
 ====
 
-The outline is a 1.6:1 rectangle with its long edges north and south. Pins sit where their
-neighbors are on the chip, the input stream's source to the south-west and its sink to
-the south-east.
+The die is 2,760.92 x 1,724.48 um (1.601:1), with its long edges north and south. Pins sit
+where their neighbors are on the chip, the input stream's source to the south-west and its
+sink to the south-east. The table gives the regions that the layout flow allows each
+group, measured from the die's south-west corner, and the pin placer puts each pin inside
+its region near the logic that it serves.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 10 30
 
-   * - edge
+   * - edge and region (um)
      - ports
      - pins
      - layer
-   * - south, west half
+   * - south, x = 20 to 1,350.46
      - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[63:0]``, ``s_axis_tlast``
      - 67
      - met2
-   * - south, between the halves
+   * - south, x = 1,365.46 to 1,395.46
      - ``clk``, ``rst_n``
      - 2
      - met2
-   * - south, east half
+   * - south, x = 1,410.46 to 2,740.92
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[63:0]``, ``m_axis_tlast``
      - 67
      - met2
-   * - west, south half
+   * - west, y = 20 to 862.24
      - APB ports, ``pclk``, ``presetn``, ``irq``, ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 102
      - met3
 
-The north and east edges carry no pins. The exact positions are in the pin order file
-that comes with each revision, and they are the same in both.
+The north and east edges carry no signal pins. In the placed design of commit 238bb65 the
+input stream's pins spread over x = 20 to 1,350 um, while the output stream's pins gather
+at x = 1,410 to 1,483 um, next to the egress. The exact positions are in the pin order
+file that comes with each revision, and they are the same in both.
 
 Drive, load and budgets
 =======================
@@ -93,18 +97,21 @@ south-west corner. In shift mode both clock pins take the 25 MHz shift clock.
 Power
 =====
 
-The block has one supply, ``VPWR`` and ``VGND``. The SRAM macros' ``vccd1`` and ``vssd1``
-are tied to those same nets inside. The power pins are the block's met5 horizontal
-straps, on a pitch and offset that match the chip's met5 straps, so the chip's straps
-continue straight across the block. The pitch and offset are given by the layout flow and
-stand in the abstract LEF. Signals and clocks use met1 to met4, and the abstract blocks
-those layers over the whole outline.
+The block has one supply, ``VDD`` and ``VSS``. The cells' ``VPWR`` and ``VGND`` and the
+SRAM macros' ``vccd1`` and ``vssd1`` are tied to those nets inside. The power pins are the
+block's met5 horizontal straps, 1.6 um wide, which run across the whole die from the west
+edge to the east edge. ``VSS`` and ``VDD`` alternate every 13.6 um, so each net repeats
+every 27.2 um. The first strap (``VSS``) is centered 24.48 um above the die's bottom edge
+and the last (``VSS``) at 1,710.88 um, 63 ``VSS`` and 62 ``VDD`` straps in all. The chip
+places the block so that these straps fall on its own met5 straps, which then continue
+straight across it. Signals and clocks use met1 to met4, and the abstract blocks those
+layers over the whole outline.
 
-Static IR drop within the block stays under 2% per rail at ss, 1.60 V, which is 32 mV on
-``VPWR`` and 32 mV on ``VGND``, with 8 mW (5.0 mA) per macro and the cells at the activity
-of the sustained workload. That is this block's share. The drop in the chip's grid up to
-the straps adds to it, and the chip must keep its own part within what remains of the
-chip-level budget.
+Static IR drop within the block must stay under 2% per rail at ss, 1.60 V, which is 32 mV
+on ``VDD`` and 32 mV on ``VSS``, with 8 mW (5.0 mA) per macro and the cells at the
+activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60``. That is this
+block's share. The drop in the chip's grid up to the straps adds to it, and the chip must
+keep its own part within what remains of the chip-level budget.
 
 Deliverables
 ============
@@ -134,17 +141,19 @@ Each revision is delivered as the following set, from the same checkout.
    * - ECO note (revision B)
      - counts of the instances that the ECO added, resized and moved
 
-``make handoff`` builds both sets from a clean checkout. It runs synthesis and the layout
-flow of revision A to its routed database, applies the revision-B ECO to a copy of that
-database, extracts both, writes the abstract and timing views and merges the GDS. The
-views go to ``build/handoff/srg`` and ``build/handoff/srg_revb``. ``make signoff`` runs the
-same build and then the sign-off checks of both revisions.
+Both sets are to come from one ``make handoff`` run on a clean checkout. It will run
+synthesis and the layout flow of revision A to its routed database, apply the revision-B
+ECO to a copy of that database, extract both, write the abstract and timing views and
+merge the GDS, into ``build/handoff/srg`` and ``build/handoff/srg_revb``. ``make signoff``
+will run the same build and then the sign-off checks of both revisions. The committed
+flow reaches global placement so far, and neither rule is in place yet.
 
 Measured figures
 ================
 
-The figures below come from the layout flow and sign-off. Where the flow has not run yet,
-the entry says so.
+The figures below come from the layout flow and sign-off. The committed flow reaches
+global placement, so the placed figures are from commit 238bb65 and the rest are still to
+be measured.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +163,22 @@ the entry says so.
      - limit
      - revision A
      - revision B
-   * - outline W x H (um)
+   * - die W x H (um)
      - 1.6:1
-     - to be measured
+     - 2,760.92 x 1,724.48 (1.601:1)
      - same as A
-   * - utilization at floorplan
+   * - core W x H (um)
+     -
+     - 2,740.68 x 1,702.72
+     - same as A
+   * - utilization at floorplan, after placement
      - 45%
-     - to be measured
+     - 45.1%, 45.7%
      - same as A
+   * - setup worst slack at ss after placement, no clock tree (ns)
+     - 0
+     - +1.59
+     -
    * - ``clk`` insertion, max at ss (ns)
      - 3.5
      - to be measured
@@ -178,7 +195,7 @@ the entry says so.
      - 0
      - to be measured
      - to be measured
-   * - IR drop, ``VPWR`` / ``VGND`` (mV)
+   * - IR drop, ``VDD`` / ``VSS`` (mV)
      - 32 / 32
      - to be measured
      - to be measured
@@ -186,7 +203,7 @@ the entry says so.
      -
      - to be measured
      - to be measured
-   * - scan chain lengths, chains 0 to 7
+   * - scan chain lengths, chains 0 to 5, 6 and 7
      -
-     - to be measured
+     - 1,144 each, 1,142, 180
      - same as A

@@ -113,7 +113,7 @@ Ports
      - 1
      - out
      - pclk
-     - high except while the APB side is in reset
+     - low during the APB reset, high from one ``pclk`` edge after it
    * - ``pslverr``
      - 1
      - out
@@ -195,19 +195,20 @@ clears the heap and accepts the next stream.
 Backpressure
 ------------
 
-``s_axis_tready`` is low while the core is in reset, from the handshake of the record with
-TLAST until the clear that follows the flush has ended, and during that clear. It is also
-low when the input buffer holds two records. The heap never stalls for ``m_axis_tready``.
-Input stops at ``s_axis_tready`` instead, when the four-entry output FIFO has no room left
-for the records still in flight. ``m_axis_tready`` may be held low for any time, and no
-record is lost or reordered.
+``s_axis_tready`` is low while the core is in reset and from the handshake of the record
+with TLAST on, each time until one cycle after the clear that follows has ended. It is
+also low while the input buffer holds two records. The heap never stalls for
+``m_axis_tready``. Input stops at ``s_axis_tready`` instead, when the four-entry output
+FIFO has no room left for the records still in flight. ``m_axis_tready`` may be held low
+for any time, and no record is lost or reordered.
 
 Throughput and latency
 ----------------------
 
 The block sustains one record in and one out every two ``clk`` cycles, 39.06 M records/s
-at 78.125 MHz, while neither stream is held up. Between streams it spends at least 2,567
-cycles on flush, drain and clear.
+at 78.125 MHz, while neither stream is held up. Between streams it flushes, drains and
+clears the heap, so the first handshake of the next stream comes at least 2,571 ``clk``
+cycles after the handshake of the record with TLAST.
 
 Once the heap is full (from the 1,024th record of a stream on), ``m_axis_tvalid`` for the
 record that an accepted record releases rises at most five ``clk`` cycles after the
@@ -218,10 +219,16 @@ APB registers
 
 The APB port follows AMBA APB with ``pready`` and ``pslverr``, without ``pprot`` or
 ``pstrb``. With the APB side out of reset, ``pready`` is always high, so every transfer
-ends in its first access phase. Registers are 32 bits at word-aligned offsets of
-``paddr[11:0]``. An access to any other address, misaligned ones included, gets
-``pslverr = 1`` and read data 0, and a write there changes nothing. Reserved bits read 0,
-and writes to read-only registers or bits are ignored without an error.
+ends in its first access phase. Read data and ``pslverr`` are taken at the ``pclk`` edge
+that ends the setup phase and held through the access phase, so a read returns the
+register as it stood before that edge. A write acts at the edge that ends the access
+phase.
+
+Registers are 32 bits at word-aligned offsets of ``paddr[11:0]``. An access to any other
+address, misaligned ones included, gets ``pslverr = 1`` and read data 0, and a write there
+changes nothing. The only other error is the refused ``INJECT`` write described below.
+Reserved bits read 0, and writes to read-only registers or bits are ignored without an
+error.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +351,7 @@ PARITY (0x00C)
      - ``ERR``
      - W1C
      - 0 (``presetn``)
-     - sticky, set when a snapshot brings a changed error count
+     - sticky, set one ``pclk`` edge after a snapshot with a changed error count loads
    * - ``[4:1]``
      - ``LEVEL``
      - RO
@@ -413,11 +420,13 @@ INJECT (0x01C)
      - RW
      - 0 (``presetn``)
      - write: the SRAM level to inject at (``FLOP_LEVELS`` to 9, so 6 to 9 as
-       planned). Read: the level of the last accepted request
+       built). Read: the level of the last accepted request, or 0 from ``presetn``
+       until the next accepted request
 
 A write with ``[0] = 1`` and a level outside ``FLOP_LEVELS`` to 9, or any write with
-``[0] = 1`` while a request is pending, changes nothing and gets ``pslverr = 1``. A write
-with ``[0] = 0`` changes nothing and gets no error.
+``[0] = 1`` while a request is pending, changes nothing and gets ``pslverr = 1``. Both are
+judged at the edge that ends the setup phase. A write with ``[0] = 0`` changes nothing and
+gets no error.
 
 Interrupt
 ---------
@@ -431,28 +440,33 @@ Snapshots
 The counters, ``PHASE`` and the ``PARITY`` fields other than ``ERR`` are copied from the
 core to the APB side as one snapshot by a handshake that runs continuously. All of them
 change together, at one ``pclk`` edge. A new snapshot is loaded at least every 4 ``pclk``
-plus 4 ``clk`` cycles (131.2 ns at the nominal clocks), and an event in the core shows in
-the registers within 8 ``pclk`` plus 4 ``clk`` cycles (211.2 ns). ``RECORDS_IN`` therefore
+plus 4 ``clk`` cycles (131.2 ns at the nominal clocks). A stream handshake shows in the
+counters within 8 ``pclk`` plus 5 ``clk`` cycles (224.0 ns) of its ``clk`` edge, and a
+parity error in ``COUNT``, ``LEVEL`` and ``ADDRESS`` within 8 ``pclk`` plus 6 ``clk``
+cycles (236.8 ns) of the end of the cycle whose read finds it. ``RECORDS_IN`` therefore
 equals the number of accepted records once the input has been idle for that long, and
 likewise for the other counters.
 
 Parity errors and injection
 ---------------------------
 
-Every read of the heap's SRAM levels checks parity on both children it reads. A level
-reports at most one error per cycle (the left child first, when both are bad), and the
-count grows by the number of levels that report in a cycle. ``LEVEL`` and ``ADDRESS``
-give the most recent cycle with an error, and the lowest reporting level when several
-report in one cycle. A bad word is counted again at every read until an op overwrites it,
-so one injection usually counts more than once.
+Every read that an op makes in the heap's SRAM levels checks parity on both children it
+reads. A level reports at most one error per cycle (the left child first, when both are
+bad), and the count grows by the number of levels that report in a cycle. ``LEVEL`` and
+``ADDRESS`` give the most recent cycle with an error, and the lowest reporting level when
+several report in one cycle. A bad word is counted again at every read until an op
+overwrites it, so one injection usually counts more than once. Where a record settles, and
+so the address that an error in its word reports, follows the order-bit rule of the
+specification, ties included.
 
-An accepted injection request arms its level. The next write of an op at that level
-(never a write of the clear) stores the word with macro A's parity bit inverted. The
-request stops being pending when the core has armed the level, which may be before that
-write happens. The bad word is reported when a later op reads it, which happens before any
-op overwrites it. A word written by one of the last flush ops may be cleared before it is
-read, so an injection that lands there may never be reported. A test should request its
-injections while a stream is still being accepted.
+An accepted injection request arms its level one ``clk`` cycle after the core takes it.
+The next write of an op at that level (never a write of the clear) stores the word with
+macro A's parity bit inverted. The request stops being pending once the core has taken it,
+by which time the level is armed, and this may be before that write happens. The bad word
+is reported when a later op reads it, which happens before any op overwrites it. A word
+written by one of the last flush ops may be cleared before it is read, so an injection
+that lands there may never be reported. A test should request its injections while a
+stream is still being accepted.
 
 Resets
 ======
@@ -467,15 +481,17 @@ Core reset alone
 ``rst_n`` clears the heap and its order bits, the sequencer (which then runs a clear), the
 input buffer, the output FIFO, the credit, the counters, the parity count, level and
 address, and every armed injection. Records inside the block are lost.
-``m_axis_tvalid`` and ``s_axis_tready`` fall as the reset is asserted. ``s_axis_tready``
-rises again when the 512-cycle clear has ended, within 520 ``clk`` cycles after ``rst_n``
-rises. The next record accepted starts a new stream.
+``m_axis_tvalid`` and ``s_axis_tready`` fall as the reset is asserted. The 512-cycle clear
+starts in the first cycle after the core leaves reset, and ``s_axis_tready`` rises one
+cycle after it ends, at the 515th or 516th ``clk`` edge after ``rst_n`` rises. The next
+record accepted starts a new stream.
 
-The APB side keeps running and keeps ``CTRL``, ``ERR`` and the injection level. The
-snapshot registers keep their last values until the first snapshot after the reset
-arrives, which carries zero counters, count, level and address, ``PHASE = 0``, and never
-sets ``ERR``. A parity error detected less than 8 ``pclk`` plus 4 ``clk`` cycles before
-``rst_n`` falls may not reach the APB side.
+The APB side keeps running and keeps ``CTRL``, ``ERR`` and the injection level. The core
+posts no snapshot in its first 4 cycles out of reset. The snapshot registers keep their
+last values until the first snapshot after the reset arrives, which carries zero
+counters, count, level and address, ``PHASE = 0``, and never sets ``ERR``. A parity error
+found by a read that ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n``
+falls may not reach the APB side.
 
 An injection that is pending or armed at a core reset is acknowledged and dropped. A
 request written while ``rst_n`` is low is dropped as well, and one written 8 or more
@@ -488,10 +504,12 @@ APB reset alone
 ---------------
 
 ``presetn`` resets ``CTRL``, ``ERR``, the snapshot registers, the injection request and
-``irq``. ``pready`` is low until the APB side leaves reset, so a transfer that starts
-during the reset waits. The core keeps sorting and its counters keep counting. The first
-snapshot after the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets
-``ERR``. Until then the snapshot registers read 0.
+``irq``, and ``INJECT[4:1]`` reads 0 until the next accepted request. ``pready`` is low
+during the reset and rises one ``pclk`` edge after the APB side leaves it, which is the
+third or fourth ``pclk`` edge after ``presetn`` rises. A transfer that starts during the
+reset waits. The core keeps sorting and its counters keep counting. The first snapshot
+after the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets ``ERR``.
+Until then the snapshot registers read 0.
 
 A request that is pending when ``presetn`` is asserted is either injected at its level or
 dropped, and never injected at another level. For up to 3 ``pclk`` plus 4 ``clk`` cycles
@@ -516,17 +534,17 @@ Minimum lengths
      - reason
    * - ``rst_n``
      - 16 ``clk`` cycles and 8 ``pclk`` cycles
-     - The APB side must see the core's request toggle return to 0 through its
-       synchronizer (up to 3 ``pclk`` edges) and answer it (1 edge) before the core
-       restarts, or both sides could use the holding register at once. We double that to
-       8 ``pclk`` cycles. The core's own logic needs 3 ``clk`` edges for its synchronizers,
-       and 16 ``clk`` cycles (204.8 ns) cover the 8 ``pclk`` cycles (160 ns) at the nominal
-       clocks.
+     - The reset returns the core's request toggle to 0, which the APB side may take as
+       one more request. It finishes that load within 4 ``pclk`` edges of ``rst_n``
+       falling, and the core loads the holding register again no sooner than the 7th
+       ``clk`` edge after ``rst_n`` rises, so the two never overlap. We keep twice the
+       4 ``pclk`` edges, and 16 ``clk`` cycles (204.8 ns) cover those 8 ``pclk`` cycles
+       (160 ns) at the nominal clocks.
    * - ``presetn``
      - 8 ``pclk`` cycles and 8 ``clk`` cycles
      - The core must see the acknowledge and injection toggles return to 0 (up to 3 ``clk``
-       edges), finish the one holding-register load or acknowledge that this may start (1
-       edge) before the APB side samples again. We double that to 8 ``clk`` cycles. The
+       edges) and finish the one holding-register load or acknowledge that this may start
+       (1 edge) before the APB side samples again. We double that to 8 ``clk`` cycles. The
        APB side's synchronizers need 3 ``pclk`` edges, which 8 ``pclk`` cycles cover with
        margin.
 
@@ -541,17 +559,22 @@ Where requests meet
      - outcome
    * - records of equal class and key
      - leave in any order among themselves
-   * - APB read in the access phase that ends at the ``pclk`` edge where a snapshot loads
+   * - APB read whose setup phase ends at the ``pclk`` edge where a snapshot loads
      - returns the value from before that edge
    * - two registers read one after the other
      - may come from different snapshots. The fields of one register always come from one
        snapshot
-   * - write of 1 to ``ERR`` at the edge where a snapshot with a changed count loads
+   * - write of 1 to ``ERR`` acting at the edge where ``ERR`` is set
      - ``ERR`` stays 1, set wins
+   * - write of 1 to ``ERR`` acting at the edge where a snapshot with a changed count loads
+     - ``ERR`` clears and is set again one ``pclk`` edge later
    * - injection request while the sequencer clears, or while no op reaches the level
      - acknowledged, and the level stays armed until the first op write there
-   * - two requests for one level before its next op write
+   * - two requests for one level, both armed before its next op write
      - one injection
+   * - request whose arm lands in the cycle of the op write that takes an earlier arm of
+       the same level
+     - that write injects, and the level stays armed for its next op write
    * - requests for two levels
      - each level injects at its own next op write
    * - ``INJECT`` write while a request is pending
@@ -561,8 +584,8 @@ Where requests meet
    * - both children of one level bad in one read
      - counted once, ``ADDRESS`` gives the left child
    * - core reset during a snapshot transfer
-     - the APB side loads either the snapshot from before the reset or none, never a mix,
-       then the first snapshot after the reset
+     - the APB side loads the snapshot from before the reset or none, then the first
+       snapshot after the reset (but see the limitation below)
    * - APB reset during a snapshot transfer
      - the core waits for the acknowledge, and the APB side loads a whole snapshot after
        its reset
@@ -579,6 +602,17 @@ Where requests meet
    * - first ``s_axis`` record after ``rst_n``
      - accepted when ``s_axis_tready`` rises after the clear, and starts a new stream
 
+Limitation
+----------
+
+A core reset asserted within the setup window of the ``clk`` edge at which the core loads
+its snapshot holding register, while the request toggle is 1, can leave that register
+partly loaded. The reset also returns the toggle to 0, which the APB side takes as a new
+request, so it may capture a word that mixes two snapshots. Simulation cannot show this,
+and the toggle handshake cannot remove it. The registers then show that word until the
+first snapshot after the reset replaces it, and a count that differs in it may set
+``ERR``.
+
 Test
 ====
 
@@ -586,5 +620,7 @@ In functional use ``test_mode`` and ``scan_en`` are 0. For scan, ``test_mode = 1
 every clock gate and passes ``rst_n`` and ``presetn`` straight to the flip-flops, and both
 clock ports carry the 25 MHz shift clock. With ``scan_en = 1`` each rising edge shifts
 every chain by one bit from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
-``clk`` flip-flops and chain 7 the ``pclk`` ones. The chain lengths come from the layout
-flow. The SRAM contents are not on any chain.
+``clk`` flip-flops and chain 7 the ``pclk`` ones. The layout flow stitches them, so their
+lengths follow the netlist. In the placed design of commit 238bb65 chains 0 to 5 hold
+1,144 flip-flops each, chain 6 holds 1,142 and chain 7 holds 180. The SRAM contents are
+not on any chain.

@@ -179,11 +179,12 @@ The heap pipeline
 Ops and slots
 -------------
 
-A ``phase`` bit toggles every core cycle after reset. Cycles with ``phase = 1`` are slots.
-Each slot carries at most one op (an input record or a flush record), or a bubble. Op n
-issued in slot t does its level-L step in cycle t + L, so op n+1 follows two cycles
-behind it at every level. Module L does all of its register updates in cycles of the
-parity of t + L, and derives that enable from ``phase`` and its own level number.
+A ``phase`` bit is 0 in the first cycle after core reset and toggles every cycle. Cycles
+with ``phase = 1`` are slots. Each slot carries at most one op (an input record or a flush
+record), or a bubble. Op n issued in slot t does its level-L step in cycle t + L, so op n+1
+follows two cycles behind it at every level. Module L derives its step cycles, those of
+the parity of t + L, from ``phase`` and its own level number (``phase ^ L[0]``). The
+registers that take the op from the level above load in the other cycles.
 
 The step
 --------
@@ -197,8 +198,13 @@ child not picked. Three comparisons run in parallel.
 * ``w = stop ? R : c`` is written at position i.
 * The order bit of i's pair becomes ``pos[0] ? less(w, s) : !less(w, s)``. We compute
   ``less(R, s)`` and ``less(c, s)`` in parallel and select, so the bit costs no extra
-  comparison depth. When w and s tie, either may count as the smaller, so the bit's
-  value then does not matter.
+  comparison depth.
+
+The bit names w as the smaller child only when w is strictly less than s. When the two
+tie, the bit points at s, the child that the step did not write. This is a rule, not a
+free choice. It decides where equal records and empty nodes settle during fill, and
+with that the addresses that parity errors report, which the testbench's planted heaps
+rely on.
 
 An active step writes w, updates the order bit and passes ``{R, other}`` down with
 ``act = act & !stop``. An inactive step writes nothing and passes ``act = 0``. ``opv``
@@ -209,7 +215,11 @@ level 0 has no order bit and no sibling, emits the leaving root when it is valid
 ranks against ``run_eff`` as described above.
 
 ``ORD[L][p] = 1`` means that node 2p+1 of level L is smaller than node 2p. There are 511
-order bits (levels 1 to 9), all cleared to 0.
+order bits (levels 1 to 9), all cleared to 0. A step's new bit goes first into a holding
+register and reaches the array at the end of the next cycle, which keeps the late compare
+result off the array's write decode. The lookahead that needs the new bit in the step's
+own cycle takes it through the bypass below, and the next lookup of that pair comes two
+cycles later, when the array already holds it.
 
 Lookahead of the position
 -------------------------
@@ -229,10 +239,14 @@ Reads one cycle ahead, and the one forward
 Module L reads both children of ``pos_n(L-1)`` (level-L nodes 2p and 2p+1) in cycle
 t + L - 2 into its read register, so op n's level-(L-1) step in cycle t + L - 1 starts
 from flip-flops and has the whole cycle. That read misses exactly one write, the winner
-of op n-1's level-L step at the end of that same cycle. In cycle t + L - 1 a forward mux
-replaces the child whose index equals the winner register's position, when the winner
-register is valid. This is the only data forward in the design, and flip-flop and SRAM
-levels use the same structure.
+of op n-1's level-L step at the end of that same cycle. Whether it does is known in that
+cycle, so the level decides the forward then. When op n-1's step is active and its pair
+(``pos_{n-1}(L) >> 1``) equals ``pos_n(L-1)``, the level sets a left or right hit flag
+(``hit_l_q``, ``hit_r_q``) as it loads the winner register. In cycle t + L - 1 the forward
+mux replaces the flagged child with the winner register, and no position compare stands
+between the read register and the step. The flags are cleared by reset and by the clear.
+This is the only data forward in the design, and flip-flop and SRAM levels use the same
+structure.
 
 Schedule
 --------
@@ -328,10 +342,15 @@ other 31 bits.
      - 2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - 0 to 511
 
-Port 0 reads the left child and takes every write. Port 1 reads the right child, and its
-chip select is high when it does not read. ``wmask0`` is tied to 1111. At
-``FLOP_LEVELS = 5`` level 5 becomes a fifth SRAM level with two more 256x32 macros, using
-words 0 to 31.
+In the level's read cycles both ports read, port 0 the left child and port 1 the right,
+whether or not an op is in flight. In its step cycles port 1 is deselected, and port 0
+writes when the step is active and is deselected (``csb0 = 1``) when it is not. During the
+clear port 0 writes every address below the level's size and port 1 is deselected.
+``wmask0`` is tied to 1111.
+
+``FLOP_LEVELS`` moves only level 5. Levels 1 to 4 are always flip-flops and levels 6 to 9
+always SRAM, so it must be 5 or 6. At 5, level 5 becomes a fifth SRAM level with two more
+256x32 macros, using words 0 to 31.
 
 Read and write edges
 --------------------
@@ -371,9 +390,8 @@ shows level L for op n.
      - latches op n+1's reads
      - captures op n+1's children at the end
 
-The write pins carry ``pos_q`` as address, w with its parity bits as data and
-``web0 = !act``. In the other cycles port 0 carries the left-child read address from
-module L-1's ``pos_d``.
+The write pins carry ``pos_q`` as address and w with its parity bits as data. In the
+other cycles port 0 carries the left-child read address from module L-1's ``pos_d``.
 
 Read data window
 ----------------
@@ -382,15 +400,16 @@ Read data is valid from the falling edge plus the macro's access time (0.34 to 0
 the typical view, 0.58 ns as we budget it at ss) until the next rising edge. The read
 register captures it at that rising edge, which leaves about 3.9 ns of slack against its
 budget and no designed hold margin at all. The macro's simulation model drives its outputs
-unknown one time unit after the rising edge, and its Liberty has no arc for the data drop, so static
-timing sees only the setup side. We close the hold side with a rule of our own.
+unknown one time unit after the rising edge, and its Liberty has no arc for the data drop,
+so static timing sees only the setup side. We close the hold side with a rule of our own.
 
 For every read register bit, at each corner and for both revisions::
 
     t_drop + d_min  >  s + ocv + t_hold + u_hold
 
 * ``t_drop`` is the earliest time after the macro's rising clock edge at which its read
-  data may change. We take it as zero, because the timing model gives none.
+  data may change. It is zero, because the kit's Liberty has only falling-edge arcs to
+  ``dout``. The check takes the smallest rising-edge arc instead where a model has one.
 * ``d_min`` is the minimum delay from the macro's data pin to the register's D pin.
 * ``s`` is the capture skew, the clock arrival at the read register minus the arrival at
   the macro clock pin of that port (``clk0`` for port 0 data, ``clk1`` for port 1),
@@ -402,11 +421,11 @@ For every read register bit, at each corner and for both revisions::
 
 The read registers are clocked no later than their macro's clock pin (``s <= 0``), and
 no more than 0.2 ns earlier, so the setup side keeps its margin. The read registers sit
-at the macro edge that carries their port's data (port 0 at the bottom edge, port 1 at
-the top) on the same clock branch as the macro. A script of the project checks the
-condition on the clocked layout (after clock tree synthesis, after routing and after the
-revision-B ECO) with its parasitics, and fails on any bit that misses it. ``make
-signoff`` runs it.
+at the macro edge that carries their port's data, on the same clock branch as the macro.
+``scripts/check_read_race.tcl`` checks the condition and the skew window on the clocked
+layout (after clock tree synthesis, after routing and after the revision-B ECO) with its
+parasitics, and fails on any bit that misses either. It can run once the clock tree is
+built.
 
 Parity and injection
 --------------------
@@ -415,13 +434,17 @@ Parity is checked on every read that belongs to an issued op, on both children a
 halves, after the forward mux. The winner register carries the parity bits exactly as
 written, so an injected error is seen even when the next op reads the word through the
 forward. Each level reports at most one error per cycle, with the address of the first bad
-child (left first). What the registers show is in the interface description.
+child (left first). The report (``par_err``, ``par_addr``) is registered, so it appears
+one cycle after the check, and the register block registers it once more before it
+counts. What the registers show is in the interface description.
 
 An injection arms one SRAM level. Its next op write (never a clear write) inverts macro
-A's parity bit, and the level then drops the arm. Each macro input is driven by a
-buffer of its own placed at the pin, because the macros' Liberty sets a 0.04 ns transition
-limit on address and mask pins that no kit cell meets at ss. The SDC holds those pins to
-0.2 ns, and the sign-off configuration lists them with that reason.
+A's parity bit, and the level then drops the arm. The macro wrappers put a buffer of
+their own at each macro input, because the macros' Liberty sets a 0.04 ns transition
+limit on address and mask pins that no kit cell meets at ss. The flow's copy of that
+Liberty holds those pins to 0.2 ns instead, ``scripts/check_sram_slew.tcl`` checks
+0.2 ns at every macro input but the clocks at ss on the final layout, and the sign-off
+configuration lists the pins with that reason.
 
 Flip-flop levels
 ================
@@ -432,7 +455,8 @@ one AND-OR level instead of a mux tree. Level 4's read over level 5 (16 pairs of
 is the widest. Each node register has its own ``srg_clock_gate`` (a wrapper on
 ``sky130_fd_sc_hd__sdlclkp_1``), enabled by its write decode or by the clear, and opened
 by ``test_mode``. The read registers, forward and step logic are the same as in the SRAM
-levels, and a flop level reports no parity.
+levels, and a flop level reports no parity. The root register of level 0 has a plain
+enable instead of a clock gate. It is reset, and the clear loads it with empty-low.
 
 Sequencer
 =========
@@ -449,8 +473,8 @@ Sequencer
    * - CLEAR
      - nothing. Every SRAM word is written empty-low with good parity through port 0 at
        ``clr_addr`` 0 to 511 (a level writes only addresses below its size), every flop
-       node is loaded with empty-low, every order bit with 0, the winner registers are
-       invalidated and the root is empty-low
+       node is loaded with empty-low, every order bit with 0, pending order-bit updates
+       and forward hit flags are dropped and the root is empty-low
      - 512 cycles have passed
    * - RUN
      - the head record of the ingress buffer, when present and credit allows
@@ -460,11 +484,15 @@ Sequencer
      - the last flush op is issued
    * - DRAIN
      - nothing
-     - the last flush op has done its level-9 step, 9 cycles after its slot
+     - 10 cycles have passed, from the last flush slot s to s + 9, the cycle of that op's
+       level-9 step
 
-Core reset enters CLEAR. A new stream is taken only in RUN, so the gap between the TLAST
-handshake of one stream and the first record of the next is at least 2,046 cycles of
-flush, 9 of drain and 512 of clear.
+Core reset enters CLEAR in the first cycle after the reset, so ``clr`` is 1 for exactly 512
+cycles. After a flush CLEAR starts at s + 10. ``s_axis_tready`` rises at the end of the
+first RUN cycle. A new stream is taken only in RUN, so the first handshake of the next
+stream comes at least 2,571 cycles after the TLAST handshake. That is the take cycle of
+the TLAST record, 2,046 cycles of flush (1,023 ops, one every two cycles), 10 of drain,
+512 of clear, the first RUN cycle and the handshake cycle.
 
 The heap itself never stalls. The credit counter guards the egress FIFO instead. It
 starts at 4 (the FIFO depth), drops by one for every issued op, and gains one at each slot
@@ -522,11 +550,19 @@ asynchronous. There are no negative-edge flip-flops.
 are part of the interface description. The SRAM contents are not reset. The clear that
 follows every core reset writes them.
 
-Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the
-``pclk`` ones, and placement stitches them. The RTL carries the ports (``test_mode``,
-``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) with ``scan_out`` tied low. With
-``test_mode = 1`` every clock gate is open and both reset synchronizers are bypassed, so
-the reset pins reach the flip-flops directly. In shift mode both clock ports carry the
+Full scan uses eight chains. The RTL carries the ports (``test_mode``, ``scan_en``,
+``scan_in[7:0]``, ``scan_out[7:0]``) with ``scan_out`` tied low. The flow swaps every
+flip-flop for its scan twin after the floorplan and stitches the chains by location after
+global placement (``flow/scan_stitch.tcl``). The ``clk`` flip-flops are cut into seven
+bands of equal count from south to north, chains 0 to 6, each threaded through 40 um
+columns from west to east. Chain 7 holds the ``pclk`` flip-flops. No chain ends on the
+first stage of a synchronizer, whose output would then reach a port. ``scan_en`` reaches
+the flip-flops through a tree of its own, at most 16 loads on a net. The placed design of
+commit 238bb65 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on chain 6 and 180 on
+chain 7.
+
+With ``test_mode = 1`` every clock gate is open and both reset synchronizers are bypassed,
+so the reset pins reach the flip-flops directly. In shift mode both clock ports carry the
 40 ns shift clock and ``scan_en`` is a timed input.
 
 Crossings
@@ -547,7 +583,7 @@ qualifies it.
    * - counters, parity count, level and address, state, ``fresh``
      - clk to pclk
      - holding register with a request toggle, acknowledged by a toggle back
-   * - injection request ``{enable, level}``
+   * - injection level, and the enable flag beside it
      - pclk to clk
      - held register with a request toggle, acknowledged by a toggle back
    * - ``rst_n``, ``presetn`` release
@@ -559,30 +595,45 @@ Snapshot
 
 The core loads its holding register whenever the synchronized acknowledge equals its
 request toggle, and then toggles the request. The holding register and the request toggle
-change only through that load. The request toggle resets to 0 with ``rst_n``, and the
-holding register has no reset and does not load while the core is in reset. The pclk side
-loads its shadow when the synchronized request differs from its acknowledge toggle, and
-sets the acknowledge equal to the request in the same edge. ``fresh`` marks the first
-snapshot after a core reset.
+change only through that load. For 4 cycles after a core reset the core loads nothing.
+The request toggle resets to 0 with ``rst_n``, and the holding register has no reset and
+does not load while the core is in reset. The pclk side loads its shadow when the
+synchronized request differs from its acknowledge toggle, and sets the acknowledge equal
+to the request in the same edge. ``fresh`` marks the first snapshot after a core reset.
 
-The parity sticky bit is set in pclk when a loaded snapshot's error count differs from
-the previous shadow's, except on the first load after ``presetn`` and on a snapshot with
-``fresh = 1``. This is why clearing the status can never erase an unreported error. The
-count itself crosses, not an error pulse, and a clear that meets a count change loses to
-it. No op reads a macro during the 512-cycle clear, so no error can arise between a core
-reset and its fresh snapshot.
+The event pulses (records in and out, run ends) and the levels' parity reports are
+registered once more in the core before they count. One round trip of the handshake takes
+at most 4 ``pclk`` plus 4 ``clk`` cycles, so a counted event reaches the shadow within two
+round trips. The interface description gives the resulting bounds.
+
+The parity sticky bit ``ERR`` is set one ``pclk`` edge after a load whose error count
+differs from the previous shadow's, except on the first load after ``presetn`` and on a
+snapshot with ``fresh = 1``. Only pclk registers feed that compare, so the held word
+reaches nothing but the shadow. This is why clearing the status cannot erase an unreported
+error. The count itself crosses, not an error pulse, and a clear in the edge that sets the
+bit loses to it. No op reads a macro during the 512-cycle clear, so no error can arise
+between a core reset and its fresh snapshot.
+
+A core reset asserted just at the ``clk`` edge where the core loads the holding register,
+while the request toggle is 1, can leave part of the word loaded. The reset also returns
+the toggle to 0, which the pclk side takes as a new request, so it may load that mixed
+word. The toggle scheme cannot exclude this and simulation cannot show it. The interface
+description states it as a limitation.
 
 Injection request
 -----------------
 
-An APB write loads the held register ``{enable = 1, level}`` and toggles the pclk request.
-The core detects the synchronized toggle change, samples the held register, arms that
-level when ``enable = 1``, and sets its acknowledge toggle equal. ``presetn`` resets the
-pclk toggle and ``enable``, so a toggle change caused by ``presetn`` alone is acknowledged
-without an injection. For four cycles after a core reset the core copies the synchronized
-request toggle into its acknowledge without arming, so a request pending at the reset is
-acknowledged and dropped whatever the toggle values were. Core reset also clears every
-arm.
+An accepted APB request loads the level into the held register, sets the pclk flag
+``inject_enable`` and toggles the pclk request. The core detects the synchronized toggle
+change, sets its acknowledge toggle equal and registers the level and the flag in the
+same edge. One cycle later it arms that level when the flag is 1. When a new arm lands in
+the cycle in which the level's op write takes the previous one, the level stays armed for
+its next write. Only ``presetn`` clears ``inject_enable``, and it also resets the pclk
+toggle, so a toggle change caused by ``presetn`` alone is acknowledged without an
+injection. For four cycles after a core reset
+the core copies the synchronized request toggle into its acknowledge without arming, so a
+request pending at the reset is acknowledged and dropped whatever the toggle values were.
+Core reset also clears every arm.
 
 Sizes and margins
 =================
@@ -601,12 +652,18 @@ Outline
 -------
 
 The outline is a rectangle of 1.6:1 with its long edges north and south. Standard cells
-(scan flip-flops and tap cells included) and macros fill 45% of the core. A first count
-gives about 8,200 flip-flops, which as ``sdfxtp_1`` (26.3 um2) take 0.22 mm2, and 20,000
-to 25,000 other cells at about 6 um2, so about 0.35 mm2 of cells. The core area is then
-(0.35 + 1.71) / 0.45 = 4.59 mm2, or 2,709 x 1,693 um. The exact figure comes from the
-first synthesized netlist with scan flip-flops and taps, and the outline is fixed from it
-at RTL freeze. The die adds the layout flow's core margin on each side.
+(scan flip-flops and tap cells included) and macros fill 45% of the core. Before synthesis
+we counted about 8,200 flip-flops, which as ``sdfxtp_1`` (26.3 um2) take 0.22 mm2, and
+20,000 to 25,000 other cells at about 6 um2, so about 0.35 mm2 of cells. The core area was
+then (0.35 + 1.71) / 0.45 = 4.59 mm2, or 2,709 x 1,693 um.
+
+``flow/size_outline.tcl`` replaced the estimate with the first full netlist, which has
+26,593 cells and 8,157 flip-flops, 0.340 mm2 with every flip-flop counted at its scan
+twin's area. Taps take 1.64% of the rows outside the macros, about 0.049 mm2, and the
+script's header gives the formula. Its result, fixed in ``flow/outline.mk``, is a core of
+2,740.68 x 1,702.72 um inside a die of 2,760.92 x 1,724.48 um (1.601:1). The die adds
+10.12 um on the east and west and 10.88 um on the north and south. The placed design of commit
+238bb65 fills 45.1% of the core at the floorplan and 45.7% after placement.
 
 .. list-table::
    :header-rows: 1
@@ -624,13 +681,15 @@ at RTL freeze. The die adds the layout flow's core margin on each side.
      - 0.30
      - 2.09
      - 2,918 x 1,824
-   * - first synthesized netlist with scan flip-flops and taps
-     - to be measured
+   * - first full netlist, with scan flip-flops and taps
+     - 0.34 + 0.05 taps
      - 1.71
-     - to be measured
+     - 2,740.68 x 1,702.72
 
-The requirements estimate 36,000 cells, above our count. The first synthesis decides
-``FLOP_LEVELS`` and replaces the estimate.
+Synthesis, run with 3.4 ns of extra ``clk`` setup margin, now gives 26,474 cells and 8,186
+registers at ``FLOP_LEVELS = 6``, and 23,190 cells and 6,181 registers at 5. We keep
+``FLOP_LEVELS`` at 6. It needs no fifth macro pair, and it comes nearer the planned 36,000
+cells once scan, the clock tree and repair are added.
 
 Timing budgets
 --------------
@@ -641,9 +700,13 @@ budget is the period less the setup uncertainty and a capture margin. At a flip-
 margin is 1.0 ns (0.48 ns setup and 0.52 ns for skew and OCV on the clock paths). At a
 macro address pin it is 0.5 ns (0.11 ns setup with the derate and 0.39 ns for skew),
 smaller because the launching order bits and lookahead sit beside the macros on the same
-clock branch. The estimates come from the ss Liberty's cell delays and are replaced by
-placed timing. Those that involve the macros rest on the typical-only SRAM model and are
-estimates in any case.
+clock branch. The estimates come from the ss Liberty's cell delays. Those that involve the
+macros rest on the typical-only SRAM model and are estimates in any case.
+
+Synthesis times ``clk`` with 3.4 ns of extra setup margin, because with the bare period it
+builds the 34-bit compares as ripple chains that placement cannot hold. The placed design
+of commit 238bb65 then meets every path of the flow constraints at ss with a worst slack
+of +1.59 ns, before the clock tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -704,17 +767,25 @@ is local to the APB block in the south-west corner.
 Power grid and IR drop
 ----------------------
 
-The grid has met1 rails, met4 vertical stripes and met5 horizontal straps on a pitch that
-matches the chip's straps. The block's supply pins are those met5 straps, which the chip's
-straps continue. Over each macro, met5 straps join its met4 ring, so the macros'
-``vccd1`` and ``vssd1`` are on the same nets as ``VPWR`` and ``VGND``. Signals and clocks
-stay on met1 to met4.
+The grid (``flow/pdn.tcl``) has met1 rails along the rows, met4 vertical stripes and met5
+horizontal straps, the stripes and straps 1.6 um wide. The met4 stripes alternate ``VSS``
+and ``VDD`` every 27.2 um, the first 27.2 um inside the core's west edge. The met5 straps
+continue the chip's own. ``VSS`` and ``VDD`` alternate every 13.6 um, so each net repeats
+every 27.2 um, and the first strap (``VSS``) is centered 24.48 um above the die's bottom
+edge. They run across the whole die from the west edge to the east edge and are the
+block's supply pins. The macros keep their met4 ring bars upright in every orientation
+that the floorplan uses, and the met5 straps land on them, so the macros' ``vccd1`` and
+``vssd1`` are on ``VDD`` and ``VSS`` with the cells' ``VPWR`` and ``VGND``. Signals and
+clocks stay on met1 to met4.
 
-Every target holds at ss, 1.60 V, 100 C, so we analyze IR drop there. The limit is 2% per
-rail, 0.02 x 1.60 V = 32 mV on ``VPWR`` and 32 mV on ``VGND``. Each macro draws 8 mW at full
+Every target holds at ss, 1.60 V, 100 C, so IR drop is analyzed there (``ss_100C_1v60`` is
+the power corner of the sign-off configuration). The limit is 2% per rail,
+0.02 x 1.60 V = 32 mV on ``VDD`` and 32 mV on ``VSS``. Each macro draws 8 mW at full
 activity, 8 mW / 1.60 V = 5.0 mA, so the eight macros add 40 mA (50 mA at
 ``FLOP_LEVELS = 5``). The cell current comes from the workload run's activity. The 32 mV
-is this block's share, and the chip's own drop adds to it.
+is this block's share, and the chip's own drop adds to it. A first look on the globally
+routed layout of run a1fix, with a default activity and the straps fed only at their ends,
+gave 8.2 mV on ``VDD`` and 8.5 mV on ``VSS``.
 
 Floorplan
 =========
@@ -739,9 +810,33 @@ south-west corner below level 6, where the west-edge pins reach it past no macro
                                       south
 
 Every macro edge carries pins, so each macro keeps a channel of at least 60 um on all
-four sides, with rows and taps in it. Macros are oriented so that port 0 (write and left
-child, on the bottom edge with its control pins at the side) faces the logic that writes
-the level. With the estimated core of 2,709 x 1,693 um the placement fits as follows.
+four sides, with rows and taps in it, and the two macros of each side column are at least
+100 um apart. ``flow/macro_place.tcl`` places them. Each macro is oriented so that port 0
+(write and left child) faces the logic that writes it. The north row looks south into the
+core, and each column pair looks into the channel between its two macros, at whose inner
+mouth that level's step sits. Every orientation keeps the met4 supply bars upright.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - macro a
+     - macro b
+   * - 6
+     - MY, west column, upper
+     - R180, west column, lower
+   * - 7
+     - MY, north row, first from the west
+     - R0, north row, second
+   * - 8
+     - MY, north row, third
+     - R0, north row, fourth
+   * - 9
+     - R0, east column, upper
+     - MX, east column, lower
+
+With the core of 2,740.68 x 1,702.72 um the placement fits as follows.
 
 .. list-table::
    :header-rows: 1
@@ -752,26 +847,31 @@ the level. With the estimated core of 2,709 x 1,693 um the placement fits as fol
      - space (um)
    * - north row, four 256x32 macros
      - 5 x 60 + 4 x 479.78 = 2,219
-     - 2,709
+     - 2,741
    * - west column, north row over L6a and L6b
-     - 4 x 60 + 3 x 397.5 = 1,433
-     - 1,693
+     - 3 x 60 + 100 + 3 x 397.5 = 1,473
+     - 1,703
    * - east column, north row over L9a and L9b
-     - 4 x 60 + 397.5 + 2 x 416.54 = 1,471
-     - 1,693
+     - 3 x 60 + 100 + 397.5 + 2 x 416.54 = 1,511
+     - 1,703
    * - across the middle, L6 and L9
      - 4 x 60 + 479.78 + 683.1 = 1,403
-     - 2,709
+     - 2,741
 
-This leaves about 1.3 mm between the side columns for levels 0 to 5 and 220 to 260 um below
-the side columns for the APB block and the stream logic. At ``FLOP_LEVELS = 5`` the floorplan
-is redone with level 5's pair at the start of the U.
+This leaves about 1.3 mm between the side columns for levels 0 to 5, and below the side
+columns about 275 um under level 6 and 240 um under level 9 for the APB block and the
+stream logic. The APB registers and their reset synchronizer are held in a region under
+the lower level-6 macro. At ``FLOP_LEVELS = 5`` the floorplan would be redone with level
+5's pair at the start of the U.
 
-The streams' pins sit on the south edge, the input in the west half and the output in the
-east half, with ``clk`` and ``rst_n`` between them. APB, ``pclk``, ``presetn``, ``irq`` and
-the scan ports sit on the south half of the west edge. That puts 67 pins in each half of
-the south edge (about 20 um apart) and 102 on the south half of the west edge (about 8 um
-apart), 238 in all. The integration notes list them.
+The streams' pins sit on the south edge on met2, the input in the west half and the output
+in the east half, with ``clk`` and ``rst_n`` within 15 um of the middle. APB, ``pclk``,
+``presetn``, ``irq`` and the scan ports sit on met3 on the south half of the west edge.
+``flow/io.tcl`` gives those regions, and the pin placer puts each pin inside its region
+near the logic that it serves. In the placed design the input stream spreads across the
+west half, about 20 um apart, while the output stream gathers within 75 um east of the
+middle, next to the egress. The 102 west-edge pins are about 8 um apart, and there are 238
+in all. The integration notes list them.
 
 Revision B
 ==========
