@@ -1,20 +1,24 @@
-# Nacrite-SRG: synthesis, placement, equivalence and sign-off runs, all built into build/
+# Nacrite-SRG: synthesis, layout, equivalence and sign-off runs, all built into build/
 
 BUILD := build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_CONFIG ?= flow/config.mk
-FLOW_FILES := $(filter-out $(FLOW_CONFIG),$(wildcard $(dir $(FLOW_CONFIG))*))
+LAYOUT_FILES := $(addprefix flow/,layout.mk padding.tcl clock_trunk.tcl read_clock.tcl read_skew.tcl cts.tcl global_route.tcl \
+    after_global_route.tcl)
+FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES),$(wildcard $(dir $(FLOW_CONFIG))*))
 FLOW_SDC := constraints/srg_flow.sdc
 FLOW_WORK := $(BUILD)/pnr
 PLACE_DIR := $(BUILD)/place
 EQ_DIR := $(BUILD)/eqcheck
+FINAL_DIR := $(BUILD)/final
+CHECK_DIR := $(BUILD)/checks
 SIGNOFF_CONFIG := signoff/srg.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks eqcheck early bench fourstate ci signoff clean
+.PHONY: all synth place placed-checks route final images checks eqcheck early bench fourstate ci signoff clean
 
 all: ci
 
@@ -23,6 +27,52 @@ synth: $(SYNTH_DIR)/srg.v
 place: $(PLACE_DIR)/srg.def
 
 placed-checks: $(PLACE_DIR)/checked
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg.gds
+
+# Final layout: the DEF as written by the flow, and its GDS with every pin shape drawn on the metal as well, so that
+# the chip's wires reach them
+$(FINAL_DIR)/srg.def: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/srg.gds: $(FLOW_RESULTS)/6_final.gds flow/pin_shapes.py
+	mkdir -p $(FINAL_DIR)
+	klayout -b -rd input=$< -rd output=$@ -r flow/pin_shapes.py
+
+# Pictures of the final layout and of its clock trees
+images: $(FINAL_DIR)/srg.def
+	DEF=$< LEFS="$(LAYOUT_LEFS)" LAYOUT_IMAGE=$(FINAL_DIR)/srg_layout.png CLOCK_IMAGE=$(FINAL_DIR)/srg_clock.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/images.tcl
+
+# Parasitics of the final layout at each corner for the project's own checks, from the kit's extraction rules:
+# maximum at ss, nominal at tt, minimum at ff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_WORK)/sram_views/*.lef)
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(findstring ss_,$*),max,$(if $(findstring tt_,$*),nom,min)).calibre
+
+$(FINAL_DIR)/srg_%.spef: $(FINAL_DIR)/srg.def scripts/extract.tcl
+	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< RULES=$(RCX_RULES) SPEF=$@ \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl > $(FINAL_DIR)/extract_$*.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/extract_$*.log; exit 1; }
+
+# The project's own checks of the final layout; every one runs, and any failure fails the target
+CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DIR)/srg.def FINAL_SPEF_DIR=$(FINAL_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
+CHECKS := insertion clock_slew:func clock_slew:shift sram_slew read_race hold_buffers pins
+
+checks: $(FINAL_DIR)/srg.def $(foreach corner,$(CORNERS),$(FINAL_DIR)/srg_$(corner).spef)
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	for check in $(CHECKS); do \
+	    script=$${check%%:*}; mode=$${check#*:}; log=$(CHECK_DIR)/$$(echo $$check | tr : _).log; \
+	    if $(CHECK_ENV) CHECK_MODE=$$mode HOLD_UNCERTAINTY=0.04 \
+	        openroad -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1; \
+	    then echo "pass $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	    grep -h "^FIGURE\|^FAIL" $$log | head -20; \
+	done; \
+	test $$failed -eq 0
 
 eqcheck: $(EQ_DIR)/pass
 
@@ -45,9 +95,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	@echo "make signoff: the flow ends at global placement so far, so there is no layout to sign off" >&2
-	@exit 1
+# Sign-off of the final layout and the project's own checks; both run, and either failing fails the target
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,114 @@
+# SRAM clock pins against their read registers
+#
+# Each macro clock pin must see the edge after the port's read registers, but no
+# more than 0.2 ns after them, at every corner. The pin hangs behind a buffer of
+# its own and the registers below theirs, and we try every pair of cells from the
+# two lists below for these buffers. We keep the pair whose skews lie inside the
+# window from -0.14 to -0.01 ns (registers first), and nearest its middle. The
+# window sits high because the routed layout, extracted and timed as sign-off
+# does, puts the pins 0.02 to 0.07 ns later against their registers at ss than
+# the global routes do here.
+
+set ::pin_cells {
+  clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16
+  clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2
+  clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2
+}
+set ::read_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2}
+set ::skew_low -0.14
+set ::skew_high -0.01
+
+proc rising_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 921 "No rising clk edge reaches [get_full_name $pin]."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Register arrival less pin arrival, for the earliest and the latest register, at each corner
+proc read_skews {registers macro_pin} {
+  set skews {}
+  foreach scene [sta::scenes] {
+    set pin_time [rising_arrival $macro_pin [$scene name]]
+    set times [lsort -real [lmap register $registers {rising_arrival $register [$scene name]}]]
+    lappend skews [expr {[lindex $times 0] - $pin_time}] [expr {[lindex $times end] - $pin_time}]
+  }
+  return $skews
+}
+
+# Distance outside the window first, then from its middle
+proc skew_cost {skews} {
+  set middle [expr {($::skew_low + $::skew_high) / 2.0}]
+  set outside 0.0
+  set spread 0.0
+  foreach skew $skews {
+    set outside [expr {max($outside, $::skew_low - $skew, $skew - $::skew_high)}]
+    set spread [expr {max($spread, abs($skew - $middle))}]
+  }
+  return [expr {100.0 * $outside + $spread}]
+}
+
+proc swap_cell {inst cell} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+  $inst setDoNotTouch 1
+}
+
+# Best pair of cells for one port, kept in the design; returns {cost pin_cell read_cell skews}
+proc align_read_port {key macro_pin} {
+  set block [ord::get_db_block]
+  set pin_buffer [$block findInst clk_macro_$key]
+  set read_buffer [$block findInst clk_read_$key]
+  set registers [get_fanout -from [get_nets clk_read_${key}_net] -endpoints_only]
+  set best {}
+  foreach read_cell $::read_cells {
+    swap_cell $read_buffer $read_cell
+    foreach pin_cell $::pin_cells {
+      swap_cell $pin_buffer $pin_cell
+      set skews [read_skews $registers $macro_pin]
+      set cost [skew_cost $skews]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $pin_cell $read_cell $skews]
+      }
+    }
+  }
+  lassign $best cost pin_cell read_cell skews
+  swap_cell $pin_buffer $pin_cell
+  swap_cell $read_buffer $read_cell
+
+  set text [join [lmap skew $skews {format %+.3f $skew}] " "]
+  set choice "[get_full_name $macro_pin] behind $pin_cell, registers behind $read_cell"
+  if {$cost >= 1.0} {
+    utl::warn FLW 922 "$choice: read register skews $text ns leave the window."
+  } else {
+    utl::info FLW 923 "$choice: read register skews $text ns."
+  }
+  return $best
+}
+
+# Every port of every macro
+proc align_read_clocks {} {
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    regexp {u_level([0-9]).*u_mem_([ab])} [$macro getName] -> level half
+    foreach port {0 1} {
+      align_read_port $level$half$port [get_pins [$macro getName]/clk$port]
+    }
+  }
+}
+
+# A point just outside the macro edge that carries a pin, in database units
+proc beside_pin {macro iterm distance} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  set offset [expr {round($distance * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set edges [list \
+    [list [expr {abs($x - [$box xMin])}] [expr {$x - $offset}] $y] \
+    [list [expr {abs($x - [$box xMax])}] [expr {$x + $offset}] $y] \
+    [list [expr {abs($y - [$box yMin])}] $x [expr {$y - $offset}]] \
+    [list [expr {abs($y - [$box yMax])}] $x [expr {$y + $offset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
