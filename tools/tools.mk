@@ -33,6 +33,14 @@ $(PLACE_DIR)/srg.def: $(SYNTH_DIR)/srg.v $(FLOW_CONFIG) $(FLOW_FILES) $(SDC_FILE
 	cp $(FLOW_RESULTS)/3_place.odb.v $(PLACE_DIR)/srg.v
 	cp $(FLOW_RESULTS)/3_place.odb.def $(PLACE_DIR)/srg.def
 
+# Layout from the placement on, by the stock flow on laypnr: clock tree and routing, then the final report, which
+# writes the DEF, and the merged GDS. The do- targets run each stage again from the one before.
+$(FLOW_RESULTS)/5_route.odb: $(PLACE_DIR)/srg.def $(LAYOUT_FILES) $(SDC_FILES)
+	$(ORFS) do-cts do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 # Equivalence of the placed netlist with the RTL, in scan's functional setting. eqcheck refuses paths through a
 # link and inputs in its working folder, so it runs in the real folder behind build/, with its inputs in in/.
 $(EQ_DIR)/pass: $(PLACE_DIR)/srg.def $(RTL_FILES) tools/eqcheck/srg.job tools/eqcheck/drop_scan_out.tcl
