@@ -443,7 +443,8 @@ change together, at one ``pclk`` edge. A new snapshot is loaded at least every 4
 plus 4 ``clk`` cycles (131.2 ns at the nominal clocks). A stream handshake shows in the
 counters within 8 ``pclk`` plus 5 ``clk`` cycles (224.0 ns) of its ``clk`` edge, and a
 parity error in ``COUNT``, ``LEVEL`` and ``ADDRESS`` within 8 ``pclk`` plus 6 ``clk``
-cycles (236.8 ns) of the end of the cycle whose read finds it. ``RECORDS_IN`` therefore
+cycles (236.8 ns) of the end of the cycle in which the level checks the word, which is one
+cycle after its read. ``RECORDS_IN`` therefore
 equals the number of accepted records once the input has been idle for that long, and
 likewise for the other counters.
 
@@ -490,8 +491,8 @@ The APB side keeps running and keeps ``CTRL``, ``ERR`` and the injection level. 
 posts no snapshot in its first 4 cycles out of reset. The snapshot registers keep their
 last values until the first snapshot after the reset arrives, which carries zero
 counters, count, level and address, ``PHASE = 0``, and never sets ``ERR``. A parity error
-found by a read that ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n``
-falls may not reach the APB side.
+checked in a cycle that ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n``
+falls may not reach the APB side (the check comes one cycle after the read).
 
 An injection that is pending or armed at a core reset is acknowledged and dropped. A
 request written while ``rst_n`` is low is dropped as well, and one written 8 or more
