@@ -84,6 +84,9 @@ bench:
 
 fourstate: $(BUILD)/fourstate/pass
 
+.PHONY: scan
+scan: $(BUILD)/scan/pass
+
 # Landing checks; each step is tried and the last line counts them
 CI_STEPS := bench fourstate place placed-checks eqcheck early
 ci:
