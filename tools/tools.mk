@@ -80,3 +80,23 @@ $(BUILD)/fourstate/pass: tools/fourstate.sh tb/srg_fourstate_tb.sv design.json $
 	rm -f $@
 	FOURSTATE_DIR=$(abspath $(BUILD)/fourstate) bash tools/fourstate.sh
 	touch $@
+
+# Scan shift through every chain of the placed netlist, with the kit's cell and SRAM models. The chain lengths
+# are those that the placement log reports for the stitching.
+SCAN_NETLIST ?= $(PLACE_DIR)/srg.v
+SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/sky130hd/srg/base/3_3_place_gp.log
+
+$(BUILD)/scan/pass: $(PLACE_DIR)/srg.def scripts/scan_shift.tcl tb/srg_scan_tb.sv
+	rm -rf $(BUILD)/scan
+	mkdir -p $(BUILD)/scan
+	traced=0; tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(BUILD)/scan/chains.f || traced=1; \
+	simulated=0; poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --threads 4 --seed 1 \
+	    $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	    $(KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	    $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	    $(SCAN_NETLIST) tb/srg_scan_tb.sv --top srg_scan_tb -f $(BUILD)/scan/chains.f \
+	    > $(BUILD)/scan/sim.log 2>&1 || simulated=1; \
+	grep -h "^SCAN" $(BUILD)/scan/sim.log; \
+	test $$traced -eq 0 && test $$simulated -eq 0 && grep -q "^SCAN PASS" $(BUILD)/scan/sim.log \
+	    || { echo "scan shift failed, log in $(BUILD)/scan/sim.log"; exit 1; }
+	touch $@
