@@ -88,7 +88,7 @@ fourstate: $(BUILD)/fourstate/pass
 scan: $(BUILD)/scan/pass
 
 # Landing checks; each step is tried and the last line counts them
-CI_STEPS := bench fourstate place placed-checks eqcheck early
+CI_STEPS := bench fourstate place placed-checks scan eqcheck early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

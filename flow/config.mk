@@ -67,3 +67,4 @@ $(SRAM_VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib $(FLOW_DIR)/sram_views.tcl
 outline: $(ADDITIONAL_LEFS)
 	NETLIST=$(SYNTH_NETLIST_FILES) OUTLINE=$(FLOW_DIR)/outline.mk \
 	  $(OPENROAD_EXE) -no_splash -exit $(FLOW_DIR)/size_outline.tcl
+-include $(FLOW_DIR)/layout.mk
