@@ -15,10 +15,11 @@ export SRG_FLOW_SDC = $(PROJECT_DIR)/constraints/srg_flow.sdc
 export LAYOUT_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Timing repair
-# Repair leaves the clock tree as built, so the SRAM clock pins keep the place that the tree hook gave them.
+# Repair leaves the clock tree as built, so the SRAM clock pins keep the place that the tree hook gave them. The
+# hold margin leaves room for the 60 ps of revision B and for what sign-off's extraction adds.
 export SKIP_LAST_GASP = 1
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
