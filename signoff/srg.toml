@@ -81,3 +81,8 @@ reason = "tdata[63:60] of the input stream are reserved and ignored"
 what = "unread_input"
 names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[22]", "pwdata[21]", "pwdata[20]", "pwdata[19]", "pwdata[18]", "pwdata[17]", "pwdata[16]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[12]", "pwdata[11]", "pwdata[10]", "pwdata[9]", "pwdata[8]", "pwdata[7]", "pwdata[6]", "pwdata[5]"]
 reason = "no register has a writable field above bit 4"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[63]", "m_axis_tdata[62]", "m_axis_tdata[61]", "m_axis_tdata[60]"]
+reason = "tdata[63:60] of the output stream are reserved and driven 0"
