@@ -328,8 +328,9 @@ while {[llength $sinks] > $fanout} {
   set next {}
   set index 0
   foreach group [split_groups $sinks $fanout] {
+    # A buffer and its net must not share a name, since netlist readers take both as one identifier
     set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     set buffer [odb::dbInst_create $block $master $name]
     set sum_x 0
     set sum_y 0

@@ -17,12 +17,14 @@ sdc = ["constraints/srg_func.sdc"]
 name = "shift"
 sdc = ["constraints/srg_shift.sdc"]
 
-# Kit SRAMs
+# Kit SRAMs, by the flow's copies of their LEF, which give the inputs an antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/sram_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
