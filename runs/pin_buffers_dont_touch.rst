@@ -4,7 +4,7 @@ Keeping the RTL's SRAM pin buffers
 The SRAM wrappers put a ``buf_2`` on every macro input. The floorplan's repair removes most of them, and the
 clock tree hook puts a new buffer beside each macro input pin, sized by the tool. We tried to keep the RTL's own
 buffers instead, with ``set_dont_touch`` on ``*u_pin_*`` before the floorplan (flow run in a scratch build from
-commit 7051ae1 plus that hook).
+commit 433acd2 plus that hook).
 
 The kept buffers could be neither resized nor moved by repair, and the placer left many of them far from their
 pins. The project's SRAM input check failed on 8 pins and the read-data race check on one port::
