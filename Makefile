@@ -14,11 +14,14 @@ PLACE_DIR := $(BUILD)/place
 EQ_DIR := $(BUILD)/eqcheck
 FINAL_DIR := $(BUILD)/final
 CHECK_DIR := $(BUILD)/checks
+HANDOFF_DIR := $(BUILD)/handoff/srg
+HANDOFF_WORK := $(BUILD)/handoff/work
+MODEL_SDC := $(HANDOFF_WORK)/srg_func_model.sdc
 SIGNOFF_CONFIG := signoff/srg.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks route final images checks eqcheck early bench fourstate ci signoff clean
+.PHONY: all synth place placed-checks route final images checks handoff eqcheck early bench fourstate ci signoff clean
 
 all: ci
 
@@ -73,6 +76,63 @@ checks: $(FINAL_DIR)/srg.def $(foreach corner,$(CORNERS),$(FINAL_DIR)/srg_$(corn
 	    grep -h "^FIGURE\|^FAIL" $$log | head -20; \
 	done; \
 	test $$failed -eq 0
+
+# Hand-off views of the final layout: copies of the GDS, parasitics and constraints, the abstract, netlist and
+# timing models that tools.mk writes, and the pin order. A view that is missing or fails its check fails the target.
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,README.rst srg.gds srg.lef srg.v srg_pins.txt srg_func.sdc srg_shift.sdc \
+    srg_common.sdc $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef))
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef)
+
+handoff: $(HANDOFF_WORK)/checked
+
+$(HANDOFF_DIR)/README.rst: doc/handoff.rst
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/srg.gds: $(FINAL_DIR)/srg.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/srg_%.spef: $(FINAL_DIR)/srg_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/srg_%.sdc: constraints/srg_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Constraints of the timing models: the functional mode's, with the shared file read in place and without
+# set_driving_cell, which the models would count into every arc from the clock ports
+$(MODEL_SDC): constraints/srg_func.sdc constraints/srg_common.sdc
+	mkdir -p $(@D)
+	sed -e '/^source constraints\/srg_common.sdc$$/{r constraints/srg_common.sdc' -e 'd;}' constraints/srg_func.sdc \
+	    | grep -v '^set_driving_cell' > $@
+	! grep -q '^source constraints\|set_driving_cell' $@
+
+$(HANDOFF_DIR)/srg_pins.txt: $(FINAL_DIR)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< PIN_ORDER=$@ openroad -no_splash -threads $(THREADS) -exit \
+	    scripts/write_pin_order.tcl > $(HANDOFF_WORK)/pin_order.log 2>&1 \
+	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/pin_order.log; exit 1; }
+
+HANDOFF_CHECKS := abstract:openroad timing_models:sta netlist:sta
+
+$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scripts/check_$(firstword $(subst :, ,$(check))).tcl)
+	@rm -f $@; mkdir -p $(HANDOFF_WORK); failed=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	    test -s $$view || { echo "FAIL $$view is missing"; failed=$$((failed + 1)); }; \
+	done; \
+	for check in $(HANDOFF_CHECKS); do \
+	    script=$${check%%:*}; tool=$${check#*:}; log=$(HANDOFF_WORK)/check_$$script.log; \
+	    if LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DIR)/srg.def ABSTRACT=$(HANDOFF_DIR)/srg.lef HANDOFF=$(HANDOFF_DIR) \
+	        WORK=$(HANDOFF_WORK) $$tool -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1 \
+	        && ! grep -m 5 -E '^Warning [0-9]+:' $$log; \
+	    then echo "pass $$script"; else echo "FAIL $$script, log in $$log"; failed=$$((failed + 1)); fi; \
+	    grep -h "^ok\|^FIGURE\|^FAIL" $$log | head -20; \
+	done; \
+	test $$failed -eq 0
+	touch $@
 
 eqcheck: $(EQ_DIR)/pass
 
