@@ -1,0 +1,16 @@
+name,figure,value
+srg,bench_latency_cycles,4
+srg,bench_throughput_mrps,39.062
+srg,cell_area_um2,387165
+srg,core_area_um2,4.66661e+06
+srg,die_area_um2,4.76115e+06
+srg,excepted_endpoints,19200
+srg,exceptions,10
+srg,hold_slack_ns,0.104956
+srg,max_delays_ns,72.8
+srg,period_ns,12.8
+srg,power_mw,129.919
+srg,setup_slack_ns,2.42501
+srg,synth_cells,26466
+srg,timed_endpoints,44348
+srg,wire_length_um,2.29391e+06
