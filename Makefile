@@ -163,6 +163,9 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory scan || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 clean:
