@@ -1,0 +1,91 @@
+# Nacrite-SRG
+
+Nacrite-SRG is the sorted-run generator of a flash storage controller. It takes key and row-ID records from an
+AXI4-Stream input and writes them out as sorted runs, by replacement selection over a pipelined binary min-heap of
+1,023 records. Levels 0 to 5 of the heap are flip-flops and levels 6 to 9 sit in eight sky130 SRAM macros. One
+record enters and one leaves every two cycles of the 78.125 MHz core clock (39.06 M records/s), and the runs
+average about twice the heap size on random input. The block is flat, in sky130hd, and goes to chip integration
+as one hard macro with an APB register port.
+
+![Routed layout of srg](doc/images/layout.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
+
+## Targets and results
+
+Revision A signs off: the whole sign-off run of commit 97ae5c6, from a clean checkout, ended in
+`SIGNOFF PASS srg: 29 passed`, and the project's own checks of that layout pass. Figures below come from that run
+(runs/signoff.csv, runs/first_signoff.rst) unless the source column says otherwise.
+
+| target (specification) | limit | measured | source |
+|---|---|---|---|
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.425 ns, TNS 0 | sign-off slack |
+| APB clock `pclk`, setup at ss | 20 ns | met (slack check passes) | sign-off slack |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.58 ns | sign-off slack |
+| hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.435 / +0.192 / +0.105 ns | sign-off slack |
+| throughput, workload run | 39.0 M records/s | 39.062 M records/s | bench `workload` |
+| latency, accepted record to released minimum | 5 cycles | 4 cycles | bench `workload` |
+| max transition, signal nets | 1.5 ns | met | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
+| SRAM input transition at ss (pins listed under `[[timing.macro_pin]]`) | 0.2 ns | 0.162 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race, every corner | margin > 0 | +0.063 ns (+0.043 ns at 60 ps) | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.57% | scripts/check_hold_buffers.tcl |
+| outline | 1.6:1, 45% at start | 2,760.92 x 1,724.48 um, 45.1% at the floorplan | flow/outline.mk, scripts/check_floorplan.tcl |
+| pins | streams south, APB and scan west | 238 pins on their edges | scripts/check_pins.tcl |
+| layers | signals on met1 to met4 | met1 to met4, grid on met5 | sign-off routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.08% (1.24 mV) | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| size | about 36,000 cells | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
+| coverage, mutants | 90%, 26/30 and 14/20 | 100% lines, 99.6% branches; 30/30, 18/20 | sign-off coverage, mutants |
+
+The IR figure feeds each rail over the whole length of its met5 straps, which are the block's supply pins and
+which the chip's straps continue (doc/integration.rst). Fed only at the two ends of every strap, an earlier
+layout dropped 8.5 mV (runs/scan_en_crossing.rst). The SRAMs have typical timing views only, so every figure on
+an SRAM path is an estimate with a 10% derate.
+
+## What is open
+
+- Revision B, the timing ECO for 60 ps hold uncertainty and a 1.0 ns transition limit, is not built yet.
+- Three mutants survive that no test of the specified behaviour can show; doc/design_review.rst gives the reasons.
+- The hand-off timing models carry no OCV derate and drop the reset ports' crossing bounds (doc/handoff.rst).
+- The densest 27 um square of flops is at 67% cell density, slightly above the 65% aimed at for the ECO's room.
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
+four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
+simulation, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design. It ends
+with a line `N passed, N failed`.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis into build/synth |
+| `make place` | floorplan, grid, scan and placement into build/pnr and build/place |
+| `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
+| `make checks` | the project's own checks of the final layout |
+| `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
+| `make signoff` | everything from a clean checkout, the whole sign-off run, the own checks and the hand-off |
+| `make images` | layout and clock tree pictures of the final layout |
+
+build/ is a plain folder or a link to a cache folder; nothing in it is committed.
+
+Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed off),
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 and the sky130A PDK in
+`$PDK_ROOT` with its SRAM macros. Synthesis, placement and routing, simulation and equivalence run on the tools
+listed in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
+
+## Repository
+
+| folder | content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/, model/, tests/ | testbench, reference model, generated cases and their generator |
+| constraints/ | SDC of the functional and scan shift modes, and the flow's own |
+| flow/ | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree, routing |
+| scripts/ | the project's checks and view writers |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | specification, interface, integration notes, design review, hand-off |
+| runs/ | run table (runs.csv), sign-off record (signoff.csv) and a record of each deciding run |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
