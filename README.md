@@ -45,6 +45,9 @@ which the chip's straps continue (doc/integration.rst). Fed only at the two ends
 layout dropped 8.5 mV (runs/scan_en_crossing.rst). The SRAMs have typical timing views only, so every figure on
 an SRAM path is an estimate with a 10% derate.
 
+The RTL is frozen at commit 97ae5c6 with the outline above (runs/rtl_freeze.rst). The block is flat, so there is
+no hierarchy to time across and no separate flat timing run: sign-off times the whole layout at once.
+
 ## What is open
 
 - Revision B, the timing ECO for 60 ps hold uncertainty and a 1.0 ns transition limit, is not built yet.
