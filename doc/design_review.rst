@@ -11,11 +11,14 @@ review, and its findings are added here.
 Findings
 ========
 
-The status is "tested, passes" when the named bench run or flow check passes on the
-current design, and "run pending" when its check exists but needs a layout stage that is
-not built yet. All twelve bench runs pass (39.062 M records/s, 4 cycles of latency), and so
-do coverage and mutants (30 of 30, and 17 of 20 at the first draw). Placed timing is from
-commit 238bb65, at ss with the flow constraints.
+The status is "tested, passes" when the named bench run or check passes on the current
+design, and "run pending" when its check exists but needs the revision-B layout, which is
+not built yet. Bench, coverage, mutant, timing and layout figures come from the whole
+sign-off run of commit 97ae5c6, which passed, and from the project's checks of the same
+layout. All twelve bench runs pass there (39.062 M records/s, 4 cycles of latency), on the
+RTL and in gate-level simulation of the synthesized and the final netlist, and they cover
+100% of the lines and 99.6% of the branches. The clear sweep of C2 was added to the bench
+after that run and passes on the RTL with three seeds.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +35,8 @@ commit 238bb65, at ss with the flow constraints.
        before the compare ends. Timing cannot see it.
      - serious
      - macros on ``clk``, reads one cycle ahead into read registers
-     - every bench run on the kit's SRAM model, ``workload`` the longest. Placed timing
-       of macro to read register
+     - every bench run on the kit's SRAM model, on the RTL and in sign-off gatesim on the
+       synthesized and final netlists. Routed timing of macro to read register
      - tested, passes
    * - R2
      - Descending keys. The first next-run record leaves while a smaller one enters, ranks
@@ -55,7 +58,7 @@ commit 238bb65, at ss with the flow constraints.
        child.
      - serious
      - lookahead two cycles early with a bypass of op n-1's update
-     - ``bypass`` (ops down one path, children alternating level by level). Placed timing
+     - ``bypass`` (ops down one path, children alternating level by level). Routed timing
        of compare to address
      - tested, passes
    * - R5
@@ -77,29 +80,32 @@ commit 238bb65, at ss with the flow constraints.
        level. A core reset re-armed a stale request.
      - moderate
      - toggle handshake from a held register, core reset drops the request
-     - ``parity``, ``core_reset``, ``reset_sweep``. Sign-off crossings check on the final
+     - ``parity``, ``core_reset``, ``reset_sweep``. Sign-off crossings on the final
        netlist
-     - bench tested, passes. Crossings run pending
+     - tested, passes
    * - R8
      - The half-cycle address path with the inverted macro clock came to 5.3 to 5.7 ns
        against 5.2 ns.
      - moderate
      - full-cycle paths, order bits beside the macros they address
-     - placed timing at ss at the macro address pins (worst slack +1.59 ns)
+     - routed timing at ss at the macro address pins (+2.425 ns, the worst path of the
+       block ends at one)
      - tested, passes
    * - R9
      - The macros' 0.04 ns slew limit on address and mask pins is below what any kit
        buffer gives at ss, on all 132 pins.
      - moderate
-     - buffer at each macro input held to 0.2 ns with a stated reason, ``wmask0`` tied
-     - ``scripts/check_sram_slew.tcl`` and sign-off electrical on the routed layout
-     - run pending
+     - a buffer beside each driven macro input, placed after the clock tree, held to
+       0.2 ns with a stated reason, ``wmask0`` tied
+     - ``scripts/check_sram_slew.tcl`` (0.162 ns at ss) and sign-off electrical on the
+       routed layout
+     - tested, passes
    * - R10
      - The level-4 read as a 16:1 mux tree took 4.8 ns, and with the compare 11.5 ns
        against 11.8 ns.
      - moderate
      - one-hot positions, read one cycle ahead into a read register
-     - placed timing at ss with scan flip-flops (worst slack +1.59 ns)
+     - routed timing at ss with scan flip-flops (worst slack +2.425 ns)
      - tested, passes
    * - R11
      - The outline came from the requirements' cell estimate, and ``FLOP_LEVELS = 5``
@@ -114,18 +120,19 @@ commit 238bb65, at ss with the flow constraints.
        A register clocked late against its macro captures unknown data, and timing cannot
        see it.
      - serious
-     - read registers clocked no later than their macro's clock pin, margin checked on
-       the clocked layout at every corner and revision
-     - ``scripts/check_read_race.tcl`` after the clock tree, after routing and after the
-       ECO
-     - run pending
+     - each port's read registers on a clock buffer of their own and the macro clock pin
+       behind another, with cells chosen so that the registers lead by 0.01 to 0.14 ns.
+       Margin checked on the routed layout at every corner
+     - ``scripts/check_read_race.tcl`` on the routed layout (+0.063 ns at ff with 40 ps,
+       +0.043 ns with 60 ps), and again after the ECO
+     - tested, passes. ECO run pending
    * - C2
      - Clearing the parity status could erase an error that had not been reported yet.
      - moderate
      - the error count crosses with level and address, ``ERR`` is set in ``pclk`` on a
        count change, and set wins over clear
-     - ``parity`` (``ERR`` set again by each error after a clear). The bench does not
-       force a clear into the setting edge
+     - ``parity`` (``ERR`` set again by each error after a clear, and a clear swept over
+       the edges around the snapshot of a further error, from ``ERR`` at 0 and at 1)
      - tested, passes
    * - C3
      - A core reset cancelled or replayed a pending injection depending on the toggle
@@ -140,8 +147,56 @@ commit 238bb65, at ss with the flow constraints.
      - IR drop was to be checked at 1.80 V while every target holds at 1.60 V.
      - moderate
      - analyze at ss, 1.60 V, with 5.0 mA per macro against 32 mV per rail
-     - sign-off ir with the power corner ``ss_100C_1v60``, on a routed layout
-     - run pending
+     - sign-off ir at ``ss_100C_1v60`` on the routed layout (1.24 mV, 0.08%, fed over the
+       met5 straps). An earlier layout fed only at the strap ends dropped 8.5 mV
+     - tested, passes
+
+Implementation changes
+======================
+
+Three changes were made in the implementation after the plan review. The forward hit is
+decided one cycle early and registered (``hit_l_q``, ``hit_r_q``), a new order bit reaches
+the array one cycle late from a holding register, and the parity reports are registered.
+Readers who had no part in them reviewed the three. They traced bubbles, early stops, the
+clear, core resets and injections read through the forward across the changes, at both
+values of ``FLOP_LEVELS``, cycle by cycle and with a shadow-model checker in simulation.
+They found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - finding
+     - outcome
+   * - The latency of the parity report could be read from the read or from the check.
+     - Fixed. It counts from the check cycle, one after the read.
+   * - Three clear terms are redundant: the ``~clr`` in the hit compare, the clear branch
+       of the hit flags and the ``~clr`` on the order bit holding register.
+     - Left in. They change no behavior.
+
+Mutants
+=======
+
+Sign-off draws its mutants at random. The run of commit 97ae5c6 caught all 30 of the
+general draw, with 2 more proved equivalent, and 18 of the 20 control mutants, against
+limits of 85% and 70%. The mutants below survive because no test of the specified
+behavior can show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no test can show it
+   * - ``rec_in_event`` in ``srg_apb_regs`` without reset
+     - ``s_axis_tready`` is low in reset, so the register loads 0 at the first ``clk``
+       edge of any reset and holds 0 when the reset ends, as its reset would.
+   * - ``clr_in_range`` of level 8 stuck at 1
+     - In the second half of the clear, level 8 rewrites words 0 to 255 with the all-zero
+       word that they already hold. Nothing reads during the clear.
+   * - first flop of the injection request synchronizer without reset (another draw)
+     - ``INJ_PENDING`` clears one cycle sooner after a core reset, inside the window that
+       the interface description allows.
 
 Bench runs
 ==========
@@ -172,10 +227,11 @@ the one place that names them.
        counters read during traffic
    * - ``parity``
      - injection at every SRAM level of a planted heap, two levels in one op and in one
-       cycle, clears, interrupt, a request during the clear, count wrap
+       cycle, clears, a clear swept around the snapshot of each further error, interrupt,
+       a request during the clear, count wrap
    * - ``registers``
-     - register map, reset values, error responses, a read in the first cycle after the
-       APB reset, ``INJ_PENDING`` during a core reset
+     - register map, reset values, error responses, a read that starts during the APB
+       reset and one in the first cycle after it, ``INJ_PENDING`` during a core reset
    * - ``core_reset``
      - core reset in fill, steady state, flush and clear, with requests before and during
        it

@@ -4,9 +4,13 @@ Nacrite-SRG integration notes
 
 ``srg`` is delivered as one hard macro in sky130hd, in two revisions. Revision A is for
 the current grade and revision B, a timing ECO of the same layout, for the
-extended-temperature stepping. Both have the same outline, pins, power pins and clock
-tree, so the chip can take either without a change to its floorplan. The ports and their
+extended-temperature stepping. The ECO keeps the outline, pins, power pins and clock tree,
+so the chip can take either without a change to its floorplan. The ports and their
 behavior are in the interface description.
+
+Revision A signs off. The whole sign-off run of commit 97ae5c6 passed, and so did the
+project's own checks of the same layout. Revision B is not built yet, so every figure
+below is revision A's.
 
 Pins
 ====
@@ -43,10 +47,10 @@ its region near the logic that it serves.
      - 102
      - met3
 
-The north and east edges carry no signal pins. In the placed design of commit 238bb65 the
-input stream's pins spread over x = 20 to 1,350 um, while the output stream's pins gather
-at x = 1,410 to 1,483 um, next to the egress. The exact positions are in the pin order
-file that comes with each revision, and they are the same in both.
+The north and east edges carry no signal pins. In the layout of commit 97ae5c6 the input
+stream's pins spread over x = 20 to 1,350 um, while the output stream's pins gather at
+x = 1,410 to 1,483 um, next to the egress. The exact positions are in the pin order file
+of the hand-off (``srg_pins.txt``).
 
 Drive, load and budgets
 =======================
@@ -89,10 +93,14 @@ Clocks
 ======
 
 The insertion delay of ``clk`` from its pin to every flip-flop and to all 16 macro clock
-pins is at most 3.5 ns at ss, 1.60 V, 100 C, which is where the chip's core tree is
-balanced. The block's own tree targets 3.2 ns. The Liberty views carry the real figure,
-and the chip should balance to it. ``pclk`` has a small tree of its own in the
-south-west corner. In shift mode both clock pins take the 25 MHz shift clock.
+pins must not exceed 3.5 ns at ss, 1.60 V, 100 C, which is where the chip's core tree is
+balanced. In the layout of commit 97ae5c6 it is 2.516 to 3.146 ns at ss. The mean arrival,
+from which the port budgets above count, is 2.62 ns at ss, 1.48 ns at tt and 1.01 ns at ff.
+The registers that the ports reach lie within 0.17 ns of it at ss, and sign-off gives a
+clock skew of 0.44 ns at ss. The timing models carry the shortest and longest clock tree
+path at ``clk`` and ``pclk``, and the chip should balance to them. ``pclk`` has a small
+tree of its own in the south-west corner, with a mean arrival of 0.77 ns at ss. In shift
+mode both clock pins take the 25 MHz shift clock.
 
 Power
 =====
@@ -104,8 +112,8 @@ edge to the east edge. ``VSS`` and ``VDD`` alternate every 13.6 um, so each net 
 every 27.2 um. The first strap (``VSS``) is centered 24.48 um above the die's bottom edge
 and the last (``VSS``) at 1,710.88 um, 63 ``VSS`` and 62 ``VDD`` straps in all. The chip
 places the block so that these straps fall on its own met5 straps, which then continue
-straight across it. Signals and clocks use met1 to met4, and the abstract blocks those
-layers over the whole outline.
+straight across it. Signals and clocks use met1 to met4, and the abstract blocks li1 and
+met1 to met4 over the whole outline.
 
 Static IR drop within the block must stay under 2% per rail at ss, 1.60 V, which is 32 mV
 on ``VDD`` and 32 mV on ``VSS``, with 8 mW (5.0 mA) per macro and the cells at the
@@ -113,97 +121,103 @@ activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60``. Th
 block's share. The drop in the chip's grid up to the straps adds to it, and the chip must
 keep its own part within what remains of the chip-level budget.
 
+Revision A drops 1.24 mV (0.08%) on ``VDD`` and 1.11 mV on ``VSS``, with each rail fed
+over the whole length of its straps, as it is when the chip's straps continue across the
+block. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
+of every strap and with a default activity, dropped 8.5 mV. Both figures are estimates,
+because the macros' current rests on the 8 mW per macro rather than on a power model.
+
 Deliverables
 ============
 
-Each revision is delivered as the following set, from the same checkout.
+``make handoff`` writes revision A's views from the final layout into
+``build/handoff/srg``, and checks each of them against that layout. The hand-off notes go
+with them as ``README.rst`` and give the files, what the timing models leave out and the
+checks. In short, the set holds the GDS with the SRAMs merged, the abstract LEF, timing
+models at ss, tt and ff, the routed netlist, SPEF at the three corners, the constraints of
+both modes and the pin order. ``make signoff`` builds everything from a clean checkout,
+runs the whole sign-off, the project's own checks and the scan shift and four-state
+simulations, and then writes the hand-off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - view
-     - content
-   * - GDS
-     - full layout, macros merged
-   * - abstract LEF
-     - outline, pins, met5 power straps, obstructions on met1 to met4
-   * - Liberty, ss and ff
-     - timing models at ss, 1.60 V, 100 C and ff, 1.95 V, -40 C, with the clock insertion
-   * - netlist
-     - routed Verilog netlist with the macros as instances
-   * - SPEF
-     - parasitics of the routed layout
-   * - SDC
-     - functional and shift mode constraints, as used for sign-off
-   * - pin order
-     - the pin positions written by the layout flow
-   * - ECO note (revision B)
-     - counts of the instances that the ECO added, resized and moved
-
-Both sets are to come from one ``make handoff`` run on a clean checkout. It will run
-synthesis and the layout flow of revision A to its routed database, apply the revision-B
-ECO to a copy of that database, extract both, write the abstract and timing views and
-merge the GDS, into ``build/handoff/srg`` and ``build/handoff/srg_revb``. ``make signoff``
-will run the same build and then the sign-off checks of both revisions. The committed
-flow reaches global placement so far, and neither rule is in place yet.
+Revision B's set, in ``build/handoff/srg_revb`` with the note that counts the instances the
+ECO added, resized and moved, will come from the same run once the ECO is built. It does
+not exist yet.
 
 Measured figures
 ================
 
-The figures below come from the layout flow and sign-off. The committed flow reaches
-global placement, so the placed figures are from commit 238bb65 and the rest are still to
-be measured.
+The figures are revision A's, from the whole sign-off run and the project's checks of
+commit 97ae5c6, at ss, 1.60 V, 100 C unless the figure says otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 14 26 20
 
    * - figure
      - limit
      - revision A
-     - revision B
+     - measured by
    * - die W x H (um)
      - 1.6:1
      - 2,760.92 x 1,724.48 (1.601:1)
-     - same as A
+     - layout flow
    * - core W x H (um)
      -
      - 2,740.68 x 1,702.72
-     - same as A
-   * - utilization at floorplan, after placement
-     - 45%
-     - 45.1%, 45.7%
-     - same as A
-   * - setup worst slack at ss after placement, no clock tree (ns)
-     - 0
-     - +1.59
+     - layout flow
+   * - utilization at floorplan, routed
+     - 45% at start
+     - 45.1%, 46.1%
+     - floorplan check, sign-off
+   * - cells, synthesized and placed (no tap or fill)
      -
-   * - ``clk`` insertion, max at ss (ns)
+     - 26,466, 32,484
+     - sign-off size, placement
+   * - ``clk`` setup worst slack (ns)
+     - 0
+     - +2.425, TNS 0
+     - sign-off slack
+   * - scan shift setup worst slack (ns)
+     - 0
+     - +13.58
+     - sign-off slack
+   * - hold worst slack at ss, tt, ff, 40 ps (ns)
+     - 0
+     - +0.435, +0.192, +0.105
+     - sign-off slack
+   * - ``clk`` insertion delay (ns)
      - 3.5
-     - to be measured
-     - same as A
-   * - ``clk`` insertion, min at ss (ns)
-     -
-     - to be measured
-     - same as A
-   * - setup WNS at ss (ns)
-     - 0
-     - to be measured
-     - to be measured
-   * - hold WNS at ff (ns)
-     - 0
-     - to be measured
-     - to be measured
-   * - IR drop, ``VDD`` / ``VSS`` (mV)
+     - 2.516 to 3.146
+     - ``scripts/check_insertion.tcl``
+   * - clock transition, every tree pin (ns)
+     - 0.75
+     - 0.417
+     - ``scripts/check_clock_slew.tcl``
+   * - SRAM input transition (ns)
+     - 0.2
+     - 0.162
+     - ``scripts/check_sram_slew.tcl``
+   * - SRAM read data race margin at 40 ps (ns)
+     - above 0
+     - +0.063 at ff
+     - ``scripts/check_read_race.tcl``
+   * - hold buffers, share of cell area
+     - 8%
+     - 0.57%
+     - ``scripts/check_hold_buffers.tcl``
+   * - static IR drop, ``VDD`` / ``VSS`` (mV)
      - 32 / 32
-     - to be measured
-     - to be measured
-   * - total power at ss, workload (mW)
+     - 1.24 / 1.11
+     - sign-off ir
+   * - total power, workload run (mW)
      -
-     - to be measured
-     - to be measured
+     - 129.9, estimate
+     - sign-off power
    * - scan chain lengths, chains 0 to 5, 6 and 7
      -
      - 1,144 each, 1,142, 180
-     - same as A
+     - layout flow
+   * - DRC markers, LVS, router violations
+     - clean
+     - 0, pass, 0
+     - sign-off drc, lvs, routing

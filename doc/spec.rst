@@ -419,13 +419,34 @@ For every read register bit, at each corner and for both revisions::
 * ``t_hold`` is the register's hold time and ``u_hold`` the hold uncertainty (40 ps, 60 ps
   in revision B).
 
-The read registers are clocked no later than their macro's clock pin (``s <= 0``), and
-no more than 0.2 ns earlier, so the setup side keeps its margin. The read registers sit
-at the macro edge that carries their port's data, on the same clock branch as the macro.
-``scripts/check_read_race.tcl`` checks the condition and the skew window on the clocked
-layout (after clock tree synthesis, after routing and after the revision-B ECO) with its
-parasitics, and fails on any bit that misses either. It can run once the clock tree is
-built.
+The read registers must be clocked no later than their macro's clock pin (``s <= 0``), and
+no more than 0.2 ns earlier, so that the setup side keeps its margin. Their place does not
+give this. Placement puts them with their level's step logic on the inner side of the
+pair, not at the macro edge, and in the layout of commit 97ae5c6 some of them sit more than
+1 mm (Manhattan) from their port's data pins. The clock tree holds the race instead. Each
+port's read registers hang below a clock buffer of their own, and the macro clock pin
+behind another, and the flow chooses the two cells so that the registers see the edge
+first (see Clock tree below).
+
+``scripts/check_read_race.tcl`` checks the condition and the skew window for every read
+register bit at ss, tt and ff on the routed layout with its extracted parasitics, and fails
+on any bit that misses either. ``make checks`` runs it with 40 ps of hold uncertainty. On
+the layout of commit 97ae5c6 it passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - commit 97ae5c6
+   * - worst margin, 40 ps
+     - +0.063 ns at ff, bit 4 of level 7's macro B, port 0
+   * - worst margin, 60 ps
+     - +0.043 ns, the same bit (``u_hold`` enters the margin directly)
+   * - read registers against their macro clock pin, 16 ports, three corners
+     - -0.176 to -0.011 ns
+   * - read register bits checked
+     - 512
 
 Parity and injection
 --------------------
@@ -439,12 +460,46 @@ one cycle after the check, and the register block registers it once more before 
 counts. What the registers show is in the interface description.
 
 An injection arms one SRAM level. Its next op write (never a clear write) inverts macro
-A's parity bit, and the level then drops the arm. The macro wrappers put a buffer of
-their own at each macro input, because the macros' Liberty sets a 0.04 ns transition
-limit on address and mask pins that no kit cell meets at ss. The flow's copy of that
-Liberty holds those pins to 0.2 ns instead, ``scripts/check_sram_slew.tcl`` checks
-0.2 ns at every macro input but the clocks at ss on the final layout, and the sign-off
-configuration lists the pins with that reason.
+A's parity bit, and the level then drops the arm.
+
+SRAM input pins
+---------------
+
+The macros' Liberty sets a 0.04 ns transition limit on the address and mask pins, which no
+kit cell meets at ss. The flow's copy of that Liberty holds those pins to 0.2 ns instead,
+and every macro input but the clocks must stay under 0.2 ns at ss. The sign-off
+configuration lists the address and mask pins with that reason.
+
+The macro wrappers put a ``buf_2`` on every macro input but the clocks and the tied
+``wmask0``, 412 in all. These stand for the function (one driver for each pin), not for the
+layout. The layout flow removes them with the rest of synthesis's buffers, 38 at the
+floorplan and the other 374 at global placement, so none of them reaches the routed
+layout. After the clock tree the hook ``flow/cts.tcl`` gives each driven input a buffer of
+its own beside the pin. It keeps a buffer that repair left when that buffer drives only
+this pin from within 40 um, and otherwise inserts a ``buf_2`` 4 um outside the macro edge.
+Both kinds are marked dont_touch. In the layout of
+commit 97ae5c6 the 8 macros have 444 inputs besides the clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - input pins, commit 97ae5c6
+     - count
+   * - with a ``buf_2`` inserted by the clock tree hook
+     - 357
+   * - with a buffer from repair, kept
+     - 35
+   * - tied to a constant (``wmask0``, ``addr1[0]``, unused address bits of levels 6 and 7)
+     - 52
+
+``scripts/check_sram_slew.tcl`` measures all 444 at ss on the routed layout, and the worst
+is 0.162 ns (``addr1[5]`` of level 8's macro A) against 0.2 ns.
+
+We also tried to keep the wrappers' own buffers, marked dont_touch before the floorplan.
+Repair could then neither move nor resize them, the placer left many far from their pins,
+and the worst input rose to 0.334 ns (``runs/pin_buffers_dont_touch.rst``). That change
+was dropped.
 
 Flip-flop levels
 ================
@@ -454,9 +509,11 @@ level's step. Positions inside a flop level also have one-hot copies, so a child
 one AND-OR level instead of a mux tree. Level 4's read over level 5 (16 pairs of 62 bits)
 is the widest. Each node register has its own ``srg_clock_gate`` (a wrapper on
 ``sky130_fd_sc_hd__sdlclkp_1``), enabled by its write decode or by the clear, and opened
-by ``test_mode``. The read registers, forward and step logic are the same as in the SRAM
-levels, and a flop level reports no parity. The root register of level 0 has a plain
-enable instead of a clock gate. It is reset, and the clear loads it with empty-low.
+by ``test_mode``. The clock tree hook swaps every gate for ``sdlclkp_4``, which drives the
+62 flip-flops of its node without more buffers. The read registers, forward and step logic
+are the same as in the SRAM levels, and a flop level reports no parity. The root register
+of level 0 has a plain enable instead of a clock gate. It is reset, and the clear loads it
+with empty-low.
 
 Sequencer
 =========
@@ -557,8 +614,8 @@ global placement (``flow/scan_stitch.tcl``). The ``clk`` flip-flops are cut into
 bands of equal count from south to north, chains 0 to 6, each threaded through 40 um
 columns from west to east. Chain 7 holds the ``pclk`` flip-flops. No chain ends on the
 first stage of a synchronizer, whose output would then reach a port. ``scan_en`` reaches
-the flip-flops through a tree of its own, at most 16 loads on a net. The placed design of
-commit 238bb65 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on chain 6 and 180 on
+the flip-flops through a tree of its own, at most 16 loads on a net. The layout of commit
+97ae5c6 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on chain 6 and 180 on
 chain 7.
 
 With ``test_mode = 1`` every clock gate is open and both reset synchronizers are bypassed,
@@ -662,8 +719,9 @@ then (0.35 + 1.71) / 0.45 = 4.59 mm2, or 2,709 x 1,693 um.
 twin's area. Taps take 1.64% of the rows outside the macros, about 0.049 mm2, and the
 script's header gives the formula. Its result, fixed in ``flow/outline.mk``, is a core of
 2,740.68 x 1,702.72 um inside a die of 2,760.92 x 1,724.48 um (1.601:1). The die adds
-10.12 um on the east and west and 10.88 um on the north and south. The placed design of commit
-238bb65 fills 45.1% of the core at the floorplan and 45.7% after placement.
+10.12 um on the east and west and 10.88 um on the north and south. The placed design of
+commit 238bb65 fills 45.1% of the core at the floorplan and 45.7% after placement, and the
+routed layout of commit 97ae5c6 fills 46.1%.
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +744,12 @@ script's header gives the formula. Its result, fixed in ``flow/outline.mk``, is 
      - 1.71
      - 2,740.68 x 1,702.72
 
-Synthesis, run with 3.4 ns of extra ``clk`` setup margin, now gives 26,474 cells and 8,186
+Synthesis, run with 3.4 ns of extra ``clk`` setup margin, gave 26,474 cells and 8,186
 registers at ``FLOP_LEVELS = 6``, and 23,190 cells and 6,181 registers at 5. We keep
 ``FLOP_LEVELS`` at 6. It needs no fifth macro pair, and it comes nearer the planned 36,000
-cells once scan, the clock tree and repair are added.
+cells once scan, the clock tree and repair are added. The frozen RTL of commit 97ae5c6
+synthesizes to 26,466 cells and 8,186 registers, and its routed layout holds 32,484 cells
+besides taps and fill.
 
 Timing budgets
 --------------
@@ -699,14 +759,17 @@ All figures are at ss, 1.60 V, 100 C with 5% OCV, 10% on the typical-only SRAM v
 budget is the period less the setup uncertainty and a capture margin. At a flip-flop the
 margin is 1.0 ns (0.48 ns setup and 0.52 ns for skew and OCV on the clock paths). At a
 macro address pin it is 0.5 ns (0.11 ns setup with the derate and 0.39 ns for skew),
-smaller because the launching order bits and lookahead sit beside the macros on the same
-clock branch. The estimates come from the ss Liberty's cell delays. Those that involve the
+smaller because the launching order bits and lookahead sit beside the macros that they
+address. The estimates come from the ss Liberty's cell delays. Those that involve the
 macros rest on the typical-only SRAM model and are estimates in any case.
 
 Synthesis times ``clk`` with 3.4 ns of extra setup margin, because with the bare period it
 builds the 34-bit compares as ripple chains that placement cannot hold. The placed design
 of commit 238bb65 then meets every path of the flow constraints at ss with a worst slack
-of +1.59 ns, before the clock tree is built.
+of +1.59 ns, before the clock tree is built. The routed layout of commit 97ae5c6, timed by
+sign-off with extracted parasitics, meets setup at ss with +2.425 ns. Its worst path runs
+from a level-5 node register to an address pin of level 6's macro B. Hold is met with
++0.435, +0.192 and +0.105 ns at ss, tt and ff.
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +809,8 @@ The compare-to-address path is the tightest, which is why each level's order bit
 lookahead sit beside the macros that they address rather than in a central block. Hold
 is checked at ss and ff with 40 ps uncertainty (60 ps in revision B).
 
-Clock insertion and the trunk
------------------------------
+Clock tree
+----------
 
 The chip's core tree is balanced to 3.5 ns at every block, so the insertion delay from the
 ``clk`` pin to every flip-flop and to all 16 macro clock pins (``clk0`` and ``clk1`` of
@@ -755,14 +818,71 @@ eight macros) must not exceed 3.5 ns at ss. A longer tree would come out of both
 neighbors' stream budgets. From the clock pin at the south center, the farthest macro
 clock pins are those of level 7 in the north-west. ``clk1`` of ``L7a`` sits on the macro's
 top edge, about 850 um across and 1,630 um up, 2.5 mm in a straight Manhattan line and
-about 3.0 mm along the channels around the macro.
+about 3.0 mm along the channels around the macro. Every clock net keeps its transition
+under 0.75 ns, and the read registers must meet the read data rule above.
 
-We therefore build a trunk of ``clkbuf_16`` stages on met3 and met4, balanced at the
-branch points. At ss a stage that drives about 0.5 mm of wire and the next stage (about
-0.1 pF) takes about 0.4 ns, so six stages reach the farthest macro in about 2.4 ns. Two
-branch and leaf levels add about 0.8 ns, so the target after the clock tree is 3.2 ns,
-0.3 ns below the cap. Every clock net keeps its transition under 0.75 ns. The ``pclk`` tree
-is local to the APB block in the south-west corner.
+The tree is built in four steps and routed on met3 and met4.
+
+#. Read branches (``flow/read_clock.tcl``). The 32 read registers of each of the 16
+   macro ports are moved onto a clock buffer of their own, placed at their center
+   (``clk_read_6a0`` for port 0 of level 6's macro A).
+#. Trunk (``flow/clock_trunk.tcl``). A root at the ``clk`` pin drives a hub, and from the
+   hub an H-tree of two levels branches west and east, then south and north, to four taps.
+   Each tap sits at the center of the sinks in its quarter of the core, and each branch
+   point midway between its two children, so both arms of a branch have the same wire and
+   the same stages. The stages are ``clkinv_16``, which takes about half the delay of a
+   ``clkbuf_16`` at ss, and the root is an inverter or a buffer so that the number of
+   inversions is even. A hub more than 1 mm above the core's south edge would get spine
+   stages on the way up. In the layout of commit 97ae5c6 the hub sits about 700 um up, so
+   the trunk has eight stages (root, hub, two branch points and four taps) over 3,744
+   sinks. The trunk and the read buffers are dont_touch, and the clock gates become
+   ``sdlclkp_4``.
+#. Leaves. The tree builder grows the leaves below each tap and each read buffer and
+   balances all of them against each other, with the trunk held as it is and at most
+   0.22 ns of transition at a sink.
+#. Macro clock pins (``flow/cts.tcl``). Each macro clock pin gets a buffer of its own 8 um
+   outside the macro. For each port the hook tries each of 13 clock buffer and delay
+   cells at the pin against each of 6 at the read buffer, and keeps the pair that puts the
+   port's registers 0.01 to 0.14 ns ahead of the pin at every corner, nearest the middle of
+   that window. The window sits inside the rule's 0 to 0.2 ns because the routed and
+   extracted layout puts the pins 0.02 to 0.07 ns later against their registers at ss than
+   the global routes do. After global routing (``flow/after_global_route.tcl``) the pairs
+   are chosen again on the global routes, and hold is repaired.
+
+The ``pclk`` tree is local to the APB block in the south-west corner. The routed layout of
+commit 97ae5c6 measures as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - figure
+     - limit
+     - commit 97ae5c6
+     - measured by
+   * - ``clk`` insertion delay at ss, every flip-flop and macro clock pin
+     - 3.5 ns
+     - 2.516 to 3.146 ns
+     - ``scripts/check_insertion.tcl``
+   * - mean ``clk`` arrival, from which the port budgets count, ss, tt and ff
+     -
+     - 2.62, 1.48, 1.01 ns
+     - sign-off clocks
+   * - ``clk`` skew at ss
+     -
+     - 0.44 ns
+     - sign-off clocks
+   * - clock transition at every tree pin, both modes, ss, tt and ff
+     - 0.75 ns
+     - 0.417, 0.254, 0.183 ns
+     - ``scripts/check_clock_slew.tcl``
+   * - read registers against their macro clock pin, every corner
+     - -0.2 to 0 ns
+     - -0.176 to -0.011 ns
+     - ``scripts/check_read_race.tcl``
+
+The latest sink is a macro clock pin (``clk1`` of level 7's macro B), which sits behind its
+own buffer on purpose, and the earliest is a level-2 read register.
 
 Power grid and IR drop
 ----------------------
@@ -783,9 +903,14 @@ the power corner of the sign-off configuration). The limit is 2% per rail,
 0.02 x 1.60 V = 32 mV on ``VDD`` and 32 mV on ``VSS``. Each macro draws 8 mW at full
 activity, 8 mW / 1.60 V = 5.0 mA, so the eight macros add 40 mA (50 mA at
 ``FLOP_LEVELS = 5``). The cell current comes from the workload run's activity. The 32 mV
-is this block's share, and the chip's own drop adds to it. A first look on the globally
-routed layout of run a1fix, with a default activity and the straps fed only at their ends,
-gave 8.2 mV on ``VDD`` and 8.5 mV on ``VSS``.
+is this block's share, and the chip's own drop adds to it.
+
+Sign-off's ir check on the routed layout of commit 97ae5c6, with the workload run's
+activity and each rail fed over the whole length of its met5 straps (the block's supply
+pins), gives 1.24 mV (0.08%) on ``VDD`` and 1.11 mV (0.07%) on ``VSS``. An earlier look on
+the globally routed layout of run a1fix, with a default activity and the straps fed only
+at their two ends, gave 8.2 mV on ``VDD`` and 8.5 mV on ``VSS``. Both figures are estimates,
+because the macros' current rests on the 8 mW per macro rather than on a power model.
 
 Floorplan
 =========
@@ -868,9 +993,9 @@ The streams' pins sit on the south edge on met2, the input in the west half and 
 in the east half, with ``clk`` and ``rst_n`` within 15 um of the middle. APB, ``pclk``,
 ``presetn``, ``irq`` and the scan ports sit on met3 on the south half of the west edge.
 ``flow/io.tcl`` gives those regions, and the pin placer puts each pin inside its region
-near the logic that it serves. In the placed design the input stream spreads across the
-west half, about 20 um apart, while the output stream gathers within 75 um east of the
-middle, next to the egress. The 102 west-edge pins are about 8 um apart, and there are 238
+near the logic that it serves. In the layout of commit 97ae5c6 the input stream spreads
+across the west half, about 20 um apart, while the output stream gathers at x = 1,410 to
+1,483 um, next to the egress. The 102 west-edge pins are about 8 um apart, and there are 238
 in all. The integration notes list them.
 
 Revision B
@@ -886,3 +1011,5 @@ sign-off configuration ``srg_revb`` carries revision A's limits, a frozen table 
 own targets. We keep cell density near the register clusters under about 65% in revision
 A, so that the ECO's buffers find room. The read-data rule above is checked again on the
 revision-B layout, because hold buffers change ``d_min``.
+
+Revision B is not built yet.
