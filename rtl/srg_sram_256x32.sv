@@ -20,7 +20,8 @@ module srg_sram_256x32 (
   logic [7:0]  addr1_pin;
 
   // The macro's own slew limit on these pins is below what a routed net can give,
-  // so each pin gets a small buffer that placement puts right beside it.
+  // so each pin has a driver of its own. Layout replaces these buffers with its own,
+  // placed beside the pins.
   sky130_fd_sc_hd__buf_2 u_pin_csb0 (
     .A (csb0),
     .X (csb0_pin)
