@@ -1,8 +1,9 @@
 Keeping the RTL's SRAM pin buffers
 ==================================
 
-The SRAM wrappers put a ``buf_2`` on every macro input. The floorplan's repair removes most of them, and the
-clock tree hook puts a new buffer beside each macro input pin, sized by the tool. We tried to keep the RTL's own
+The SRAM wrappers put a ``buf_2`` on every macro input. The floorplan removes 38 of them and global placement
+the other 374, and the clock tree hook then puts a ``buf_2`` of its own beside each macro input pin, or keeps a
+repair buffer that already sits within 40 um. We tried to keep the RTL's own
 buffers instead, with ``set_dont_touch`` on ``*u_pin_*`` before the floorplan (flow run in a scratch build from
 commit 433acd2 plus that hook).
 
