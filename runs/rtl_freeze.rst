@@ -15,3 +15,6 @@ core                   2,740.68 x 1,702.72 um
 utilization, frozen    45.1% at the floorplan, 46.1% routed
 netlist                26,466 cells, 8,186 registers
 =====================  ===========================
+
+After the freeze, commit c4e21f8 changed only a comment in the two SRAM wrappers, which a document review had found
+false. The netlist is the same, and the bench runs on the RTL since then passed.
