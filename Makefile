@@ -11,7 +11,7 @@ FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES),$(wildcard $(dir $(FLO
 FLOW_SDC := constraints/srg_flow.sdc
 FLOW_WORK := $(BUILD)/pnr
 PLACE_DIR := $(BUILD)/place
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 FINAL_DIR := $(BUILD)/final
 CHECK_DIR := $(BUILD)/checks
 HANDOFF_DIR := $(BUILD)/handoff/srg
@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/srg.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks route final images checks handoff eqcheck early bench fourstate ci signoff clean
+.PHONY: all synth place placed-checks route final images checks handoff equivalence early bench fourstate ci signoff clean
 
 all: ci
 
@@ -134,7 +134,7 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	test $$failed -eq 0
 	touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 early: $(PLACE_DIR)/srg.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def --out $(BUILD)/signoff/early
@@ -148,7 +148,7 @@ fourstate: $(BUILD)/fourstate/pass
 scan: $(BUILD)/scan/pass
 
 # Landing checks; each step is tried and the last line counts them
-CI_STEPS := bench fourstate place placed-checks scan eqcheck early
+CI_STEPS := bench fourstate place placed-checks scan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -23,6 +23,6 @@ tools/fourstate.sh                 output FIFO valid bits without reset         
 scripts/check_abstract.tcl         wrong size, a moved pin, a met5 obstruction         fails on all three
 scripts/check_timing_models.tcl    ss and ff models swapped; one hold arc removed      fails
 scripts/check_netlist.tcl          a SPEF with a renamed net                           fails
-equivalence (make eqcheck)         one inverter of the placed netlist made a buffer    no answer (exit 2), names the suspect
+equivalence (make equivalence)     one inverter of the placed netlist made a buffer    no answer (exit 2), names the suspect
 bench, parity run, clear race       ERR clear winning over a same-edge set               BENCH FAIL, 7 errors
 =================================  ==================================================  =====================================
