@@ -116,3 +116,24 @@ $(HANDOFF_DIR)/srg_%.lib: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg_%.spef $(MODEL_S
 	    LIBERTY=$@ SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit \
 	    scripts/write_timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# Revision B: the ECO script on revision A's routed database and parasitics, in a flow variant of its own, and the
+# merged GDS of its result by the stock flow's stream step
+REVB_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/revb
+REVB_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/revb
+REVB_SDC := constraints/srg_flow.sdc eco/srg_revb.sdc
+REVB_START_SPEFS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FINAL_DIR)/srg_$(corner).spef)
+
+$(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/eco_note.txt &: $(FINAL_DIR)/srg.def $(REVB_START_SPEFS) eco/revb.tcl \
+    eco/srg_revb.sdc $(SDC_FILES) flow/global_route.tcl flow/padding.tcl
+	rm -rf $(REVB_RESULTS) $(REVB_LOGS)
+	mkdir -p $(REVB_RESULTS) $(REVB_LOGS)
+	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF_DIR=$(FINAL_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
+	    ECO_SDC="$(REVB_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	    RESULT_ODB=$(REVB_RESULTS)/6_final.odb RESULT_DEF=$(REVB_RESULTS)/6_final.def ECO_NOTE=$(REVB_RESULTS)/eco_note.txt \
+	    SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit eco/revb.tcl \
+	    > $(REVB_LOGS)/eco.log 2>&1 || { rm -f $(REVB_RESULTS)/6_final.def; tail -20 $(REVB_LOGS)/eco.log; exit 1; }
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
+	mkdir -p $(REVB_LOGS)
+	$(ORFS) FLOW_VARIANT=revb do-gds
