@@ -9,3 +9,4 @@ route1,a10211c,sign-off,2.425,0,0.105,0,scan_en_tree net names broke the netlist
 route2,a10211c+,sign-off,2.425,0,0.105,0,0,387165,32484,scan_en_tree nets renamed locally; FAIL only structure (constant outputs) and record
 keep-pin-buffers,433acd2+,checks,,,,,,389106,,RTL pin buffers kept dont_touch; SRAM input slew 0.334 ns; dropped
 signoff-A,97ae5c6,sign-off,2.425,0,0.105,0,0,387165,32484,SIGNOFF PASS (29 checks); recorded in runs/signoff.csv
+signoff-A2,740ea46,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record); own checks scan four-state hand-off pass

@@ -14,9 +14,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A signs off: the whole sign-off run of commit 97ae5c6, from a clean checkout, ended in
-`SIGNOFF PASS srg: 29 passed`, and the project's own checks of that layout pass. Figures below come from that run
-(runs/signoff.csv, runs/first_signoff.rst) unless the source column says otherwise.
+Revision A signs off. The whole sign-off run of commit 97ae5c6, from a clean checkout, ended in
+`SIGNOFF PASS srg: 29 passed` and wrote runs/signoff.csv. `make signoff` on a clean checkout of commit 740ea46
+(the same layout, with the bench's clear-race test added) ended in `SIGNOFF PASS srg: 30 passed`, the record check
+included, and its own checks, scan shift and four-state simulations and hand-off checks passed
+(runs/signoff_740ea46.txt). Figures below come from those runs unless the source column says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
