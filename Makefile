@@ -18,10 +18,13 @@ HANDOFF_DIR := $(BUILD)/handoff/srg
 HANDOFF_WORK := $(BUILD)/handoff/work
 MODEL_SDC := $(HANDOFF_WORK)/srg_func_model.sdc
 SIGNOFF_CONFIG := signoff/srg.toml
+REVB_DIR := $(BUILD)/revb
+REVB_SIGNOFF_CONFIG := signoff/srg_revb.toml
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks route final images checks handoff equivalence early bench fourstate ci signoff clean
+.PHONY: all synth place placed-checks route final images checks handoff equivalence early bench fourstate ci signoff clean \
+    revb revb-checks revb-signoff
 
 all: ci
 
@@ -57,20 +60,28 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_WORK)/sram_views/*.lef)
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(findstring ss_,$*),max,$(if $(findstring tt_,$*),nom,min)).calibre
 
-$(FINAL_DIR)/srg_%.spef: $(FINAL_DIR)/srg.def scripts/extract.tcl
-	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< RULES=$(RCX_RULES) SPEF=$@ \
-	    openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl > $(FINAL_DIR)/extract_$*.log 2>&1 \
-	    || { tail -5 $(FINAL_DIR)/extract_$*.log; exit 1; }
+EXTRACT = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< RULES=$(RCX_RULES) SPEF=$@ \
+    openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl > $(@D)/extract_$*.log 2>&1 \
+    || { tail -5 $(@D)/extract_$*.log; exit 1; }
 
-# The project's own checks of the final layout; every one runs, and any failure fails the target
-CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DIR)/srg.def FINAL_SPEF_DIR=$(FINAL_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME)
+$(FINAL_DIR)/srg_%.spef: $(FINAL_DIR)/srg.def scripts/extract.tcl
+	$(EXTRACT)
+
+$(REVB_DIR)/srg_%.spef: $(REVB_DIR)/srg.def scripts/extract.tcl
+	$(EXTRACT)
+
+# The project's own checks of the final layout; every one runs, and any failure fails the target. CHECK_LAYOUT and
+# HOLD_UNCERTAINTY name another layout and its margin.
+CHECK_LAYOUT := $(FINAL_DIR)
+HOLD_UNCERTAINTY := 0.04
+CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(CHECK_LAYOUT)/srg.def FINAL_SPEF_DIR=$(CHECK_LAYOUT) SIGNOFF_HOME=$(SIGNOFF_HOME)
 CHECKS := insertion clock_slew:func clock_slew:shift sram_slew read_race hold_buffers pins
 
-checks: $(FINAL_DIR)/srg.def $(foreach corner,$(CORNERS),$(FINAL_DIR)/srg_$(corner).spef)
+checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_$(corner).spef)
 	@mkdir -p $(CHECK_DIR); failed=0; \
 	for check in $(CHECKS); do \
 	    script=$${check%%:*}; mode=$${check#*:}; log=$(CHECK_DIR)/$$(echo $$check | tr : _).log; \
-	    if $(CHECK_ENV) CHECK_MODE=$$mode HOLD_UNCERTAINTY=0.04 \
+	    if $(CHECK_ENV) CHECK_MODE=$$mode HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
 	        openroad -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1; \
 	    then echo "pass $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	    grep -h "^FIGURE\|^FAIL" $$log | head -20; \
@@ -158,7 +169,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the final layout and the project's own checks; both run, and either failing fails the target
+# Sign-off of the final layout and the project's own checks, then of revision B; every step runs, and any failure fails
+# the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -166,6 +178,34 @@ signoff: final
 	$(MAKE) --no-print-directory scan || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	exit $$status
+
+# Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
+# changes
+revb: $(REVB_DIR)/srg.def $(REVB_DIR)/srg.gds $(REVB_DIR)/eco_note.txt
+
+$(REVB_DIR)/srg.def: $(REVB_RESULTS)/6_final.gds
+	mkdir -p $(REVB_DIR)
+	cp $(REVB_RESULTS)/6_final.def $@
+
+$(REVB_DIR)/srg.gds: $(REVB_RESULTS)/6_final.gds flow/pin_shapes.py
+	mkdir -p $(REVB_DIR)
+	klayout -b -rd input=$< -rd output=$@ -r flow/pin_shapes.py
+
+$(REVB_DIR)/eco_note.txt: $(REVB_RESULTS)/eco_note.txt
+	mkdir -p $(REVB_DIR)
+	cp $< $@
+
+# The project's own checks of the revision B layout, with its hold uncertainty
+revb-checks: revb
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks HOLD_UNCERTAINTY=0.06
+
+# Sign-off of revision B and its own checks; both run, and either failing fails the target
+revb-signoff: revb
+	status=0; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status
 
 clean:
