@@ -103,16 +103,16 @@ $(BUILD)/scan/pass: $(PLACE_DIR)/srg.def scripts/scan_shift.tcl tb/srg_scan_tb.s
 
 # Hand-off views from the final DEF: abstract LEF and netlist, and the timing model of each corner in a session of
 # its own, since with several corners loaded every model gets the slow corner's clock-to-output
-$(HANDOFF_DIR)/srg.lef $(HANDOFF_DIR)/srg.v &: $(FINAL_DIR)/srg.def scripts/write_abstract.tcl scripts/final_layout.tcl
+$(HANDOFF_DIR)/srg.lef $(HANDOFF_DIR)/srg.v &: $(HANDOFF_LAYOUT)/srg.def scripts/write_abstract.tcl scripts/final_layout.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< ABSTRACT=$(HANDOFF_DIR)/srg.lef NETLIST=$(HANDOFF_DIR)/srg.v \
 	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/srg.lef $(HANDOFF_DIR)/srg.v; tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/srg_%.lib: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg_%.spef $(MODEL_SDC) scripts/write_timing_model.tcl \
+$(HANDOFF_DIR)/srg_%.lib: $(HANDOFF_LAYOUT)/srg.def $(HANDOFF_LAYOUT)/srg_%.spef $(MODEL_SDC) scripts/write_timing_model.tcl \
     scripts/final_layout.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DIR)/srg.def FINAL_SPEF_DIR=$(FINAL_DIR) CORNER=$* MODEL_SDC=$(MODEL_SDC) \
+	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(HANDOFF_LAYOUT)/srg.def FINAL_SPEF_DIR=$(HANDOFF_LAYOUT) CORNER=$* MODEL_SDC=$(MODEL_SDC) \
 	    LIBERTY=$@ SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit \
 	    scripts/write_timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
