@@ -20,11 +20,13 @@ MODEL_SDC := $(HANDOFF_WORK)/srg_func_model.sdc
 SIGNOFF_CONFIG := signoff/srg.toml
 REVB_DIR := $(BUILD)/revb
 REVB_SIGNOFF_CONFIG := signoff/srg_revb.toml
+HANDOFF_LAYOUT := $(FINAL_DIR)
+HANDOFF_EXTRA :=
 
 include tools/tools.mk
 
 .PHONY: all synth place placed-checks route final images checks handoff equivalence early bench fourstate ci signoff clean \
-    revb revb-checks revb-signoff
+    revb revb-checks revb-handoff revb-signoff
 
 all: ci
 
@@ -90,10 +92,11 @@ checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_
 
 # Hand-off views of the final layout: copies of the GDS, parasitics and constraints, the abstract, netlist and
 # timing models that tools.mk writes, and the pin order. A view that is missing or fails its check fails the target.
+# HANDOFF_LAYOUT names another layout, and HANDOFF_EXTRA the views that only it has.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,README.rst srg.gds srg.lef srg.v srg_pins.txt srg_func.sdc srg_shift.sdc \
-    srg_common.sdc $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef))
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef)
+    srg_common.sdc $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef) $(HANDOFF_EXTRA))
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef $(REVB_DIR)/srg_$(corner).spef)
 
 handoff: $(HANDOFF_WORK)/checked
 
@@ -101,15 +104,23 @@ $(HANDOFF_DIR)/README.rst: doc/handoff.rst
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/srg.gds: $(FINAL_DIR)/srg.gds
+$(HANDOFF_DIR)/srg.gds: $(HANDOFF_LAYOUT)/srg.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/srg_%.spef: $(FINAL_DIR)/srg_%.spef
+$(HANDOFF_DIR)/srg_%.spef: $(HANDOFF_LAYOUT)/srg_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/srg_%.sdc: constraints/srg_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/srg_revb.sdc: eco/srg_revb.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/eco_note.txt: $(REVB_DIR)/eco_note.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -121,7 +132,7 @@ $(MODEL_SDC): constraints/srg_func.sdc constraints/srg_common.sdc
 	    | grep -v '^set_driving_cell' > $@
 	! grep -q '^source constraints\|set_driving_cell' $@
 
-$(HANDOFF_DIR)/srg_pins.txt: $(FINAL_DIR)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
+$(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< PIN_ORDER=$@ openroad -no_splash -threads $(THREADS) -exit \
 	    scripts/write_pin_order.tcl > $(HANDOFF_WORK)/pin_order.log 2>&1 \
@@ -136,7 +147,7 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	done; \
 	for check in $(HANDOFF_CHECKS); do \
 	    script=$${check%%:*}; tool=$${check#*:}; log=$(HANDOFF_WORK)/check_$$script.log; \
-	    if LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DIR)/srg.def ABSTRACT=$(HANDOFF_DIR)/srg.lef HANDOFF=$(HANDOFF_DIR) \
+	    if LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(HANDOFF_LAYOUT)/srg.def ABSTRACT=$(HANDOFF_DIR)/srg.lef HANDOFF=$(HANDOFF_DIR) \
 	        WORK=$(HANDOFF_WORK) $$tool -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1 \
 	        && ! grep -m 5 -E '^Warning [0-9]+:' $$log; \
 	    then echo "pass $$script"; else echo "FAIL $$script, log in $$log"; failed=$$((failed + 1)); fi; \
@@ -201,11 +212,17 @@ $(REVB_DIR)/eco_note.txt: $(REVB_RESULTS)/eco_note.txt
 revb-checks: revb
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks HOLD_UNCERTAINTY=0.06
 
-# Sign-off of revision B and its own checks; both run, and either failing fails the target
+# Hand-off views of revision B, with its constraints and the ECO's note
+revb-handoff: revb
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(REVB_DIR) HANDOFF_DIR=$(BUILD)/handoff/srg_revb \
+	    HANDOFF_WORK=$(BUILD)/handoff/work_revb HANDOFF_EXTRA="srg_revb.sdc eco_note.txt"
+
+# Sign-off of revision B, its own checks and its hand-off; every step runs, and any failure fails the target
 revb-signoff: revb
 	status=0; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
+	$(MAKE) --no-print-directory revb-handoff || status=1; \
 	exit $$status
 
 clean:
