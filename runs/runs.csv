@@ -10,3 +10,4 @@ route2,a10211c+,sign-off,2.425,0,0.105,0,0,387165,32484,scan_en_tree nets rename
 keep-pin-buffers,433acd2+,checks,,,,,,389106,,RTL pin buffers kept dont_touch; SRAM input slew 0.334 ns; dropped
 signoff-A,97ae5c6,sign-off,2.425,0,0.105,0,0,387165,32484,SIGNOFF PASS (29 checks); recorded in runs/signoff.csv
 signoff-A2,740ea46,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record); own checks scan four-state hand-off pass
+revb,77eba69,sign-off,2.427,0,0.085,0,0,387240,32488,revision B ECO: 4 added 28 resized 3 moved; SIGNOFF PASS srg_revb (30 checks); own checks at 60 ps pass

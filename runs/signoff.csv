@@ -14,3 +14,18 @@ srg,setup_slack_ns,2.42501
 srg,synth_cells,26466
 srg,timed_endpoints,44348
 srg,wire_length_um,2.29391e+06
+srg_revb,bench_latency_cycles,4
+srg_revb,bench_throughput_mrps,39.062
+srg_revb,cell_area_um2,387240
+srg_revb,core_area_um2,4.66661e+06
+srg_revb,die_area_um2,4.76115e+06
+srg_revb,excepted_endpoints,19200
+srg_revb,exceptions,10
+srg_revb,hold_slack_ns,0.084926
+srg_revb,max_delays_ns,72.8
+srg_revb,period_ns,12.8
+srg_revb,power_mw,129.919
+srg_revb,setup_slack_ns,2.42739
+srg_revb,synth_cells,26466
+srg_revb,timed_endpoints,44348
+srg_revb,wire_length_um,2.2925e+06
