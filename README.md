@@ -42,6 +42,25 @@ included, and its own checks, scan shift and four-state simulations and hand-off
 | size | about 36,000 cells | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
 | coverage, mutants | 90%, 26/30 and 14/20 | 100% lines, 99.6% branches; 30/30, 18/20 | sign-off coverage, mutants |
 
+Revision B, the timing ECO for the extended-temperature stepping, also signs off: `signoff run
+signoff/srg_revb.toml` on the layout of `make revb` at commit 77eba69 ended in `SIGNOFF PASS srg_revb: 30 passed`,
+with the frozen check against revision A's final DEF, and its own checks and hand-off passed
+(runs/signoff_revb_77eba69.txt, runs/revb_eco.rst).
+
+| revision B target | limit | measured | source |
+|---|---|---|---|
+| every setup target of revision A | as above | clk slack +2.427 ns at ss | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns | sign-off slack |
+| max transition, signal nets, every corner | 1.0 ns | 0.925 ns at ss (1.068 ns before the ECO) | runs/revb_eco.rst, sign-off electrical |
+| SRAM read data race at 60 ps | margin > 0 | +0.044 ns at ff | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.564% | scripts/check_hold_buffers.tcl |
+| instances added / moved | 3% / 2% (974 / 649) | 4 added, 28 resized, 3 moved, 0 removed | sign-off frozen, build/revb/eco_note.txt |
+| frozen: RTL, macros, pins, flop placement, clock tree | unchanged | unchanged | sign-off frozen |
+
+Sign-off's own constraint check holds revision B's SDC to the locked revision A limits (40 ps, 1.5 ns), because
+that locked file binds first. The 60 ps and 1.0 ns bars come from eco/srg_revb.sdc, which every revision B mode
+reads last, and the slack and electrical checks apply them.
+
 The IR figure feeds each rail over the whole length of its met5 straps, which are the block's supply pins and
 which the chip's straps continue (doc/integration.rst). Fed only at the two ends of every strap, an earlier
 layout dropped 8.5 mV (runs/scan_en_crossing.rst). The SRAMs have typical timing views only, so every figure on
@@ -52,10 +71,12 @@ no hierarchy to time across and no separate flat timing run: sign-off times the 
 
 ## What is open
 
-- Revision B, the timing ECO for 60 ps hold uncertainty and a 1.0 ns transition limit, is not built yet.
-- Three mutants survive that no test of the specified behaviour can show; doc/design_review.rst gives the reasons.
+- Two mutants of the default draw, and one of a second draw, survive; no test of the specified behaviour can
+  show them, and doc/design_review.rst gives the reasons.
 - The hand-off timing models carry no OCV derate and drop the reset ports' crossing bounds (doc/handoff.rst).
 - The densest 27 um square of flops is at 67% cell density, slightly above the 65% aimed at for the ECO's room.
+- The SRAM views are typical only, so SRAM paths, macro power and the IR figure are estimates.
+- `make signoff` runs two whole sign-off runs, about 50 minutes on 8 cores.
 
 ## Building and testing
 
@@ -71,7 +92,8 @@ with a line `N passed, N failed`.
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout, the whole sign-off run, the own checks and the hand-off |
+| `make signoff` | everything from a clean checkout: both revisions' whole sign-off runs, own checks and hand-off views |
+| `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make images` | layout and clock tree pictures of the final layout |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
