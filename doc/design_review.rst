@@ -12,13 +12,20 @@ Findings
 ========
 
 The status is "tested, passes" when the named bench run or check passes on the current
-design, and "run pending" when its check exists but needs the revision-B layout, which is
-not built yet. Bench, coverage, mutant, timing and layout figures come from the whole
-sign-off run of commit 97ae5c6, which passed, and from the project's checks of the same
-layout. All twelve bench runs pass there (39.062 M records/s, 4 cycles of latency), on the
-RTL and in gate-level simulation of the synthesized and the final netlist, and they cover
-100% of the lines and 99.6% of the branches. The clear sweep of C2 was added to the bench
+design. Bench, coverage, mutant, timing and layout figures come from the whole sign-off run
+of commit 97ae5c6, which passed, and from the project's checks of the same layout. All
+twelve bench runs pass there (39.062 M records/s, 4 cycles of latency), on the RTL and in
+gate-level simulation of the synthesized and the final netlist, and they cover 100% of the
+lines and 99.6% of the branches. The clear sweep of C2 was added to the bench
 after that run and passes on the RTL with three seeds.
+
+Revision B, the timing ECO for 60 ps of hold uncertainty and a 1.0 ns signal transition
+limit, is built and signs off. Its whole sign-off run of commit 77eba69 passed with the
+configuration ``srg_revb``, with the same bench, coverage and mutant results, and the
+project's checks of its layout passed with 60 ps. Sign-off's slack and electrical checks
+apply 60 ps and 1.0 ns, which every revision B mode reads last from ``eco/srg_revb.sdc``.
+Sign-off's own check of the constraints holds them only to revision A's 40 ps and 1.5 ns,
+because the locked revision A limits that the configuration includes bind first.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +128,11 @@ after that run and passes on the RTL with three seeds.
        see it.
      - serious
      - each port's read registers on a clock buffer of their own and the macro clock pin
-       behind another, with cells chosen so that the registers lead by 0.01 to 0.14 ns.
-       Margin checked on the routed layout at every corner
-     - ``scripts/check_read_race.tcl`` on the routed layout (+0.063 ns at ff with 40 ps,
-       +0.043 ns with 60 ps), and again after the ECO
-     - tested, passes. ECO run pending
+       behind another, with cells chosen so that the registers see the edge first, by at
+       most 0.2 ns. Margin checked on the routed layout at every corner
+     - ``scripts/check_read_race.tcl`` on revision A's routed layout (+0.063 ns at ff with
+       40 ps) and on revision B's after the ECO (+0.044 ns at ff with 60 ps)
+     - tested, passes
    * - C2
      - Clearing the parity status could erase an error that had not been reported yet.
      - moderate

@@ -1,9 +1,10 @@
 Hand-off views
 ==============
 
-The routed srg block is handed to chip integration as the views below. ``make handoff`` writes them all from the
-final layout of one build into ``build/handoff/srg``, checks them, and copies this file beside them as
-``README.rst``.
+The routed srg block is handed to chip integration in two revisions, each as the views below. ``make handoff``
+writes revision A's views from its final layout into ``build/handoff/srg``. ``make revb-handoff`` writes revision
+B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``, together with its constraints and the
+ECO's note. Each target checks its views and copies this file beside them as ``README.rst``.
 
 Views
 -----
@@ -25,23 +26,34 @@ Views
      - routed netlist with the SRAMs as instances, without supply connections and without tap, fill and decap
        cells
    * - ``srg_<corner>.spef``
-     - parasitics of the final DEF from the kit's extraction rules, maximum at ss, nominal at tt and minimum at ff
+     - parasitics of the revision's DEF from the kit's extraction rules, maximum at ss, nominal at tt and minimum
+       at ff
    * - ``srg_func.sdc``, ``srg_shift.sdc``
      - constraints of the functional and scan shift modes, as sign-off reads them
    * - ``srg_common.sdc``
      - constraints that both modes share
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
+   * - ``srg_revb.sdc``
+     - revision B only. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
+   * - ``eco_note.txt``
+     - revision B only. The instances that the ECO added, resized and moved, counted against revision A's and
+       listed with their cells
 
 Both mode files end with ``source constraints/srg_common.sdc``, a path from the project root, and
 ``srg_common.sdc`` sources ``sdc.tcl`` of the sign-off command's install (``SIGNOFF_HOME``) for
-``at_mean_arrival``.
+``at_mean_arrival``. Revision B is timed with ``srg_revb.sdc`` read after the mode file, as its sign-off reads
+them.
+
+The two sets have the same outline, pins, pin order, power straps and clock tree, so one floorplan of the chip
+takes either. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which moved, and routes the
+nets around them again.
 
 Timing models
 -------------
 
 Each model is written in a session that holds only its own corner, since with several corners loaded every model
-gets the slow corner's clock-to-output. The session reads the final DEF and that corner's SPEF, propagates the
+gets the slow corner's clock-to-output. The session reads the revision's DEF and that corner's SPEF, propagates the
 clocks through the routed tree and reads the functional constraints without the ``set_driving_cell`` line. A
 driving cell on the clock port would otherwise be counted into every arc, and the chip applies its own.
 
@@ -57,11 +69,15 @@ Note the following when the chip is timed with these models:
   which get a plain setup check against their own clock in place of the block's bound without clock latency.
 - Bits 63 to 60 of both streams are reserved, and ``pwdata[31:5]`` is never read, so these pins have no arcs.
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
+- Revision B's models are written from the same functional constraints as revision A's, without ``srg_revb.sdc``.
+  Their pin transition limits are therefore not tightened to 1.0 ns, and the chip must hold revision B's input
+  pins to 1.0 ns itself.
 
 Checks
 ------
 
-``make handoff`` fails on any view that is missing or fails one of these checks:
+``make handoff`` and ``make revb-handoff`` fail on any view that is missing or fails one of these checks against
+the revision's own layout:
 
 - The abstract has the die's size and every pin of the DEF with the same direction and shapes, obstructions on
   met1 to met4 and none on met5.

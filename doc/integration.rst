@@ -8,9 +8,10 @@ extended-temperature stepping. The ECO keeps the outline, pins, power pins and c
 so the chip can take either without a change to its floorplan. The ports and their
 behavior are in the interface description.
 
-Revision A signs off. The whole sign-off run of commit 97ae5c6 passed, and so did the
-project's own checks of the same layout. Revision B is not built yet, so every figure
-below is revision A's.
+Both revisions sign off. Revision A passed the whole sign-off run of commit 97ae5c6 and
+the project's own checks of the same layout. Revision B passed the whole sign-off run of
+commit 77eba69 with the configuration ``srg_revb`` (30 checks) and the project's own checks
+of its layout with 60 ps of hold uncertainty. Pins, clocks and power below apply to both.
 
 Pins
 ====
@@ -94,7 +95,7 @@ Clocks
 
 The insertion delay of ``clk`` from its pin to every flip-flop and to all 16 macro clock
 pins must not exceed 3.5 ns at ss, 1.60 V, 100 C, which is where the chip's core tree is
-balanced. In the layout of commit 97ae5c6 it is 2.516 to 3.146 ns at ss. The mean arrival,
+balanced. In both revisions it is 2.516 to 3.146 ns at ss. The mean arrival,
 from which the port budgets above count, is 2.62 ns at ss, 1.48 ns at tt and 1.01 ns at ff.
 The registers that the ports reach lie within 0.17 ns of it at ss, and sign-off gives a
 clock skew of 0.44 ns at ss. The timing models carry the shortest and longest clock tree
@@ -121,7 +122,7 @@ activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60``. Th
 block's share. The drop in the chip's grid up to the straps adds to it, and the chip must
 keep its own part within what remains of the chip-level budget.
 
-Revision A drops 1.24 mV (0.08%) on ``VDD`` and 1.11 mV on ``VSS``, with each rail fed
+Both revisions drop 1.24 mV (0.08%) on ``VDD`` and 1.11 mV on ``VSS``, with each rail fed
 over the whole length of its straps, as it is when the chip's straps continue across the
 block. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
 of every strap and with a default activity, dropped 8.5 mV. Both figures are estimates,
@@ -131,93 +132,148 @@ Deliverables
 ============
 
 ``make handoff`` writes revision A's views from the final layout into
-``build/handoff/srg``, and checks each of them against that layout. The hand-off notes go
-with them as ``README.rst`` and give the files, what the timing models leave out and the
-checks. In short, the set holds the GDS with the SRAMs merged, the abstract LEF, timing
-models at ss, tt and ff, the routed netlist, SPEF at the three corners, the constraints of
-both modes and the pin order. ``make signoff`` builds everything from a clean checkout,
-runs the whole sign-off, the project's own checks and the scan shift and four-state
-simulations, and then writes the hand-off.
+``build/handoff/srg``, and ``make revb-handoff`` writes revision B's from the ECO's layout
+into ``build/handoff/srg_revb``. Each checks its views against its own layout. The hand-off
+notes go with each set as ``README.rst`` and give the files, what the timing models leave
+out and the checks. In short, a set holds the GDS with the SRAMs merged, the abstract LEF,
+timing models at ss, tt and ff, the routed netlist, SPEF at the three corners, the
+constraints of both modes and the pin order. Revision B's set also holds its constraints
+(``srg_revb.sdc``) and the ECO's note (``eco_note.txt``), which counts the instances that
+the ECO added, resized and moved.
 
-Revision B's set, in ``build/handoff/srg_revb`` with the note that counts the instances the
-ECO added, resized and moved, will come from the same run once the ECO is built. It does
-not exist yet.
+``make signoff`` builds everything from a clean checkout, runs the whole sign-off, the
+project's own checks and the scan shift and four-state simulations, and writes revision A's
+hand-off. It then builds revision B and runs ``make revb-signoff``, which does the same for
+revision B with its sign-off configuration, ``make revb-checks`` and ``make revb-handoff``.
+
+Revision B
+==========
+
+Revision B is built by ``make revb``, an ECO script on revision A's routed database that
+repairs signal transitions for the 1.0 ns limit. Revision A's layout already met hold with
+60 ps, but 29 pins on 8 signal nets were over 1.0 ns at ss (worst 1.068 ns). The ECO added
+4 buffers, resized 28 cells one drive strength up and moved 3 of them, and removed none,
+against limits of 3% added and 2% moved of revision A's 32,492 instances. It routed 64 nets
+again, which sign-off counts as 70 with the antenna jumpers. Sign-off found no change to
+the logic, outline, pins, pin order or clock tree, and none to the placement besides the
+three moved cells.
+
+The chip times revision B with ``srg_revb.sdc`` read after the mode's own constraints.
+That file sets the hold uncertainty to 60 ps and the signal transition limit to 1.0 ns.
+Sign-off reads the two files in that order in every revision B mode, so its slack and
+electrical checks apply 60 ps and 1.0 ns. Its own check of the constraints does not. The
+configuration ``srg_revb`` includes revision A's locked limits first, and their clock
+entries bind first, so that check holds the revision B constraints only to 40 ps and
+1.5 ns.
 
 Measured figures
 ================
 
-The figures are revision A's, from the whole sign-off run and the project's checks of
-commit 97ae5c6, at ss, 1.60 V, 100 C unless the figure says otherwise.
+Revision A's figures come from the whole sign-off run and the project's checks of commit
+97ae5c6, and revision B's from those of commit 77eba69. All are at ss, 1.60 V, 100 C unless
+the figure says otherwise. Hold and the read data race are checked with each revision's
+own uncertainty, 40 ps in A and 60 ps in B.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 26 20
+   :widths: 32 12 18 18 20
 
    * - figure
      - limit
      - revision A
+     - revision B
      - measured by
    * - die W x H (um)
      - 1.6:1
      - 2,760.92 x 1,724.48 (1.601:1)
+     - unchanged
      - layout flow
    * - core W x H (um)
      -
      - 2,740.68 x 1,702.72
+     - unchanged
      - layout flow
    * - utilization at floorplan, routed
      - 45% at start
      - 45.1%, 46.1%
+     - routed 46.1%
      - floorplan check, sign-off
    * - cells, synthesized and placed (no tap or fill)
      -
      - 26,466, 32,484
+     - 26,466, 32,488
      - sign-off size, placement
+   * - ECO instances added, moved
+     - 3%, 2%
+     -
+     - 4, 3 (0.01%, 0.01%)
+     - sign-off goals
    * - ``clk`` setup worst slack (ns)
      - 0
      - +2.425, TNS 0
+     - +2.427, TNS 0
      - sign-off slack
    * - scan shift setup worst slack (ns)
      - 0
      - +13.58
+     - +13.03
      - sign-off slack
-   * - hold worst slack at ss, tt, ff, 40 ps (ns)
+   * - hold worst slack at ss, tt, ff (ns)
      - 0
      - +0.435, +0.192, +0.105
+     - +0.415, +0.172, +0.085
      - sign-off slack
+   * - signal transition, worst pin at ss, tt, ff (ns)
+     - 1.5 (A), 1.0 (B)
+     - 1.068, 0.633, 0.441
+     - 0.925, 0.583, 0.432
+     - ECO script, sign-off electrical
    * - ``clk`` insertion delay (ns)
      - 3.5
+     - 2.516 to 3.146
      - 2.516 to 3.146
      - ``scripts/check_insertion.tcl``
    * - clock transition, every tree pin (ns)
      - 0.75
      - 0.417
+     - 0.417
      - ``scripts/check_clock_slew.tcl``
    * - SRAM input transition (ns)
      - 0.2
      - 0.162
+     - 0.162
      - ``scripts/check_sram_slew.tcl``
-   * - SRAM read data race margin at 40 ps (ns)
+   * - SRAM read data race margin (ns)
      - above 0
      - +0.063 at ff
+     - +0.044 at ff
      - ``scripts/check_read_race.tcl``
    * - hold buffers, share of cell area
      - 8%
      - 0.57%
+     - 0.564%
      - ``scripts/check_hold_buffers.tcl``
    * - static IR drop, ``VDD`` / ``VSS`` (mV)
      - 32 / 32
+     - 1.24 / 1.11
      - 1.24 / 1.11
      - sign-off ir
    * - total power, workload run (mW)
      -
      - 129.9, estimate
+     - 129.9, estimate
      - sign-off power
    * - scan chain lengths, chains 0 to 5, 6 and 7
      -
      - 1,144 each, 1,142, 180
+     - unchanged
      - layout flow
    * - DRC markers, LVS, router violations
      - clean
      - 0, pass, 0
+     - 0, pass, 0
      - sign-off drc, lvs, routing
+
+The ECO script times the transitions of revision A's layout before it changes anything, and
+revision B's at its end. Sign-off's electrical check finds no pin of revision B over 1.0 ns
+at any corner.

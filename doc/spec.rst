@@ -430,22 +430,28 @@ first (see Clock tree below).
 
 ``scripts/check_read_race.tcl`` checks the condition and the skew window for every read
 register bit at ss, tt and ff on the routed layout with its extracted parasitics, and fails
-on any bit that misses either. ``make checks`` runs it with 40 ps of hold uncertainty. On
-the layout of commit 97ae5c6 it passes:
+on any bit that misses either. ``make checks`` runs it on revision A's layout with 40 ps of
+hold uncertainty, and ``make revb-checks`` on revision B's with 60 ps. It passes on both,
+and the worst bit is the same in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - figure
-     - commit 97ae5c6
+     - revision A, commit 97ae5c6
+     - revision B, commit 77eba69
    * - worst margin, 40 ps
      - +0.063 ns at ff, bit 4 of level 7's macro B, port 0
+     - not run
    * - worst margin, 60 ps
-     - +0.043 ns, the same bit (``u_hold`` enters the margin directly)
+     - +0.043 ns at ff (``u_hold`` enters the margin directly)
+     - +0.044 ns at ff
    * - read registers against their macro clock pin, 16 ports, three corners
      - -0.176 to -0.011 ns
+     - -0.174 to -0.011 ns
    * - read register bits checked
+     - 512
      - 512
 
 Parity and injection
@@ -1012,4 +1018,51 @@ own targets. We keep cell density near the register clusters under about 65% in 
 A, so that the ECO's buffers find room. The read-data rule above is checked again on the
 revision-B layout, because hold buffers change ``d_min``.
 
-Revision B is not built yet.
+Revision A's layout, timed with revision B's constraints, already met hold with 60 ps at
+every corner (+0.413, +0.173 and +0.086 ns at ss, tt and ff). The new transition limit did
+not hold. At ss, 29 pins on 8 signal nets were over 1.0 ns, the worst at 1.068 ns, all on
+long single-driver wires of the earlier timing repair. The ECO (``eco/revb.tcl``, run by
+``make revb``) therefore repairs transitions and only reports hold. It reads revision A's
+routed database with its parasitics and removes the fill. It then repairs every net to 10%
+under the limit at all three corners, so that a net just under 1.0 ns stays under once it
+is routed and extracted again. The new and resized cells are placed with every other cell
+locked, the wires of each net whose pins changed are routed again, and the rows are filled.
+The ECO writes a note that counts its changes against revision A's 32,492 instances other
+than fill and tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 14 44
+
+   * - change
+     - instances
+     - share
+     - limit
+     - cells
+   * - added
+     - 4
+     - 0.01%
+     - 3% (974)
+     - repair buffers ``load_slew6877`` to ``load_slew6880``
+   * - resized
+     - 28
+     - 0.09%
+     -
+     - inverters and buffers, one drive strength up
+   * - moved
+     - 3
+     - 0.01%
+     - 2% (649)
+     - ``_22802_``, ``rebuffer947`` and ``rebuffer4633``, all three resized
+   * - removed
+     - 0
+     -
+     -
+     -
+
+Each moved cell grew and shifted by one row or up to two sites to find room. These three
+are the only exceptions to the frozen placement. The ECO routed 64 nets again, and
+sign-off counts 70 rerouted nets because it also counts those where the router added
+antenna jumpers. No hold buffer was added. The whole sign-off run of commit 77eba69 passed
+with the configuration ``srg_revb``, and the integration notes give its figures beside
+revision A's.
