@@ -22,6 +22,7 @@ REVB_DIR := $(BUILD)/revb
 REVB_SIGNOFF_CONFIG := signoff/srg_revb.toml
 HANDOFF_LAYOUT := $(FINAL_DIR)
 HANDOFF_EXTRA :=
+MODEL_EXTRA :=
 
 include tools/tools.mk
 
@@ -125,11 +126,13 @@ $(HANDOFF_DIR)/eco_note.txt: $(REVB_DIR)/eco_note.txt
 	cp $< $@
 
 # Constraints of the timing models: the functional mode's, with the shared file read in place and without
-# set_driving_cell, which the models would count into every arc from the clock ports
-$(MODEL_SDC): constraints/srg_func.sdc constraints/srg_common.sdc
+# set_driving_cell, which the models would count into every arc from the clock ports. MODEL_EXTRA adds a
+# revision's own limits.
+$(MODEL_SDC): constraints/srg_func.sdc constraints/srg_common.sdc $(MODEL_EXTRA)
 	mkdir -p $(@D)
 	sed -e '/^source constraints\/srg_common.sdc$$/{r constraints/srg_common.sdc' -e 'd;}' constraints/srg_func.sdc \
 	    | grep -v '^set_driving_cell' > $@
+	$(if $(MODEL_EXTRA),cat $(MODEL_EXTRA) >> $@)
 	! grep -q '^source constraints\|set_driving_cell' $@
 
 $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
@@ -215,7 +218,8 @@ revb-checks: revb
 # Hand-off views of revision B, with its constraints and the ECO's note
 revb-handoff: revb
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(REVB_DIR) HANDOFF_DIR=$(BUILD)/handoff/srg_revb \
-	    HANDOFF_WORK=$(BUILD)/handoff/work_revb HANDOFF_EXTRA="srg_revb.sdc eco_note.txt"
+	    HANDOFF_WORK=$(BUILD)/handoff/work_revb HANDOFF_EXTRA="srg_revb.sdc eco_note.txt" \
+	    MODEL_EXTRA=eco/srg_revb.sdc
 
 # Sign-off of revision B, its own checks and its hand-off; every step runs, and any failure fails the target
 revb-signoff: revb
