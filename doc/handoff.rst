@@ -69,9 +69,8 @@ Note the following when the chip is timed with these models:
   which get a plain setup check against their own clock in place of the block's bound without clock latency.
 - Bits 63 to 60 of both streams are reserved, and ``pwdata[31:5]`` is never read, so these pins have no arcs.
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
-- Revision B's models are written from the same functional constraints as revision A's, without ``srg_revb.sdc``.
-  Their pin transition limits are therefore not tightened to 1.0 ns, and the chip must hold revision B's input
-  pins to 1.0 ns itself.
+- Revision B's models are written from the functional constraints with ``srg_revb.sdc`` read last, so their pin
+  transition limits are 1.0 ns or less wherever the block's own limit binds.
 
 Checks
 ------
