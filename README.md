@@ -51,7 +51,7 @@ with the frozen check against revision A's final DEF, and its own checks and han
 |---|---|---|---|
 | every setup target of revision A | as above | clk slack +2.427 ns at ss | sign-off slack |
 | hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns | sign-off slack |
-| max transition, signal nets, every corner | 1.0 ns | 0.925 ns at ss (1.068 ns before the ECO) | runs/revb_eco.rst, sign-off electrical |
+| max transition, signal nets, every corner | 1.0 ns | 0.925 ns at ss (1.068 ns before the ECO); sign-off finds no pin over 1.0 ns | ECO timing report (runs/revb_eco.rst), sign-off electrical |
 | SRAM read data race at 60 ps | margin > 0 | +0.044 ns at ff | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.564% | scripts/check_hold_buffers.tcl |
 | instances added / moved | 3% / 2% (974 / 649) | 4 added, 28 resized, 3 moved, 0 removed | sign-off frozen, build/revb/eco_note.txt |
