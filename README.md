@@ -32,7 +32,7 @@ included, and its own checks, scan shift and four-state simulations and hand-off
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss | scripts/check_clock_slew.tcl |
 | core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
 | SRAM input transition at ss, all 444 macro inputs but the clocks | 0.2 ns | 0.162 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race, every corner | margin > 0 | +0.063 ns at ff (60 ps uncertainty would leave +0.043 ns, derived, not run) | scripts/check_read_race.tcl |
+| SRAM read data race, every corner | margin > 0 | +0.063 ns at ff | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.57% | scripts/check_hold_buffers.tcl |
 | outline | 1.6:1, 45% at start | 2,760.92 x 1,724.48 um, 45.1% at the floorplan | flow/outline.mk, scripts/check_floorplan.tcl |
 | pins | streams south, APB and scan west | 238 pins on their edges | scripts/check_pins.tcl |
