@@ -1,13 +1,13 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
-real1,8451078^,placement,-0.68,-358.7,,1 track,,339702,26593,first real netlist; placer buffers scan_en; density 0.55
-real2,8451078^,placement,-1.83,-3588,,55 tracks,,339702,26593,density 0.45 and macro halo 10 um; global route overflows
-real3,8451078^,placement,-1.40,-3123,,0,,339702,26593,halo back to 40 um
+real1,before 8451078,placement,-0.68,-358.7,,1 track,,339702,26593,first real netlist; placer buffers scan_en; density 0.55
+real2,before 8451078,placement,-1.83,-3588,,55 tracks,,339702,26593,density 0.45 and macro halo 10 um; global route overflows
+real3,before 8451078,placement,-1.40,-3123,,0,,339702,26593,halo back to 40 um
 a1,8451078,global route,-1.72,-4870,-0.61,1 track,,339702,26593,committed flow; scan_en bound to 2.8 ns across clocks
 a1fix,0eb10ce,global route,0.00,0,0.11,0,,339702,26593,scan_en timed against each clock's own flops
 place-margin,238bb65,placement,0.00,0,,0,,339702,26474,synthesis with 3.4 ns extra clk margin; worst slack +1.59 ns
 route1,a10211c,sign-off,2.425,0,0.105,0,scan_en_tree net names broke the netlist reads,387165,32484,whole sign-off FAIL: rtl structure crossings equiv power ir gatesim parasitics record
 route2,a10211c+,sign-off,2.425,0,0.105,0,0,387165,32484,scan_en_tree nets renamed locally; FAIL only structure (constant outputs) and record
-keep-pin-buffers,433acd2+,checks,,,,,,389106,,RTL pin buffers kept dont_touch; SRAM input slew 0.334 ns; dropped
+keep-pin-buffers,433acd2 plus hook,checks,,,,,,389106,,RTL pin buffers kept dont_touch; SRAM input slew 0.334 ns; dropped
 signoff-A,97ae5c6,sign-off,2.425,0,0.105,0,0,387165,32484,SIGNOFF PASS (29 checks); recorded in runs/signoff.csv
 signoff-A2,740ea46,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record); own checks scan four-state hand-off pass
 revb,77eba69,sign-off,2.427,0,0.085,0,0,387240,32488,revision B ECO: 4 added 28 resized 3 moved; SIGNOFF PASS srg_revb (30 checks); own checks at 60 ps pass
