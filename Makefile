@@ -26,8 +26,8 @@ MODEL_EXTRA :=
 
 include tools/tools.mk
 
-.PHONY: all synth place placed-checks route final images checks handoff equivalence early bench fourstate ci signoff clean \
-    revb revb-checks revb-handoff revb-signoff
+.PHONY: all synth place placed-checks route final images checks handoff equivalence early bench limits fourstate ci signoff \
+    clean revb revb-checks revb-handoff revb-signoff
 
 all: ci
 
@@ -167,13 +167,17 @@ early: $(PLACE_DIR)/srg.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
+# Revision B's limits against revision A's locked ones
+limits:
+	python3 tests/check_revb_limits.py
+
 fourstate: $(BUILD)/fourstate/pass
 
 .PHONY: scan
 scan: $(BUILD)/scan/pass
 
 # Landing checks; each step is tried and the last line counts them
-CI_STEPS := bench fourstate place placed-checks scan equivalence early
+CI_STEPS := bench limits fourstate place placed-checks scan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -224,6 +228,7 @@ revb-handoff: revb
 # Sign-off of revision B, its own checks and its hand-off; every step runs, and any failure fails the target
 revb-signoff: revb
 	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \

@@ -54,12 +54,35 @@ added.
 Sign-off
 --------
 
-signoff/srg_revb.toml includes revision A's locked limits and signoff/srg_revb.limits.toml. The locked clock
-entries match first, so sign-off's SDC check holds the hold uncertainty to their 40 ps and the transition limit to
-1.5 ns. A trial with 50 ps and 1.2 ns in an extra SDC still passed that check. The revision B values are
-therefore set by eco/srg_revb.sdc, which every mode reads last, and slack and electrical time with them (the
-effective SDC shows 0.06 ns and 1.0 ns). The limits file adds the ECO's own bounds as goals: at most 974
-instances added and 649 moved.
+Sign-off first read revision A's locked limits and then signoff/srg_revb.limits.toml. The locked clock entries
+matched first, so sign-off's SDC check held the hold uncertainty only to their 40 ps and the transition limit to
+1.5 ns, and a trial with 50 ps and 1.2 ns still passed it. Putting revision B's file first binds its clock
+entries, but not the transition limit, since ``timing.max_slew_ns`` can be set only once across included files
+(``signoff validate`` refuses the second value).
+
+signoff/srg_revb.limits.toml is now a whole limits file of its own: revision A's locked limits with 60 ps hold
+uncertainty on every clock in both modes, ``max_slew_ns = 1.0`` and the ECO's own goals (at most 974 instances
+added and 649 moved). The outline goal and every other bar stay those of revision A, and ``make limits``
+(tests/check_revb_limits.py, a step of CI and of ``make revb-signoff``) compares the two files and fails on any
+other difference. It was seen to fail on a copy with a larger outline goal, on one with a 1.2 ns transition
+limit, and on one without the moved-cells goal. Sign-off's lock check still holds revision A's copy to the
+locked file, and notes that srg_revb includes no locked file.
+
+``signoff run signoff/srg_revb.toml --only sdc`` on the revision B layout, with the new limits file:
+
+=================================================  =============================================================
+eco/srg_revb.sdc                                   sdc check
+=================================================  =============================================================
+as committed (60 ps, 1.0 ns)                       PASS, 23 of 23 items
+trial copy with 50 ps and 1.2 ns                   FAIL, 19 of 23 items
+=================================================  =============================================================
+
+The trial's four failing items::
+
+    fail uncertainty/func: clk hold, pclk hold: 0.05 ns (above 0 and at least 0.06)
+    fail limits/func: set_max_transition: 1.2 (at most 1)
+    fail uncertainty/shift: clk hold, pclk hold: 0.05 ns (above 0 and at least 0.06)
+    fail limits/shift: set_max_transition: 1.2 (at most 1)
 
 The whole sign-off run of commit 77eba69 (runs/signoff_revb_77eba69.txt, with ``--record``) ended in
 ``SIGNOFF PASS srg_revb: 30 passed``, with frozen, goals and the new limits among them, and wrote revision B's

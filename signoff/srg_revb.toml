@@ -1,5 +1,5 @@
 # Nacrite-SRG revision B: what the ECO gives sign-off
-include = ["signoff/srg.limits.toml", "signoff/srg_revb.limits.toml"]
+include = "signoff/srg_revb.limits.toml"
 name = "srg_revb"
 design = "design.json"
 patience = 3
