@@ -2,9 +2,9 @@ Hand-off views
 ==============
 
 The routed srg block is handed to chip integration in two revisions, each as the views below. ``make handoff``
-writes revision A's views from its final layout into ``build/handoff/srg``. ``make revb-handoff`` writes revision
-B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``, together with its constraints and the
-ECO's note. Each target checks its views and copies this file beside them as ``README.rst``.
+writes revision A's views from its final layout (``build/final``) into ``build/handoff/srg``. ``make revb-handoff``
+writes revision B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``, together with its
+constraints and the ECO's note. Each target checks its views and copies this file beside them as ``README.rst``.
 
 Views
 -----
@@ -20,7 +20,7 @@ Views
    * - ``srg.lef``
      - abstract of the block: outline, signal pins, the met5 supply straps as the pins ``VDD`` and ``VSS``, and
        obstructions over the whole die on li1 and met1 to met4
-   * - ``srg_ss_100C_1v60.lib``, ``srg_ff_n40C_1v95.lib``, ``srg_tt_025C_1v80.lib``
+   * - ``srg_ss_100C_1v60.lib``, ``srg_tt_025C_1v80.lib``, ``srg_ff_n40C_1v95.lib``
      - timing models of the functional mode, each with one cell ``srg``
    * - ``srg.v``
      - routed netlist with the SRAMs as instances, without supply connections and without tap, fill and decap
@@ -49,17 +49,80 @@ The two sets have the same outline, pins, pin order, power straps and clock tree
 takes either. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which moved, and routes the
 nets around them again.
 
+Where each view comes from
+--------------------------
+
+Both targets run the same rules on their own layout. Revision A's layout is ``build/final``, which ``make final``
+writes from the router's final database. Revision B's is ``build/revb``, which ``make revb`` writes from the ECO
+script (``eco/revb.tcl``) on revision A's routed database. Parasitics, abstract, netlist, models and pin order are
+written from the revision's own DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 31 31 25
+
+   * - view
+     - revision A, ``make handoff``
+     - revision B, ``make revb-handoff``
+     - read back by
+   * - GDS
+     - copy of ``build/final/srg.gds``, the flow's merged GDS with the pin shapes of ``flow/pin_shapes.py``
+       (KLayout)
+     - copy of ``build/revb/srg.gds``, the flow's GDS step on the ECO's DEF, then the same pin shapes
+     - presence only. Sign-off's DRC and LVS read the file in ``build/final`` or ``build/revb``, not the copy.
+   * - abstract LEF
+     - ``scripts/write_abstract.tcl``, run by the router
+     - the same
+     - ``scripts/check_abstract.tcl`` (OpenROAD)
+   * - netlist
+     - ``scripts/write_abstract.tcl``, in the same session as the abstract
+     - the same
+     - ``scripts/check_netlist.tcl`` (OpenSTA)
+   * - Liberty, ss, tt and ff
+     - ``scripts/write_timing_model.tcl``, run by the router in one session per corner with that corner's SPEF
+       and ``build/handoff/work/srg_func_model.sdc``
+     - the same, with ``eco/srg_revb.sdc`` appended to the model constraints in ``build/handoff/work_revb``
+     - ``scripts/check_timing_models.tcl`` (OpenSTA)
+   * - SPEF, ss, tt and ff
+     - copy of ``build/final/srg_<corner>.spef``, written by ``scripts/extract.tcl`` (OpenROAD)
+     - copy of ``build/revb/srg_<corner>.spef``, by the same script
+     - ``scripts/check_netlist.tcl`` (OpenSTA)
+   * - SDC, ``func``, ``shift``, ``common``
+     - copies of ``constraints/srg_func.sdc``, ``srg_shift.sdc`` and ``srg_common.sdc``
+     - the same
+     - presence only. The model constraints are made from ``func`` and ``common`` in ``constraints/``, not from the
+       copies.
+   * - SDC, ``srg_revb.sdc``
+     -
+     - copy of ``eco/srg_revb.sdc``
+     - presence only. The model constraints take the source file.
+   * - pin order
+     - ``scripts/write_pin_order.tcl`` (OpenROAD)
+     - the same
+     - ``scripts/check_timing_models.tcl`` takes its list of pins from it and fails if it lists none. The
+       positions are not compared with the DEF.
+   * - ECO note
+     -
+     - copy of ``build/revb/eco_note.txt``, which the ECO script writes
+     - presence only
+   * - ``README.rst``
+     - copy of these notes
+     - the same
+     - presence only
+
 Timing models
 -------------
 
 Each model is written in a session that holds only its own corner, since with several corners loaded every model
 gets the slow corner's clock-to-output. The session reads the revision's DEF and that corner's SPEF, propagates the
-clocks through the routed tree and reads the functional constraints without the ``set_driving_cell`` line. A
-driving cell on the clock port would otherwise be counted into every arc, and the chip applies its own.
+clocks through the routed tree and reads the functional constraints with ``srg_common.sdc`` in place and without
+the ``set_driving_cell`` line. A driving cell on the clock port would otherwise be counted into every arc, and the
+chip applies its own.
 
 A model gives setup and hold at each clocked input, the clock-to-output delay of each clocked output, the
 minimum and maximum clock tree path at ``clk`` and ``pclk``, pin capacitances and limits. The delays carry none
 of the block's derates, and its clock uncertainty appears only in the minimum period, so the chip applies its own.
+What the chip has to add is listed in the integration notes, section "Timing the block at the chip".
 
 Note the following when the chip is timed with these models:
 
@@ -67,6 +130,8 @@ Note the following when the chip is timed with these models:
   are estimates at ss and ff.
 - The writer leaves out path exceptions with ``-to`` or ``-through``. At the ports this affects only the resets,
   which get a plain setup check against their own clock in place of the block's bound without clock latency.
+- ``test_mode`` and ``scan_en`` are held at 0 by the functional constraints, so the models describe mission mode
+  only.
 - Bits 63 to 60 of both streams are reserved, and ``pwdata[31:5]`` is never read, so these pins have no arcs.
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
 - Revision B's models are written from the functional constraints with ``srg_revb.sdc`` read last, so their pin
@@ -75,12 +140,18 @@ Note the following when the chip is timed with these models:
 Checks
 ------
 
-``make handoff`` and ``make revb-handoff`` fail on any view that is missing or fails one of these checks against
-the revision's own layout:
+``make handoff`` and ``make revb-handoff`` fail on any view that is missing or empty, and on any check below that
+fails or prints a numbered warning (for example a SPEF net that the netlist lacks). Every check compares with the
+revision's own DEF and views.
 
-- The abstract has the die's size and every pin of the DEF with the same direction and shapes, obstructions on
-  met1 to met4 and none on met5.
-- Every model reads in OpenSTA, has every signal pin of the layout as a port, and has the arcs of the stream
-  ports against ``clk`` and of the APB ports against ``pclk``, as well as the clock tree paths.
-- On one instance of the models, every clock-to-output delay is longest at ss and shortest at ff.
-- The netlist links with the kit's cells and SRAMs, and each SPEF reads onto it without a warning.
+- ``check_abstract.tcl``: the abstract has the die's size, every pin of the DEF (supplies included) with the same
+  type, direction and shapes and no other pin, an obstruction on each of met1 to met4 and none on met5, and at
+  least one met5 strap of ``VDD`` and of ``VSS`` across the whole width.
+- ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
+  as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
+  the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
+  checked as ports only. On one instance of the models, every clock-to-output delay is longest at ss and shortest
+  at ff.
+- ``check_netlist.tcl``: the netlist links with the kit's cells at the three corners and the SRAMs, each SPEF
+  reads onto it, and no driver is partly without parasitics. Drivers with no parasitics at all (nets without a
+  wire) are counted and not failed.

@@ -89,19 +89,162 @@ registers, and the neighbor's share is the rest of the period.
 
 ``rst_n`` and ``presetn`` are asynchronous. They may fall at any time, and each must stay
 low for the minimum length that the interface description gives. ``test_mode`` is static.
+How the chip times the resets and the test controls is given below under "Timing the
+block at the chip".
 
 Clocks
 ======
 
 The insertion delay of ``clk`` from its pin to every flip-flop and to all 16 macro clock
 pins must not exceed 3.5 ns at ss, 1.60 V, 100 C, which is where the chip's core tree is
-balanced. In both revisions it is 2.516 to 3.146 ns at ss. The mean arrival,
-from which the port budgets above count, is 2.62 ns at ss, 1.48 ns at tt and 1.01 ns at ff.
-The registers that the ports reach lie within 0.17 ns of it at ss, and sign-off gives a
-clock skew of 0.44 ns at ss. The timing models carry the shortest and longest clock tree
-path at ``clk`` and ``pclk``, and the chip should balance to them. ``pclk`` has a small
-tree of its own in the south-west corner, with a mean arrival of 0.77 ns at ss. In shift
-mode both clock pins take the 25 MHz shift clock.
+balanced. In both revisions it is 2.516 to 3.146 ns at ss (the project's insertion check
+on the layouts of commits 97ae5c6 and 77eba69). ``pclk`` has a small tree of its own in
+the south-west corner. In shift mode both clock pins take the 25 MHz shift clock. The
+arrivals that the chip balances to are in the next section.
+
+Timing the block at the chip
+============================
+
+The chip times the block with the timing models of the hand-off, or with its netlist and
+SPEF. Neither carries the block's margins and exceptions, which live in its SDC. The
+chip's timing run therefore adds what follows for the ``srg`` instance, so that the ports
+are timed as the block was signed off.
+
+Derates and limits
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - setting
+     - revision A
+     - revision B
+   * - timing derate on cells and nets, early and late
+     - 0.95, 1.05
+     - 0.95, 1.05
+   * - cell delay derate on the SRAM macros, early and late
+     - 0.90, 1.10
+     - 0.90, 1.10
+   * - clock uncertainty, setup
+     - 0.4 ns
+     - 0.4 ns
+   * - clock uncertainty, hold
+     - 0.04 ns
+     - 0.06 ns
+   * - maximum transition, signal nets
+     - 1.5 ns
+     - 1.0 ns
+   * - maximum transition, clock paths
+     - 0.75 ns
+     - 0.75 ns
+
+The block is signed off with 5% on-chip variation on cells and nets. The SRAM macros get
+10% because they have a typical view only. The Liberty models carry no derate, so the
+chip applies these derates, or its own where they are no smaller, to the block's arcs.
+When it times the netlist, the 10% goes on the ``sky130_sram_*`` cells as in the block.
+The uncertainties apply to every path to and from the block's ports. Revision B's models
+carry 1.0 ns or less as the transition limit of their pins, and the chip's nets at the
+ports must meet it.
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asserted asynchronously
+and released through two-flop synchronizers inside the block. The block bounds every path
+from them by one period of the capturing clock (12.8 ns for ``clk``, 20 ns for ``pclk``)
+without clock latency, and has no hold check from them. The timing models drop these
+bounds, because the model writer leaves out exceptions with ``-to`` or ``-through``, and
+give a plain setup check against the reset's own clock in their place.
+
+The chip writes the bound again for its own instance. The instance path and the clock
+names below are placeholders:
+
+.. code-block:: tcl
+
+   set srg chip_core/u_srg
+   set srg_clk [get_clocks core_clk]
+   set srg_pclk [get_clocks apb_clk]
+
+   # Mission mode
+   set_case_analysis 0 [get_pins $srg/test_mode]
+   set_case_analysis 0 [get_pins $srg/scan_en]
+
+   # Reset release into the synchronizers
+   set srg_resets [get_pins [list $srg/rst_n $srg/presetn]]
+   set_max_delay 10.18 -ignore_clock_latency -through $srg_resets -to $srg_clk
+   set_max_delay 19.228 -ignore_clock_latency -through $srg_resets -to $srg_pclk
+   set_false_path -hold -through $srg_resets
+
+With the models the path ends at the block's pin, and the model's setup value there is
+the block's own path to the synchronizers less their clock insertion. The bounds above are
+therefore the periods less the mean arrival at ss from the table below (2.620 and
+0.772 ns), which comes close to the block's bound at ss and is tighter at tt and ff. When
+the chip times the netlist, it writes the full periods, 12.8 and 20.0 ns. A reset that
+comes from a chip port or another unclocked source needs an input delay of 0 against the
+capturing clock to be timed at all, as the block gives its own reset ports. A clock group
+or false path that the chip sets between the reset's source and ``clk`` or ``pclk`` must
+not cover these paths.
+
+Test controls
+-------------
+
+``test_mode`` is static and ``scan_en`` changes only in scan shift. The functional
+constraints hold both at 0 by case analysis, and the models are written with them, so the
+chip holds both low in functional use and sets the same case analysis on the instance
+pins, as above. In scan shift the block's constraints set ``test_mode`` to 1, which opens
+every clock gate and bypasses both reset synchronizers. They time ``scan_en`` against
+both clocks and each scan port against the clock of its chain, with half of the 40 ns
+shift period each way. Scan shift has no
+model and is timed with the netlist, the SPEF and the shift constraints.
+
+Clock insertion
+---------------
+
+Because the port budgets count from the mean clock arrival at the block's registers, the
+chip's clock tree must balance its own sinks to the arrivals below at the block's ``clk``
+and ``pclk`` pins. A chip flip-flop that talks to the block's ports should get its clock
+at the same time as the block's registers, for example 2.620 ns after the edge at the
+block's ``clk`` pin at ss. The Liberty models carry the minimum and maximum clock tree
+path at ``clk`` and ``pclk`` for a clock tree tool that reads them.
+
+The figures come from the sign-off run of ``srg_revb`` at commit 77eba69. Sign-off found
+the clock tree unchanged from revision A, so they hold for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - mean arrival of ``clk`` at its registers
+     - 2.620 ns
+     - 1.479 ns
+     - 1.012 ns
+   * - mean arrival of ``pclk`` at its registers
+     - 0.772 ns
+     - 0.441 ns
+     - 0.302 ns
+   * - clock skew
+     - 0.439 ns
+     -
+     -
+   * - port skew, at the registers that the ports reach
+     - 0.220 ns
+     -
+     -
+   * - clock transition at the register clock pins
+     -
+     - 113 ps
+     -
+
+SRAM views
+----------
+
+The SRAM macros have a typical view only, which stands in at every corner. SRAM paths at
+ss and ff, the macros' power and the IR figures are therefore estimates.
 
 Power
 =====
@@ -118,15 +261,19 @@ met1 to met4 over the whole outline.
 
 Static IR drop within the block must stay under 2% per rail at ss, 1.60 V, which is 32 mV
 on ``VDD`` and 32 mV on ``VSS``, with 8 mW (5.0 mA) per macro and the cells at the
-activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60``. That is this
-block's share. The drop in the chip's grid up to the straps adds to it, and the chip must
-keep its own part within what remains of the chip-level budget.
+activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60`` with each
+rail fed over the whole length of its met5 straps (the pins ``VDD`` and ``VSS`` of the
+abstract), as it is when the chip's straps continue across the block. In the sign-off run
+of ``srg_revb`` at commit 77eba69 the block dropped 1.24 mV on ``VDD`` (0.08% of 1.60 V)
+and 1.11 mV on ``VSS``, and revision A gave the same in the sign-off run of commit
+97ae5c6. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
+of every strap and with a default activity, dropped 8.5 mV (run a1fix, after global
+route). All these figures are estimates, because the macros' current rests on the 8 mW per
+macro rather than on a power model.
 
-Both revisions drop 1.24 mV (0.08%) on ``VDD`` and 1.11 mV on ``VSS``, with each rail fed
-over the whole length of its straps, as it is when the chip's straps continue across the
-block. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
-of every strap and with a default activity, dropped 8.5 mV. Both figures are estimates,
-because the macros' current rests on the 8 mW per macro rather than on a power model.
+The 32 mV is this block's share of the chip's budget. The chip's own analysis must add the
+drop of its grid up to the block's straps to the block's, and keep the sum within the
+chip-level budget.
 
 Deliverables
 ============
@@ -134,8 +281,9 @@ Deliverables
 ``make handoff`` writes revision A's views from the final layout into
 ``build/handoff/srg``, and ``make revb-handoff`` writes revision B's from the ECO's layout
 into ``build/handoff/srg_revb``. Each checks its views against its own layout. The hand-off
-notes go with each set as ``README.rst`` and give the files, what the timing models leave
-out and the checks. In short, a set holds the GDS with the SRAMs merged, the abstract LEF,
+notes go with each set as ``README.rst`` and give the files, the target and script that
+writes each, what the timing models leave out and the check that reads each view back.
+In short, a set holds the GDS with the SRAMs merged, the abstract LEF,
 timing models at ss, tt and ff, the routed netlist, SPEF at the three corners, the
 constraints of both modes and the pin order. Revision B's set also holds its constraints
 (``srg_revb.sdc``) and the ECO's note (``eco_note.txt``), which counts the instances that
