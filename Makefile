@@ -77,8 +77,9 @@ $(REVB_DIR)/srg_%.spef: $(REVB_DIR)/srg.def scripts/extract.tcl
 # HOLD_UNCERTAINTY name another layout and its margin.
 CHECK_LAYOUT := $(FINAL_DIR)
 HOLD_UNCERTAINTY := 0.04
-CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(CHECK_LAYOUT)/srg.def FINAL_SPEF_DIR=$(CHECK_LAYOUT) SIGNOFF_HOME=$(SIGNOFF_HOME)
-CHECKS := insertion clock_slew:func clock_slew:shift sram_slew read_race hold_buffers pins
+CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(CHECK_LAYOUT)/srg.def FINAL_SPEF_DIR=$(CHECK_LAYOUT) SIGNOFF_HOME=$(SIGNOFF_HOME) \
+    CHECK_DIR=$(CHECK_DIR)
+CHECKS := insertion clock_slew:func clock_slew:shift sram_slew read_race hold_buffers pins same_clock_paths
 
 checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_$(corner).spef)
 	@mkdir -p $(CHECK_DIR); failed=0; \
