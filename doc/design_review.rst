@@ -179,7 +179,14 @@ They found no fault.
      - Fixed. It counts from the check cycle, one after the read.
    * - Three clear terms are redundant: the ``~clr`` in the hit compare, the clear branch
        of the hit flags and the ``~clr`` on the order bit holding register.
-     - Left in. They change no behavior.
+     - Left in, since the RTL is frozen. In a scratch copy without the three terms (in
+       both level modules for the first two), synthesis gave 26,233 cells against
+       26,474 for the frozen RTL, 241 fewer, with the same 8,186 registers and
+       1,018 um2 less area (2,001,562 against 2,002,581 um2 as synthesis estimates it).
+       The bench passed on the copy. Part of the difference can come from synthesis
+       mapping the neighboring logic differently. The netlist is not the same, so
+       removing them is an open item for the first area job after the release (README,
+       and the run record of the clear terms).
 
 Mutants
 =======

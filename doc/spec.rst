@@ -815,6 +815,84 @@ The compare-to-address path is the tightest, which is why each level's order bit
 lookahead sit beside the macros that they address rather than in a central block. Hold
 is checked at ss and ff with 40 ps uncertainty (60 ps in revision B).
 
+Timing exceptions
+-----------------
+
+The constraints hold seven path exceptions, all in ``constraints/srg_common.sdc`` and so
+read in both modes, and ``scan_en`` is timed in shift mode only. Sign-off counts 10
+exceptions over the two modes and 19,200 excepted endpoints. That count adds up the
+endpoints that each exception reaches in each mode, so an endpoint under a bound and
+under the matching hold cut counts twice. The table gives the figures of sign-off's
+exception audit in the whole run of commit 57d2592, which are the same in revision B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 9 48
+
+   * - exception
+     - func
+     - shift
+     - why, and what the endpoints keep
+   * - ``set_max_delay`` of one ``clk`` period without clock latency from ``rst_n`` and
+       ``presetn`` to ``clk``
+     - 2
+     - 976
+     - Reset assertion is asynchronous. In functional mode the paths end at the two
+       flip-flops of ``u_rst_sync_core``, and the synchronized reset is timed normally
+       for recovery and removal at every flip-flop. In shift mode ``test_mode`` bypasses
+       the synchronizers and the tester holds both resets inactive, so the bound reaches
+       every ``clk`` flip-flop with an asynchronous reset.
+   * - the same to ``pclk``
+     - 2
+     - 176
+     - As above, with ``u_rst_sync_apb`` and the ``pclk`` flip-flops.
+   * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - 4
+     - 1,152
+     - Removal is not timed at the ports, since the release goes through the
+       synchronizers in functional use. The endpoints keep the bounds above.
+   * - ``set_max_delay`` of one ``pclk`` period without clock latency from ``clk`` to
+       ``pclk``
+     - 122
+     - 302
+     - Every crossing path ends at a two-flop synchronizer or at a holding register that
+       a synchronized toggle enables (section Crossings), and sign-off's crossing check
+       proves that structure. In shift mode the bound also covers ``scan_en``'s ``clk``
+       budget at the 180 ``pclk`` flip-flops, each of which keeps a normal setup and hold
+       check against its own ``pclk`` budget.
+   * - the same from ``pclk`` to ``clk``, one ``clk`` period
+     - 7
+     - 8,013
+     - As above. In shift mode 8,006 of the endpoints are the scan enable pins of the
+       ``clk`` flip-flops, reached from ``scan_en``'s ``pclk`` budget. Each keeps a
+       normal setup and hold check against its own ``clk`` budget.
+   * - ``set_false_path -hold`` from ``clk`` to ``pclk``
+     - 122
+     - 302
+     - A bounded crossing has no hold relation. The endpoints keep the bound above.
+   * - the same from ``pclk`` to ``clk``
+     - 7
+     - 8,013
+     - As above.
+
+Without the double count the exceptions reach 133 endpoints in functional mode and 9,467
+in shift mode. 18,934 of the 19,200 lie in shift mode, and 16,372 of those come from
+``scan_en``'s budget against the other clock. The flow constraints time ``scan_en`` with a
+false path from each clock's budget to the other clock's flip-flops instead. The same two
+false paths in the shift constraints failed sign-off: its constraint check wants every
+path between the clocks bounded, and it found the cut paths to the 8,186 scan enable pins
+unbounded. So the shift mode keeps the crossing bound on those paths, which is looser than
+the own-clock check that each pin also has.
+
+No path from a ``clk`` register to a ``clk`` register, and none from ``pclk`` to
+``pclk``, lies under an exception in functional mode. ``scripts/check_same_clock_paths.tcl``
+(in ``make checks``) shows it with the timer. It finds the worst setup and hold path to
+every register data pin from registers of the same clock, once with the functional
+constraints and once with their false paths and delay bounds removed. Both runs give the
+same 17,368 ``clk`` and 529 ``pclk`` endpoints with the same slacks, and none of the paths
+is a max or min delay path. A trial SDC with one false path inside ``clk`` and one max
+delay inside ``pclk`` made it fail.
+
 Clock tree
 ----------
 

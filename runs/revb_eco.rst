@@ -51,6 +51,28 @@ exceptions to the frozen placement. The ECO routed 64 nets again, and the router
 violations on the new wires of 8 nets with jumpers, so sign-off counts 70 rerouted nets. No hold buffer was
 added.
 
+Shift-mode setup
+----------------
+
+Sign-off's worst shift-mode setup slack at ss fell from +13.58 ns on revision A to +13.03 ns on revision B, on
+the path from ``paddr[5]`` to ``u_apb_regs.prdata[31]`` in both. The path runs through the APB read decode, whose
+select ``_23182_`` (``and2_4``) drove 26 loads on 221 fF with a 0.990 ns transition at ss, over the ECO's repair
+target of 0.9 ns. The ECO split that net and put 15 of the loads, ``prdata[31]``'s among them, behind the new
+``load_slew6878`` (``buf_2``). From the ss setup reports of revision A (the run of commit f638d19 with
+``--only slack,constrained,exceptions,sdc``) and revision B (the whole run of commit 77eba69)::
+
+    revision A
+    26  221.4661    0.9903    1.1505   25.5252 ^ _23182_/X (sky130_fd_sc_hd__and2_4)
+     1    3.6062    0.1015    0.6723   26.1975 ^ _23275_/X (sky130_fd_sc_hd__a22o_1)
+    revision B
+    12  119.1590    0.5416    0.8450   25.2201 ^ _23182_/X (sky130_fd_sc_hd__and2_4)
+    15  105.0487    0.8007    0.9534   26.1735 ^ load_slew6878/X (sky130_fd_sc_hd__buf_2)
+     1    3.6062    0.1015    0.5776   26.7511 ^ _23275_/X (sky130_fd_sc_hd__a22o_1)
+
+The select gains 0.306 ns and the next gate 0.095 ns, and the new buffer adds 0.953 ns, so the path arrives
+0.553 ns later (26.450 against 27.003 ns). The same path is the worst ``pclk`` setup path in functional mode, where
+its slack at ss falls from +4.581 to +4.028 ns. Both stay far positive, and the ECO was not changed.
+
 Sign-off
 --------
 

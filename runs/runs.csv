@@ -11,3 +11,9 @@ keep-pin-buffers,433acd2 plus hook,checks,,,,,,389106,,RTL pin buffers kept dont
 signoff-A,97ae5c6,sign-off,2.425,0,0.105,0,0,387165,32484,SIGNOFF PASS (29 checks); recorded in runs/signoff.csv
 signoff-A2,740ea46,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff from a clean checkout: SIGNOFF PASS (30 checks with record); own checks scan four-state hand-off pass
 revb,77eba69,sign-off,2.427,0,0.085,0,0,387240,32488,revision B ECO: 4 added 28 resized 3 moved; SIGNOFF PASS srg_revb (30 checks); own checks at 60 ps pass
+goals-outline,f638d19,sign-off,,,,,,387165,,--only lock bench placement goals: die area 4761151 um2 against the locked 4761152; bench 39.062 Mrps; PASS
+revb-sdc-real,f638d19+,sign-off,,,,,,,,srg_revb --only sdc with its own whole limits file and eco/srg_revb.sdc: PASS 23 of 23
+revb-sdc-trial,f638d19+,sign-off,,,,,,,,srg_revb --only sdc with a trial 50 ps / 1.2 ns SDC: FAIL 19 of 23 (uncertainty and limits in both modes)
+shift-scan-en-fp,f638d19+,sign-off,,,,,,,,shift SDC with the flow's two scan_en false paths: slack and sdc pass; constrained crossings/shift and exceptions fail; not committed
+same-clock-check,f638d19,checks,,,,,,,,check_same_clock_paths: 17368 clk and 529 pclk endpoints unchanged without exceptions; fails on a trial SDC
+clear-terms,f638d19+,synthesis,,,,,,,26233,scratch RTL without the three redundant clear terms: 241 cells fewer than 26474; bench passes; not committed
