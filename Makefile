@@ -188,11 +188,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without
+SIGNOFF_BARS := --release
+
 # Sign-off of the final layout and the project's own checks, then of revision B; every step runs, and any failure fails
 # the target
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
@@ -230,7 +233,7 @@ revb-handoff: revb
 revb-signoff: revb
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
-	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
 	exit $$status
