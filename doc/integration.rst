@@ -8,10 +8,11 @@ extended-temperature stepping. The ECO keeps the outline, pins, power pins and c
 so the chip can take either without a change to its floorplan. The ports and their
 behavior are in the interface description.
 
-Both revisions sign off. Revision A passed the whole sign-off run of commit 97ae5c6 and
-the project's own checks of the same layout. Revision B passed the whole sign-off run of
-commit 77eba69 with the configuration ``srg_revb`` (30 checks) and the project's own checks
-of its layout with 60 ps of hold uncertainty. Pins, clocks and power below apply to both.
+Both revisions sign off at release 1.0 (commit b8caf1e). In ``make signoff`` on a clean
+clone of that commit, revision A passed the whole sign-off run of ``srg`` (30 checks) and
+revision B that of ``srg_revb`` (31 checks), both at the release bars, and the project's
+own checks passed on each layout with its own hold uncertainty (40 and 60 ps). Pins, clocks
+and power below apply to both.
 
 Pins
 ====
@@ -98,7 +99,7 @@ Clocks
 The insertion delay of ``clk`` from its pin to every flip-flop and to all 16 macro clock
 pins must not exceed 3.5 ns at ss, 1.60 V, 100 C, which is where the chip's core tree is
 balanced. In both revisions it is 2.516 to 3.146 ns at ss (the project's insertion check
-on the layouts of commits 97ae5c6 and 77eba69). ``pclk`` has a small tree of its own in
+in ``make signoff`` of release 1.0). ``pclk`` has a small tree of its own in
 the south-west corner. In shift mode both clock pins take the 25 MHz shift clock. The
 arrivals that the chip balances to are in the next section.
 
@@ -208,8 +209,10 @@ at the same time as the block's registers, for example 2.620 ns after the edge a
 block's ``clk`` pin at ss. The Liberty models carry the minimum and maximum clock tree
 path at ``clk`` and ``pclk`` for a clock tree tool that reads them.
 
-The figures come from the sign-off run of ``srg_revb`` at commit 77eba69. Sign-off found
-the clock tree unchanged from revision A, so they hold for both revisions.
+The figures come from sign-off's clocks check in the sign-off run of ``srg`` in ``make
+signoff`` of release 1.0 (commit b8caf1e). Sign-off's frozen check found revision B's clock
+tree unchanged, and its run in the same ``make signoff`` gives the same arrivals within
+1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -227,18 +230,26 @@ the clock tree unchanged from revision A, so they hold for both revisions.
      - 0.772 ns
      - 0.441 ns
      - 0.302 ns
-   * - clock skew
-     - 0.439 ns
-     -
-     -
-   * - port skew, at the registers that the ports reach
-     - 0.220 ns
+   * - largest distance from the mean of the 395 ``clk`` registers that the functional
+       ports reach
+     - 0.173 ns
+     - 0.109 ns
+     - 0.080 ns
+   * - the same for the 45 ``pclk`` port registers
+     - 0.008 ns
+     - 0.008 ns
+     - 0.007 ns
+   * - clock skew, ``clk``
+     - 0.441 ns
      -
      -
    * - clock transition at the register clock pins
      -
      - 113 ps
      -
+
+In shift mode every flip-flop is a port register, because ``scan_en`` reaches them all,
+and they lie within 0.221 ns of the mean at ss.
 
 SRAM views
 ----------
@@ -263,10 +274,9 @@ Static IR drop within the block must stay under 2% per rail at ss, 1.60 V, which
 on ``VDD`` and 32 mV on ``VSS``, with 8 mW (5.0 mA) per macro and the cells at the
 activity of the sustained workload. Sign-off analyzes it at ``ss_100C_1v60`` with each
 rail fed over the whole length of its met5 straps (the pins ``VDD`` and ``VSS`` of the
-abstract), as it is when the chip's straps continue across the block. In the sign-off run
-of ``srg_revb`` at commit 77eba69 the block dropped 1.24 mV on ``VDD`` (0.08% of 1.60 V)
-and 1.11 mV on ``VSS``, and revision A gave the same in the sign-off run of commit
-97ae5c6. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
+abstract), as it is when the chip's straps continue across the block. In the sign-off runs
+of both revisions in ``make signoff`` of release 1.0 the block dropped 1.24 mV on ``VDD``
+(0.08% of 1.60 V) and 1.11 mV on ``VSS``. That leaves most of the 32 mV unused. An earlier layout, fed only at the two ends
 of every strap and with a default activity, dropped 8.5 mV (run a1fix, after global
 route). All these figures are estimates, because the macros' current rests on the 8 mW per
 macro rather than on a power model.
@@ -317,8 +327,9 @@ entries bind first, so that check holds the revision B constraints only to 40 ps
 Measured figures
 ================
 
-Revision A's figures come from the whole sign-off run and the project's checks of commit
-97ae5c6, and revision B's from those of commit 77eba69. All are at ss, 1.60 V, 100 C unless
+Both revisions' figures come from the whole sign-off runs and the project's checks in
+``make signoff`` of release 1.0 (commit b8caf1e), except the signal transitions, which
+come from the ECO script's own timing. All are at ss, 1.60 V, 100 C unless
 the figure says otherwise. Hold and the read data race are checked with each revision's
 own uncertainty, 40 ps in A and 60 ps in B.
 
@@ -398,7 +409,7 @@ own uncertainty, 40 ps in A and 60 ps in B.
      - ``scripts/check_read_race.tcl``
    * - hold buffers, share of cell area
      - 8%
-     - 0.57%
+     - 0.565%
      - 0.564%
      - ``scripts/check_hold_buffers.tcl``
    * - static IR drop, ``VDD`` / ``VSS`` (mV)

@@ -17,3 +17,6 @@ revb-sdc-trial,f638d19+,sign-off,,,,,,,,srg_revb --only sdc with a trial 50 ps /
 shift-scan-en-fp,f638d19+,sign-off,,,,,,,,shift SDC with the flow's two scan_en false paths: slack and sdc pass; constrained crossings/shift and exceptions fail; not committed
 same-clock-check,f638d19,checks,,,,,,,,check_same_clock_paths: 17368 clk and 529 pclk endpoints unchanged without exceptions; fails on a trial SDC
 clear-terms,f638d19+,synthesis,,,,,,,26233,scratch RTL without the three redundant clear terms: 241 cells fewer than 26474; bench passes; not committed
+release-srg,57d2592,sign-off,2.425,0,0.105,0,0,387165,32484,signoff run --release: SIGNOFF PASS srg (30 checks); record 17 of 17
+release-srg_revb,57d2592,sign-off,2.427,0,0.085,0,0,387240,32488,signoff run --release: SIGNOFF PASS srg_revb (31 checks); sdc binds 60 ps and 1.0 ns
+release-1.0,b8caf1e,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) and srg_revb (31); own checks scan four-state hand-off of both revisions pass; 53 minutes

@@ -7,6 +7,25 @@ record enters and one leaves every two cycles of the 78.125 MHz core clock (39.0
 average about twice the heap size on random input. The block is flat, in sky130hd, and goes to chip integration
 as one hard macro with an APB register port.
 
+## Release 1.0
+
+Release 1.0 is commit b8caf1e. Both revisions are signed off at it. `make signoff` on a clean clone of b8caf1e,
+with build/ empty, ended in `SIGNOFF PASS srg: 30 passed` and `SIGNOFF PASS srg_revb: 31 passed`, both with
+`--release`, and the project's own checks, the scan shift and four-state simulations and the hand-off checks of
+both revisions passed (runs/release_1.0_b8caf1e.txt). Every figure in the two tables below comes from that run.
+The separate release runs of commit 57d2592, which differs from it only in documents and in the Makefile line
+that passes `--release`, gave the same verdicts and figures (runs/release_srg_57d2592.txt, runs/release_srg_revb_57d2592.txt).
+
+Open at the release, none of which fails a check:
+
+- Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
+  26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job after the release.
+- Three mutants survive (two of the default draw, one of a second draw) because no test of the specified behavior
+  can show them (doc/design_review.rst).
+- The SRAM views are typical only, so SRAM paths, macro power and the IR figure are estimates.
+- The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds.
+- The densest 27 um square of flops is at 67% cell density, against the 65% aimed at for the ECO's room.
+
 ![Routed layout of srg](doc/images/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -14,52 +33,49 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A signs off. The whole sign-off run of commit 97ae5c6, from a clean checkout, ended in
-`SIGNOFF PASS srg: 29 passed` and wrote runs/signoff.csv. `make signoff` on a clean checkout of commit 740ea46
-(the same layout, with the bench's clear-race test added) ended in `SIGNOFF PASS srg: 30 passed`, the record check
-included, and its own checks, scan shift and four-state simulations and hand-off checks passed
-(runs/signoff_740ea46.txt). Figures below come from those runs unless the source column says otherwise.
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.0:
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.425 ns, TNS 0 | sign-off slack |
-| APB clock `pclk`, setup at ss | 20 ns | met (slack check passes) | sign-off slack |
-| scan shift, both clocks, setup at ss | 40 ns | slack +13.58 ns | sign-off slack |
+| APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.581 / +8.715 ns | sign-off slack, `pclk` path group |
+| APB clock `pclk`, hold at ss / ff | 0 ns | +0.566 / +0.145 ns | sign-off slack, `pclk` path group |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.581 ns | sign-off slack |
 | hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.435 / +0.192 / +0.105 ns | sign-off slack |
-| throughput, workload run | 39.0 M records/s | 39.062 M records/s | bench `workload` |
+| throughput, workload run | 39.0 M records/s | 39.062 M records/s | bench `workload`, sign-off goals |
 | latency, accepted record to released minimum | 5 cycles | 4 cycles | bench `workload` |
-| max transition, signal nets | 1.5 ns | met | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss | scripts/check_clock_slew.tcl |
+| max transition, signal nets, every corner | 1.5 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss (0.254 at tt, 0.183 at ff) | scripts/check_clock_slew.tcl |
 | core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
 | SRAM input transition at ss, all 444 macro inputs but the clocks | 0.2 ns | 0.162 ns | scripts/check_sram_slew.tcl |
 | SRAM read data race, every corner | margin > 0 | +0.063 ns at ff | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.57% | scripts/check_hold_buffers.tcl |
-| outline | 1.6:1, 45% at start | 2,760.92 x 1,724.48 um, 45.1% at the floorplan | flow/outline.mk, scripts/check_floorplan.tcl |
+| hold buffers | 8% of cell area | 0.565% (564 buffers) | scripts/check_hold_buffers.tcl |
+| outline, fixed at RTL freeze | die area 4,761,152 um2 | 4,761,151 um2 (2,760.92 x 1,724.48 um), 46.1% utilization routed | sign-off goals, placement |
 | pins | streams south, APB and scan west | 238 pins on their edges | scripts/check_pins.tcl |
 | layers | signals on met1 to met4 | met1 to met4, grid on met5 | sign-off routing |
-| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.08% (1.24 mV) | sign-off ir |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.077% (1.24 mV) on VDD, 0.070% (1.11 mV) on VSS | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
 | size | about 36,000 cells | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
-| coverage, mutants | 90%, 26/30 and 14/20 | 100% lines, 99.6% branches; 30/30, 18/20 | sign-off coverage, mutants |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| exceptions | none inside one clock | no `clk`-to-`clk` or `pclk`-to-`pclk` register path excepted | scripts/check_same_clock_paths.tcl |
 
-Revision B, the timing ECO for the extended-temperature stepping, also signs off: `signoff run
-signoff/srg_revb.toml` on the layout of `make revb` at commit 77eba69 ended in `SIGNOFF PASS srg_revb: 30 passed`,
-with the frozen check against revision A's final DEF, and its own checks and hand-off passed
-(runs/signoff_revb_77eba69.txt, runs/revb_eco.rst).
+Revision B, the timing ECO for the extended-temperature stepping, from the sign-off run of srg_revb and the own
+checks at 60 ps in the same `make signoff`:
 
 | revision B target | limit | measured | source |
 |---|---|---|---|
-| every setup target of revision A | as above | clk slack +2.427 ns at ss | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns | sign-off slack |
-| max transition, signal nets, every corner | 1.0 ns | 0.925 ns at ss (1.068 ns before the ECO); sign-off finds no pin over 1.0 ns | ECO timing report (runs/revb_eco.rst), sign-off electrical |
+| every setup target of revision A | as above | `clk` +2.427 ns, `pclk` +4.028 ns at ss; shift +13.028 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns (`pclk` +0.546 ns at ss, +0.125 ns at ff) | sign-off slack |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical; sign-off sdc holds the SDC to 1.0 ns |
 | SRAM read data race at 60 ps | margin > 0 | +0.044 ns at ff | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.564% | scripts/check_hold_buffers.tcl |
-| instances added / moved | 3% / 2% (974 / 649) | 4 added, 28 resized, 3 moved, 0 removed | sign-off frozen, build/revb/eco_note.txt |
-| frozen: RTL, macros, pins, flop placement, clock tree | unchanged | unchanged | sign-off frozen |
+| hold buffers | 8% of cell area | 0.564% (564 buffers) | scripts/check_hold_buffers.tcl |
+| instances added / moved | 974 / 649 (3% / 2%) | 4 added, 3 moved, 28 resized, 0 removed | sign-off goals, frozen |
+| frozen: RTL, macros, pins, pin order, outline, clock tree, placement | unchanged | unchanged but for the 3 resized cells that moved | sign-off frozen |
+| every other limit of revision A | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
-Sign-off's own constraint check holds revision B's SDC to the locked revision A limits (40 ps, 1.5 ns), because
-that locked file binds first. The 60 ps and 1.0 ns bars come from eco/srg_revb.sdc, which every revision B mode
-reads last, and the slack and electrical checks apply them.
+Revision B's limits file is revision A's locked one with 60 ps hold uncertainty and a 1.0 ns transition limit, so
+sign-off's constraint check binds both (runs/revb_eco.rst). The ECO's worst signal transition at ss, 1.068 ns
+before and 0.925 ns after, comes from the ECO script's own timing.
 
 The IR figure feeds each rail over the whole length of its met5 straps, which are the block's supply pins and
 which the chip's straps continue (doc/integration.rst). Fed only at the two ends of every strap, an earlier
@@ -67,23 +83,16 @@ layout dropped 8.5 mV (runs/scan_en_crossing.rst). The SRAMs have typical timing
 an SRAM path is an estimate with a 10% derate.
 
 The RTL is frozen at commit 97ae5c6 with the outline above (runs/rtl_freeze.rst). The block is flat, so there is
-no hierarchy to time across and no separate flat timing run: sign-off times the whole layout at once.
-
-## What is open
-
-- Two mutants of the default draw, and one of a second draw, survive; no test of the specified behaviour can
-  show them, and doc/design_review.rst gives the reasons.
-- The hand-off timing models carry no OCV derate and drop the reset ports' crossing bounds (doc/handoff.rst).
-- The densest 27 um square of flops is at 67% cell density, slightly above the 65% aimed at for the ECO's room.
-- The SRAM views are typical only, so SRAM paths, macro power and the IR figure are estimates.
-- `make signoff` runs two whole sign-off runs, about 50 minutes on 8 cores.
+no hierarchy to time across and no separate flat timing run: sign-off times the whole layout at once. Sign-off
+counts 10 exceptions and 19,200 excepted endpoints, 18,934 of them in scan shift. The specification lists them
+in its section Timing exceptions.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
 four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
-simulation, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design. It ends
-with a line `N passed, N failed`.
+simulation, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the
+comparison of revision B's limits with revision A's. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -92,8 +101,11 @@ with a line `N passed, N failed`.
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: both revisions' whole sign-off runs, own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: both revisions' whole sign-off runs at the release bars, own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
+| `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
+| `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
+| `make limits` | revision B's limits against revision A's locked ones |
 | `make images` | layout and clock tree pictures of the final layout |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
