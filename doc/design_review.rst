@@ -24,8 +24,10 @@ limit, is built and signs off. Its whole sign-off run of commit 77eba69 passed w
 configuration ``srg_revb``, with the same bench, coverage and mutant results, and the
 project's checks of its layout passed with 60 ps. Sign-off's slack and electrical checks
 apply 60 ps and 1.0 ns, which every revision B mode reads last from ``eco/srg_revb.sdc``.
-Sign-off's own check of the constraints holds them only to revision A's 40 ps and 1.5 ns,
-because the locked revision A limits that the configuration includes bind first.
+Revision B's limits file is revision A's locked one with those two values, so sign-off's
+own check of the constraints holds them too, and it fails on a 50 ps and 1.2 ns trial
+(runs/revb_eco.rst). Both revisions passed again at the release bars in ``make signoff``
+of release 1.0 (commit b8caf1e).
 
 .. list-table::
    :header-rows: 1

@@ -1142,5 +1142,6 @@ Each moved cell grew and shifted by one row or up to two sites to find room. The
 are the only exceptions to the frozen placement. The ECO routed 64 nets again, and
 sign-off counts 70 rerouted nets because it also counts those where the router added
 antenna jumpers. No hold buffer was added. The whole sign-off run of commit 77eba69 passed
-with the configuration ``srg_revb``, and the integration notes give its figures beside
-revision A's.
+with the configuration ``srg_revb``, and so did the release run in ``make signoff`` of
+release 1.0 (commit b8caf1e), whose figures the integration notes give beside revision
+A's.
