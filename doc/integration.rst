@@ -173,15 +173,19 @@ names below are placeholders:
 
    # Reset release into the synchronizers
    set srg_resets [get_pins [list $srg/rst_n $srg/presetn]]
-   set_max_delay 10.18 -ignore_clock_latency -through $srg_resets -to $srg_clk
-   set_max_delay 19.228 -ignore_clock_latency -through $srg_resets -to $srg_pclk
+   set_max_delay 10.09 -ignore_clock_latency -through $srg_resets -to $srg_clk
+   set_max_delay 19.19 -ignore_clock_latency -through $srg_resets -to $srg_pclk
    set_false_path -hold -through $srg_resets
 
 With the models the path ends at the block's pin, and the model's setup value there is
-the block's own path to the synchronizers less their clock insertion. The bounds above are
-therefore the periods less the mean arrival at ss from the table below (2.620 and
-0.772 ns), which comes close to the block's bound at ss and is tighter at tt and ff. When
-the chip times the netlist, it writes the full periods, 12.8 and 20.0 ns. A reset that
+the block's own path to the synchronizers less their clock insertion (the ss model of
+release 1.0 gives about -1.70 ns at ``rst_n`` for a sharp input). The bounds above are
+therefore the periods less the late clock arrival at the synchronizers at ss, 2.710 ns
+for ``clk`` and 0.805 ns for ``pclk``, read with the timer from the final layout of
+release 1.0 (the same in both revisions). They are then no looser than the block's own
+bound, whether the model takes off the early or the late insertion, and tighter at tt and
+ff. When the chip times the netlist, it writes the
+full periods, 12.8 and 20.0 ns. A reset that
 comes from a chip port or another unclocked source needs an input delay of 0 against the
 capturing clock to be timed at all, as the block gives its own reset ports. A clock group
 or false path that the chip sets between the reset's source and ``clk`` or ``pclk`` must
