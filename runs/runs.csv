@@ -20,3 +20,4 @@ clear-terms,f638d19+,synthesis,,,,,,,26233,scratch RTL without the three redunda
 release-srg,57d2592,sign-off,2.425,0,0.105,0,0,387165,32484,signoff run --release: SIGNOFF PASS srg (30 checks); record 17 of 17
 release-srg_revb,57d2592,sign-off,2.427,0,0.085,0,0,387240,32488,signoff run --release: SIGNOFF PASS srg_revb (31 checks); sdc binds 60 ps and 1.0 ns
 release-1.0,b8caf1e,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) and srg_revb (31); own checks scan four-state hand-off of both revisions pass; 53 minutes
+ci-release,8d702d9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 8 passed 0 failed (also at b8caf1e)

@@ -74,8 +74,10 @@ checks at 60 ps in the same `make signoff`:
 | every other limit of revision A | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
 Revision B's limits file is revision A's locked one with 60 ps hold uncertainty and a 1.0 ns transition limit, so
-sign-off's constraint check binds both (runs/revb_eco.rst). The ECO's worst signal transition at ss, 1.068 ns
-before and 0.925 ns after, comes from the ECO script's own timing.
+sign-off's constraint check binds both (runs/revb_eco.rst). The worst signal transition at ss, 1.068 ns before
+the ECO and 0.925 ns after, comes from our own timing of the layouts of commit 77eba69 (runs/revb_eco.rst). The
+ECO's log in `make signoff` of release 1.0 lists the same 29 pins over 1.0 ns before its repair, the worst at
+1.067 ns, and sign-off finds none after it.
 
 The IR figure feeds each rail over the whole length of its met5 straps, which are the block's supply pins and
 which the chip's straps continue (doc/integration.rst). Fed only at the two ends of every strap, an earlier
