@@ -34,12 +34,15 @@ set_design_rules -same_polarity
 
 # Design
 read_rtl -top srg {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/srg_func.sdc
+# SYNTH_SDC and SYNTH_CLK_UNCERTAINTY name a grade's functional constraints and margin; revision A's are the default.
+set synth_sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/srg_func.sdc"}]
+read_sdc -read_dir $::env(SIGNOFF_HOME) $synth_sdc
 
 # Margin for layout
 # At 12.8 ns alone the compares come out as ripple chains with 10 ps to spare, which placement and the clock tree
-# can't hold. We build clk for 3 ns of extra setup uncertainty, about 350 cells more.
-set_clock_uncertainty -setup 3.4 [get_clocks clk]
+# can't hold. We build clk for 3 ns of extra setup uncertainty, about 350 cells more. A grade derives its own.
+set clk_uncertainty [expr {[info exists ::env(SYNTH_CLK_UNCERTAINTY)] ? $::env(SYNTH_CLK_UNCERTAINTY) : 3.4}]
+set_clock_uncertainty -setup $clk_uncertainty [get_clocks clk]
 
 # Instantiated cells
 # Clock gates and SRAM pin buffers stay as written, a gate with a constant enable too.
