@@ -66,7 +66,7 @@ TIMER_WARNINGS = '^\[WARNING STA-|^Warning: There (is|are) '
 $(PLACE_DIR)/checked: $(PLACE_DIR)/srg.def scripts/check_placed.tcl scripts/check_floorplan.tcl $(SDC_FILES)
 	rm -f $@
 	for mode in func shift; do \
-	    PLACED=$(FLOW_RESULTS)/3_place.odb LIBS="$(PLACED_LIBS)" SDC=constraints/srg_$$mode.sdc \
+	    PLACED=$(FLOW_RESULTS)/3_place.odb LIBS="$(PLACED_LIBS)" SDC=constraints/$(SDC_PREFIX)_$$mode.sdc \
 	        $(PNR_EXE) -no_splash -exit scripts/check_placed.tcl > $(PLACE_DIR)/check_$$mode.log 2>&1 \
 	        || { grep FAIL $(PLACE_DIR)/check_$$mode.log; exit 1; }; \
 	    if grep -E $(TIMER_WARNINGS) $(PLACE_DIR)/check_$$mode.log; then exit 1; fi; \
