@@ -2,12 +2,22 @@
 
 BUILD := build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+# Constraints of each mode: constraints/SDC_PREFIX_MODE.sdc. The 100 MHz grade's files, and the revision B limits
+# that they read, count only for the grade.
+SDC_PREFIX := srg
+ifeq ($(SDC_PREFIX),srg)
+SDC_FILES := $(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc))
+else
+SDC_FILES := $(wildcard constraints/*.sdc) eco/srg_revb.sdc
+endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_CONFIG ?= flow/config.mk
 LAYOUT_FILES := $(addprefix flow/,layout.mk padding.tcl clock_trunk.tcl read_clock.tcl read_skew.tcl cts.tcl global_route.tcl \
     after_global_route.tcl)
-FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES),$(wildcard $(dir $(FLOW_CONFIG))*))
+# A grade's own flow files (flow/srg_100m*) count only for that grade
+GRADE_FLOW_FILES := $(wildcard flow/srg_100m*)
+FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES) $(if $(filter flow/config.mk,$(FLOW_CONFIG)),$(GRADE_FLOW_FILES)), \
+    $(wildcard $(dir $(FLOW_CONFIG))*))
 FLOW_SDC := constraints/srg_flow.sdc
 FLOW_WORK := $(BUILD)/pnr
 PLACE_DIR := $(BUILD)/place
@@ -78,7 +88,7 @@ $(REVB_DIR)/srg_%.spef: $(REVB_DIR)/srg.def scripts/extract.tcl
 CHECK_LAYOUT := $(FINAL_DIR)
 HOLD_UNCERTAINTY := 0.04
 CHECK_ENV = LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(CHECK_LAYOUT)/srg.def FINAL_SPEF_DIR=$(CHECK_LAYOUT) SIGNOFF_HOME=$(SIGNOFF_HOME) \
-    CHECK_DIR=$(CHECK_DIR)
+    CHECK_DIR=$(CHECK_DIR) SDC_PREFIX=$(SDC_PREFIX)
 CHECKS := insertion clock_slew:func clock_slew:shift sram_slew read_race hold_buffers pins same_clock_paths
 
 checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_$(corner).spef)
@@ -92,12 +102,26 @@ checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_
 	done; \
 	test $$failed -eq 0
 
+# Setup slack of the final layout by path class (scripts/report_path_classes.tcl) at ss, with the functional
+# constraints of PATH_CLASS_SDC; 'make gap' times revision A's layout with the 100 MHz grade's constraints
+PATH_CLASS_SDC = constraints/$(SDC_PREFIX)_func.sdc
+.PHONY: path-classes gap
+path-classes: $(CHECK_LAYOUT)/srg.def $(CHECK_LAYOUT)/srg_ss_100C_1v60.spef
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) MODE_SDC=$(PATH_CLASS_SDC) openroad -no_splash -threads $(THREADS) -exit scripts/report_path_classes.tcl \
+	    > $(CHECK_DIR)/path_classes.log 2>&1 || { tail -5 $(CHECK_DIR)/path_classes.log; exit 1; }
+	sed -n '/^class /,$$p' $(CHECK_DIR)/path_classes.log | grep -v '^FIGURE'
+
+gap:
+	$(MAKE) --no-print-directory path-classes PATH_CLASS_SDC=constraints/srg_100m_func.sdc CHECK_DIR=$(BUILD)/gap_100m
+
 # Hand-off views of the final layout: copies of the GDS, parasitics and constraints, the abstract, netlist and
 # timing models that tools.mk writes, and the pin order. A view that is missing or fails its check fails the target.
 # HANDOFF_LAYOUT names another layout, and HANDOFF_EXTRA the views that only it has.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,README.rst srg.gds srg.lef srg.v srg_pins.txt srg_func.sdc srg_shift.sdc \
-    srg_common.sdc $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef) $(HANDOFF_EXTRA))
+HANDOFF_SDCS := srg_func.sdc srg_shift.sdc srg_common.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,README.rst srg.gds srg.lef srg.v srg_pins.txt $(HANDOFF_SDCS) \
+    $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef) $(HANDOFF_EXTRA))
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef $(REVB_DIR)/srg_$(corner).spef)
 
 handoff: $(HANDOFF_WORK)/checked
@@ -126,15 +150,17 @@ $(HANDOFF_DIR)/eco_note.txt: $(REVB_DIR)/eco_note.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of the timing models: the functional mode's, with the shared file read in place and without
+# Constraints of the timing models: the functional mode's, with the files that it reads put in place and without
 # set_driving_cell, which the models would count into every arc from the clock ports. MODEL_EXTRA adds a
 # revision's own limits.
-$(MODEL_SDC): constraints/srg_func.sdc constraints/srg_common.sdc $(MODEL_EXTRA)
+MODEL_FUNC_SDC := constraints/$(SDC_PREFIX)_func.sdc
+$(MODEL_SDC): $(MODEL_FUNC_SDC) constraints/srg_common.sdc eco/srg_revb.sdc $(MODEL_EXTRA)
 	mkdir -p $(@D)
-	sed -e '/^source constraints\/srg_common.sdc$$/{r constraints/srg_common.sdc' -e 'd;}' constraints/srg_func.sdc \
+	sed -e '/^source constraints\/srg_common.sdc$$/{r constraints/srg_common.sdc' -e 'd;}' \
+	    -e '/^source eco\/srg_revb.sdc$$/{r eco/srg_revb.sdc' -e 'd;}' $(MODEL_FUNC_SDC) \
 	    | grep -v '^set_driving_cell' > $@
 	$(if $(MODEL_EXTRA),cat $(MODEL_EXTRA) >> $@)
-	! grep -q '^source constraints\|set_driving_cell' $@
+	! grep -q '^source \|set_driving_cell' $@
 
 $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
@@ -144,7 +170,10 @@ $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.t
 
 HANDOFF_CHECKS := abstract:openroad timing_models:sta netlist:sta
 
-$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scripts/check_$(firstword $(subst :, ,$(check))).tcl)
+# PIN_ORDER_REFERENCE names revision A's pin order, which another revision or grade must keep.
+PIN_ORDER_REFERENCE :=
+$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scripts/check_$(firstword $(subst :, ,$(check))).tcl) \
+    scripts/check_pin_order.py $(PIN_ORDER_REFERENCE)
 	@rm -f $@; mkdir -p $(HANDOFF_WORK); failed=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	    test -s $$view || { echo "FAIL $$view is missing"; failed=$$((failed + 1)); }; \
@@ -157,6 +186,11 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	    then echo "pass $$script"; else echo "FAIL $$script, log in $$log"; failed=$$((failed + 1)); fi; \
 	    grep -h "^ok\|^FIGURE\|^FAIL" $$log | head -20; \
 	done; \
+	log=$(HANDOFF_WORK)/check_pin_order.log; \
+	if python3 scripts/check_pin_order.py $(HANDOFF_DIR)/srg_pins.txt $(HANDOFF_LAYOUT)/srg.def \
+	    $(if $(PIN_ORDER_REFERENCE),--same-order-as $(PIN_ORDER_REFERENCE)) > $$log 2>&1; \
+	then echo "pass pin_order"; else echo "FAIL pin_order, log in $$log"; failed=$$((failed + 1)); fi; \
+	grep -h "^ok\|^FIGURE\|^FAIL" $$log | head -20; \
 	test $$failed -eq 0
 	touch $@
 
@@ -225,9 +259,10 @@ revb-checks: revb
 
 # Hand-off views of revision B, with its constraints and the ECO's note
 revb-handoff: revb
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(REVB_DIR) HANDOFF_DIR=$(BUILD)/handoff/srg_revb \
 	    HANDOFF_WORK=$(BUILD)/handoff/work_revb HANDOFF_EXTRA="srg_revb.sdc eco_note.txt" \
-	    MODEL_EXTRA=eco/srg_revb.sdc
+	    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
 
 # Sign-off of revision B, its own checks and its hand-off; every step runs, and any failure fails the target
 revb-signoff: revb
@@ -236,6 +271,34 @@ revb-signoff: revb
 	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
+	exit $$status
+
+# 100 MHz grade: the frozen RTL synthesized and laid out anew for a 10.0 ns core clock, in a build folder of its
+# own, with its constraints, synthesis margin, flow settings, sign-off configuration and hold uncertainty.
+# 'make grade-TARGET' runs any target above for the grade, such as grade-final, grade-checks or grade-handoff.
+GRADE_BUILD := $(BUILD)/srg_100m
+GRADE_SIGNOFF_CONFIG := signoff/srg_100m.toml
+GRADE_SETTINGS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/srg_100m.mk FLOW_SDC=constraints/srg_100m_flow.sdc \
+    SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    SDC_PREFIX=srg_100m HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(GRADE_BUILD)/handoff/srg_100m \
+    HANDOFF_SDCS="srg_100m_func.sdc srg_100m_shift.sdc srg_common.sdc srg_shift.sdc srg_revb.sdc" \
+    PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
+
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
+
+# Sign-off of the grade's final layout, then its own checks, equivalence, scan shift and hand-off; every step runs,
+# and any failure fails the target
+.PHONY: grade-signoff
+grade-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory grade-final || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D build=$(GRADE_BUILD) $(SIGNOFF_BARS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-equivalence || status=1; \
+	$(MAKE) --no-print-directory grade-scan || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt || status=1; \
+	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	exit $$status
 
 clean:

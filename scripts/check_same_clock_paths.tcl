@@ -15,7 +15,7 @@ set exception_commands {set_false_path set_max_delay set_min_delay set_multicycl
 # The functional constraints without exceptions, in a folder of their own
 proc write_without_exceptions {folder} {
   file mkdir $folder
-  foreach name {srg_func srg_common} {
+  foreach name [list [sdc_prefix]_func srg_common] {
     need constraints/$name.sdc
     set input [open constraints/$name.sdc]
     set output [open [file join $folder $name.sdc] w]
@@ -31,7 +31,7 @@ proc write_without_exceptions {folder} {
     close $input
     close $output
   }
-  return [file join $folder srg_func.sdc]
+  return [file join $folder [sdc_prefix]_func.sdc]
 }
 
 # Worst path to each register data pin of a clock from that clock's registers
@@ -60,8 +60,8 @@ if {[info exists ::env(SAME_CLOCK_RUN)]} {
   read_corners [list $corner]
   set ::clock_tree_built 1
   if {$::env(SAME_CLOCK_RUN) eq "with"} {
-    need constraints/srg_func.sdc
-    read_sdc constraints/srg_func.sdc
+    need constraints/[sdc_prefix]_func.sdc
+    read_sdc constraints/[sdc_prefix]_func.sdc
     if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
       need $::env(EXTRA_SDC)
       read_sdc $::env(EXTRA_SDC)

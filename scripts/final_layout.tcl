@@ -62,10 +62,15 @@ proc read_corners {corners} {
   }
 }
 
-# The mode's constraints as sign-off reads them, with the clocks propagated
+# The mode's constraints as sign-off reads them, with the clocks propagated. SDC_PREFIX names a grade's
+# constraints (constraints/PREFIX_MODE.sdc); revision A's are the default.
+proc sdc_prefix {} {
+  return [expr {[info exists ::env(SDC_PREFIX)] && $::env(SDC_PREFIX) ne "" ? $::env(SDC_PREFIX) : "srg"}]
+}
+
 proc read_mode {mode} {
   set ::clock_tree_built 1
-  set sdc constraints/srg_$mode.sdc
+  set sdc constraints/[sdc_prefix]_$mode.sdc
   need $sdc
   read_sdc $sdc
   set_propagated_clock [all_clocks]
