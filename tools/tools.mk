@@ -140,3 +140,24 @@ $(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/eco_note.txt &: $(FINAL_DIR)/srg.def
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
 	mkdir -p $(REVB_LOGS)
 	$(ORFS) FLOW_VARIANT=revb do-gds
+
+# ECO stage of a grade (FINAL_ECO names its script) on the routed layout and its parasitics, in a flow variant of its
+# own, and the merged GDS of its result by the stock flow's stream step
+ECO_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/eco
+ECO_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/eco
+ECO_START_SPEFS = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ROUTED_DIR)/srg_$(corner).spef)
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/eco_note.txt &: $(ROUTED_DIR)/srg.def $(ECO_START_SPEFS) $(FINAL_ECO) \
+    flow/read_skew.tcl flow/global_route.tcl $(SDC_FILES)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF_DIR=$(ROUTED_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
+	    ECO_SDC="$(FLOW_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	    RESULT_ODB=$(ECO_RESULTS)/6_final.odb RESULT_DEF=$(ECO_RESULTS)/6_final.def ECO_NOTE=$(ECO_RESULTS)/eco_note.txt \
+	    SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit $(FINAL_ECO) \
+	    > $(ECO_LOGS)/eco.log 2>&1 || { rm -f $(ECO_RESULTS)/6_final.def; tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep -h "^Ports\|cells resized" $(ECO_RESULTS)/eco_note.txt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_LOGS)
+	$(ORFS) FLOW_VARIANT=eco do-gds
