@@ -17,6 +17,13 @@ set ::pin_cells {
 set ::read_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2}
 set ::skew_low -0.14
 set ::skew_high -0.01
+# READ_CLOCK_SKEW_WINDOW ("LOW HIGH", ns) sets another window for a layout whose estimates stray further.
+if {[info exists ::env(READ_CLOCK_SKEW_WINDOW)]} {
+  lassign $::env(READ_CLOCK_SKEW_WINDOW) ::skew_low ::skew_high
+}
+# READ_CLOCK_MAX_SLEW (ns, the latest corner loaded) bounds the transition on the nets of both buffers, for a layout
+# whose weaker cells would break the clock transition limit; a pair over it counts as far outside the window.
+set ::read_clock_max_slew [expr {[info exists ::env(READ_CLOCK_MAX_SLEW)] ? $::env(READ_CLOCK_MAX_SLEW) : ""}]
 
 proc rising_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
@@ -55,6 +62,26 @@ proc swap_cell {inst cell} {
   $inst setDoNotTouch 1
 }
 
+# Largest transition on the net that a buffer drives
+proc driven_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  return $slew
+}
+
+proc slew_excess {insts} {
+  if {$::read_clock_max_slew eq ""} {
+    return 0.0
+  }
+  set excess 0.0
+  foreach inst $insts {
+    set excess [expr {max($excess, [driven_slew $inst] - $::read_clock_max_slew)}]
+  }
+  return $excess
+}
+
 # Best pair of cells for one port, kept in the design; returns {cost pin_cell read_cell skews}
 proc align_read_port {key macro_pin} {
   set block [ord::get_db_block]
@@ -67,7 +94,7 @@ proc align_read_port {key macro_pin} {
     foreach pin_cell $::pin_cells {
       swap_cell $pin_buffer $pin_cell
       set skews [read_skews $registers $macro_pin]
-      set cost [skew_cost $skews]
+      set cost [expr {[skew_cost $skews] + 1000.0 * [slew_excess [list $pin_buffer $read_buffer]]}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $pin_cell $read_cell $skews]
       }
@@ -79,6 +106,10 @@ proc align_read_port {key macro_pin} {
 
   set text [join [lmap skew $skews {format %+.3f $skew}] " "]
   set choice "[get_full_name $macro_pin] behind $pin_cell, registers behind $read_cell"
+  set excess [slew_excess [list $pin_buffer $read_buffer]]
+  if {$excess > 0.0} {
+    utl::warn FLW 924 "$choice: a buffer's net is [format %.3f $excess] ns over READ_CLOCK_MAX_SLEW."
+  }
   if {$cost >= 1.0} {
     utl::warn FLW 922 "$choice: read register skews $text ns leave the window."
   } else {

@@ -1,0 +1,24 @@
+# 100 MHz grade, after global placement: the read register bands of srg_100m_read_regions.tcl come out again, so
+# that they bind global placement alone, then revision A's scan stitching
+
+set block [ord::get_db_block]
+set removed 0
+foreach group [$block getGroups] {
+  if {[string match read_* [$group getName]]} {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+    incr removed
+  }
+}
+if {$removed != 3} {
+  utl::error FLW 863 "Expected three read register bands after global placement, found $removed."
+}
+utl::info FLW 864 "The read register bands are out; the APB corner stays."
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
