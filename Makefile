@@ -23,6 +23,7 @@ FLOW_WORK := $(BUILD)/pnr
 PLACE_DIR := $(BUILD)/place
 EQ_DIR := $(BUILD)/equivalence
 FINAL_DIR := $(BUILD)/final
+ROUTED_DIR := $(BUILD)/routed
 CHECK_DIR := $(BUILD)/checks
 HANDOFF_DIR := $(BUILD)/handoff/srg
 HANDOFF_WORK := $(BUILD)/handoff/work
@@ -51,13 +52,15 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 final: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg.gds
 
-# Final layout: the DEF as written by the flow, and its GDS with every pin shape drawn on the metal as well, so that
-# the chip's wires reach them
-$(FINAL_DIR)/srg.def: $(FLOW_RESULTS)/6_final.gds
+# Final layout: the DEF as written by the flow, or by the ECO stage that FINAL_ECO names, and its GDS with every pin
+# shape drawn on the metal as well, so that the chip's wires reach them
+FINAL_ECO :=
+FINAL_RESULTS = $(if $(FINAL_ECO),$(ECO_RESULTS),$(FLOW_RESULTS))
+$(FINAL_DIR)/srg.def: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(FINAL_RESULTS)/6_final.def $@
 
-$(FINAL_DIR)/srg.gds: $(FLOW_RESULTS)/6_final.gds flow/pin_shapes.py
+$(FINAL_DIR)/srg.gds: $(FINAL_RESULTS)/6_final.gds flow/pin_shapes.py
 	mkdir -p $(FINAL_DIR)
 	klayout -b -rd input=$< -rd output=$@ -r flow/pin_shapes.py
 
@@ -81,6 +84,14 @@ $(FINAL_DIR)/srg_%.spef: $(FINAL_DIR)/srg.def scripts/extract.tcl
 	$(EXTRACT)
 
 $(REVB_DIR)/srg_%.spef: $(REVB_DIR)/srg.def scripts/extract.tcl
+	$(EXTRACT)
+
+# The routed layout ahead of an ECO stage, and its parasitics, which the stage starts from
+$(ROUTED_DIR)/srg.def: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(ROUTED_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(ROUTED_DIR)/srg_%.spef: $(ROUTED_DIR)/srg.def scripts/extract.tcl
 	$(EXTRACT)
 
 # The project's own checks of the final layout; every one runs, and any failure fails the target. CHECK_LAYOUT and
@@ -122,7 +133,8 @@ VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 HANDOFF_SDCS := srg_func.sdc srg_shift.sdc srg_common.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,README.rst srg.gds srg.lef srg.v srg_pins.txt $(HANDOFF_SDCS) \
     $(foreach corner,$(VIEW_CORNERS),srg_$(corner).lib srg_$(corner).spef) $(HANDOFF_EXTRA))
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef $(REVB_DIR)/srg_$(corner).spef)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/srg_$(corner).spef $(REVB_DIR)/srg_$(corner).spef \
+    $(ROUTED_DIR)/srg_$(corner).spef)
 
 handoff: $(HANDOFF_WORK)/checked
 
@@ -274,12 +286,14 @@ revb-signoff: revb
 	exit $$status
 
 # 100 MHz grade: the frozen RTL synthesized and laid out anew for a 10.0 ns core clock, in a build folder of its
-# own, with its constraints, synthesis margin, flow settings, sign-off configuration and hold uncertainty.
+# own, with its constraints, synthesis margin, flow settings, read race ECO stage, sign-off configuration and hold
+# uncertainty.
 # 'make grade-TARGET' runs any target above for the grade, such as grade-final, grade-checks or grade-handoff.
 GRADE_BUILD := $(BUILD)/srg_100m
 GRADE_SIGNOFF_CONFIG := signoff/srg_100m.toml
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/srg_100m.mk FLOW_SDC=constraints/srg_100m_flow.sdc \
-    SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 FINAL_ECO=eco/srg_100m_race.tcl \
+    SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
     SDC_PREFIX=srg_100m HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(GRADE_BUILD)/handoff/srg_100m \
     HANDOFF_SDCS="srg_100m_func.sdc srg_100m_shift.sdc srg_common.sdc srg_shift.sdc srg_revb.sdc" \
     PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
