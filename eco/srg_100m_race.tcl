@@ -3,9 +3,10 @@
 # The flow chooses the cells of each SRAM port's pin and read clock buffers on global-route estimates, which put
 # the macro clock pins up to 0.1 ns off their extracted arrival against the read registers. This stage times the
 # routed layout on its extracted parasitics at all three corners, as the project's read race check does, and for
-# every port whose read registers leave the window of 0 to 0.2 ns ahead of the macro clock pin it chooses the
-# pair of cells again inside a window held 30 ps within that one (flow/read_skew.tcl). The new cells are placed
-# with every other cell locked, their nets routed again, and the rows filled.
+# every port whose read registers leave the window of 0 to 0.2 ns ahead of the macro clock pin, or whose buffers'
+# nets are over their transition bounds, it chooses the pair of cells again inside a window held 30 ps within that
+# one (flow/read_skew.tcl), with a delay cell ahead of the read buffer where no pair reaches it. The new and
+# resized cells are placed with every other cell locked, their nets routed again, and the rows filled.
 #   run from the project root; START_ODB, START_SPEF_DIR (srg_CORNER.spef), SRAM_LIBS, ECO_SDC, LAYOUT_RC_RULES,
 #   RESULT_ODB, RESULT_DEF and ECO_NOTE come from the environment
 
@@ -33,10 +34,12 @@ foreach corner $corners {
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/global_route.tcl
 
-# Cell choice of flow/read_skew.tcl, with the window of the read race check less 30 ps at each end and the clock
-# transition limit less 50 ps
+# Cell choice of flow/read_skew.tcl, with the window of the read race check less 30 ps at each end, the clock
+# transition limit less 50 ps on both buffers' nets, and 0.22 ns at ss on the read buffer's net, which keeps
+# register clock pins that it drives directly under sign-off's 150 ps at tt (ss reads about 1.56 times tt)
 set check_window {-0.2 0.0}
 set ::env(READ_CLOCK_MAX_SLEW) 0.7
+set ::env(READ_BRANCH_MAX_SLEW) 0.22
 source flow/read_skew.tcl
 set ::skew_low [expr {[lindex $check_window 0] + 0.03}]
 set ::skew_high [expr {[lindex $check_window 1] - 0.03}]
@@ -55,6 +58,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A port that no pair of cells brings inside the window has its read registers too early even behind the slowest
+# read cell that keeps their clock pins' transition. A delay cell goes in ahead of its read buffer, at the same
+# place, and of the cells below the one that brings the port nearest the middle of the window is kept, with the
+# pair below it chosen again for each.
+set ::delay_cells {clkbuf_16 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+proc add_read_delay {key macro_pin} {
+  set block [ord::get_db_block]
+  set read_buffer [$block findInst clk_read_$key]
+  lassign [$read_buffer getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # The tree's cells and nets are held from repair; the read buffer and the net into it are let go for the insertion
+  set input_net [[$read_buffer findITerm A] getNet]
+  set held [$input_net isDoNotTouch]
+  $read_buffer setDoNotTouch 0
+  $input_net setDoNotTouch 0
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins clk_read_$key/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_read_delay_$key -net_name clk_read_delay_${key}_net
+  $input_net setDoNotTouch $held
+  $read_buffer setDoNotTouch 1
+  set delay [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match clk_read_delay_$key* [$inst getName]] ? $inst : [continue]}}]] 0]
+  $delay setDoNotTouch 1
+  set best {}
+  foreach cell $::delay_cells {
+    swap_cell $delay $cell
+    set choice [align_read_port $key $macro_pin]
+    if {$best eq "" || [lindex $choice 0] < [lindex $best 0]} {
+      set best [concat [list [lindex $choice 0] $cell] [lrange $choice 1 end]]
+    }
+  }
+  lassign $best cost cell pin_cell read_cell skews
+  swap_cell $delay $cell
+  swap_cell [$block findInst clk_macro_$key] $pin_cell
+  swap_cell $read_buffer $read_cell
+  utl::info FLW 934 [format "%s: delay cell %s ahead of read buffer %s, pin buffer %s: read register skews %s ns." \
+    [get_full_name $macro_pin] $cell $read_cell $pin_cell [join [lmap skew $skews {format %+.3f $skew}] " "]]
+}
+
 # Ports outside the check's window at any corner
 set realigned {}
 foreach macro [$block getInsts] {
@@ -70,13 +112,18 @@ foreach macro [$block getInsts] {
     set text [join [lmap skew $skews {format %+.3f $skew}] " "]
     set earliest [tcl::mathfunc::min {*}$skews]
     set latest [tcl::mathfunc::max {*}$skews]
-    if {$earliest >= [lindex $check_window 0] && $latest <= [lindex $check_window 1]} {
+    set excess [slew_excess [$block findInst clk_macro_$key] [$block findInst clk_read_$key]]
+    if {$earliest >= [lindex $check_window 0] && $latest <= [lindex $check_window 1] && $excess <= 0.0} {
       utl::info FLW 931 "[get_full_name $macro_pin]: read register skews $text ns, inside the window."
       continue
     }
-    utl::info FLW 932 "[get_full_name $macro_pin]: read register skews $text ns leave the window; cells chosen again."
-    align_read_port $key $macro_pin
+    utl::info FLW 932 [format "%s: read register skews %s ns, transition %.3f ns over its bound; cells chosen again." \
+      [get_full_name $macro_pin] $text [expr {max($excess, 0.0)}]]
+    set best [align_read_port $key $macro_pin]
     lappend realigned $key
+    if {[lindex $best 0] >= 1.0} {
+      add_read_delay $key $macro_pin
+    }
   }
 }
 
@@ -149,9 +196,15 @@ set note [open $::env(ECO_NOTE) w]
 puts $note "Read race ECO of the 100 MHz grade on its routed database"
 puts $note ""
 puts $note "Ports whose cells were chosen again: [expr {[llength $realigned] ? [join $realigned {, }] : {none}}]"
-puts $note "[llength $changed] cells resized, [llength $moved] cells moved, [llength $touched] nets routed again."
+set added [lmap inst $changed {expr {[dict exists $start [$inst getName]] ? [continue] : $inst}}]
+set resized [lmap inst $changed {expr {[dict exists $start [$inst getName]] ? $inst : [continue]}}]
+puts $note "[llength $added] cells added, [llength $resized] cells resized, [llength $moved] cells moved,\
+  [llength $touched] nets routed again."
 puts $note ""
-foreach inst $changed {
+foreach inst $added {
+  puts $note "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
   set name [$inst getName]
   puts $note "resized $name [lindex [dict get $start $name] 0] [[$inst getMaster] getName]"
 }

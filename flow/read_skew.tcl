@@ -21,9 +21,12 @@ set ::skew_high -0.01
 if {[info exists ::env(READ_CLOCK_SKEW_WINDOW)]} {
   lassign $::env(READ_CLOCK_SKEW_WINDOW) ::skew_low ::skew_high
 }
-# READ_CLOCK_MAX_SLEW (ns, the latest corner loaded) bounds the transition on the nets of both buffers, for a layout
-# whose weaker cells would break the clock transition limit; a pair over it counts as far outside the window.
+# READ_CLOCK_MAX_SLEW (ns, the largest over the corners loaded) bounds the transition on the nets of both buffers,
+# for a layout whose weaker cells would break the clock transition limit, and READ_BRANCH_MAX_SLEW that on the read
+# buffer's net alone, which may drive the register clock pins directly; a pair over either counts as far outside
+# the window.
 set ::read_clock_max_slew [expr {[info exists ::env(READ_CLOCK_MAX_SLEW)] ? $::env(READ_CLOCK_MAX_SLEW) : ""}]
+set ::read_branch_max_slew [expr {[info exists ::env(READ_BRANCH_MAX_SLEW)] ? $::env(READ_BRANCH_MAX_SLEW) : ""}]
 
 proc rising_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
@@ -71,13 +74,15 @@ proc driven_slew {inst} {
   return $slew
 }
 
-proc slew_excess {insts} {
-  if {$::read_clock_max_slew eq ""} {
-    return 0.0
-  }
+proc slew_excess {pin_buffer read_buffer} {
   set excess 0.0
-  foreach inst $insts {
-    set excess [expr {max($excess, [driven_slew $inst] - $::read_clock_max_slew)}]
+  if {$::read_clock_max_slew ne ""} {
+    foreach inst [list $pin_buffer $read_buffer] {
+      set excess [expr {max($excess, [driven_slew $inst] - $::read_clock_max_slew)}]
+    }
+  }
+  if {$::read_branch_max_slew ne ""} {
+    set excess [expr {max($excess, [driven_slew $read_buffer] - $::read_branch_max_slew)}]
   }
   return $excess
 }
@@ -94,7 +99,7 @@ proc align_read_port {key macro_pin} {
     foreach pin_cell $::pin_cells {
       swap_cell $pin_buffer $pin_cell
       set skews [read_skews $registers $macro_pin]
-      set cost [expr {[skew_cost $skews] + 1000.0 * [slew_excess [list $pin_buffer $read_buffer]]}]
+      set cost [expr {[skew_cost $skews] + 1000.0 * [slew_excess $pin_buffer $read_buffer]}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $pin_cell $read_cell $skews]
       }
@@ -106,9 +111,9 @@ proc align_read_port {key macro_pin} {
 
   set text [join [lmap skew $skews {format %+.3f $skew}] " "]
   set choice "[get_full_name $macro_pin] behind $pin_cell, registers behind $read_cell"
-  set excess [slew_excess [list $pin_buffer $read_buffer]]
+  set excess [slew_excess $pin_buffer $read_buffer]
   if {$excess > 0.0} {
-    utl::warn FLW 924 "$choice: a buffer's net is [format %.3f $excess] ns over READ_CLOCK_MAX_SLEW."
+    utl::warn FLW 924 "$choice: a buffer's net is [format %.3f $excess] ns over its transition bound."
   }
   if {$cost >= 1.0} {
     utl::warn FLW 922 "$choice: read register skews $text ns leave the window."

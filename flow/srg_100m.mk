@@ -19,6 +19,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/srg_100m_placed.tcl
 # 10% above the extracted layout, under the clock transition limit of 0.75 ns. Without the bound, the branch of
 # level 8's split port-1 registers took the weakest pair and 0.91 ns at ss.
 export READ_CLOCK_MAX_SLEW = 0.7
+# The read buffer drives its 32 registers directly where they lie together, and sign-off holds register clock pins
+# to 150 ps at tt, about 0.23 ns at ss. Without this bound four ports took clkbuf_8 and 171 ps at tt.
+export READ_BRANCH_MAX_SLEW = 0.23
 
 # The flow's estimates put the macro clock pins up to 0.1 ns later against their read registers at ss than the
 # extracted layout, and up to 0.04 ns at ff, so the window sits 0.04 ns higher than revision A's, from 0.10 to
