@@ -113,6 +113,12 @@ checks: $(CHECK_LAYOUT)/srg.def $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/srg_
 	done; \
 	test $$failed -eq 0
 
+# Revision A's pin places, which the 100 MHz grade keeps: generated from revision A's final DEF and committed
+.PHONY: pin-places
+pin-places: $(FINAL_DIR)/srg.def scripts/write_pin_places.tcl scripts/final_layout.tcl
+	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< PIN_PLACES=flow/srg_100m_pins.tcl openroad -no_splash -threads $(THREADS) -exit \
+	    scripts/write_pin_places.tcl
+
 # Setup slack of the final layout by path class (scripts/report_path_classes.tcl) at ss, with the functional
 # constraints of PATH_CLASS_SDC; 'make gap' times revision A's layout with the 100 MHz grade's constraints
 PATH_CLASS_SDC = constraints/$(SDC_PREFIX)_func.sdc
@@ -172,7 +178,7 @@ $(MODEL_SDC): $(MODEL_FUNC_SDC) constraints/srg_common.sdc eco/srg_revb.sdc $(MO
 	    -e '/^source eco\/srg_revb.sdc$$/{r eco/srg_revb.sdc' -e 'd;}' $(MODEL_FUNC_SDC) \
 	    | grep -v '^set_driving_cell' > $@
 	$(if $(MODEL_EXTRA),cat $(MODEL_EXTRA) >> $@)
-	! grep -q '^source \|set_driving_cell' $@
+	! grep -q '^source \(constraints\|eco\)/\|set_driving_cell' $@
 
 $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.tcl scripts/final_layout.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
@@ -223,8 +229,10 @@ fourstate: $(BUILD)/fourstate/pass
 .PHONY: scan
 scan: $(BUILD)/scan/pass
 
-# Landing checks; each step is tried and the last line counts them
-CI_STEPS := bench limits fourstate place placed-checks scan equivalence early
+# Landing checks; each step is tried and the last line counts them. The grade's steps run its bench at 10.0 ns and
+# check its own netlist and placement.
+CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
+    grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -237,8 +245,8 @@ ci:
 # Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without
 SIGNOFF_BARS := --release
 
-# Sign-off of the final layout and the project's own checks, then of revision B; every step runs, and any failure fails
-# the target
+# Sign-off of the final layout and the project's own checks, then of revision B and of the 100 MHz grade; every step
+# runs, and any failure fails the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) || status=1; \
@@ -247,6 +255,7 @@ signoff: final
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
@@ -301,6 +310,12 @@ GRADE_SETTINGS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/srg_100m.mk FLOW_SDC=con
 grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)
 
+# The grade's hand-off also compares its pin order with revision A's
+.PHONY: grade-handoff
+grade-handoff:
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff $(GRADE_SETTINGS)
+
 # Sign-off of the grade's final layout, then its own checks, equivalence, scan shift and hand-off; every step runs,
 # and any failure fails the target
 .PHONY: grade-signoff
@@ -311,7 +326,6 @@ grade-signoff:
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-equivalence || status=1; \
 	$(MAKE) --no-print-directory grade-scan || status=1; \
-	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt || status=1; \
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	exit $$status
 

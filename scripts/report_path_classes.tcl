@@ -100,9 +100,14 @@ if {![llength $paths]} {
 puts [format "%-10s %9s %8s %9s %10s" class endpoints failing "WNS (ns)" "TNS (ns)"]
 foreach class $classes {
   set class_wns [dict get $wns $class]
-  puts [format "%-10s %9d %8d %9s %10.3f" $class [dict get $count $class] [dict get $failing $class] \
-    [expr {$class_wns eq "" ? "-" : [format %.3f $class_wns]}] [dict get $tns $class]]
-  puts "FIGURE ${class}_wns_ns [expr {$class_wns eq "" ? "-" : [format %.3f $class_wns]}]"
+  if {$class_wns ne ""} {
+    set class_wns [format %.3f $class_wns]
+  } else {
+    set class_wns -
+  }
+  puts [format "%-10s %9d %8d %9s %10.3f" $class [dict get $count $class] [dict get $failing $class] $class_wns \
+    [dict get $tns $class]]
+  puts "FIGURE ${class}_wns_ns $class_wns"
 }
 puts "\nFailing endpoints, worst first (at most 40):"
 foreach item [lrange [lsort -real -index 0 $worst] 0 39] {
