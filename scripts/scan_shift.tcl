@@ -55,10 +55,10 @@ foreach statement [split $text ";"] {
     if {[dict exists $connections SCD]} {
       dict set scan_data $name [dict get $connections SCD]
     }
+  } elseif {[regexp {__(clk)?(inv|bufinv)[a-z0-9]*_[0-9]+$} $cell]} {
+    dict set driver [dict get $connections Y] [list buffer [dict get $connections A] 1]
   } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $cell]} {
     dict set driver [dict get $connections X] [list buffer [dict get $connections A] 0]
-  } elseif {[regexp {__(clk)?inv[a-z0-9]*_[0-9]+$} $cell]} {
-    dict set driver [dict get $connections Y] [list buffer [dict get $connections A] 1]
   } else {
     foreach output {X Y Q GCLK HI LO} {
       if {[dict exists $connections $output]} {
