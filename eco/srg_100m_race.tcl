@@ -3,8 +3,8 @@
 # The flow chooses the cells of each SRAM port's pin and read clock buffers on global-route estimates, which put
 # the macro clock pins up to 0.1 ns off their extracted arrival against the read registers. This stage times the
 # routed layout on its extracted parasitics at all three corners, as the project's read race check does, and for
-# every port whose read registers leave the window of 0 to 0.2 ns ahead of the macro clock pin, or whose buffers'
-# nets are over their transition bounds, it chooses the pair of cells again inside a window held 30 ps within that
+# every port whose read registers come within 20 ps of leaving the window of 0 to 0.2 ns ahead of the macro clock
+# pin, or whose buffers' nets are over their transition bounds, it chooses the pair of cells again inside a window held 30 ps within that
 # one (flow/read_skew.tcl), with a delay cell ahead of the read buffer where no pair reaches it. The new and
 # resized cells are placed with every other cell locked, their nets routed again, and the rows filled.
 #   run from the project root; START_ODB, START_SPEF_DIR (srg_CORNER.spef), SRAM_LIBS, ECO_SDC, LAYOUT_RC_RULES,
@@ -36,10 +36,15 @@ source flow/global_route.tcl
 
 # Cell choice of flow/read_skew.tcl, with the window of the read race check less 30 ps at each end, the clock
 # transition limit less 50 ps on both buffers' nets, and 0.22 ns at ss on the read buffer's net, which keeps
-# register clock pins that it drives directly under sign-off's 150 ps at tt (ss reads about 1.56 times tt)
+# register clock pins that it drives directly under sign-off's 150 ps at tt (ss reads about 1.56 times tt), and the
+# late arrival at the macro pin and the registers 50 ps under the 3.5 ns insertion limit
 set check_window {-0.2 0.0}
+# A port is chosen again once it lies within 20 ps of either end: near 0 the race margin at ff runs out (7 ps at
+# one level-7 port), near -0.2 ns the window itself
+set trigger_window {-0.18 -0.02}
 set ::env(READ_CLOCK_MAX_SLEW) 0.7
 set ::env(READ_BRANCH_MAX_SLEW) 0.22
+set ::env(READ_CLOCK_MAX_INSERTION) 3.45
 source flow/read_skew.tcl
 set ::skew_low [expr {[lindex $check_window 0] + 0.03}]
 set ::skew_high [expr {[lindex $check_window 1] - 0.03}]
@@ -97,7 +102,7 @@ proc add_read_delay {key macro_pin} {
     [get_full_name $macro_pin] $cell $read_cell $pin_cell [join [lmap skew $skews {format %+.3f $skew}] " "]]
 }
 
-# Ports outside the check's window at any corner
+# Ports near or outside the check's window at any corner
 set realigned {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
@@ -113,7 +118,7 @@ foreach macro [$block getInsts] {
     set earliest [tcl::mathfunc::min {*}$skews]
     set latest [tcl::mathfunc::max {*}$skews]
     set excess [slew_excess [$block findInst clk_macro_$key] [$block findInst clk_read_$key]]
-    if {$earliest >= [lindex $check_window 0] && $latest <= [lindex $check_window 1] && $excess <= 0.0} {
+    if {$earliest >= [lindex $trigger_window 0] && $latest <= [lindex $trigger_window 1] && $excess <= 0.0} {
       utl::info FLW 931 "[get_full_name $macro_pin]: read register skews $text ns, inside the window."
       continue
     }

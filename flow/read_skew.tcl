@@ -27,6 +27,9 @@ if {[info exists ::env(READ_CLOCK_SKEW_WINDOW)]} {
 # the window.
 set ::read_clock_max_slew [expr {[info exists ::env(READ_CLOCK_MAX_SLEW)] ? $::env(READ_CLOCK_MAX_SLEW) : ""}]
 set ::read_branch_max_slew [expr {[info exists ::env(READ_BRANCH_MAX_SLEW)] ? $::env(READ_BRANCH_MAX_SLEW) : ""}]
+# READ_CLOCK_MAX_INSERTION (ns) bounds the late arrival at the macro pin and the registers in every corner loaded,
+# for a stage that may choose the slowest cells; a pair over it counts as far outside the window too.
+set ::read_clock_max_insertion [expr {[info exists ::env(READ_CLOCK_MAX_INSERTION)] ? $::env(READ_CLOCK_MAX_INSERTION) : ""}]
 
 proc rising_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
@@ -34,6 +37,27 @@ proc rising_arrival {pin scene} {
     utl::error FLW 921 "No rising clk edge reaches [get_full_name $pin]."
   }
   return [expr {($early + $late) / 2.0}]
+}
+
+# Latest late arrival of the rising edge over some pins and every corner loaded
+proc late_arrival {pins} {
+  set latest 0.0
+  foreach scene [sta::scenes] {
+    foreach pin $pins {
+      with_output_to_variable text {report_arrival -scene [$scene name] -digits 4 $pin}
+      if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        set latest [expr {max($latest, $late)}]
+      }
+    }
+  }
+  return $latest
+}
+
+proc insertion_excess {registers macro_pin} {
+  if {$::read_clock_max_insertion eq ""} {
+    return 0.0
+  }
+  return [expr {max(0.0, [late_arrival [concat [list $macro_pin] $registers]] - $::read_clock_max_insertion)}]
 }
 
 # Register arrival less pin arrival, for the earliest and the latest register, at each corner
@@ -99,7 +123,8 @@ proc align_read_port {key macro_pin} {
     foreach pin_cell $::pin_cells {
       swap_cell $pin_buffer $pin_cell
       set skews [read_skews $registers $macro_pin]
-      set cost [expr {[skew_cost $skews] + 1000.0 * [slew_excess $pin_buffer $read_buffer]}]
+      set cost [expr {[skew_cost $skews] + 1000.0 * [slew_excess $pin_buffer $read_buffer]
+        + 1000.0 * [insertion_excess $registers $macro_pin]}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $pin_cell $read_cell $skews]
       }
