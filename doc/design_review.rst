@@ -160,6 +160,57 @@ of release 1.0 (commit b8caf1e).
        met5 straps). An earlier layout fed only at the strap ends dropped 8.5 mV
      - tested, passes
 
+100 MHz grade
+=============
+
+The plan for the 100 MHz grade (``srg_100m``: the frozen RTL laid out anew at 10.0 ns, with revision B's hold
+uncertainty and transition limit and the stream budgets scaled with the period) was reviewed in the same way
+before its layout began. G1 to G3 are its findings. The grade's runs are in runs/grade_100m.rst. No heap path
+needed an RTL change, so no RTL patch was written and no patch review was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - G1
+     - Only the worst path was budgeted. At 10.0 ns every ``clk`` path loses 2.8 ns, and the
+       read-register-to-node path had a 9.1 ns estimate against 8.6 ns, a larger miss than the
+       compare-to-address path that the plan sized its work on.
+     - serious
+     - both heap paths budgeted; the first run times release 1.0's layout at 10.0 ns and lists
+       every failing path group
+     - ``make gap`` at commit c8976ad: release 1.0's routed layout with the grade's constraints,
+       by class. Only 4 macro address endpoints fail (WNS -0.374, TNS -1.025 ns); the
+       read-register-to-node class keeps +0.319 ns and the write pins +0.294 ns
+     - run, recorded
+   * - G2
+     - Clock skew cannot close the heap paths. The read registers must stay 0 to 0.2 ns ahead of
+       their macro clock, so delaying a macro drags its registers, and the latest macro pin has
+       only 0.35 ns left under the 3.5 ns cap.
+     - serious
+     - skew dropped as a means; a new synthesis margin (8.6 ns target), repair at 10.0 ns and the
+       read registers kept together on the core side of their macros; a read race ECO on the
+       routed database for the ports that the flow's estimates leave outside the window
+     - the grade's routed timing at ss (worst +1.500 ns, every class met) and
+       ``scripts/check_read_race.tcl`` at every corner with 60 ps (+0.023 ns at ff, registers
+       0.003 to 0.170 ns ahead), insertion at most 3.005 ns; sign-off run of the grade
+     - tested, passes
+   * - G3
+     - The output budget charged the tree twice. The constraints count port budgets from the mean
+       clock arrival, so the insertion is not part of 10.0 - 5.0 - 0.4 ns, and an early branch for
+       the egress registers would break sign-off's 0.5 ns port-skew limit.
+     - moderate
+     - no early branch; port rows counted from the mean arrival
+     - sign-off's port budgets (setup at ss with 4.0 and 5.0 ns stream budgets; port class
+       +1.594 ns) and its port-skew items of the grade (``clocks``)
+     - tested, passes
+
 Implementation changes
 ======================
 

@@ -1,10 +1,12 @@
 Hand-off views
 ==============
 
-The routed srg block is handed to chip integration in two revisions, each as the views below. ``make handoff``
-writes revision A's views from its final layout (``build/final``) into ``build/handoff/srg``. ``make revb-handoff``
-writes revision B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``, together with its
-constraints and the ECO's note. Each target checks its views and copies this file beside them as ``README.rst``.
+The routed srg block is handed to chip integration in two revisions and a 100 MHz grade, each as the views below.
+``make handoff`` writes revision A's views from its final layout (``build/final``) into ``build/handoff/srg``.
+``make revb-handoff`` writes revision B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``,
+together with its constraints and the ECO's note. ``make grade-handoff`` writes the grade's from its final layout
+(``build/srg_100m/final``) into ``build/srg_100m/handoff/srg_100m``, with its own constraints. Each target checks
+its views and copies this file beside them as ``README.rst``.
 
 Views
 -----
@@ -29,13 +31,16 @@ Views
      - parasitics of the revision's DEF from the kit's extraction rules, maximum at ss, nominal at tt and minimum
        at ff
    * - ``srg_func.sdc``, ``srg_shift.sdc``
-     - constraints of the functional and scan shift modes, as sign-off reads them
+     - constraints of the functional and scan shift modes, as sign-off reads them (revisions A and B)
+   * - ``srg_100m_func.sdc``, ``srg_100m_shift.sdc``
+     - the grade only. Its functional mode at 10.0 ns and its shift mode; both read ``srg_common.sdc`` and then
+       ``srg_revb.sdc``, and the shift mode reads revision A's ``srg_shift.sdc``, which the set also holds
    * - ``srg_common.sdc``
      - constraints that both modes share
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
    * - ``srg_revb.sdc``
-     - revision B only. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
+     - revision B and the grade. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
    * - ``eco_note.txt``
      - revision B only. The instances that the ECO added, resized and moved, counted against revision A's and
        listed with their cells
@@ -45,14 +50,18 @@ Both mode files end with ``source constraints/srg_common.sdc``, a path from the 
 ``at_mean_arrival``. Revision B is timed with ``srg_revb.sdc`` read after the mode file, as its sign-off reads
 them.
 
-The two sets have the same outline, pins, pin order, power straps and clock tree, so one floorplan of the chip
-takes either. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which moved, and routes the
-nets around them again.
+The two revisions have the same outline, pins, pin order, power straps and clock tree, so one floorplan of the
+chip takes either. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which moved, and routes
+the nets around them again. The grade is a new layout with the same outline, power straps, macro places and pins:
+each pin has revision A's edge, layer and place along the edge, and the south pins are 0.490 um long where
+revision A's are 0.485 um. Its cells, clock tree and routing are its own.
 
 Where each view comes from
 --------------------------
 
-Both targets run the same rules on their own layout. Revision A's layout is ``build/final``, which ``make final``
+All three targets run the same rules on their own layout; the grade's column would read as revision A's, with
+its own layout (``build/srg_100m/final``, the read race ECO's result on its routed database), its SDC copies and
+its model constraints made from ``srg_100m_func.sdc`` with ``srg_common.sdc`` and ``srg_revb.sdc`` read in place. Revision A's layout is ``build/final``, which ``make final``
 writes from the router's final database. Revision B's is ``build/revb``, which ``make revb`` writes from the ECO
 script (``eco/revb.tcl``) on revision A's routed database. Parasitics, abstract, netlist, models and pin order are
 written from the revision's own DEF.
@@ -99,8 +108,8 @@ written from the revision's own DEF.
    * - pin order
      - ``scripts/write_pin_order.tcl`` (OpenROAD)
      - the same
-     - ``scripts/check_timing_models.tcl`` takes its list of pins from it and fails if it lists none. The
-       positions are not compared with the DEF.
+     - ``scripts/check_pin_order.py`` compares it with the DEF's pins, and for revision B and the grade also
+       with revision A's pin order; ``scripts/check_timing_models.tcl`` takes its list of pins from it
    * - ECO note
      -
      - copy of ``build/revb/eco_note.txt``, which the ECO script writes
@@ -136,13 +145,15 @@ Note the following when the chip is timed with these models:
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
 - Revision B's models are written from the functional constraints with ``srg_revb.sdc`` read last, so their pin
   transition limits are 1.0 ns or less wherever the block's own limit binds.
+- The grade's models are written from its functional constraints at 10.0 ns, with ``srg_revb.sdc`` read in place,
+  so their pin transition limits are 1.0 ns or less as in revision B's.
 
 Checks
 ------
 
-``make handoff`` and ``make revb-handoff`` fail on any view that is missing or empty, and on any check below that
-fails or prints a numbered warning (for example a SPEF net that the netlist lacks). Every check compares with the
-revision's own DEF and views.
+``make handoff``, ``make revb-handoff`` and ``make grade-handoff`` fail on any view that is missing or empty, and on
+any check below that fails or prints a numbered warning (for example a SPEF net that the netlist lacks). Every check
+compares with the revision's own DEF and views.
 
 - ``check_abstract.tcl``: the abstract has the die's size, every pin of the DEF (supplies included) with the same
   type, direction and shapes and no other pin, an obstruction on each of met1 to met4 and none on met5, and at
@@ -152,6 +163,12 @@ revision's own DEF and views.
   the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
   checked as ports only. On one instance of the models, every clock-to-output delay is longest at ss and shortest
   at ff.
+- ``check_pin_order.py``: every signal pin of the DEF is in the pin order file on the same edge, at the same index
+  along it, on the same layer and with its centre within 1 nm, and no other pin is; a line that it cannot read
+  fails. For revision B and the grade the file must also list the same pins on the same edges in the same order
+  as revision A's. It was seen failing on two lines swapped, a changed layer, a deleted pin, an unreadable line,
+  an empty file and a DEF with one pin moved, and on the grade's first layout, whose pin placer had reordered
+  both edges.
 - ``check_netlist.tcl``: the netlist links with the kit's cells at the three corners and the SRAMs, each SPEF
   reads onto it, and no driver is partly without parasitics. Drivers with no parasitics at all (nets without a
   wire) are counted and not failed.

@@ -323,10 +323,38 @@ three moved cells.
 The chip times revision B with ``srg_revb.sdc`` read after the mode's own constraints.
 That file sets the hold uncertainty to 60 ps and the signal transition limit to 1.0 ns.
 Sign-off reads the two files in that order in every revision B mode, so its slack and
-electrical checks apply 60 ps and 1.0 ns. Its own check of the constraints does not. The
-configuration ``srg_revb`` includes revision A's locked limits first, and their clock
-entries bind first, so that check holds the revision B constraints only to 40 ps and
-1.5 ns.
+electrical checks apply 60 ps and 1.0 ns, and revision B's limits file, which is revision
+A's locked one with those two values, holds its check of the constraints to them too.
+
+100 MHz grade
+=============
+
+The grade ``srg_100m`` runs ``clk`` at 10.0 ns (100 MHz, 50 M records/s). For the chip it
+differs from revision A as follows; everything else, the rest of these notes included,
+holds as for revision A.
+
+- Constraints: ``srg_100m_func.sdc`` and ``srg_100m_shift.sdc``, which read
+  ``srg_common.sdc`` and then ``srg_revb.sdc`` (60 ps hold uncertainty, 1.0 ns signal
+  transition limit). The neighbours' stream budgets scale with the period: 4.0 ns input
+  delay on ``s_axis_*`` and 5.0 ns output delay on ``m_axis_*``, counted from the mean
+  ``clk`` arrival as in revision A. APB, ``pclk`` and the 40 ns scan shift are unchanged.
+- Reset bounds for the timing models, made as in section Resets from the grade's own late
+  clock arrival at the synchronizers at ss (2.618 ns at ``clk``, 0.875 ns at ``pclk``, read
+  with the timer from the grade's final layout of commit 7a92788):
+  ``set_max_delay 7.38`` to ``clk`` and ``set_max_delay 19.12`` to ``pclk``. A chip that
+  times the grade's netlist writes the full periods, 10.0 and 20.0 ns.
+- Clock insertion: the chip's tree still balances to 3.5 ns at the ``clk`` pin; the
+  grade's own insertion is given below. Its mean arrival, from which the port budgets
+  count, is its own and is in its timing models.
+- Power: each macro draws 10.24 mW at 100 MHz (8 mW at 78.125 MHz scaled), 6.4 mA at
+  1.60 V, and the IR figure below rests on that.
+- Layout: same outline, power straps, macro places, pin edges, pin order and pin places as
+  revision A, so the chip's floorplan takes the grade as it takes revision A. The south
+  pin shapes are 0.490 um long where revision A's are 0.485 um. Cells, clock tree and
+  routing are the grade's own, made by ``make grade-final``, which ends with a read race ECO
+  on the routed database.
+- Views: ``make grade-handoff`` writes them into ``build/srg_100m/handoff/srg_100m``,
+  checked as revision A's, with the pin order also compared with revision A's.
 
 Measured figures
 ================

@@ -21,3 +21,11 @@ release-srg,57d2592,sign-off,2.425,0,0.105,0,0,387165,32484,signoff run --releas
 release-srg_revb,57d2592,sign-off,2.427,0,0.085,0,0,387240,32488,signoff run --release: SIGNOFF PASS srg_revb (31 checks); sdc binds 60 ps and 1.0 ns
 release-1.0,b8caf1e,sign-off,2.425,0,0.105,0,0,387165,32484,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) and srg_revb (31); own checks scan four-state hand-off of both revisions pass; 53 minutes
 ci-release,8d702d9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 8 passed 0 failed (also at b8caf1e)
+gap-100m,c8976ad,sign-off layout at 10.0 ns,-0.374,-1.025,,,,,,release 1.0's routed layout (same DEF) timed with the grade's functional constraints by make gap; 4 macro address endpoints fail; heap +0.319 write +0.294 ports +1.193
+g100-1,81e9f43,route,1.112,0,,60 tracks on 53 edges,0,,,grade netlist (1.4 ns synthesis margin) and flow at 10.0 ns on revision A's floorplan; own checks fail: insertion 3.515 ns and clock transition 0.912 ns on a split read branch and level-8 read window
+g100-2,c8976ad,placement,-1.51,-14.03,,,,,,regions for each heap level's logic; compare logic strung along a region edge; rejected
+g100-t2,81e9f43+,route,,,,,,,,read clock cell pairs held to 0.7 ns; the split level-8 port-1 branch leaves the read window by +0.015 ns
+g100-t3,81e9f43+,route,1.109,0,,610 tracks on 335 edges,0,,,read registers held in 300 um regions through detailed placement; SRAM pin buffers pushed out (0.72 ns at din0); 4 ports out of the read window
+g100-t4,f373bff,route,1.485,0,,44 tracks on 42 edges,0,,,read register bands 100 um deep for global placement only; 5 ports 0.203 to 0.224 ns ahead at ss
+g100-w,4bb8f12,sign-off,,,,,0,,,skew window -0.10..0 and read race ECO (one port two cells): own checks pass; sign-off clocks fail: 128 register clock pins at 171 ps at tt
+g100-t5,4bb8f12+,route,,,,52 tracks on 50 edges,0,,,read buffer nets held to 0.23 ns: two ports 0.217 and 0.227 ns ahead at ss that no cell pair mends
