@@ -26,7 +26,8 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Scan inputs
 # Stitching joins each scan_in port straight to its chain's first flop. In revision A every one of them happened
 # to get a hold, slew or antenna buffer later; in the grade one did not, and sign-off wants a buffer at every port
-# that switches. Each gets its own buffer at the port, which detailed placement then legalizes.
+# that switches. Each gets its own buffer at the port, which detailed placement then legalizes, on the supplies
+# at once, so that the placed-design gate finds every supply pin connected.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set core [$block getCoreArea]
 for {set i 0} {$i < 8} {incr i} {
@@ -50,4 +51,5 @@ for {set i 0} {$i < 8} {incr i} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+global_connect
 utl::info FLW 866 "Each of the 8 scan inputs has a buffer at its port."
