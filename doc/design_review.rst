@@ -197,9 +197,9 @@ needed an RTL change, so no RTL patch was written and no patch review was needed
      - skew dropped as a means; a new synthesis margin (8.6 ns target), repair at 10.0 ns and the
        read registers kept together on the core side of their macros; a read race ECO on the
        routed database for the ports that the flow's estimates leave outside the window
-     - the grade's routed timing at ss (worst +1.500 ns, every class met) and
-       ``scripts/check_read_race.tcl`` at every corner with 60 ps (+0.023 ns at ff, registers
-       0.003 to 0.170 ns ahead), insertion at most 3.005 ns; sign-off run of the grade
+     - the grade's routed timing at ss (worst +1.084 ns, every class met, commit 2467dda) and
+       ``scripts/check_read_race.tcl`` at every corner with 60 ps (+0.039 ns at ff, registers
+       0.022 to 0.182 ns ahead), insertion at most 3.137 ns; sign-off run of the grade
      - tested, passes
    * - G3
      - The output budget charged the tree twice. The constraints count port budgets from the mean
@@ -208,7 +208,7 @@ needed an RTL change, so no RTL patch was written and no patch review was needed
      - moderate
      - no early branch; port rows counted from the mean arrival
      - sign-off's port budgets (setup at ss with 4.0 and 5.0 ns stream budgets; port class
-       +1.594 ns) and its port-skew items of the grade (``clocks``)
+       +1.334 ns) and its port-skew items of the grade (``clocks``)
      - tested, passes
 
 Implementation changes

@@ -1145,3 +1145,169 @@ antenna jumpers. No hold buffer was added. The whole sign-off run of commit 77eb
 with the configuration ``srg_revb``, and so did the release run in ``make signoff`` of
 release 1.0 (commit b8caf1e), whose figures the integration notes give beside revision
 A's.
+
+100 MHz grade
+=============
+
+The controller's faster part runs its core at 100 MHz and needs 50 M records/s. The grade
+``srg_100m`` is the frozen RTL synthesized and laid out anew for a 10.0 ns ``clk``, beside
+revisions A and B, which stay as released. It keeps revision A's outline, pins, pin order,
+macro places, layers, scan chains, clock gating and ``pclk``, and takes revision B's 60 ps
+hold uncertainty and 1.0 ns signal transition limit, since it is built new for the current
+stepping. Its limits are ``signoff/srg_100m.limits.toml``, its configuration
+``signoff/srg_100m.toml`` and its design description ``design_100m.json``, with which the
+bench runs at 10.0 ns. ``make grade-TARGET`` runs any target for the grade in its own build
+folder (``build/srg_100m``).
+
+The schedule gives one record every two cycles, so 10.0 ns gives 50.0 M records/s. The
+workload run measures 50.0 M records/s and a latency of 4 cycles at 10.0 ns.
+
+Constraints
+-----------
+
+``constraints/srg_100m_func.sdc`` is revision A's functional mode with ``clk`` at 10.0 ns,
+4.0 ns of input delay on ``s_axis_*`` and 5.0 ns of output delay on ``m_axis_*`` (5.1 and
+6.4 ns of 12.8 scaled with the period), APB at 9 ns each way, the shared
+``srg_common.sdc``, and revision B's ``eco/srg_revb.sdc`` last. The shift mode
+(``srg_100m_shift.sdc``) is revision A's at 40 ns with the same last file.
+``srg_100m_flow.sdc`` is the flow's, with the test controls free as in revision A. Port
+budgets count from the mean clock arrival, as in revision A, so the tree's insertion is not
+charged to them.
+
+Timing budgets at 10.0 ns
+-------------------------
+
+The margins are revision A's (section Timing budgets). Every ``clk`` path has 2.8 ns less
+than at 12.8 ns. The two right-hand columns give the worst slack of each path class,
+timed with the grade's functional constraints on extracted parasitics at ss by
+``scripts/report_path_classes.tcl``: release 1.0's routed layout (``make gap``, commit
+c8976ad), and the grade's final layout (``make grade-path-classes``, commit 2467dda).
+The plan's estimate for the first row, 9.1 ns against 8.6, did not hold: release 1.0's
+layout kept +0.319 ns on it at 10.0 ns, and only four address pins failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - path
+     - budget (ns)
+     - release 1.0 at 10.0 ns
+     - grade, routed
+   * - read register, forward mux, child select, three compares, winner mux, to a node
+       flip-flop or the macro write pins
+     - 10.0 - 0.4 - 1.0 = 8.6
+     - +0.319 (node), +0.294 (write pins)
+     - +1.084, +1.492
+   * - compare, next order bit, lookahead bypass, port-0 address select, pin buffer, to
+       the next level's macro address
+     - 10.0 - 0.4 - 0.5 = 9.1
+     - -0.374 (4 endpoints fail)
+     - +1.229
+   * - macro read data (falling edge + 0.58) into the read register
+     - 8.6
+     - +1.519
+     - +1.830
+   * - ``s_axis`` input to the skid buffer; output register to ``m_axis``
+     - 10.0 - 4.0 - 0.9 = 5.1; 10.0 - 5.0 - 0.4 = 4.6
+     - +1.193 (ports)
+     - +1.334 (ports)
+   * - other ``clk`` registers (ingress, egress, sequencer, APB counters)
+     - 8.6
+     - +0.097
+     - +1.160
+   * - APB input to a ``pclk`` register; ``pclk`` register to an APB output or ``irq``
+     - 20 - 9 - 0.9 = 10.1; 20 - 9 - 0.4 = 10.6
+     - not timed at 10.0 ns
+     - +4.717 (setup at ss, sign-off's ``pclk`` path group)
+
+Synthesis builds ``clk`` for 8.6 ns, 1.4 ns of setup uncertainty in place of revision A's
+3.4 ns at 12.8 ns. Release 1.0's worst path took 0.6 ns more routed than synthesis
+estimated, and 0.4 ns more is kept for paths that a new placement lengthens
+(runs/grade_100m.rst). The netlist has 26,473 cells and the same 8,186 registers.
+
+Layout
+------
+
+The grade's flow (``flow/srg_100m.mk``) is revision A's with these differences, each found
+on a run of the grade (runs/grade_100m.rst):
+
+- Every pin is fixed at revision A's layer and place from ``flow/srg_100m_pins.tcl``, which
+  ``make pin-places`` generates from revision A's final DEF. The pin placer would otherwise
+  order the pins by wire length.
+- Each level's SRAM read registers are held, for global placement only, in a band 100 um
+  deep on the core side of their macros, beyond the 60 um pin channel. Without it the
+  placer split one port's registers into two groups 500 um apart, whose clock branch broke
+  the insertion and transition limits.
+- The read clock cell pairs (section Clock tree) are held to 0.7 ns of transition on both
+  buffers' nets and 0.23 ns on the read buffer's, which may drive its 32 registers
+  directly, and their skew window is -0.10 to 0 ns on the flow's estimates, which put the
+  pins up to 0.1 ns later than the extracted layout at ss.
+- Each scan input gets a buffer at its port after stitching.
+- ``eco/srg_100m_race.tcl`` runs on the routed database with the extracted parasitics of
+  all three corners. For each port whose read registers come within 20 ps of leaving 0 to
+  0.2 ns ahead of the macro clock pin, or whose buffers break their transition bounds, it
+  chooses the pair of cells again inside -0.17 to -0.03 ns, with the late arrival at the
+  pin and the registers under 3.45 ns, and with a delay cell ahead of the read buffer where
+  no pair reaches the window. It then places and routes the changed cells. Its note lists
+  what it changed; in the final layout it resized 17 clock buffers on ten ports.
+
+Regions that held each heap level's logic beside its macros were tried first, as the plan
+proposed, and made placed timing worse (WNS -1.51 ns): the compare logic lay strung along
+the regions' edges. Without them the placer already puts levels 8 and 9 beside their
+macros.
+
+The grade's final layout of commit 2467dda measures as follows with the project's own
+checks (``make grade-checks``, 60 ps of hold uncertainty).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - figure
+     - limit
+     - grade
+   * - ``clk`` insertion delay at ss, every flip-flop and macro clock pin
+     - 3.5 ns
+     - 2.277 to 3.137 ns
+   * - clock transition at every tree pin, both modes, ss, tt and ff
+     - 0.75 ns
+     - 0.440, 0.263, 0.187 ns
+   * - SRAM input transition at ss
+     - 0.2 ns
+     - 0.131 ns
+   * - read registers against their macro clock pin, every corner
+     - -0.2 to 0 ns
+     - -0.182 to -0.022 ns
+   * - read data race margin with 60 ps, every corner
+     - above 0
+     - +0.039 ns at ff
+   * - hold buffers, share of cell area
+     - 8%
+     - 1.175% (1,166 buffers)
+
+Clock skew was not used to close any path (review finding G2): the read registers stay
+within 0.2 ns ahead of their macro pins, so a later macro clock would drag its registers
+and the compare paths that start from them.
+
+Timing exceptions of the grade
+------------------------------
+
+The grade reads the same seven exceptions of ``srg_common.sdc`` as revision A, with the
+bounds at its own periods: one ``clk`` period (10.0 ns) from the resets and from ``pclk``
+to ``clk``, one ``pclk`` period (20 ns) to ``pclk``. It adds none. Sign-off's audit of the
+grade's whole run (commit 2467dda) counts the same 10 exceptions over the two modes and the
+same 19,200 excepted endpoints as revision A's, since the registers, chains and ports are
+the same, and finds every exception with its reason and matching paths. The endpoint
+counts of each exception in the table of section Timing exceptions were not compared one
+by one for the grade; only the totals were. ``scripts/check_same_clock_paths.tcl`` (in
+``make grade-checks``) finds the same 17,368 ``clk`` and 529 ``pclk`` register endpoints
+with and without the exceptions, so no register path inside one clock is excepted.
+
+Power and IR drop of the grade
+------------------------------
+
+Each macro draws 10.24 mW at 100 MHz (8 mW at 78.125 MHz, scaled), 6.4 mA at 1.60 V, so
+the eight add 51 mA. Sign-off's ir check of the grade's final layout (commit 2467dda),
+fed over the met5 straps as for revision A, gives 1.58 mV (0.099%) on ``VDD`` and
+1.42 mV (0.089%) on ``VSS`` against 32 mV. The workload run's total power is 166.1 mW, an
+estimate for the reasons given in section Power grid and IR drop.

@@ -119,8 +119,13 @@ Each run is the grade's flow on its own netlist, judged at placement or on the r
      - the ECO also chooses ports within 20 ps of either end of the window again
      - nine ports chosen again; insertion failed at 3.619 ns, since delay cells went in front of two level-7
        macro pins.
-   * - final
+   * - t11
      - the ECO holds each pair's late arrival 50 ps under the 3.5 ns insertion limit (commit 3ca8d57)
+     - own checks, scan shift, equivalence and hand-off pass (race margin +0.030 ns, insertion at most
+       3.135 ns). CI's placed-design gate then failed: the scan input buffers' supply pins were not yet
+       connected in the placed database.
+   * - final
+     - the scan input buffers connected to the supplies when they are made (commit 2467dda)
      - see below
 
 The grade keeps revision A's floorplan, macro places and APB corner. Every change to the flow is in the grade's
@@ -130,18 +135,18 @@ as before (checked after each change to a shared file).
 The final layout
 ----------------
 
-Timing by class on the grade's final layout (the ECO's result), ``make grade-path-classes`` at commit 3ca8d57:
+Timing by class on the grade's final layout (the ECO's result), ``make grade-path-classes`` at commit 2467dda:
 
 ==========  =========  =======  ========  ========
 class       endpoints  failing  WNS (ns)  TNS (ns)
 ==========  =========  =======  ========  ========
-crossing          129        0    +7.860     0.000
-port              536        0    +1.329     0.000
-read_data         512        0    +1.778     0.000
-address           128        0    +1.139     0.000
-write             264        0    +1.498     0.000
-heap           14,836        0    +1.140     0.000
-other           1,801        0    +1.121     0.000
+crossing          129        0    +7.797     0.000
+port              536        0    +1.334     0.000
+read_data         512        0    +1.830     0.000
+address           128        0    +1.229     0.000
+write             264        0    +1.492     0.000
+heap           14,836        0    +1.084     0.000
+other           1,801        0    +1.160     0.000
 ==========  =========  =======  ========  ========
 
 The project's own checks (``make grade-checks``, 60 ps hold uncertainty), same commit:
@@ -149,19 +154,19 @@ The project's own checks (``make grade-checks``, 60 ps hold uncertainty), same c
 =====================================  =================  ===================================
 check                                  limit              grade
 =====================================  =================  ===================================
-``clk`` insertion, ss                  3.5 ns             2.276 to 3.135 ns
-clock transition, both modes           0.75 ns            0.449, 0.263, 0.188 ns (ss, tt, ff)
-SRAM input transition, ss              0.2 ns             0.130 ns
-read registers against macro pin      -0.2 to 0 ns       -0.169 to -0.022 ns
-read race margin, 60 ps                above 0            +0.030 ns at ff (level 7 macro B port 0)
-hold buffers, share of cell area       8%                 1.182% (1,174 buffers)
+``clk`` insertion, ss                  3.5 ns             2.277 to 3.137 ns
+clock transition, both modes           0.75 ns            0.440, 0.263, 0.187 ns (ss, tt, ff)
+SRAM input transition, ss              0.2 ns             0.131 ns
+read registers against macro pin      -0.2 to 0 ns       -0.182 to -0.022 ns
+read race margin, 60 ps                above 0            +0.039 ns at ff (level 7 macro B port 0)
+hold buffers, share of cell area       8%                 1.175% (1,166 buffers)
 signal pins                            238                238
 same-clock paths under an exception    none               none (17,368 clk, 529 pclk endpoints)
 =====================================  =================  ===================================
 
-The ECO chose the cells of nine ports again: it resized 16 clock buffers, added one delay cell ahead of the
-level-7 macro B port-1 read buffer and routed 32 nets again, with no router violation. The thinnest read race
-margin is at a level-7 port-0 register that sits beside its data pin, whose short data path leaves +0.030 ns at
-ff. Global routing leaves 52 tracks of overflow on 50 gcell edges (revision A: 43 on 40), which detailed routing
-clears with no violation. Scan shift (``SCAN PASS``, 8 chains, 2544 shift cycles) and equivalence of the placed
-netlist with the RTL (strict, register by register) pass on the grade's netlist.
+The ECO chose the cells of ten ports again: it resized 17 clock buffers and routed 33 nets again, with no router
+violation. The thinnest read race margin is at a level-7 port-0 register that sits beside its data pin, whose
+short data path leaves +0.039 ns at ff. Global routing leaves 50 tracks of overflow on 50 gcell edges (revision
+A: 43 on 40), which detailed routing clears with no violation. Scan shift (``SCAN PASS``, 8 chains, 2544 shift
+cycles) and equivalence of the placed netlist with the RTL (strict, register by register) pass on the grade's
+netlist.

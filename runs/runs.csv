@@ -29,3 +29,6 @@ g100-t3,81e9f43+,route,1.109,0,,610 tracks on 335 edges,0,,,read registers held 
 g100-t4,f373bff,route,1.485,0,,44 tracks on 42 edges,0,,,read register bands 100 um deep for global placement only; 5 ports 0.203 to 0.224 ns ahead at ss
 g100-w,4bb8f12,sign-off,,,,,0,,,skew window -0.10..0 and read race ECO (one port two cells): own checks pass; sign-off clocks fail: 128 register clock pins at 171 ps at tt
 g100-t5,4bb8f12+,route,,,,52 tracks on 50 edges,0,,,read buffer nets held to 0.23 ns: two ports 0.217 and 0.227 ns ahead at ss that no cell pair mends
+g100-t9,7a92788,sign-off,,,,,0,,,scan input buffers; SIGNOFF PASS srg_100m (29 checks); read race margin +0.007 ns at ff
+g100-t10,7a92788+,route,,,,,0,,,ECO also mends ports within 20 ps of the window's ends; insertion 3.619 ns at two level-7 macro pins
+g100-t11,3ca8d57,route,1.121,0,,52 tracks on 50 edges,0,,,ECO holds late arrival under 3.45 ns; own checks pass (race +0.030 ns); CI placed gate: scan input buffers without supplies

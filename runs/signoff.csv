@@ -14,6 +14,21 @@ srg,setup_slack_ns,2.42501
 srg,synth_cells,26466
 srg,timed_endpoints,44348
 srg,wire_length_um,2.29391e+06
+srg_100m,bench_latency_cycles,4
+srg_100m,bench_throughput_mrps,50
+srg_100m,cell_area_um2,396704
+srg_100m,core_area_um2,4.66661e+06
+srg_100m,die_area_um2,4.76115e+06
+srg_100m,excepted_endpoints,19200
+srg_100m,exceptions,10
+srg_100m,hold_slack_ns,0.019684
+srg_100m,max_delays_ns,70
+srg_100m,period_ns,10
+srg_100m,power_mw,166.149
+srg_100m,setup_slack_ns,1.08526
+srg_100m,synth_cells,26465
+srg_100m,timed_endpoints,44348
+srg_100m,wire_length_um,2.38962e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
 srg_revb,cell_area_um2,387240

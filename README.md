@@ -5,35 +5,49 @@ AXI4-Stream input and writes them out as sorted runs, by replacement selection o
 1,023 records. Levels 0 to 5 of the heap are flip-flops and levels 6 to 9 sit in eight sky130 SRAM macros. One
 record enters and one leaves every two cycles of the 78.125 MHz core clock (39.06 M records/s), and the runs
 average about twice the heap size on random input. The block is flat, in sky130hd, and goes to chip integration
-as one hard macro with an APB register port.
+as one hard macro with an APB register port. A 100 MHz grade of the same RTL (`srg_100m`) serves the controller's
+faster part at 50 M records/s.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b8caf1e. Both revisions are signed off at it. `make signoff` on a clean clone of b8caf1e,
-with build/ empty, ended in `SIGNOFF PASS srg: 30 passed` and `SIGNOFF PASS srg_revb: 31 passed`, both with
-`--release`, and the project's own checks, the scan shift and four-state simulations and the hand-off checks of
-both revisions passed (runs/release_1.0_b8caf1e.txt). Every figure in the two tables below comes from that run.
-The separate release runs of commit 57d2592, which differs from it only in documents and in the Makefile line
-that passes `--release`, gave the same verdicts and figures (runs/release_srg_57d2592.txt, runs/release_srg_revb_57d2592.txt).
+Release 1.1 adds the 100 MHz grade (`srg_100m`) to revisions A and B (`srg`, `srg_revb`), which stay as released
+at 1.0 (commit b8caf1e). The release commit is the one whose `make signoff` on a clean clone, with build/ empty,
+signs off all three with `--release`; its record goes into runs/ with the commit named. Until then the figures
+below come from the runs named beside each table.
+
+The grade is the frozen RTL synthesized for 10.0 ns and laid out anew on revision A's floorplan, pins and macro
+places, with a read race ECO on its routed database (runs/grade_100m.rst). At 10.0 ns release 1.0's own layout
+failed only four macro address pins (WNS -0.374 ns, `make gap`); the grade meets every `clk` path with +1.085 ns.
 
 Open at the release, none of which fails a check:
 
 - Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
-  26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job after the release.
+  26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
 - Three mutants survive (two of the default draw, one of a second draw) because no test of the specified behavior
   can show them (doc/design_review.rst).
-- The SRAM views are typical only, so SRAM paths, macro power and the IR figure are estimates.
-- The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds.
-- The densest 27 um square of flops is at 67% cell density, against the 65% aimed at for the ECO's room.
+- The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
+- The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
+  the grade too.
+- The densest 27 um square of flops in revision A is at 67% cell density, against the 65% aimed at for the ECO's
+  room.
+- The grade's thinnest margins are hold at ff, +0.020 ns with 60 ps on a scan path between two level-8 read
+  registers, and the read race, +0.039 ns at ff at a level-7 register beside its data pin. Both pass; both are
+  the smallest of the three layouts.
+- Global routing of the grade leaves 50 tracks of overflow on 50 gcell edges (revision A: 43 on 40), which
+  detailed routing clears with no violation.
+- The grade's south pin shapes are 0.490 um long where revision A's are 0.485 um; edges, order, layers and places
+  along the edge are revision A's.
 
 ![Routed layout of srg](doc/images/layout.png)
+
+![Routed layout of srg_100m](doc/images/layout_100m.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.0:
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.0 (commit b8caf1e):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -55,7 +69,7 @@ Revision A, from the sign-off run of srg and the own checks in `make signoff` of
 | layers | signals on met1 to met4 | met1 to met4, grid on met5 | sign-off routing |
 | static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.077% (1.24 mV) on VDD, 0.070% (1.11 mV) on VSS | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | about 36,000 cells | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
+| size | 54,000 cells planned (twice the 27,000 that synthesis gives) | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
 | exceptions | none inside one clock | no `clk`-to-`clk` or `pclk`-to-`pclk` register path excepted | scripts/check_same_clock_paths.tcl |
 
@@ -89,12 +103,45 @@ no hierarchy to time across and no separate flat timing run: sign-off times the 
 counts 10 exceptions and 19,200 excepted endpoints, 18,934 of them in scan shift. The specification lists them
 in its section Timing exceptions.
 
+The 100 MHz grade `srg_100m`, from its whole sign-off run (`--record`) and its own checks at 60 ps at commit
+2467dda:
+
+| grade target (specification, 100 MHz grade) | limit | measured | source |
+|---|---|---|---|
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 10.0 ns | slack +1.085 ns, TNS 0 | sign-off slack |
+| APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.717 / +8.771 ns | sign-off slack, `pclk` path group |
+| APB clock `pclk`, hold at ss / ff | 0 ns | +0.648 / +0.160 ns | sign-off slack, `pclk` path group |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.717 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.305 / +0.106 / +0.020 ns | sign-off slack |
+| stream budgets, input / output delay from the mean clock arrival | 4.0 / 5.0 ns | met; port paths +1.334 ns | sign-off slack, `make grade-path-classes` |
+| port registers' clock skew from the mean, ss / tt / ff | 0.5 ns | 0.286 / 0.159 / 0.102 ns | sign-off clocks, port skew |
+| throughput, workload run | 49.9 M records/s | 50.0 M records/s | bench `workload` at 10.0 ns, sign-off goals |
+| latency | 5 cycles | 4 cycles | bench `workload` |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.440 ns at ss (0.263 at tt, 0.187 at ff) | scripts/check_clock_slew.tcl |
+| register clock pin transition at tt | 150 ps | 128 ps | sign-off clocks |
+| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.277 to 3.137 ns | scripts/check_insertion.tcl |
+| SRAM input transition at ss | 0.2 ns | 0.131 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.039 ns at ff; registers 0.022 to 0.182 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 1.175% (1,166 buffers) | scripts/check_hold_buffers.tcl |
+| outline, pins, layers | revision A's | die area 4,761,151 um2; 238 pins with revision A's edges, order and places; met1 to met4, grid on met5 | sign-off goals, routing; scripts/check_pin_order.py |
+| static IR drop per rail, 10.24 mW per macro | 2% | 0.099% (1.58 mV) on VDD, 0.089% (1.42 mV) on VSS | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| size | 54,000 cells planned | 26,465 synthesized | sign-off size |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| equivalence, placed netlist against the RTL | equal | equal | `make grade-equivalence` |
+
+The grade's hold at ff (+0.020 ns with 60 ps) is its thinnest slack, on a scan path between two level-8 read
+registers. The gap measured at 10.0 ns on release 1.0's layout, the runs that decided the grade's flow and its read
+race ECO are in runs/grade_100m.rst; the specification's section 100 MHz grade gives its budgets and exceptions.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
 four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
 simulation, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the
-comparison of revision B's limits with revision A's. It ends with a line `N passed, N failed`.
+comparison of revision B's limits with revision A's; then the grade's bench at 10.0 ns, synthesis, placement,
+placed-design checks, scan shift, equivalence and early sign-off. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -103,12 +150,17 @@ comparison of revision B's limits with revision A's. It ends with a line `N pass
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: both revisions' whole sign-off runs at the release bars, own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of both revisions and the grade at the release bars, own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
 | `make limits` | revision B's limits against revision A's locked ones |
 | `make images` | layout and clock tree pictures of the final layout |
+| `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
+| `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
+| `make gap` | release 1.0's routed layout timed at 10.0 ns with the grade's constraints, by path class |
+| `make path-classes` | setup slack of a final layout by path class (`grade-path-classes` for the grade) |
+| `make pin-places` | revision A's pin places for the grade, written from revision A's final DEF into flow/srg_100m_pins.tcl |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
 
