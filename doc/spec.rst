@@ -1223,7 +1223,8 @@ layout kept +0.319 ns on it at 10.0 ns, and only four address pins failed.
 Synthesis builds ``clk`` for 8.6 ns, 1.4 ns of setup uncertainty in place of revision A's
 3.4 ns at 12.8 ns. Release 1.0's worst path took 0.6 ns more routed than synthesis
 estimated, and 0.4 ns more is kept for paths that a new placement lengthens
-(runs/grade_100m.rst). The netlist has 26,473 cells and the same 8,186 registers.
+(runs/grade_100m.rst). The netlist has 26,473 cells by synthesis's count (26,465 by sign-off's size
+check) and the same 8,186 registers.
 
 Layout
 ------
@@ -1293,8 +1294,36 @@ Timing exceptions of the grade
 ------------------------------
 
 The grade reads the same seven exceptions of ``srg_common.sdc`` as revision A, with the
-bounds at its own periods: one ``clk`` period (10.0 ns) from the resets and from ``pclk``
-to ``clk``, one ``pclk`` period (20 ns) to ``pclk``. It adds none. Sign-off's audit of the
+bounds at its own periods. It adds none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - exception
+     - grade
+     - why (section Timing exceptions)
+   * - ``set_max_delay`` without clock latency from ``rst_n`` and ``presetn`` to ``clk``
+     - 10.0 ns
+     - asynchronous assertion, release through the synchronizers
+   * - the same to ``pclk``
+     - 20.0 ns
+     - as above
+   * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - no hold
+     - removal is timed behind the synchronizers
+   * - ``set_max_delay`` without clock latency from ``clk`` to ``pclk``
+     - 20.0 ns
+     - every crossing ends at a synchronizer or a qualified holding register
+   * - the same from ``pclk`` to ``clk``
+     - 10.0 ns
+     - as above; in shift mode it also bounds ``scan_en``'s ``pclk`` budget at the
+       ``clk`` flip-flops
+   * - ``set_false_path -hold`` from ``clk`` to ``pclk``, and from ``pclk`` to ``clk``
+     - no hold
+     - a bounded crossing has no hold relation
+
+In shift mode every bound stays at the 40 ns shift period, as in revision A. Sign-off's audit of the
 grade's whole run (commit 2467dda) counts the same 10 exceptions over the two modes and the
 same 19,200 excepted endpoints as revision A's, since the registers, chains and ports are
 the same, and finds every exception with its reason and matching paths. The endpoint
