@@ -32,3 +32,5 @@ g100-t5,4bb8f12+,route,,,,52 tracks on 50 edges,0,,,read buffer nets held to 0.2
 g100-t9,7a92788,sign-off,,,,,0,,,scan input buffers; SIGNOFF PASS srg_100m (29 checks); read race margin +0.007 ns at ff
 g100-t10,7a92788+,route,,,,,0,,,ECO also mends ports within 20 ps of the window's ends; insertion 3.619 ns at two level-7 macro pins
 g100-t11,3ca8d57,route,1.121,0,,52 tracks on 50 edges,0,,,ECO holds late arrival under 3.45 ns; own checks pass (race +0.030 ns); CI placed gate: scan input buffers without supplies
+g100-final,2467dda,sign-off,1.085,0,0.020,50 tracks on 50 edges,0,396704,26465,scan input buffers on the supplies at once; SIGNOFF PASS srg_100m (29 checks; --record); own checks scan equivalence hand-off pass; CI 14 passed 0 failed
+release-1.1,8f878b8,sign-off,1.085,0,0.020,,0,396704,26465,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30); own checks scan four-state equivalence hand-off of all pass; 75 minutes

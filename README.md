@@ -10,10 +10,14 @@ faster part at 50 M records/s.
 
 ## Release 1.1
 
-Release 1.1 adds the 100 MHz grade (`srg_100m`) to revisions A and B (`srg`, `srg_revb`), which stay as released
-at 1.0 (commit b8caf1e). The release commit is the one whose `make signoff` on a clean clone, with build/ empty,
-signs off all three with `--release`; its record goes into runs/ with the commit named. Until then the figures
-below come from the runs named beside each table.
+Release 1.1 is commit 8f878b8. Revisions A and B (`srg`, `srg_revb`) and the 100 MHz grade (`srg_100m`) are
+signed off at it. `make signoff` on a clean clone of 8f878b8, with build/ empty, ended in
+`SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed` and `SIGNOFF PASS srg_100m: 30 passed`, all three
+with `--release`, and the project's own checks, revision B's limits check, the scan shift and four-state
+simulations, equivalence of the grade's placed netlist with the RTL and the hand-off checks of all three passed,
+exit 0 in 75 minutes (runs/release_1.1_8f878b8.txt, runs/release_1.1.rst). Every figure in the three tables below
+comes from that run. Revisions A and B gave the same figures as at release 1.0 (commit b8caf1e), which sign-off's
+record check holds them to. After 8f878b8 only documents and run records changed.
 
 The grade is the frozen RTL synthesized for 10.0 ns and laid out anew on revision A's floorplan, pins and macro
 places, with a read race ECO on its routed database (runs/grade_100m.rst). At 10.0 ns release 1.0's own layout
@@ -47,7 +51,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.0 (commit b8caf1e):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.1 (the same figures as
+release 1.0):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -103,8 +108,7 @@ no hierarchy to time across and no separate flat timing run: sign-off times the 
 counts 10 exceptions and 19,200 excepted endpoints, 18,934 of them in scan shift. The specification lists them
 in its section Timing exceptions.
 
-The 100 MHz grade `srg_100m`, from its whole sign-off run (`--record`) and its own checks at 60 ps at commit
-2467dda:
+The 100 MHz grade `srg_100m`, from its sign-off run and its own checks at 60 ps in the same `make signoff`:
 
 | grade target (specification, 100 MHz grade) | limit | measured | source |
 |---|---|---|---|
