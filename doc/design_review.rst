@@ -166,7 +166,8 @@ of release 1.0 (commit b8caf1e).
 The plan for the 100 MHz grade (``srg_100m``: the frozen RTL laid out anew at 10.0 ns, with revision B's hold
 uncertainty and transition limit and the stream budgets scaled with the period) was reviewed in the same way
 before its layout began. G1 to G3 are its findings. The grade's runs are in runs/grade_100m.rst. No heap path
-needed an RTL change, so no RTL patch was written and no patch review was needed.
+needed an RTL change, so no RTL patch was written and no patch review was needed. The grade, with revisions A and
+B, passed at the release bars in ``make signoff`` of release 1.1 (commit 8f878b8), with the figures below.
 
 .. list-table::
    :header-rows: 1
