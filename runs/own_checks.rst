@@ -25,4 +25,25 @@ scripts/check_timing_models.tcl    ss and ff models swapped; one hold arc remove
 scripts/check_netlist.tcl          a SPEF with a renamed net                           fails
 equivalence (make equivalence)     one inverter of the placed netlist made a buffer    no answer (exit 2), names the suspect
 bench, parity run, clear race       ERR clear winning over a same-edge set               BENCH FAIL, 7 errors
+scripts/check_pin_order.py         two pin lines swapped; a layer changed; a pin        each fails, exit 1 (see below)
+                                   deleted; an unreadable line; an empty file; a DEF
+                                   with one pin moved 0.46 um; revision B's order
+                                   with two west pins exchanged; a missing DEF
+scripts/check_pin_order.py         the grade's layout of commit 3a0ebc6, whose pin      fails: south index 4 and west index
+                                   placer had reordered both edges                      20 differ from revision A's
 =================================  ==================================================  =====================================
+
+The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's
+order) before its bad inputs, all copies, gave:
+
+::
+
+    swapped lines   the south edge is out of order, index 5 comes where 4 belongs
+    layer changed   irq is west 21 met4 in the pins file, west 21 met3 in the DEF
+    pin deleted     the west edge is out of order, index 22 comes where 21 belongs; irq is in the DEF, not in the
+                    pins file
+    unreadable      line 101 cannot be parsed: '  west  this line is not a pin'
+    empty file      lists no pins; has no die size in its header
+    pin moved       s_axis_tdata[61] is at (21.390, 0.242) um in the pins file, (21.850, 0.242) in the DEF
+    order           the west edge has 102 pins in both files, and index 0 is scan_in[7] against scan_in[6]
+    missing DEF     cannot read the DEF: No such file or directory

@@ -34,3 +34,4 @@ g100-t10,7a92788+,route,,,,,0,,,ECO also mends ports within 20 ps of the window'
 g100-t11,3ca8d57,route,1.121,0,,52 tracks on 50 edges,0,,,ECO holds late arrival under 3.45 ns; own checks pass (race +0.030 ns); CI placed gate: scan input buffers without supplies
 g100-final,2467dda,sign-off,1.085,0,0.020,50 tracks on 50 edges,0,396704,26465,scan input buffers on the supplies at once; SIGNOFF PASS srg_100m (29 checks; --record); own checks scan equivalence hand-off pass; CI 14 passed 0 failed
 release-1.1,8f878b8,sign-off,1.085,0,0.020,,0,396704,26465,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30); own checks scan four-state equivalence hand-off of all pass; 75 minutes
+ci-release-1.1,5a2952b,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 14 passed 0 failed in 6.5 minutes (also at 2467dda and 2a6ce0c)

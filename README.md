@@ -21,7 +21,7 @@ record check holds them to. After 8f878b8 only documents and run records changed
 
 The grade is the frozen RTL synthesized for 10.0 ns and laid out anew on revision A's floorplan, pins and macro
 places, with a read race ECO on its routed database (runs/grade_100m.rst). At 10.0 ns release 1.0's own layout
-failed only four macro address pins (WNS -0.374 ns, `make gap`); the grade meets every `clk` path with +1.085 ns.
+failed only four macro address pins (WNS -0.374 ns, `make gap` at commit c8976ad); the grade meets every `clk` path with +1.085 ns.
 
 Open at the release, none of which fails a check:
 
