@@ -170,8 +170,9 @@ There are no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser`` signals.
      - row ID
      - carried with the key, never compared
    * - ``[63:60]``
-     - reserved
-     - ignored on ``s_axis``, driven 0 on ``m_axis``
+     - reserved, run index
+     - ignored on ``s_axis``. On ``m_axis`` driven 0 in revisions A and B and the 100 MHz
+       grade, and the run index in revision C (see Run index below)
 
 Runs and TLAST
 --------------
@@ -191,6 +192,48 @@ themselves, so a checker compares each such group as a set of row IDs.
 During fill (the first 1,023 records of a stream) nothing leaves. After that, each
 accepted record releases one record. After TLAST the block flushes all stored records,
 clears the heap and accepts the next stream.
+
+Run index (revision C)
+----------------------
+
+In revision C, ``m_axis_tdata[63:60]`` carries the run index of each record: the number of
+``m_axis`` transfers with ``m_axis_tlast`` high since the core left reset, modulo 16,
+counted before the record's own transfer. Every record of a run carries the same index,
+the record with TLAST included, and the first record of the next run carries the index
+plus one. The end of a stream, the flush and the clear do not restart the count, so it
+runs on across streams and wraps from 15 to 0. The first run after a core reset has
+index 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - transfer
+     - ``tdata[63:60]``
+     - note
+   * - first record after ``rst_n``
+     - 0
+     -
+   * - each later record of that run
+     - 0
+     - the one with ``m_axis_tlast`` too
+   * - first record of the second run
+     - 1
+     - also when sent in the cycle right after the TLAST transfer
+   * - first record of the 17th run
+     - 0
+     - wrap
+   * - first record of the next stream
+     - index of the previous stream's last run plus 1
+     - no restart at a clear
+
+The index is counted from the ``m_axis`` transfers alone. It steps at the ``clk`` edge of
+each transfer with ``m_axis_tlast``, so a record shown in the next cycle already carries
+the new index, whether it was waiting in the output FIFO or arrives later. While
+``m_axis_tready`` holds a record back, its index stays unchanged with the rest of
+``tdata``. The field comes straight from four flip-flops.
+``RUNS`` counts the same transfers, but one cycle later and through snapshots, so it is no
+reference for the field.
 
 Backpressure
 ------------
@@ -481,7 +524,8 @@ Core reset alone
 
 ``rst_n`` clears the heap and its order bits, the sequencer (which then runs a clear), the
 input buffer, the output FIFO, the credit, the counters, the parity count, level and
-address, and every armed injection. Records inside the block are lost.
+address, every armed injection, and in revision C the run index. Records inside the block
+are lost.
 ``m_axis_tvalid`` and ``s_axis_tready`` fall as the reset is asserted. The 512-cycle clear
 starts in the first cycle after the core leaves reset, and ``s_axis_tready`` rises one
 cycle after it ends, at the 515th or 516th ``clk`` edge after ``rst_n`` rises. The next
@@ -508,7 +552,9 @@ APB reset alone
 ``irq``, and ``INJECT[4:1]`` reads 0 until the next accepted request. ``pready`` is low
 during the reset and rises one ``pclk`` edge after the APB side leaves it, which is the
 third or fourth ``pclk`` edge after ``presetn`` rises. A transfer that starts during the
-reset waits. The core keeps sorting and its counters keep counting. The first snapshot
+reset waits. The core keeps sorting, its counters keep counting, and in revision C the
+run index and ``m_axis`` go on unchanged, so an ``m_axis`` transfer can take place in the
+first cycle after the APB side leaves reset. The first snapshot
 after the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets ``ERR``.
 Until then the snapshot registers read 0.
 
@@ -602,6 +648,11 @@ Where requests meet
      - completes normally. Snapshot registers may still read 0
    * - first ``s_axis`` record after ``rst_n``
      - accepted when ``s_axis_tready`` rises after the clear, and starts a new stream
+   * - ``m_axis`` record shown in the cycle right after a transfer with TLAST (revision C)
+     - carries the index plus one
+   * - first ``m_axis`` record after ``rst_n`` (revision C)
+     - carries run index 0. No record leaves before the first record after the reset has
+       been accepted, since the reset empties the output FIFO
 
 Limitation
 ----------

@@ -18,7 +18,8 @@ Records and ordering
 ====================
 
 A node is 62 bits wide. The input record maps onto it as follows. On output the key and
-row ID go back to the same stream bits, and ``tdata[63:60]`` is driven 0.
+row ID go back to the same stream bits, and ``tdata[63:60]`` is driven 0 (revision C puts
+the run index there, see section Revision C).
 
 .. list-table::
    :header-rows: 1
@@ -1340,3 +1341,86 @@ the eight add 51 mA. Sign-off's ir check of the grade's final layout (commit 246
 fed over the met5 straps as for revision A, gives 1.58 mV (0.099%) on ``VDD`` and
 1.42 mV (0.089%) on ``VSS`` against 32 mV. The workload run's total power is 166.1 mW, an
 estimate for the reasons given in section Power grid and IR drop.
+
+Revision C
+==========
+
+Revision C adds the run index to ``m_axis_tdata[63:60]`` for the next stepping of the
+controller, whose flash writer stripes consecutive runs across its channels. The interface
+description defines the field (section Run index). It is a functional ECO on revision B's
+routed database. Revisions A and B and the 100 MHz grade keep 0 in the field and stay as
+released.
+
+The counter
+-----------
+
+Four flip-flops in ``srg_egress`` hold the index, reset with the rest of the core. They
+step at the ``clk`` edge of each ``m_axis`` transfer with TLAST, decoded from the FIFO head
+registers that drive ``m_axis_tvalid`` and ``m_axis_tlast`` and from ``m_axis_tready``, and
+drive ``m_axis_tdata[63:60]`` without logic in between, since every ``m_axis`` output comes
+from a flip-flop. The step must not come from the FIFO load one stage earlier. A TLAST
+record loaded into the head while the record ahead of it is sent would then step the
+index a record too early, so the last record of every run would carry the next run's
+index. ``RUNS`` can't serve either. It counts from a registered event one cycle late, so a
+record sent in the cycle after a TLAST transfer would carry the old index. The record path,
+the heap and the APB block are untouched.
+
+The RTL, model and bench changes are patches in ``eco/`` (``srg_revc_rtl.patch``,
+``srg_revc_model.patch`` and ``srg_revc_tb.patch``), which ``make revc-sources`` applies
+to copies of the frozen files. The frozen files stay as released, so make still rebuilds
+revisions A and B and the grade from them.
+
+The ECO
+-------
+
+``eco/revc.tcl`` edits revision B's routed database. It finds by query the FIFO head
+registers behind the ``m_axis_tvalid`` and ``m_axis_tlast`` pins, the clock net that drives
+them, the input net of ``m_axis_tready``, the constant drivers of ``tdata[63:60]`` and the
+scan chains. It then
+
+- places the four index flip-flops as scan flip-flops beside the ``m_axis`` output
+  registers, near the pins, with the increment gates beside them,
+- joins their clock pins to the leaf net of the clock tree that drives the head
+  registers, so no clock cell is added, resized or moved,
+- joins them to the scan chain whose path passes nearest, between two of its registers,
+- removes the constant drivers of ``tdata[63:60]`` and drives those ports from the new
+  flip-flops through output buffers like the other ``tdata`` bits,
+- routes again only the nets that it changed, and repairs only those.
+
+Sign-off's configuration ``srg_revc`` holds revision B's limits, and ``make limits`` checks
+that they equal revision B's but for the ECO's own bounds, at most 1% of revision B's
+32,496 instances added (325) and 0.5% moved (162). The frozen table compares macros,
+pins, pin order, outline, the met5 straps of the grid, the clock tree and the place of
+every cell with revision B's routed layout. The four new clock sinks and the removed
+constant drivers are its only exceptions. The base layers hold no spare cells, so no
+revision can take a metal-only change, and the ECO note counts the base-layer instances
+that this change needed.
+
+Budgets of the new paths
+------------------------
+
+The new paths are timed at 12.8 ns with the figures of section Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - budget (ns)
+     - estimate (ns)
+   * - index register to ``m_axis_tdata[63:60]``
+     - 12.8 - 6.4 - 0.4 = 6.0
+     - under 1.0, the register beside its pins
+   * - ``m_axis_tready`` to the index register
+     - 12.8 - 5.1 - 0.4 - 0.48 = 6.8
+     - under 2, the input buffer, one AND and the increment
+   * - FIFO head registers to the index register
+     - 12.8 - 0.4 - 0.48 = 11.9
+     - under 2
+   * - scan hops into and out of the index registers, hold at ff with 60 ps
+     - 0
+     - short hops may need a hold buffer
+
+The ``m_axis_tready`` row charges the 0.48 ns setup of a scan flip-flop, as the ``s_axis``
+row does.
+
