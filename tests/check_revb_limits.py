@@ -1,8 +1,8 @@
-"""Revision B's limits equal revision A's locked limits but for the ECO's own bars.
+"""Revision B's limits equal revision A's locked limits but for the ECO's own bars, and revision C's equal revision B's.
 
 Revision B's sign-off reads a limits file of its own, so that its constraint check can hold the 60 ps hold
-uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. This compares the two
-files and fails on any other difference.
+uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. Revision C keeps
+revision B's limits with the bounds of its own ECO. This compares the files and fails on any other difference.
 """
 
 import copy
@@ -11,6 +11,7 @@ import tomllib
 
 REVISION_A = "signoff/srg.limits.toml"
 REVISION_B = "signoff/srg_revb.limits.toml"
+REVISION_C = "signoff/srg_revc.limits.toml"
 
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
@@ -30,30 +31,39 @@ def expected_from(revision_a):
     return expected
 
 
-def main():
-    revision_a = load(sys.argv[1] if len(sys.argv) > 1 else REVISION_A)
-    revision_b = load(sys.argv[2] if len(sys.argv) > 2 else REVISION_B)
-
-    # The ECO's own goals come on top of revision A's
-    goals = revision_b.get("goal", [])
+def split_goals(limits, path, failures):
+    """Takes the ECO goals out of a limits file, which must give each once."""
+    goals = limits.get("goal", [])
     eco_goals = [goal for goal in goals if goal.get("figure") in ECO_GOALS]
-    revision_b["goal"] = [goal for goal in goals if goal.get("figure") not in ECO_GOALS]
+    limits["goal"] = [goal for goal in goals if goal.get("figure") not in ECO_GOALS]
     if sorted(goal["figure"] for goal in eco_goals) != sorted(ECO_GOALS):
-        print(f"FAIL {REVISION_B}: the ECO goals {sorted(ECO_GOALS)} must each appear once")
-        return 1
+        failures.append(f"{path}: the ECO goals {sorted(ECO_GOALS)} must each appear once")
 
-    expected = expected_from(revision_a)
+
+def compare(expected, actual, label, failures):
+    for key in sorted(set(expected) | set(actual)):
+        if expected.get(key) != actual.get(key):
+            failures.append(f"{key}: {label} has {actual.get(key)!r}, expected {expected.get(key)!r}")
+
+
+def main():
+    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C][len(sys.argv) - 1:]
+    revision_a, revision_b, revision_c = (load(path) for path in paths)
     failures = []
-    for key in sorted(set(expected) | set(revision_b)):
-        if expected.get(key) != revision_b.get(key):
-            failures.append(f"{key}: revision B has {revision_b.get(key)!r}, expected {expected.get(key)!r}")
+
+    # The ECO goals of each revision come on top of the limits that it carries
+    split_goals(revision_b, paths[1], failures)
+    split_goals(revision_c, paths[2], failures)
+    compare(expected_from(revision_a), revision_b, "revision B", failures)
+    compare(revision_b, revision_c, "revision C", failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
     print(f"ok revision B's limits equal revision A's, with hold uncertainty {HOLD_UNCERTAINTY_NS} ns, "
-          f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}")
+          f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}, and revision C's "
+          f"equal revision B's with goals of their own")
     return 0
 
 
