@@ -85,23 +85,26 @@ $(BUILD)/fourstate/pass: tools/fourstate.sh tb/srg_fourstate_tb.sv design.json $
 	touch $@
 
 # Scan shift through every chain of the placed netlist, with the kit's cell and SRAM models. The chain lengths
-# are those that the placement log reports for the stitching.
+# are those that the placement log reports for the stitching. SCAN_LAYOUT, SCAN_NETLIST, SCAN_STITCH_LOG and
+# SCAN_DIR name another layout, such as an ECO's, its netlist and the log that gives its chain lengths.
+SCAN_LAYOUT ?= $(PLACE_DIR)/srg.def
 SCAN_NETLIST ?= $(PLACE_DIR)/srg.v
 SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/sky130hd/srg/base/3_3_place_gp.log
+SCAN_DIR ?= $(BUILD)/scan
 
-$(BUILD)/scan/pass: $(PLACE_DIR)/srg.def scripts/scan_shift.tcl tb/srg_scan_tb.sv
-	rm -rf $(BUILD)/scan
-	mkdir -p $(BUILD)/scan
-	traced=0; tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(BUILD)/scan/chains.f || traced=1; \
+$(SCAN_DIR)/pass: $(SCAN_LAYOUT) scripts/scan_shift.tcl tb/srg_scan_tb.sv
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	traced=0; tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(SCAN_DIR)/chains.f || traced=1; \
 	simulated=0; poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --threads 4 --seed 1 \
 	    $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	    $(KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	    $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	    $(SCAN_NETLIST) tb/srg_scan_tb.sv --top srg_scan_tb -f $(BUILD)/scan/chains.f \
-	    > $(BUILD)/scan/sim.log 2>&1 || simulated=1; \
-	grep -h "^SCAN" $(BUILD)/scan/sim.log; \
-	test $$traced -eq 0 && test $$simulated -eq 0 && grep -q "^SCAN PASS" $(BUILD)/scan/sim.log \
-	    || { echo "scan shift failed, log in $(BUILD)/scan/sim.log"; exit 1; }
+	    $(SCAN_NETLIST) tb/srg_scan_tb.sv --top srg_scan_tb -f $(SCAN_DIR)/chains.f \
+	    > $(SCAN_DIR)/sim.log 2>&1 || simulated=1; \
+	grep -h "^SCAN" $(SCAN_DIR)/sim.log; \
+	test $$traced -eq 0 && test $$simulated -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/sim.log \
+	    || { echo "scan shift failed, log in $(SCAN_DIR)/sim.log"; exit 1; }
 	touch $@
 
 # Hand-off views from the final DEF: abstract LEF and netlist, and the timing model of each corner in a session of
@@ -161,3 +164,27 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/eco_note.txt &: $(ROUTED_DIR)/srg.def 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(ECO_LOGS)
 	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Revision C: the ECO script on revision B's routed database and parasitics, in a flow variant of its own, with the
+# index registers named as synthesis names them in the patched RTL's netlist, and the merged GDS of its result. The
+# ECO log gives the chain lengths after the change in the stitching log's form.
+REVC_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/revc
+REVC_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/revc
+REVC_START_SPEFS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(REVB_DIR)/srg_$(corner).spef)
+
+$(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.v $(REVC_RESULTS)/eco_note.txt &: $(REVB_RESULTS)/6_final.def \
+    $(REVC_START_SPEFS) $(REVC_SYNTH_DIR)/srg.v eco/revc.tcl eco/srg_revb.sdc $(SDC_FILES) flow/global_route.tcl \
+    flow/padding.tcl
+	rm -rf $(REVC_RESULTS) $(REVC_LOGS)
+	mkdir -p $(REVC_RESULTS) $(REVC_LOGS)
+	START_ODB=$(REVB_RESULTS)/6_final.odb START_SPEF_DIR=$(REVB_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
+	    ECO_SDC="$(REVB_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	    SYNTH_NETLIST=$(REVC_SYNTH_DIR)/srg.v RESULT_ODB=$(REVC_RESULTS)/6_final.odb RESULT_DEF=$(REVC_RESULTS)/6_final.def \
+	    RESULT_NETLIST=$(REVC_RESULTS)/6_final.v ECO_NOTE=$(REVC_RESULTS)/eco_note.txt \
+	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit eco/revc.tcl \
+	    > $(REVC_LOGS)/eco.log 2>&1 || { rm -f $(REVC_RESULTS)/6_final.def; tail -20 $(REVC_LOGS)/eco.log; exit 1; }
+	grep -h "^Scan chain\|^scan:" $(REVC_LOGS)/eco.log
+
+$(REVC_RESULTS)/6_final.gds: $(REVC_RESULTS)/6_final.def
+	mkdir -p $(REVC_LOGS)
+	$(ORFS) FLOW_VARIANT=revc do-gds
