@@ -31,6 +31,9 @@ MODEL_SDC := $(HANDOFF_WORK)/srg_func_model.sdc
 SIGNOFF_CONFIG := signoff/srg.toml
 REVB_DIR := $(BUILD)/revb
 REVB_SIGNOFF_CONFIG := signoff/srg_revb.toml
+REVC_DIR := $(BUILD)/revc
+REVC_SYNTH_DIR := $(REVC_DIR)/synth
+REVC_SIGNOFF_CONFIG := signoff/srg_revc.toml
 HANDOFF_LAYOUT := $(FINAL_DIR)
 HANDOFF_EXTRA :=
 MODEL_EXTRA :=
@@ -164,7 +167,8 @@ $(HANDOFF_DIR)/srg_revb.sdc: eco/srg_revb.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/eco_note.txt: $(REVB_DIR)/eco_note.txt
+ECO_NOTE_SOURCE := $(REVB_DIR)
+$(HANDOFF_DIR)/eco_note.txt: $(ECO_NOTE_SOURCE)/eco_note.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -227,12 +231,14 @@ limits:
 fourstate: $(BUILD)/fourstate/pass
 
 .PHONY: scan
-scan: $(BUILD)/scan/pass
+scan: $(SCAN_DIR)/pass
 
 # Landing checks; each step is tried and the last line counts them. The grade's steps run its bench at 10.0 ns and
-# check its own netlist and placement.
+# check its own netlist and placement. Revision C's run its model, its bench on the patched copies and the early
+# sign-off of the patched RTL's netlist.
 CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
-    grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early
+    grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
+    revc-model revc-bench revc-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -245,7 +251,7 @@ ci:
 # Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without
 SIGNOFF_BARS := --release
 
-# Sign-off of the final layout and the project's own checks, then of revision B and of the 100 MHz grade; every step
+# Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade and revision C; every step
 # runs, and any failure fails the target
 signoff: final
 	status=0; \
@@ -256,6 +262,7 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	exit $$status
 
 # Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
@@ -292,6 +299,92 @@ revb-signoff: revb
 	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
+	exit $$status
+
+# Revision C: copies of the frozen RTL, model, testbench and tests with every revision C patch of eco/ applied, the
+# patched model's self-check, and synthesis of the patched RTL by revision A's rule in a folder of its own. A patch
+# that fails to apply fails the target.
+REVC_SRC := $(BUILD)/revc/src
+REVC_PATCHES := $(sort $(wildcard eco/srg_revc_*.patch))
+REVC_INPUTS := $(sort $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*'))
+REVC_RTL_FILES := $(addprefix $(REVC_SRC)/,$(RTL_FILES))
+
+.PHONY: revc-sources revc-model revc-synth
+revc-sources: $(REVC_SRC)/patched
+
+$(REVC_SRC)/patched: $(REVC_INPUTS) $(REVC_PATCHES)
+	rm -rf $(REVC_SRC)
+	mkdir -p $(REVC_SRC)
+	cp --parents $(REVC_INPUTS) $(REVC_SRC)/
+	for patch in $(REVC_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(REVC_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+revc-model: $(REVC_SRC)/patched
+	python3 $(REVC_SRC)/tests/test_model.py
+
+revc-synth: $(REVC_SYNTH_DIR)/srg.v
+
+# The make below sets SYNTH_DIR to this folder, where the synthesis rule itself makes the netlist, so this rule is
+# left out there.
+ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
+$(REVC_SYNTH_DIR)/srg.v: $(REVC_SRC)/patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_SYNTH_DIR) RTL_FILES="$(REVC_RTL_FILES)"
+endif
+
+# Revision C: the ECO on revision B's routed database, the DEF, GDS and netlist of its result, and the note that
+# counts its changes
+.PHONY: revc revc-checks revc-scan revc-handoff revc-bench revc-early revc-signoff
+revc: $(REVC_DIR)/srg.def $(REVC_DIR)/srg.gds $(REVC_DIR)/srg.v $(REVC_DIR)/eco_note.txt
+
+$(REVC_DIR)/srg.def: $(REVC_RESULTS)/6_final.gds
+	mkdir -p $(REVC_DIR)
+	cp $(REVC_RESULTS)/6_final.def $@
+
+$(REVC_DIR)/srg.gds: $(REVC_RESULTS)/6_final.gds flow/pin_shapes.py
+	mkdir -p $(REVC_DIR)
+	klayout -b -rd input=$< -rd output=$@ -r flow/pin_shapes.py
+
+$(REVC_DIR)/srg.v $(REVC_DIR)/eco_note.txt: $(REVC_DIR)/%: $(REVC_RESULTS)/6_final.def
+	mkdir -p $(REVC_DIR)
+	cp $(REVC_RESULTS)/$(if $(filter srg.v,$*),6_final.v,$*) $@
+
+$(REVC_DIR)/srg_%.spef: $(REVC_DIR)/srg.def scripts/extract.tcl
+	$(EXTRACT)
+
+# The project's own checks of the revision C layout, with revision B's hold uncertainty, and the scan shift through
+# its chains, whose lengths the ECO log gives
+revc-checks: revc
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(REVC_DIR) CHECK_DIR=$(REVC_DIR)/checks HOLD_UNCERTAINTY=0.06
+
+revc-scan: revc
+	$(MAKE) --no-print-directory scan SCAN_LAYOUT=$(REVC_DIR)/srg.def SCAN_NETLIST=$(REVC_DIR)/srg.v \
+	    SCAN_STITCH_LOG=$(REVC_LOGS)/eco.log SCAN_DIR=$(REVC_DIR)/scan
+
+# Hand-off views of revision C, with revision B's limits and the ECO's note
+revc-handoff: revc
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(REVC_DIR) HANDOFF_DIR=$(BUILD)/handoff/srg_revc \
+	    HANDOFF_WORK=$(BUILD)/handoff/work_revc HANDOFF_EXTRA="srg_revb.sdc eco_note.txt" ECO_NOTE_SOURCE=$(REVC_DIR) \
+	    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
+
+# Bench, coverage and mutants on the patched copies, and the early sign-off of the patched RTL's netlist
+revc-bench: revc-sources
+	signoff run $(REVC_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/revc_bench
+
+revc-early: revc-synth
+	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) --early $(REVC_SYNTH_DIR)/srg.v --out $(BUILD)/signoff/revc_early
+
+# Sign-off of revision C, its own checks, scan shift and hand-off; every step runs, and any failure fails the target
+revc-signoff: revc-sources revc
+	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
+	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
+	$(MAKE) --no-print-directory revc-checks || status=1; \
+	$(MAKE) --no-print-directory revc-scan || status=1; \
+	$(MAKE) --no-print-directory revc-handoff || status=1; \
 	exit $$status
 
 # 100 MHz grade: the frozen RTL synthesized and laid out anew for a 10.0 ns core clock, in a build folder of its

@@ -55,11 +55,12 @@ foreach statement [split $text ";"] {
     if {[dict exists $connections SCD]} {
       dict set scan_data $name [dict get $connections SCD]
     }
-  } elseif {[regexp {__(clk)?(inv|bufinv)[a-z0-9]*_[0-9]+$} $cell]} {
+  } elseif {[regexp {__(clk)?(inv|bufinv)[a-z0-9]*_[0-9]+$} $cell] && [dict exists $connections Y]} {
     dict set driver [dict get $connections Y] [list buffer [dict get $connections A] 1]
-  } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $cell]} {
+  } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $cell] && [dict exists $connections X]} {
     dict set driver [dict get $connections X] [list buffer [dict get $connections A] 0]
   } else {
+    # a buffer with its output unconnected (the router's antenna loads) drives nothing
     foreach output {X Y Q GCLK HI LO} {
       if {[dict exists $connections $output]} {
         dict set driver [dict get $connections $output] [list logic $name 0]
