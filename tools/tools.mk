@@ -46,14 +46,20 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # Equivalence of the placed netlist with the RTL, in scan's functional setting. eqcheck refuses paths through a
 # link and inputs in its working folder, so it runs in the real folder behind build/, with its inputs in in/.
-$(EQ_DIR)/pass: $(PLACE_DIR)/srg.def $(RTL_FILES) tools/eqcheck/srg.job tools/eqcheck/drop_scan_out.tcl
+# EQ_LAYOUT, EQ_NETLIST, EQ_RTL_FILES and EQ_STAGES name another layout, its netlist, its RTL and the stages of that
+# RTL's synthesis, such as an ECO's.
+EQ_LAYOUT ?= $(PLACE_DIR)/srg.def
+EQ_NETLIST ?= $(PLACE_DIR)/srg.v
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+$(EQ_DIR)/pass: $(EQ_LAYOUT) $(EQ_RTL_FILES) tools/eqcheck/srg.job tools/eqcheck/drop_scan_out.tcl
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	gatesyn ref --top srg $(addprefix --lib ,$(SLOW_LIB) $(SRAM_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	tclsh tools/eqcheck/drop_scan_out.tcl $(PLACE_DIR)/srg.v $(EQ_DIR)/in/net.v
+	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/eqcheck/drop_scan_out.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp tools/eqcheck/srg.job $(EQ_DIR)/srg.job
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config srg.job > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 	touch $@
