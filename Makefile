@@ -336,7 +336,7 @@ endif
 
 # Revision C: the ECO on revision B's routed database, the DEF, GDS and netlist of its result, and the note that
 # counts its changes
-.PHONY: revc revc-checks revc-scan revc-handoff revc-bench revc-early revc-signoff
+.PHONY: revc revc-checks revc-scan revc-equivalence revc-handoff revc-bench revc-early revc-signoff
 revc: $(REVC_DIR)/srg.def $(REVC_DIR)/srg.gds $(REVC_DIR)/srg.v $(REVC_DIR)/eco_note.txt
 
 $(REVC_DIR)/srg.def: $(REVC_RESULTS)/6_final.gds
@@ -363,6 +363,11 @@ revc-scan: revc
 	$(MAKE) --no-print-directory scan SCAN_LAYOUT=$(REVC_DIR)/srg.def SCAN_NETLIST=$(REVC_DIR)/srg.v \
 	    SCAN_STITCH_LOG=$(REVC_LOGS)/eco.log SCAN_DIR=$(REVC_DIR)/scan
 
+# Equivalence of the revision C netlist with the patched RTL, by the same job as the placed netlist's
+revc-equivalence: revc
+	$(MAKE) --no-print-directory equivalence EQ_DIR=$(REVC_DIR)/equivalence EQ_LAYOUT=$(REVC_DIR)/srg.def \
+	    EQ_NETLIST=$(REVC_DIR)/srg.v EQ_STAGES=$(REVC_SYNTH_DIR)/stages EQ_RTL_FILES="$(REVC_RTL_FILES)"
+
 # Hand-off views of revision C, with revision B's limits and the ECO's note
 revc-handoff: revc
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
@@ -377,13 +382,15 @@ revc-bench: revc-sources
 revc-early: revc-synth
 	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) --early $(REVC_SYNTH_DIR)/srg.v --out $(BUILD)/signoff/revc_early
 
-# Sign-off of revision C, its own checks, scan shift and hand-off; every step runs, and any failure fails the target
+# Sign-off of revision C, its own checks, scan shift, equivalence and hand-off; every step runs, and any failure fails
+# the target
 revc-signoff: revc-sources revc
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
 	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
 	$(MAKE) --no-print-directory revc-scan || status=1; \
+	$(MAKE) --no-print-directory revc-equivalence || status=1; \
 	$(MAKE) --no-print-directory revc-handoff || status=1; \
 	exit $$status
 
