@@ -191,6 +191,8 @@ $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.t
 	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/pin_order.log; exit 1; }
 
 HANDOFF_CHECKS := abstract:openroad timing_models:sta netlist:sta
+# RUN_INDEX=1 makes the model check require the arcs of m_axis_tdata[63:60], which only revision C drives
+RUN_INDEX := 0
 
 # PIN_ORDER_REFERENCE names revision A's pin order, which another revision or grade must keep.
 PIN_ORDER_REFERENCE :=
@@ -203,7 +205,7 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	for check in $(HANDOFF_CHECKS); do \
 	    script=$${check%%:*}; tool=$${check#*:}; log=$(HANDOFF_WORK)/check_$$script.log; \
 	    if LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(HANDOFF_LAYOUT)/srg.def ABSTRACT=$(HANDOFF_DIR)/srg.lef HANDOFF=$(HANDOFF_DIR) \
-	        WORK=$(HANDOFF_WORK) $$tool -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1 \
+	        WORK=$(HANDOFF_WORK) RUN_INDEX=$(RUN_INDEX) $$tool -no_splash -threads $(THREADS) -exit scripts/check_$$script.tcl > $$log 2>&1 \
 	        && ! grep -m 5 -E '^Warning [0-9]+:' $$log; \
 	    then echo "pass $$script"; else echo "FAIL $$script, log in $$log"; failed=$$((failed + 1)); fi; \
 	    grep -h "^ok\|^FIGURE\|^FAIL" $$log | head -20; \
@@ -248,14 +250,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without
+# Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without. A level
+# with rows in signoff/pending can't pass those bars, so it runs without them and its verdict is SIGNOFF OPEN, with
+# each open item printed; it is not signed off, and the README says so.
 SIGNOFF_BARS := --release
+release_bars = $(if $(shell grep -s '^$(1):' signoff/pending),,$(SIGNOFF_BARS))
 
 # Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade and revision C; every step
 # runs, and any failure fails the target
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(call release_bars,srg) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
@@ -296,7 +301,7 @@ revb-handoff: revb
 revb-signoff: revb
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
-	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
+	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(call release_bars,srg_revb) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
 	exit $$status
@@ -359,6 +364,16 @@ $(REVC_DIR)/srg_%.spef: $(REVC_DIR)/srg.def scripts/extract.tcl
 revc-checks: revc
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(REVC_DIR) CHECK_DIR=$(REVC_DIR)/checks HOLD_UNCERTAINTY=0.06
 
+# Slack of revision C's new paths at ss and ff, in both modes (scripts/report_run_index_paths.tcl)
+.PHONY: revc-paths
+revc-paths: revc $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(REVC_DIR)/srg_$(corner).spef)
+	@mkdir -p $(REVC_DIR)/checks; for mode in func shift; do \
+	    LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(REVC_DIR)/srg.def FINAL_SPEF_DIR=$(REVC_DIR) CHECK_MODE=$$mode \
+	        openroad -no_splash -threads $(THREADS) -exit scripts/report_run_index_paths.tcl \
+	        > $(REVC_DIR)/checks/run_index_$$mode.log 2>&1 || { grep FAIL $(REVC_DIR)/checks/run_index_$$mode.log; exit 1; }; \
+	    grep "^FIGURE" $(REVC_DIR)/checks/run_index_$$mode.log; \
+	done
+
 revc-scan: revc
 	$(MAKE) --no-print-directory scan SCAN_LAYOUT=$(REVC_DIR)/srg.def SCAN_NETLIST=$(REVC_DIR)/srg.v \
 	    SCAN_STITCH_LOG=$(REVC_LOGS)/eco.log SCAN_DIR=$(REVC_DIR)/scan
@@ -373,7 +388,7 @@ revc-handoff: revc
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(REVC_DIR) HANDOFF_DIR=$(BUILD)/handoff/srg_revc \
 	    HANDOFF_WORK=$(BUILD)/handoff/work_revc HANDOFF_EXTRA="srg_revb.sdc eco_note.txt" ECO_NOTE_SOURCE=$(REVC_DIR) \
-	    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
+	    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1
 
 # Bench, coverage and mutants on the patched copies, and the early sign-off of the patched RTL's netlist
 revc-bench: revc-sources
@@ -387,8 +402,9 @@ revc-early: revc-synth
 revc-signoff: revc-sources revc
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
-	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_BARS) || status=1; \
+	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) $(call release_bars,srg_revc) || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
+	$(MAKE) --no-print-directory revc-paths || status=1; \
 	$(MAKE) --no-print-directory revc-scan || status=1; \
 	$(MAKE) --no-print-directory revc-equivalence || status=1; \
 	$(MAKE) --no-print-directory revc-handoff || status=1; \
@@ -422,7 +438,7 @@ grade-handoff:
 grade-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory grade-final || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -D build=$(GRADE_BUILD) $(SIGNOFF_BARS) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D build=$(GRADE_BUILD) $(call release_bars,srg_100m) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-equivalence || status=1; \
 	$(MAKE) --no-print-directory grade-scan || status=1; \

@@ -212,6 +212,74 @@ B, passed at the release bars in ``make signoff`` of release 1.1 (commit 8f878b8
        +1.334 ns) and its port-skew items of the grade (``clocks``)
      - tested, passes
 
+Revision C
+==========
+
+The plan for revision C (the run index in ``m_axis_tdata[63:60]``, a functional ECO on revision
+B's routed database) was read once more against the whole design and its budgets before the
+RTL patch was written. C-1 to C-4 are its findings. The ECO's runs are in runs/revc_eco.rst.
+No fault was shown in back-to-back transfers, the wrap, flush between streams, each reset
+alone, scan shift and test mode, the four-state check, the shared clock net or the instance
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - C-1
+     - The index stepped at the load, not at the handshake. With the counter fed from the FIFO
+       head and the pop logic, a TLAST record loaded into the head while the record ahead of
+       it is sent steps the counter and leaves with the next run's index, also with
+       ``m_axis_tready`` low.
+     - serious
+     - the counter steps at the ``clk`` edge of the ``m_axis`` transfer with TLAST, decoded from
+       the head registers' own ``tvalid`` and ``tlast`` and ``m_axis_tready``, and sits beside
+       them; the ECO finds those registers from the ``m_axis_tvalid`` and ``m_axis_tlast`` pins
+     - bench patch, ``backpressure`` run: the TLAST record and the one after it with
+       ``m_axis_tready`` held high, held low until the FIFO fills and pulsed for single
+       cycles, and TLAST records behind three held records, each counted and required; a
+       copy stepped at the load fails all 12 runs
+     - tested, passes
+   * - C-2
+     - The plan defined the index as ``RUNS[3:0]`` before the handshake and also said that
+       ``RUNS`` lags by a cycle. A record sent in the cycle after a TLAST transfer carries the
+       new index while ``RUNS`` still holds the old count.
+     - moderate
+     - the field is defined by the count of TLAST transfers alone (interface description,
+       section Run index)
+     - the bench's scoreboard counts the transfers itself and never reads ``RUNS``; records
+       sent in the cycle right after a TLAST transfer are counted and required in
+       ``backpressure``
+     - tested, passes
+   * - C-3
+     - The port budget of ``m_axis_tready`` left out the setup. 12.8 - 5.1 - 0.4 was given as
+       7.3 ns, where the 0.48 ns scan flip-flop setup that the ``s_axis`` row charges makes it
+       6.8 ns, and the row mixed in the internal path.
+     - minor
+     - 6.8 ns for the port path and 11.9 ns for the register path, in separate rows
+       (specification, section Revision C)
+     - sign-off's port budget and slack items for ``srg_revc``, and
+       ``scripts/report_run_index_paths.tcl`` (``make revc-paths``): setup at ss +4.850 ns from
+       ``m_axis_tready``, +9.367 ns from the head registers, +4.500 ns to the ports
+     - tested, passes
+   * - C-4
+     - The frozen table forbade what the change must do. Sign-off's clock tree item compares
+       the tree's sinks as well as its cells, and its placement item fails on a removed
+       cell, so the four new sinks and the removed tie cells of ``tdata[63:60]`` fail a plain
+       frozen table.
+     - moderate
+     - those eight cells are the table's only exceptions, named with their reason; every
+       other tree cell, sink and cell stays
+     - sign-off's frozen items for ``srg_revc``: without the exceptions, clock_tree and
+       placement fail on exactly those eight cells; with them all 7 items pass
+     - tested, passes
+
 Implementation changes
 ======================
 

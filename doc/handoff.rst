@@ -1,12 +1,14 @@
 Hand-off views
 ==============
 
-The routed srg block is handed to chip integration in two revisions and a 100 MHz grade, each as the views below.
+The routed srg block is handed to chip integration in three revisions and a 100 MHz grade, each as the views below.
 ``make handoff`` writes revision A's views from its final layout (``build/final``) into ``build/handoff/srg``.
 ``make revb-handoff`` writes revision B's from the ECO's layout (``build/revb``) into ``build/handoff/srg_revb``,
-together with its constraints and the ECO's note. ``make grade-handoff`` writes the grade's from its final layout
-(``build/srg_100m/final``) into ``build/srg_100m/handoff/srg_100m``, with its own constraints. Each target checks
-its views and copies this file beside them as ``README.rst``.
+together with its constraints and the ECO's note. ``make revc-handoff`` writes revision C's from its ECO's layout
+(``build/revc``) into ``build/handoff/srg_revc``, with revision B's constraints and its own ECO note.
+``make grade-handoff`` writes the grade's from its final layout (``build/srg_100m/final``) into
+``build/srg_100m/handoff/srg_100m``, with its own constraints. Each target checks its views and copies this file
+beside them as ``README.rst``.
 
 Views
 -----
@@ -31,7 +33,7 @@ Views
      - parasitics of the revision's DEF from the kit's extraction rules, maximum at ss, nominal at tt and minimum
        at ff
    * - ``srg_func.sdc``, ``srg_shift.sdc``
-     - constraints of the functional and scan shift modes, as sign-off reads them (revisions A and B)
+     - constraints of the functional and scan shift modes, as sign-off reads them (revisions A, B and C)
    * - ``srg_100m_func.sdc``, ``srg_100m_shift.sdc``
      - the grade only. Its functional mode at 10.0 ns and its shift mode; both read ``srg_common.sdc`` and then
        ``srg_revb.sdc``, and the shift mode reads revision A's ``srg_shift.sdc``, which the set also holds
@@ -40,31 +42,38 @@ Views
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
    * - ``srg_revb.sdc``
-     - revision B and the grade. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
+     - revisions B and C and the grade. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
    * - ``eco_note.txt``
-     - revision B only. The instances that the ECO added, resized and moved, counted against revision A's and
-       listed with their cells
+     - revisions B and C. The instances that the revision's ECO added, resized, moved and removed, counted
+       against those of the revision that it started from (A for B, B for C) and listed with their cells.
+       Revision C's note also lists the nets routed again and where the index flip-flops sit in scan chain 0
 
 Both mode files end with ``source constraints/srg_common.sdc``, a path from the project root, and
 ``srg_common.sdc`` sources ``sdc.tcl`` of the sign-off command's install (``SIGNOFF_HOME``) for
-``at_mean_arrival``. Revision B is timed with ``srg_revb.sdc`` read after the mode file, as its sign-off reads
-them.
+``at_mean_arrival``. Revisions B and C are timed with ``srg_revb.sdc`` read after the mode file, as their
+sign-off reads them.
 
-The two revisions have the same outline, pins, pin order, power straps and clock tree, so one floorplan of the
-chip takes either. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which moved, and routes
-the nets around them again. The grade is a new layout with the same outline, power straps, macro places and pins:
+The three revisions have the same outline, pins, pin order and power straps, so one floorplan of the chip takes
+any of them. Revisions A and B have the same clock tree, and revision C's has the same cells in the same places
+with four more sinks on one leaf net. Revision B adds 4 buffers and resizes 28 buffers and inverters, 3 of which
+moved, and routes the nets around them again. Revision C starts from revision B's layout and drives
+``m_axis_tdata[63:60]`` with the run index. In place of the four tie cells that held those pins low it adds four
+index flip-flops, their increment gates and four output buffers. It moves and resizes no cell and routes only the
+changed nets again. The grade is a new layout with the same outline, power straps, macro places and pins:
 each pin has revision A's edge, layer and place along the edge, and the south pins are 0.490 um long where
 revision A's are 0.485 um. Its cells, clock tree and routing are its own.
 
 Where each view comes from
 --------------------------
 
-All three targets run the same rules on their own layout; the grade's column would read as revision A's, with
+All four targets run the same rules on their own layout; the grade's column would read as revision A's, with
 its own layout (``build/srg_100m/final``, the read race ECO's result on its routed database), its SDC copies and
 its model constraints made from ``srg_100m_func.sdc`` with ``srg_common.sdc`` and ``srg_revb.sdc`` read in place. Revision A's layout is ``build/final``, which ``make final``
 writes from the router's final database. Revision B's is ``build/revb``, which ``make revb`` writes from the ECO
-script (``eco/revb.tcl``) on revision A's routed database. Parasitics, abstract, netlist, models and pin order are
-written from the revision's own DEF.
+script (``eco/revb.tcl``) on revision A's routed database. Revision C's column would read as revision B's, with
+its own layout (``build/revc``, which ``make revc`` writes from ``eco/revc.tcl`` on revision B's routed database),
+its model constraints in ``build/handoff/work_revc`` and its own ECO note (``build/revc/eco_note.txt``).
+Parasitics, abstract, netlist, models and pin order are written from the revision's own DEF.
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +150,21 @@ Note the following when the chip is timed with these models:
   which get a plain setup check against their own clock in place of the block's bound without clock latency.
 - ``test_mode`` and ``scan_en`` are held at 0 by the functional constraints, so the models describe mission mode
   only.
-- Bits 63 to 60 of both streams are reserved, and ``pwdata[31:5]`` is never read, so these pins have no arcs.
+- Bits 63 to 60 of ``s_axis_tdata`` are reserved and ``pwdata[31:5]`` is never read, so these pins have no arcs.
+  ``m_axis_tdata[63:60]`` have no arcs either in revisions A and B and the grade, where they are constant. In
+  revision C they carry the run index and have clock-to-output arcs from ``clk`` like the other ``m_axis`` bits.
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
-- Revision B's models are written from the functional constraints with ``srg_revb.sdc`` read last, so their pin
-  transition limits are 1.0 ns or less wherever the block's own limit binds.
+- Revision B's and revision C's models are written from the functional constraints with ``srg_revb.sdc`` read
+  last, so their pin transition limits are 1.0 ns or less wherever the block's own limit binds.
 - The grade's models are written from its functional constraints at 10.0 ns, with ``srg_revb.sdc`` read in place,
   so their pin transition limits are 1.0 ns or less as in revision B's.
 
 Checks
 ------
 
-``make handoff``, ``make revb-handoff`` and ``make grade-handoff`` fail on any view that is missing or empty, and on
-any check below that fails or prints a numbered warning (for example a SPEF net that the netlist lacks). Every check
-compares with the revision's own DEF and views.
+``make handoff``, ``make revb-handoff``, ``make revc-handoff`` and ``make grade-handoff`` fail on any view that is
+missing or empty, and on any check below that fails or prints a numbered warning (for example a SPEF net that the
+netlist lacks). Every check compares with the revision's own DEF and views.
 
 - ``check_abstract.tcl``: the abstract has the die's size, every pin of the DEF (supplies included) with the same
   type, direction and shapes and no other pin, an obstruction on each of met1 to met4 and none on met5, and at
@@ -161,14 +172,15 @@ compares with the revision's own DEF and views.
 - ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
   as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
   the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
-  checked as ports only. On one instance of the models, every clock-to-output delay is longest at ss and shortest
-  at ff.
+  checked as ports only. The check takes ``m_axis_tdata[63:60]`` as reserved in revision C as well, so it does
+  not require their new arcs there. On one instance of the models, every clock-to-output delay is longest at ss
+  and shortest at ff.
 - ``check_pin_order.py``: every signal pin of the DEF is in the pin order file on the same edge, at the same index
   along it, on the same layer and with its centre within 1 nm, and no other pin is; a line that it cannot read
-  fails. For revision B and the grade the file must also list the same pins on the same edges in the same order
-  as revision A's. It was seen failing on two lines swapped, a changed layer, a deleted pin, an unreadable line,
-  an empty file and a DEF with one pin moved, and on the grade's first layout, whose pin placer had reordered
-  both edges.
+  fails. For revisions B and C and the grade the file must also list the same pins on the same edges in the same
+  order as revision A's. It was seen failing on two lines swapped, a changed layer, a deleted pin, an unreadable
+  line, an empty file and a DEF with one pin moved, and on the grade's first layout, whose pin placer had
+  reordered both edges.
 - ``check_netlist.tcl``: the netlist links with the kit's cells at the three corners and the SRAMs, each SPEF
   reads onto it, and no driver is partly without parasitics. Drivers with no parasitics at all (nets without a
   wire) are counted and not failed.

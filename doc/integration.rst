@@ -326,6 +326,57 @@ Sign-off reads the two files in that order in every revision B mode, so its slac
 electrical checks apply 60 ps and 1.0 ns, and revision B's limits file, which is revision
 A's locked one with those two values, holds its check of the constraints to them too.
 
+Revision C
+==========
+
+Revision C is built by ``make revc``, a functional ECO on revision B's routed database for
+the controller's next stepping. Its flash writer stripes consecutive runs across the flash
+channels and takes each record's run index from ``m_axis_tdata[63:60]``, which revisions A
+and B and the grade hold at 0. The interface description defines the field (section "Run
+index (revision C)"). For the chip, revision C differs from revision B as follows.
+Everything else holds as for revision B: ports, pins and pin order, outline, power straps,
+clock definitions, port budgets, reset bounds and the minimum reset lengths. The index
+flip-flops are reset by ``rst_n`` through the same synchronizer as the rest of the core,
+and the bounds of section "Resets" cover them.
+
+- Run index: the field counts the ``m_axis`` transfers with ``m_axis_tlast`` since the
+  core left reset, modulo 16. Only ``rst_n`` restarts the count. The end of a stream, the
+  flush and clear that follow it and an APB reset leave it running. A chip that resets
+  its flash writer alone must therefore take the next index from the stream and not
+  expect 0. ``RUNS`` counts the same transfers later and through snapshots, and is no
+  reference for the field.
+- Timing arcs: ``m_axis_tdata[63:60]`` now come from the four index flip-flops through
+  output buffers, and the chip times them as ordinary outputs with the ``m_axis`` output
+  budget of section "Drive, load and budgets". In revisions A and B these pins were
+  constant and their models had no arcs. Revision C's models give them clock-to-output
+  arcs from ``clk`` like the other ``m_axis`` bits. A chip constraint that held these pins
+  constant or left them untimed (a case analysis or a false path, for example) must be
+  removed. ``m_axis_tready`` now also reaches the index flip-flops, within its existing
+  input budget.
+- Clocks: the clock tree keeps every cell and place of revision B. The index flip-flops
+  are four more sinks on the leaf net that clocks the ``m_axis_tvalid`` head register, so
+  no clock cell was added, resized or moved. The arrivals in section "Clock insertion"
+  were measured on revisions A and B.
+- Scan: the index flip-flops join chain 0 between ``u_egress.entry_record[0][4]`` and
+  ``u_egress.entry_record[0][36]``. Chain 0 now holds 1,148 flip-flops (1,144 before) and
+  the other chains are unchanged. A scan load of revision C takes 1,148 shift cycles, and
+  its test patterns must be generated from its own netlist.
+- Layout: the ECO added 16 cells (the four index
+  flip-flops as scan flip-flops, eight gates of the increment and four output buffers),
+  removed the four tie cells that held ``m_axis_tdata[63:60]`` low, resized and moved
+  none, and routed 23 nets again. All 20 are base-layer cells. The block's base layers
+  hold no spare cells, so revision C needs base-layer masks as well as metal ones, and no
+  later revision can be made as a metal-only change either.
+- Views: ``make revc-handoff`` writes them into ``build/handoff/srg_revc``, checked as
+  revision B's, with the pin order also compared with revision A's. The set holds
+  ``srg_revb.sdc``, because revision C is timed with revision B's hold uncertainty and
+  transition limit, and revision C's own ECO note.
+
+``make signoff`` ends with ``make revc-signoff``. It checks the limits, runs the sign-off
+of ``srg_revc`` (revision B's limits, at most 325 instances added and 162 moved), the
+project's own checks with 60 ps hold uncertainty, the scan shift through every chain,
+the equivalence of revision C's netlist with the patched RTL, and ``make revc-handoff``.
+
 100 MHz grade
 =============
 

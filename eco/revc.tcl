@@ -269,7 +269,7 @@ foreach register $order {
 # Routing
 # Only the nets whose pins changed lose their wires and are routed again.
 set touched {}
-foreach inst [concat $new_cells [list $after]] {
+foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {

@@ -29,9 +29,12 @@ if {![llength $layout_pins]} {
 }
 
 # What each pin needs: the clock of its arcs and their roles. Bits 63 to 60 of both streams are reserved and
-# pwdata[31:5] is never read, so these have no arcs.
+# pwdata[31:5] is never read, so these have no arcs. In revision C (RUN_INDEX set to 1) m_axis_tdata[63:60] carries
+# the run index from flip-flops and needs its clock-to-output arcs like the other bits.
+set ::run_index [expr {[info exists ::env(RUN_INDEX)] && $::env(RUN_INDEX)}]
 proc needed_arcs {name} {
-  if {[regexp {^[sm]_axis_tdata\[6[0-3]\]$} $name] || [regexp {^pwdata\[([0-9]+)\]$} $name -> bit] && $bit > 4} {
+  set reserved [expr {$::run_index ? {^s_axis_tdata\[6[0-3]\]$} : {^[sm]_axis_tdata\[6[0-3]\]$}}]
+  if {[regexp $reserved $name] || [regexp {^pwdata\[([0-9]+)\]$} $name -> bit] && $bit > 4} {
     return {}
   }
   switch -regexp -- $name {
