@@ -1387,6 +1387,53 @@ scan chains. It then
   flip-flops through output buffers like the other ``tdata`` bits,
 - routes again only the nets that it changed, and repairs only those.
 
+The ECO finds the head registers ``u_egress.entry_valid[0]`` and ``u_egress.entry_last[0]``
+behind the output buffers of ``m_axis_tvalid`` and ``m_axis_tlast``, about 120 to 160 um
+from the south edge, and the index pins about 70 um east of them. It starts its cells
+halfway between the valid register and the pins and lets the detailed placer find free
+sites with every other cell locked (at most 11.4 um away). The hop of chain 0 from
+``u_egress.entry_record[0][4]`` to ``u_egress.entry_record[0][36]`` passes nearest, 20.7 um
+longer with the index registers in it, so chain 0 grows from 1,144 to 1,148 flip-flops.
+The run takes a few seconds, and the router leaves no violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 14 44
+
+   * - change
+     - instances
+     - share
+     - limit
+     - cells
+   * - added
+     - 16
+     - 0.05%
+     - 1% (325)
+     - 4 index registers (``sdfrtp_1``), the step and carry gates (``and3_1``, ``and2_1``,
+       ``and3_1``, ``and4_1``), 4 ``xor2_1`` and 4 output buffers (``buf_1``)
+   * - resized
+     - 0
+     -
+     -
+     -
+   * - moved
+     - 0
+     - 0%
+     - 0.5% (162)
+     -
+   * - removed
+     - 4
+     - 0.01%
+     -
+     - the tie cells ``_36586__1`` to ``_36589__4`` of ``tdata[63:60]``
+
+All 20 are base-layer instances. The ECO routed 23 nets again: the nets of the new cells,
+the clock leaf net, the core reset and scan enable nets that gained pins, and the four
+port nets. It checks the new paths on estimated wires and repairs nothing, since none is
+short of its budget, its transition or its hold margin. The hold margins of the scan
+hops at ff with 60 ps are +0.294 ns into the index registers and +0.328 ns out of them,
+so no hold buffer was needed.
+
 Sign-off's configuration ``srg_revc`` holds revision B's limits, and ``make limits`` checks
 that they equal revision B's but for the ECO's own bounds, at most 1% of revision B's
 32,496 instances added (325) and 0.5% moved (162). The frozen table compares macros,

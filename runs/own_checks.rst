@@ -31,6 +31,18 @@ scripts/check_pin_order.py         two pin lines swapped; a layer changed; a pin
                                    with two west pins exchanged; a missing DEF
 scripts/check_pin_order.py         the grade's layout of commit 3a0ebc6, whose pin      fails: south index 4 and west index
                                    placer had reordered both edges                      20 differ from revision A's
+tests/check_revb_limits.py         revision C's limits with a 1.2 ns transition        each fails, exit 1
+                                   limit; without the cells_moved goal; with 50 ps
+                                   hold uncertainty
+scripts/check_timing_models.tcl    revision B's models (no index arcs) checked as       fails on m_axis_tdata[60] to [63] at
+                                   revision C's (RUN_INDEX=1)                           every corner
+report_run_index_paths.tcl         revision B's layout, which has no index registers    fails: 0 index registers
+equivalence (make                  revision C's netlist against the unpatched RTL       no answer (exit 2): the four index
+revc-equivalence)                                                                       registers have no partner
+bench (revision C patch)           the counter stepped at the load into the FIFO       fails 12 of 12 runs, as do a counter
+                                   head (C-1); at every pop; reset to 1; without       at every pop, one reset to 1 and the
+                                   core reset; without tready; without tvalid; the     unpatched RTL; without core reset,
+                                   unpatched RTL                                       tready or tvalid: 2, 4 and 1 runs
 =================================  ==================================================  =====================================
 
 The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's

@@ -35,3 +35,6 @@ g100-t11,3ca8d57,route,1.121,0,,52 tracks on 50 edges,0,,,ECO holds late arrival
 g100-final,2467dda,sign-off,1.085,0,0.020,50 tracks on 50 edges,0,396704,26465,scan input buffers on the supplies at once; SIGNOFF PASS srg_100m (29 checks; --record); own checks scan equivalence hand-off pass; CI 14 passed 0 failed
 release-1.1,8f878b8,sign-off,1.085,0,0.020,,0,396704,26465,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30); own checks scan four-state equivalence hand-off of all pass; 75 minutes
 ci-release-1.1,5a2952b,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 14 passed 0 failed in 6.5 minutes (also at 2467dda and 2a6ce0c)
+revc-1,6c77ba7,eco,,,,,0,,,first ECO on revision B's routed database: 16 cells added and 4 tie cells removed; 26 nets routed again; frozen fails without its exceptions on exactly the 8 cells; own checks pass
+revc-2,aff7feb,sign-off,2.427,0,0.085,,0,387428,26404,only changed nets routed (23); SIGNOFF OPEN srg_revc (29 passed; equiv open as tool rows; --record); own checks scan equivalence hand-off pass
+ci-revc,aff7feb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.4 minutes (revision C's model bench and early sign-off added)

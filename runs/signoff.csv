@@ -44,3 +44,18 @@ srg_revb,setup_slack_ns,2.42739
 srg_revb,synth_cells,26466
 srg_revb,timed_endpoints,44348
 srg_revb,wire_length_um,2.2925e+06
+srg_revc,bench_latency_cycles,4
+srg_revc,bench_throughput_mrps,39.062
+srg_revc,cell_area_um2,387428
+srg_revc,core_area_um2,4.66661e+06
+srg_revc,die_area_um2,4.76115e+06
+srg_revc,excepted_endpoints,19216
+srg_revc,exceptions,10
+srg_revc,hold_slack_ns,0.08497
+srg_revc,max_delays_ns,72.8
+srg_revc,period_ns,12.8
+srg_revc,power_mw,129.937
+srg_revc,setup_slack_ns,2.42739
+srg_revc,synth_cells,26404
+srg_revc,timed_endpoints,44384
+srg_revc,wire_length_um,2.29338e+06
