@@ -353,6 +353,7 @@ puts $note [format "%-12s %9d" "revision B" $cells]
 puts $note ""
 puts $note "Shares are of revision B's instances other than fill and tap cells. [llength $touched] nets were routed again."
 puts $note "Every added and removed instance is a base-layer cell: [expr {[llength $added] + [llength $removed]}] in all."
+puts $note "No base holds spare cells, so no revision of this block can be made as a metal-only change."
 puts $note "The scan chain $chain takes the index registers between [$before getName] and [$after getName]."
 puts $note ""
 foreach inst $added {
