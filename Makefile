@@ -374,6 +374,12 @@ revc-paths: revc $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(REVC_DIR)/srg_$(co
 	    grep "^FIGURE" $(REVC_DIR)/checks/run_index_$$mode.log; \
 	done
 
+# Picture of the ECO's corner of revision C's layout, with the new cells and the nets routed again
+.PHONY: revc-image
+revc-image: $(REVC_DIR)/srg.def $(REVC_DIR)/eco_note.txt flow/eco_image.tcl
+	DEF=$(REVC_DIR)/srg.def LEFS="$(LAYOUT_LEFS)" ECO_NOTE=$(REVC_DIR)/eco_note.txt IMAGE=$(REVC_DIR)/srg_eco.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/eco_image.tcl
+
 revc-scan: revc
 	$(MAKE) --no-print-directory scan SCAN_LAYOUT=$(REVC_DIR)/srg.def SCAN_NETLIST=$(REVC_DIR)/srg.v \
 	    SCAN_STITCH_LOG=$(REVC_LOGS)/eco.log SCAN_DIR=$(REVC_DIR)/scan
