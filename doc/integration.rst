@@ -2,17 +2,20 @@
 Nacrite-SRG integration notes
 ==============================
 
-``srg`` is delivered as one hard macro in sky130hd, in two revisions. Revision A is for
-the current grade and revision B, a timing ECO of the same layout, for the
-extended-temperature stepping. The ECO keeps the outline, pins, power pins and clock tree,
-so the chip can take either without a change to its floorplan. The ports and their
-behavior are in the interface description.
+``srg`` is delivered as one hard macro in sky130hd, in three revisions. Revision A is for
+the current grade, revision B, a timing ECO of the same layout, for the
+extended-temperature stepping, and revision C, a functional ECO of revision B that adds the
+run index to ``m_axis_tdata[63:60]``, for the next stepping. The ECOs keep the outline,
+pins, power pins and clock tree, so the chip can take any of them without a change to its
+floorplan. The ports and their behavior are in the interface description.
 
-Both revisions sign off at release 1.0 (commit b8caf1e). In ``make signoff`` on a clean
-clone of that commit, revision A passed the whole sign-off run of ``srg`` (30 checks) and
-revision B that of ``srg_revb`` (31 checks), both at the release bars, and the project's
-own checks passed on each layout with its own hold uncertainty (40 and 60 ps). Pins, clocks
-and power below apply to both.
+Revisions A and B sign off at release 1.2 (commit 5a95877), as they did at releases 1.0 and
+1.1. In ``make signoff`` on a clean clone of that commit, revision A passed the whole
+sign-off run of ``srg`` and revision B that of ``srg_revb``, both at the release bars, and
+the project's own checks passed on each layout with its own hold uncertainty (40 and
+60 ps). Revision C passed every check of ``srg_revc`` but two items of the equivalence
+check, which stay open for a cause in the check (section Revision C), so it is not signed
+off. Pins, clocks and power below apply to all three.
 
 Pins
 ====
@@ -306,7 +309,8 @@ the ECO added, resized and moved.
 ``make signoff`` builds everything from a clean checkout, runs the whole sign-off, the
 project's own checks and the scan shift and four-state simulations, and writes revision A's
 hand-off. It then builds revision B and runs ``make revb-signoff``, which does the same for
-revision B with its sign-off configuration, ``make revb-checks`` and ``make revb-handoff``.
+revision B with its sign-off configuration, ``make revb-checks`` and ``make revb-handoff``,
+then the grade's ``make grade-signoff`` and revision C's ``make revc-signoff``.
 
 Revision B
 ==========
@@ -376,6 +380,14 @@ and the bounds of section "Resets" cover them.
 of ``srg_revc`` (revision B's limits, at most 325 instances added and 162 moved), the
 project's own checks with 60 ps hold uncertainty, the scan shift through every chain,
 the equivalence of revision C's netlist with the patched RTL, and ``make revc-handoff``.
+In release 1.2 every check of ``srg_revc`` passed but two items of sign-off's
+equivalence check. The check compares the layout's netlist, whose heap logic is revision
+A's synthesis, with the patched RTL's new synthesis, which maps the unchanged heap
+differently, and it leaves two registers and two macro inputs of levels 7 and 8
+undecided at its fixed proof limit. The equivalence job of ``make revc-equivalence``
+proves revision C's netlist equal to the patched RTL. The two items stand open in
+signoff/pending, so revision C is not signed off, and its sign-off runs without the
+release bars and ends SIGNOFF OPEN.
 
 100 MHz grade
 =============
@@ -410,68 +422,81 @@ holds as for revision A.
 Measured figures
 ================
 
-Both revisions' figures come from the whole sign-off runs and the project's checks in
-``make signoff`` of release 1.0 (commit b8caf1e), except the signal transitions, which
-come from the ECO script's own timing. All are at ss, 1.60 V, 100 C unless
-the figure says otherwise. Hold and the read data race are checked with each revision's
-own uncertainty, 40 ps in A and 60 ps in B.
+Revisions A and B's figures come from the whole sign-off runs and the project's checks in
+``make signoff`` of release 1.0 (commit b8caf1e), which releases 1.1 and 1.2 repeated,
+except the signal transitions, which come from revision B's ECO script's own timing.
+Revision C's come from its sign-off run and checks in ``make signoff`` of release 1.2
+(commit 5a95877). All are at ss, 1.60 V, 100 C unless the figure says otherwise. Hold and
+the read data race are checked with each revision's own uncertainty, 40 ps in A and 60 ps
+in B and C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 12 18 18 20
+   :widths: 26 10 16 16 16 16
 
    * - figure
      - limit
      - revision A
      - revision B
+     - revision C
      - measured by
    * - die W x H (um)
      - 1.6:1
      - 2,760.92 x 1,724.48 (1.601:1)
+     - unchanged
      - unchanged
      - layout flow
    * - core W x H (um)
      -
      - 2,740.68 x 1,702.72
      - unchanged
+     - unchanged
      - layout flow
    * - utilization at floorplan, routed
      - 45% at start
      - 45.1%, 46.1%
+     - routed 46.1%
      - routed 46.1%
      - floorplan check, sign-off
    * - cells, synthesized and placed (no tap or fill)
      -
      - 26,466, 32,484
      - 26,466, 32,488
+     - 26,404 (patched RTL), 32,500
      - sign-off size, placement
    * - ECO instances added, moved
-     - 3%, 2%
+     - 3%, 2% (B); 1%, 0.5% (C)
      -
      - 4, 3 (0.01%, 0.01%)
+     - 16, 0 (0.05%, 0%); 4 removed
      - sign-off goals
    * - ``clk`` setup worst slack (ns)
      - 0
      - +2.425, TNS 0
+     - +2.427, TNS 0
      - +2.427, TNS 0
      - sign-off slack
    * - scan shift setup worst slack (ns)
      - 0
      - +13.58
      - +13.03
+     - +13.03
      - sign-off slack
    * - hold worst slack at ss, tt, ff (ns)
      - 0
      - +0.435, +0.192, +0.105
      - +0.415, +0.172, +0.085
+     - +0.415, +0.172, +0.085
      - sign-off slack
    * - signal transition, worst pin at ss, tt, ff (ns)
-     - 1.5 (A), 1.0 (B)
+     - 1.5 (A), 1.0 (B, C)
      - 1.068, 0.633, 0.441
      - 0.925, 0.583, 0.432
+     - none over 1.0
      - ECO script, sign-off electrical
    * - ``clk`` insertion delay (ns)
      - 3.5
+     - 2.516 to 3.146
      - 2.516 to 3.146
      - 2.516 to 3.146
      - ``scripts/check_insertion.tcl``
@@ -479,9 +504,11 @@ own uncertainty, 40 ps in A and 60 ps in B.
      - 0.75
      - 0.417
      - 0.417
+     - 0.417
      - ``scripts/check_clock_slew.tcl``
    * - SRAM input transition (ns)
      - 0.2
+     - 0.162
      - 0.162
      - 0.162
      - ``scripts/check_sram_slew.tcl``
@@ -489,14 +516,17 @@ own uncertainty, 40 ps in A and 60 ps in B.
      - above 0
      - +0.063 at ff
      - +0.044 at ff
+     - +0.044 at ff
      - ``scripts/check_read_race.tcl``
    * - hold buffers, share of cell area
      - 8%
      - 0.565%
      - 0.564%
+     - 0.564%
      - ``scripts/check_hold_buffers.tcl``
    * - static IR drop, ``VDD`` / ``VSS`` (mV)
      - 32 / 32
+     - 1.24 / 1.11
      - 1.24 / 1.11
      - 1.24 / 1.11
      - sign-off ir
@@ -504,14 +534,17 @@ own uncertainty, 40 ps in A and 60 ps in B.
      -
      - 129.9, estimate
      - 129.9, estimate
+     - 129.9, estimate
      - sign-off power
    * - scan chain lengths, chains 0 to 5, 6 and 7
      -
      - 1,144 each, 1,142, 180
      - unchanged
+     - chain 0 1,148, others unchanged
      - layout flow
    * - DRC markers, LVS, router violations
      - clean
+     - 0, pass, 0
      - 0, pass, 0
      - 0, pass, 0
      - sign-off drc, lvs, routing
