@@ -172,9 +172,9 @@ netlist lacks). Every check compares with the revision's own DEF and views.
 - ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
   as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
   the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
-  checked as ports only. The check takes ``m_axis_tdata[63:60]`` as reserved in revision C as well, so it does
-  not require their new arcs there. On one instance of the models, every clock-to-output delay is longest at ss
-  and shortest at ff.
+  checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` sets) it also requires the
+  clock-to-output arcs of ``m_axis_tdata[63:60]``, and it fails on revision B's models checked that way. On one
+  instance of the models, every clock-to-output delay is longest at ss and shortest at ff.
 - ``check_pin_order.py``: every signal pin of the DEF is in the pin order file on the same edge, at the same index
   along it, on the same layer and with its centre within 1 nm, and no other pin is; a line that it cannot read
   fails. For revisions B and C and the grade the file must also list the same pins on the same edges in the same
