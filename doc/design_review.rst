@@ -333,6 +333,13 @@ behavior can show them.
    * - first flop of the injection request synchronizer without reset (another draw)
      - ``INJ_PENDING`` clears one cycle sooner after a core reset, inside the window that
        the interface description allows.
+   * - ``right_q`` of ``srg_order_bits`` without reset (revision C's draw)
+     - The clear that follows every core reset zeroes the bit before any op reads it.
+
+Revision C's bench runs on the patched RTL, whose draw differs. It caught 29 of 30 (one
+more proved equivalent) and 18 of 20 control mutants in the sign-off run of commit aff7feb,
+among them the one in the new counter (its step condition inverted). Its three survivors
+are ``rec_in_event`` and ``clr_in_range`` above and ``right_q`` here, all in frozen logic.
 
 Bench runs
 ==========
