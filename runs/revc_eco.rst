@@ -53,8 +53,10 @@ hold buffers, share of cell area       0.564%              0.564%
 scan chain 0                           1,144 flip-flops    1,148 flip-flops
 =====================================  ==================  ==================
 
-Revision B's column is sign-off's record of release 1.1 and ``make revb-checks`` of the same layout. Revision C's comes from
-its sign-off run with ``--record`` at commit aff7feb and ``make revc-checks``.
+Revision B's column is sign-off's record of release 1.1 and ``make revb-checks`` of the same layout. Revision C's
+comes from its sign-off run with ``--record`` at commit aff7feb and ``make revc-checks``. ``make signoff`` of
+release 1.2 (commit 5a95877) built the same revision C layout from a clean clone and gave the same figures
+(runs/release_1.2.rst).
 
 The new paths (``make revc-paths``, scripts/report_run_index_paths.tcl, revision B's constraints read last):
 

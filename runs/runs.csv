@@ -38,3 +38,4 @@ ci-release-1.1,5a2952b,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 14
 revc-1,6c77ba7,eco,,,,,0,,,first ECO on revision B's routed database: 16 cells added and 4 tie cells removed; 26 nets routed again; frozen fails without its exceptions on exactly the 8 cells; own checks pass
 revc-2,aff7feb,sign-off,2.427,0,0.085,,0,387428,26404,only changed nets routed (23); SIGNOFF OPEN srg_revc (29 passed; equiv open as tool rows; --record); own checks scan equivalence hand-off pass
 ci-revc,aff7feb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.4 minutes (revision C's model bench and early sign-off added)
+release-1.2,5a95877,sign-off,2.427,0,0.085,,0,387428,26404,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) with --release; SIGNOFF OPEN srg_revc (30 passed; equiv open as tool rows) without the release bars; own checks scan four-state equivalence hand-off of all pass; 90 minutes

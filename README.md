@@ -6,37 +6,49 @@ AXI4-Stream input and writes them out as sorted runs, by replacement selection o
 record enters and one leaves every two cycles of the 78.125 MHz core clock (39.06 M records/s), and the runs
 average about twice the heap size on random input. The block is flat, in sky130hd, and goes to chip integration
 as one hard macro with an APB register port. A 100 MHz grade of the same RTL (`srg_100m`) serves the controller's
-faster part at 50 M records/s.
+faster part at 50 M records/s. Revision C (`srg_revc`), a functional ECO of revision B's layout for the controller's
+next stepping, carries each record's run index in `m_axis_tdata[63:60]`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 8f878b8. Revisions A and B (`srg`, `srg_revb`) and the 100 MHz grade (`srg_100m`) are
-signed off at it. `make signoff` on a clean clone of 8f878b8, with build/ empty, ended in
-`SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed` and `SIGNOFF PASS srg_100m: 30 passed`, all three
-with `--release`, and the project's own checks, revision B's limits check, the scan shift and four-state
-simulations, equivalence of the grade's placed netlist with the RTL and the hand-off checks of all three passed,
-exit 0 in 75 minutes (runs/release_1.1_8f878b8.txt, runs/release_1.1.rst). Every figure in the three tables below
-comes from that run. Revisions A and B gave the same figures as at release 1.0 (commit b8caf1e), which sign-off's
-record check holds them to. After 8f878b8 only documents and run records changed.
+Release 1.2 is commit 5a95877. Revisions A and B (`srg`, `srg_revb`) and the 100 MHz grade (`srg_100m`) are
+signed off at it. Revision C (`srg_revc`) is built, checked and handed off, but it is not signed off: two items
+of sign-off's equivalence check stay open, for a cause in the check (below). `make signoff` on a clean clone of
+5a95877, with build/ empty, ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed` and
+`SIGNOFF PASS srg_100m: 30 passed`, all three with `--release`, and in
+`SIGNOFF OPEN srg_revc: 30 passed; open: equiv` without the release bars, which a level with open rows can't pass.
+The project's own checks, the limits check, the scan shift and four-state simulations, equivalence of the grade's
+placed netlist and of revision C's netlist with their RTL, and the hand-off checks of all four passed, exit 0 in
+90 minutes (runs/release_1.2_5a95877.txt, runs/release_1.2.rst). Every figure in the four tables below comes from
+that run unless its row names another. Revisions A and B and the grade gave the same figures as at release 1.1,
+which sign-off's record check holds them to. After 5a95877 only documents, run records and the ECO picture's
+script and make target changed.
 
-The grade is the frozen RTL synthesized for 10.0 ns and laid out anew on revision A's floorplan, pins and macro
-places, with a read race ECO on its routed database (runs/grade_100m.rst). At 10.0 ns release 1.0's own layout
-failed only four macro address pins (WNS -0.374 ns, `make gap` at commit c8976ad); the grade meets every `clk` path with +1.085 ns.
+Revision C is the run index ECO on revision B's routed database (runs/revc_eco.rst): 16 cells added beside the
+`m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved, 23 nets routed again. The
+RTL, model and bench changes are patches in eco/ that make applies to copies, so the frozen files of revisions A
+and B and the grade stay as released.
 
-Open at the release, none of which fails a check:
+Open at the release:
 
+- Revision C is not signed off. Sign-off's equivalence check leaves two registers (`u_level7.win_a_q[31]`,
+  `u_level8.win_a_q[31]`) and two macro inputs (`din0[31]` of macro A in levels 7 and 8) undecided, at its fixed
+  proof limit, between the layout's heap logic (revision A's synthesis) and the patched RTL's new synthesis, which
+  maps the unchanged heap differently. The leftover problem is decided equal with 20 times the limit, and our
+  equivalence job (`make revc-equivalence`) proves revision C's netlist equal to the patched RTL. The two items
+  stand in signoff/pending as tool rows; every other check of `srg_revc` passes.
 - Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
   26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
-- Three mutants survive (two of the default draw, one of a second draw) because no test of the specified behavior
-  can show them (doc/design_review.rst).
+- Three mutants survive in each bench, revision C's included, because no test of the specified behavior can show
+  them (doc/design_review.rst).
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
-  the grade too.
+  the grade and revision C too.
 - The densest 27 um square of flops in revision A is at 67% cell density, against the 65% aimed at for the ECO's
   room.
 - The grade's thinnest margins are hold at ff, +0.020 ns with 60 ps on a scan path between two level-8 read
   registers, and the read race, +0.039 ns at ff at a level-7 register beside its data pin. Both pass; both are
-  the smallest of the three layouts.
+  the smallest of the four layouts.
 - Global routing of the grade leaves 50 tracks of overflow on 50 gcell edges (revision A: 43 on 40), which
   detailed routing clears with no violation.
 - The grade's south pin shapes are 0.490 um long where revision A's are 0.485 um; edges, order, layers and places
@@ -51,8 +63,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.1 (the same figures as
-release 1.0):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.2 (the same figures as
+releases 1.0 and 1.1):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -139,13 +151,42 @@ The grade's hold at ff (+0.020 ns with 60 ps) is its thinnest slack, on a scan p
 registers. The gap measured at 10.0 ns on release 1.0's layout, the runs that decided the grade's flow and its read
 race ECO are in runs/grade_100m.rst; the specification's section 100 MHz grade gives its budgets and exceptions.
 
+Revision C `srg_revc`, the run index ECO, from its sign-off run (SIGNOFF OPEN, see above), `make revc-paths` and
+its own checks at 60 ps in the same `make signoff`:
+
+| revision C target | limit | measured | source |
+|---|---|---|---|
+| run index in `m_axis_tdata[63:60]` | interface description, section Run index | every record of every run equal to the bench's own count of TLAST transfers; TLAST records under held, full-FIFO and pulsed `m_axis_tready`, a wrap, streams in a row, resets in mid-run | patched bench, 12 runs; sign-off bench and gatesim |
+| every setup target of revision A | as above | `clk` +2.427 ns at ss, shift +13.028 ns | sign-off slack |
+| index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.500 / +4.850 / +9.367 ns at ss | `make revc-paths` |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns; scan hops into and out of the index registers +0.294 / +0.328 ns at ff | sign-off slack; `make revc-paths` |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss (0.254 at tt, 0.183 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, the four new sinks included | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
+| port registers' clock skew from the mean | 0.5 ns | 0.220 ns | sign-off clocks, port skew |
+| SRAM input transition, read data race at 60 ps | 0.2 ns, margin > 0 | 0.162 ns, +0.044 ns at ff | scripts/check_sram_slew.tcl, check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.564% (564 buffers) | scripts/check_hold_buffers.tcl |
+| instances added / moved | 325 / 162 (1% / 0.5% of revision B's 32,496) | 16 added, 0 moved, 0 resized, 4 removed | sign-off goals, frozen |
+| frozen against revision B: macros, pins, pin order, outline, met5 straps, clock tree, placement | unchanged | unchanged but for the four index registers (new clock sinks) and the four removed tie cells, the table's only exceptions | sign-off frozen |
+| pins and pin order | revision A's | 238 pins, the same order in the DEF and as revision A's | scripts/check_pin_order.py |
+| equivalence with the patched RTL | equal | proved equal by `make revc-equivalence`; sign-off rtl passes (7 of 25,107 points on random cycles); sign-off equiv leaves 2 registers and 2 macro inputs undecided (open, tool rows) | equivalence job; sign-off rtl, equiv |
+| scan shift through every chain | pass | pass; chain 0 holds 1,148 flip-flops | `make revc-scan` |
+| static IR drop per rail | 2% | 0.077% (1.24 mV) on VDD | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30 (1 proved equal), 18 of 20 | sign-off coverage, mutants |
+| every other limit of revision B | equal | equal | `make limits` (tests/check_revb_limits.py) |
+
+![The ECO's corner of revision C: new cells and rerouted nets beside the m_axis pins](doc/images/revc_eco.png)
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
 four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
 simulation, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the
-comparison of revision B's limits with revision A's; then the grade's bench at 10.0 ns, synthesis, placement,
-placed-design checks, scan shift, equivalence and early sign-off. It ends with a line `N passed, N failed`.
+comparison of revision B's and C's limits with revision A's; then the grade's bench at 10.0 ns, synthesis,
+placement, placed-design checks, scan shift, equivalence and early sign-off; then revision C's model, its bench,
+coverage and mutants on the patched copies and the early sign-off of the patched RTL's netlist. It ends with a line
+`N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -154,14 +195,19 @@ placed-design checks, scan shift, equivalence and early sign-off. It ends with a
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of both revisions and the grade at the release bars, own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C and the grade at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
-| `make limits` | revision B's limits against revision A's locked ones |
+| `make limits` | revision B's limits against revision A's locked ones, and revision C's against revision B's |
 | `make images` | layout and clock tree pictures of the final layout |
 | `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
 | `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
+| `make revc-sources`, `make revc-synth` | copies of the RTL, model, bench and tests with the patches of eco/ applied (build/revc/src), and their synthesis |
+| `make revc` | revision C's ECO on revision B's routed database into build/revc, with the note of its changes |
+| `make revc-checks`, `revc-paths`, `revc-scan`, `revc-equivalence`, `revc-handoff` | revision C's own checks at 60 ps, its new paths, scan shift, equivalence with the patched RTL and hand-off views (build/handoff/srg_revc) |
+| `make revc-bench`, `make revc-early` | revision C's bench, coverage and mutants on the patched copies, and the early sign-off of the patched RTL's netlist |
+| `make revc-signoff` | revision C's limits check, whole sign-off run, own checks, scan shift, equivalence and hand-off |
 | `make gap` | release 1.0's routed layout timed at 10.0 ns with the grade's constraints, by path class |
 | `make path-classes` | setup slack of a final layout by path class (`grade-path-classes` for the grade) |
 | `make pin-places` | revision A's pin places for the grade, written from revision A's final DEF into flow/srg_100m_pins.tcl |
@@ -180,6 +226,7 @@ listed in [tools/README.rst](tools/README.rst), which also says which tool runs 
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | testbench, reference model, generated cases and their generator |
 | constraints/ | SDC of the functional and scan shift modes, and the flow's own |
+| eco/ | the ECO scripts of revisions B and C and of the grade's read race, revision B's constraints, and revision C's RTL, model and bench patches |
 | flow/ | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree, routing |
 | scripts/ | the project's checks and view writers |
 | signoff/ | sign-off configuration and the specification's limits |
