@@ -39,3 +39,4 @@ revc-1,6c77ba7,eco,,,,,0,,,first ECO on revision B's routed database: 16 cells a
 revc-2,aff7feb,sign-off,2.427,0,0.085,,0,387428,26404,only changed nets routed (23); SIGNOFF OPEN srg_revc (29 passed; equiv open as tool rows; --record); own checks scan equivalence hand-off pass
 ci-revc,aff7feb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.4 minutes (revision C's model bench and early sign-off added)
 release-1.2,5a95877,sign-off,2.427,0,0.085,,0,387428,26404,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) with --release; SIGNOFF OPEN srg_revc (30 passed; equiv open as tool rows) without the release bars; own checks scan four-state equivalence hand-off of all pass; 90 minutes
+ci-release-1.2,bc1809e,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 8.4 minutes (also at aff7feb in 11.4)
