@@ -34,9 +34,10 @@ Open at the release:
 - Revision C is not signed off. Sign-off's equivalence check leaves two registers (`u_level7.win_a_q[31]`,
   `u_level8.win_a_q[31]`) and two macro inputs (`din0[31]` of macro A in levels 7 and 8) undecided, at its fixed
   proof limit, between the layout's heap logic (revision A's synthesis) and the patched RTL's new synthesis, which
-  maps the unchanged heap differently. The leftover problem is decided equal with 20 times the limit, and our
-  equivalence job (`make revc-equivalence`) proves revision C's netlist equal to the patched RTL. The two items
-  stand in signoff/pending as tool rows; every other check of `srg_revc` passes.
+  maps the unchanged heap differently. The leftover problem is decided equal with 20 times the limit (trial of the
+  layout of commit 6c77ba7, runs/revc_eco.rst), and our equivalence job (`make revc-equivalence`, release 1.2 run)
+  proves revision C's netlist equal to the patched RTL. The two items stand in signoff/pending as tool rows; every
+  other check of `srg_revc` passes.
 - Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
   26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
 - Three mutants survive in each bench, revision C's included, because no test of the specified behavior can show
@@ -44,19 +45,24 @@ Open at the release:
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
   the grade and revision C too.
-- The densest 27 um square of flops in revision A is at 67% cell density, against the 65% aimed at for the ECO's
-  room.
+- The densest 27.2 um square of flops in revision A's placement holds 68% cells (the placed-design check of CI at
+  commit bc1809e; 67% when first measured at commit 97ae5c6), against the 65% aimed at for the ECO's room.
 - The grade's thinnest margins are hold at ff, +0.020 ns with 60 ps on a scan path between two level-8 read
   registers, and the read race, +0.039 ns at ff at a level-7 register beside its data pin. Both pass; both are
   the smallest of the four layouts.
 - Global routing of the grade leaves 50 tracks of overflow on 50 gcell edges (revision A: 43 on 40), which
-  detailed routing clears with no violation.
+  detailed routing clears with no violation (the grade's layout of commit 2467dda, which the release builds
+  repeat; runs/grade_100m.rst).
 - The grade's south pin shapes are 0.490 um long where revision A's are 0.485 um; edges, order, layers and places
-  along the edge are revision A's.
+  along the edge are revision A's (runs/grade_100m.rst).
 
 ![Routed layout of srg](doc/images/layout.png)
 
 ![Routed layout of srg_100m](doc/images/layout_100m.png)
+
+The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
+1.0 and 1.1), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
+the grade's layout of commit 2467dda, which the release builds repeat.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
@@ -177,6 +183,8 @@ its own checks at 60 ps in the same `make signoff`:
 | every other limit of revision B | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
 ![The ECO's corner of revision C: new cells and rerouted nets beside the m_axis pins](doc/images/revc_eco.png)
+
+The picture is `make revc-image` on revision C's layout of commit 5a95877 (the same DEF as the release run's).
 
 ## Building and testing
 
