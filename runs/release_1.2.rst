@@ -2,7 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 is commit 5a95877. We cloned it into an empty folder beside the project's lock, left build/ empty,
-and ran ``make signoff`` once. It started at 17:41 and ended at 19:12 UTC with exit 0.
+and ran ``make signoff`` once. A first run on commit c1edc25 was stopped after about a minute, before any result,
+to add the spare-cell sentence to revision C's ECO note, which the hand-off delivers. It started at 17:41 and ended at 19:12 UTC with exit 0.
 runs/release_1.2_5a95877.txt holds the check lines, figures and verdicts of its output. Revisions A and B and the
 grade ran at the release bars. Revision C has two open rows in signoff/pending, so make ran its sign-off without
 those bars, and it ended SIGNOFF OPEN.

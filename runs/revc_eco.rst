@@ -28,7 +28,9 @@ What failed on the way
   patched RTL's netlist. The equivalence rule now takes its netlist, RTL and synthesis stages by variables of its
   own, and revisions A and B were rebuilt, with the same DEF as release 1.1.
 - Sign-off's equivalence check leaves two registers (``u_level7.win_a_q[31]``, ``u_level8.win_a_q[31]``) and two
-  macro inputs (``din0[31]`` of macro A in levels 7 and 8) undecided. It compares the layout's netlist, whose heap
+  macro inputs (``din0[31]`` of macro A in levels 7 and 8) undecided. This was first seen in the sign-off run of
+  the layout of commit 6c77ba7 with every check but the bench group (20 passed, equiv failed), and again in every
+  later run. It compares the layout's netlist, whose heap
   logic is revision A's synthesis, with the patched RTL's new synthesis, and its proof stops at a fixed limit of
   50,000 conflicts. The new synthesis maps the heap differently (26,412 cells against 26,474; it misses its own
   estimate by 5 ps on the index outputs, where revision A's met it by 40 ps). The leftover problem that the check

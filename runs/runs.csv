@@ -36,7 +36,9 @@ g100-final,2467dda,sign-off,1.085,0,0.020,50 tracks on 50 edges,0,396704,26465,s
 release-1.1,8f878b8,sign-off,1.085,0,0.020,,0,396704,26465,make signoff on a clean clone with --release: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30); own checks scan four-state equivalence hand-off of all pass; 75 minutes
 ci-release-1.1,5a2952b,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 14 passed 0 failed in 6.5 minutes (also at 2467dda and 2a6ce0c)
 revc-1,6c77ba7,eco,,,,,0,,,first ECO on revision B's routed database: 16 cells added and 4 tie cells removed; 26 nets routed again; frozen fails without its exceptions on exactly the 8 cells; own checks pass
+revc-1s,6c77ba7,sign-off,2.427,0,0.085,,0,387428,26404,sign-off of the layout and logic checks (bench group left out): 20 passed; equiv leaves 2 registers and 2 macro inputs undecided; the leftover problem is decided equal with 1000000 conflicts; the equivalence job proves the netlist equal to the patched RTL; led to the tool rows
 revc-2,aff7feb,sign-off,2.427,0,0.085,,0,387428,26404,only changed nets routed (23); SIGNOFF OPEN srg_revc (29 passed; equiv open as tool rows; --record); own checks scan equivalence hand-off pass
 ci-revc,aff7feb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.4 minutes (revision C's model bench and early sign-off added)
+release-1.2-stopped,c1edc25,stopped,,,,,,,,make signoff on a clean clone stopped by its process group after about a minute to add the spare-cell sentence to the ECO note; no result
 release-1.2,5a95877,sign-off,2.427,0,0.085,,0,387428,26404,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) with --release; SIGNOFF OPEN srg_revc (30 passed; equiv open as tool rows) without the release bars; own checks scan four-state equivalence hand-off of all pass; 90 minutes
 ci-release-1.2,bc1809e,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 8.4 minutes (also at aff7feb in 11.4)
