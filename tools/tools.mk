@@ -8,15 +8,18 @@ SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBS := $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
     $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-# Synthesis; a grade names its constraints and margin by SYNTH_SDC and SYNTH_CLK_UNCERTAINTY
+# Synthesis; a grade names its constraints and margin by SYNTH_SDC and SYNTH_CLK_UNCERTAINTY, and revision C its
+# script by SYNTH_SCRIPT
 SYNTH_SDC ?= constraints/srg_func.sdc
 SYNTH_CLK_UNCERTAINTY ?= 3.4
-$(SYNTH_DIR)/srg.v: tools/synth.tcl design.json $(RTL_FILES) $(SDC_FILES)
+SYNTH_SCRIPT ?= tools/synth.tcl
+REVC_SYNTH_SCRIPT := tools/synth_revc.tcl
+$(SYNTH_DIR)/srg.v: tools/synth.tcl $(SYNTH_SCRIPT) design.json $(RTL_FILES) $(SDC_FILES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) RTL_FILES="$(RTL_FILES)" \
 	    SYNTH_SDC=$(SYNTH_SDC) SYNTH_CLK_UNCERTAINTY=$(SYNTH_CLK_UNCERTAINTY) \
-	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	    gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 
 # Layout through global placement, by the stock flow on laypnr with the gatesyn netlist. The netlist and the flow
