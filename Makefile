@@ -307,8 +307,8 @@ revb-signoff: revb
 	exit $$status
 
 # Revision C: copies of the frozen RTL, model, testbench and tests with every revision C patch of eco/ applied, the
-# patched model's self-check, and synthesis of the patched RTL by revision A's rule in a folder of its own. A patch
-# that fails to apply fails the target.
+# patched model's self-check, and synthesis of the patched RTL by revision A's rule in a folder of its own, with the
+# run index counter built as a module of its own. A patch that fails to apply fails the target.
 REVC_SRC := $(BUILD)/revc/src
 REVC_PATCHES := $(sort $(wildcard eco/srg_revc_*.patch))
 REVC_INPUTS := $(sort $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*'))
@@ -335,8 +335,9 @@ revc-synth: $(REVC_SYNTH_DIR)/srg.v
 # The make below sets SYNTH_DIR to this folder, where the synthesis rule itself makes the netlist, so this rule is
 # left out there.
 ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
-$(REVC_SYNTH_DIR)/srg.v: $(REVC_SRC)/patched
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_SYNTH_DIR) RTL_FILES="$(REVC_RTL_FILES)"
+$(REVC_SYNTH_DIR)/srg.v: $(REVC_SRC)/patched $(REVC_SYNTH_SCRIPT)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_SYNTH_DIR) RTL_FILES="$(REVC_RTL_FILES)" \
+	    SYNTH_SCRIPT=$(REVC_SYNTH_SCRIPT)
 endif
 
 # Revision C: the ECO on revision B's routed database, the DEF, GDS and netlist of its result, and the note that
@@ -373,6 +374,12 @@ revc-paths: revc $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(REVC_DIR)/srg_$(co
 	        > $(REVC_DIR)/checks/run_index_$$mode.log 2>&1 || { grep FAIL $(REVC_DIR)/checks/run_index_$$mode.log; exit 1; }; \
 	    grep "^FIGURE" $(REVC_DIR)/checks/run_index_$$mode.log; \
 	done
+
+# XOR gates of the heap's parity cones in the patched RTL's netlist without a twin in revision C's layout
+# (scripts/compare_parity_cones.py), the measure of runs/revc_equivalence.rst
+.PHONY: revc-cones
+revc-cones: $(REVC_DIR)/srg.v $(REVC_SYNTH_DIR)/srg.v
+	python3 scripts/compare_parity_cones.py $(SLOW_LIB) $(REVC_DIR)/srg.v $(REVC_SYNTH_DIR)/srg.v
 
 # Picture of the ECO's corner of revision C's layout, with the new cells and the nets routed again
 .PHONY: revc-image

@@ -126,15 +126,20 @@ for {set index 0} {$index < 8} {incr index} {
   lappend chains [trace_chain $index]
 }
 
-# Index register names as synthesis gives them in the patched RTL's netlist, which equivalence pairs them with
+# Index register names as synthesis gives them in the patched RTL's netlist, which equivalence pairs them with.
+# The counter is a module of its own there, so a register's name is its instance's and its own, joined by a dot.
 set handle [open $::env(SYNTH_NETLIST)]
-set register_names [dict create]
-foreach {-> name bit} [regexp -all -inline {sky130_fd_sc_hd__\w+\s+\\(u_egress\.run_index\[([0-9])\]\S*)\s*\(} [read $handle]] {
-  dict set register_names $bit [string map {[ \\[ ] \\]} $name]
-}
+set netlist [read $handle]
 close $handle
+set register_names [dict create]
+if {[regexp {\n\s*srg_run_index\s+\\(\S+)\s*\(} $netlist -> instance]} {
+  regexp {module srg_run_index\(.*?endmodule} $netlist counter
+  foreach {-> name bit} [regexp -all -inline {sky130_fd_sc_hd__\w+\s+\\(index\[([0-9])\]\S*)\s*\(} $counter] {
+    dict set register_names $bit [string map {[ \\[ ] \\]} $instance.$name]
+  }
+}
 if {[lsort [dict keys $register_names]] ne {0 1 2 3}} {
-  fail "the patched netlist has no registers u_egress.run_index\[0\] to \[3\]"
+  fail "the patched netlist has no run index counter with registers index\[0\] to \[3\]"
 }
 
 # Revision B's cells, fill aside
@@ -143,6 +148,24 @@ foreach inst [$block getInsts] {
   if {![is_fill $inst]} {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+}
+
+# Revision B's wiring, net by net, to find what the router changes beyond the nets routed again
+proc wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+set start_wiring [dict create]
+foreach net [$block getNets] {
+  dict set start_wiring [$net getName] [wiring $net]
 }
 
 remove_fillers
@@ -341,6 +364,24 @@ dict for {name record} $start {
     incr cells
   }
 }
+# Nets whose wiring differs from revision B's: those routed again, less any that came back as they were, and
+# neighbours that the detailed router moved
+set unchanged {}
+foreach net $touched {
+  set name [$net getName]
+  if {[dict exists $start_wiring $name] && [dict get $start_wiring $name] eq [wiring $net]} {
+    lappend unchanged $name
+  }
+}
+set neighbours {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$net ni $touched && [dict exists $start_wiring $name] && [dict get $start_wiring $name] ne [wiring $net]} {
+    lappend neighbours $name
+  }
+}
+set rewired [expr {[llength $touched] - [llength $unchanged] + [llength $neighbours]}]
+
 set note [open $::env(ECO_NOTE) w]
 puts $note "Instances that the revision C ECO changed in revision B's routed database"
 puts $note ""
@@ -352,6 +393,9 @@ foreach {label count} [list added [llength $added] resized [llength $resized] mo
 puts $note [format "%-12s %9d" "revision B" $cells]
 puts $note ""
 puts $note "Shares are of revision B's instances other than fill and tap cells. [llength $touched] nets were routed again."
+puts $note "Of these, [llength $unchanged] came back with revision B's wires ([join $unchanged {, }]), and the detailed router\
+  moved the wires of [llength $neighbours] neighbours whose pins are unchanged ([join $neighbours {, }]), so the wiring of\
+  $rewired nets differs from revision B's."
 puts $note "Every added and removed instance is a base-layer cell: [expr {[llength $added] + [llength $removed]}] in all."
 puts $note "No base holds spare cells, so no revision of this block can be made as a metal-only change."
 puts $note "The scan chain $chain takes the index registers between [$before getName] and [$after getName]."
@@ -370,5 +414,8 @@ foreach name $removed {
 }
 foreach net $touched {
   puts $note "rerouted [$net getName]"
+}
+foreach name $neighbours {
+  puts $note "rewired $name"
 }
 close $note

@@ -17,25 +17,43 @@
  
    assign pop = entry_valid[0] && m_axis_tready;
  
-@@ -72,9 +74,20 @@
+@@ -72,9 +74,38 @@
      end
    end
  
 +  // run index
 +  // The index steps on the transfer of the head entry, not on a load into the head. A TLAST record loaded while
 +  // the record ahead of it leaves would otherwise take the next run's index.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      run_index <= '0;
-+    end else if (entry_valid[0] && entry_last[0] && m_axis_tready) begin
-+      run_index <= run_index + 4'd1;
-+    end
-+  end
++  srg_run_index u_run_index (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .step  (entry_valid[0] && entry_last[0] && m_axis_tready),
++    .index (run_index)
++  );
 +
    // stream outputs
    assign m_axis_tvalid = entry_valid[0];
    assign m_axis_tlast = entry_last[0];
 -  assign m_axis_tdata = {4'd0, entry_record[0][27:0], entry_record[0][59:28]};
 +  assign m_axis_tdata = {run_index, entry_record[0][27:0], entry_record[0][59:28]};
++
++endmodule
++
++// Run index counter. Synthesis builds this module apart from the rest of the design, so that the logic around it
++// comes out as in revision A's netlist, which the ECO leaves in place.
++module srg_run_index (
++  input  logic       clk,
++  input  logic       rst_n,
++  input  logic       step,
++  output logic [3:0] index
++);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      index <= '0;
++    end else if (step) begin
++      index <= index + 4'd1;
++    end
++  end
  
  endmodule

@@ -23,7 +23,7 @@ proc report_class {label args} {
     [worst min ff_n40C_1v95 {*}$args]]
 }
 
-set registers [get_cells {u_egress.run_index*}]
+set registers [get_cells {u_egress.u_run_index.index*}]
 if {[llength $registers] != 4} {
   fail "[llength $registers] index registers, expected 4"
   finish
@@ -43,7 +43,7 @@ if {$::env(CHECK_MODE) eq "func"} {
   set hop_out {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $registers -filter "name == Q"]]] {
     set name [get_full_name $pin]
-    if {[string match */SCD $name] && ![string match *run_index* $name]} {
+    if {[string match */SCD $name] && ![string match *u_run_index.index* $name]} {
       lappend hop_out $pin
     }
   }
