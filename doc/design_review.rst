@@ -243,8 +243,10 @@ budgets.
        them; the ECO finds those registers from the ``m_axis_tvalid`` and ``m_axis_tlast`` pins
      - bench patch, ``backpressure`` run: the TLAST record and the one after it with
        ``m_axis_tready`` held high, held low until the FIFO fills and pulsed for single
-       cycles, and TLAST records behind three held records, each counted and required; a
-       copy stepped at the load fails all 12 runs
+       cycles, and TLAST records behind three held records; ``lengths`` run: the record
+       after idle cycles with ``m_axis_tready`` high behind a stream's TLAST record from a
+       full FIFO; each counted and required. A copy stepped at the load fails all 12 runs,
+       and one that steps without ``tvalid`` fails ``lengths`` at that record
      - tested, passes
    * - C-2
      - The plan defined the index as ``RUNS[3:0]`` before the handshake and also said that
