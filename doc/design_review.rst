@@ -342,6 +342,9 @@ Revision C's bench runs on the patched RTL, whose draw differs. It caught 29 of 
 more proved equivalent) and 18 of 20 control mutants in the sign-off run of commit aff7feb,
 among them the one in the new counter (its step condition inverted). Its three survivors
 are ``rec_in_event`` and ``clr_in_range`` above and ``right_q`` here, all in frozen logic.
+With the counter in a module of its own (``make revc-bench`` at commit 070e821) the counts
+and survivors are the same, and the counter's mutant, bit 2 of its increment inverted, is
+caught too.
 
 Bench runs
 ==========

@@ -380,14 +380,11 @@ and the bounds of section "Resets" cover them.
 of ``srg_revc`` (revision B's limits, at most 325 instances added and 162 moved), the
 project's own checks with 60 ps hold uncertainty, the scan shift through every chain,
 the equivalence of revision C's netlist with the patched RTL, and ``make revc-handoff``.
-In release 1.2 every check of ``srg_revc`` passed but two items of sign-off's
-equivalence check. The check compares the layout's netlist, whose heap logic is revision
-A's synthesis, with the patched RTL's new synthesis, which maps the unchanged heap
-differently, and it leaves two registers and two macro inputs of levels 7 and 8
-undecided at its fixed proof limit. The equivalence job of ``make revc-equivalence``
-proves revision C's netlist equal to the patched RTL. The two items stand open in
-signoff/pending, so revision C is not signed off, and its sign-off runs without the
-release bars and ends SIGNOFF OPEN.
+Revision C's reference netlist for sign-off's equivalence check is the patched RTL's
+synthesis, with the run index counter built as a module of its own, so that the rest keeps
+revision A's logic as the layout does (runs/revc_equivalence.rst). In release 1.2 the
+counter was part of the flat design, and the check left two registers and two macro inputs
+of levels 7 and 8 undecided.
 
 100 MHz grade
 =============

@@ -1365,6 +1365,14 @@ index. ``RUNS`` can't serve either. It counts from a registered event one cycle 
 record sent in the cycle after a TLAST transfer would carry the old index. The record path,
 the heap and the APB block are untouched.
 
+The flip-flops and their increment form a module of their own, ``srg_run_index``
+(``u_egress.u_run_index``), and synthesis builds it apart from the rest of the design. Any
+change of the logic that synthesis builds as one flat design draws all of it anew, and a
+new draw of the heap's parity trees left sign-off's equivalence of the layout with four
+undecided points. Built apart, the counter leaves the rest of the patched RTL's netlist as
+revision A's synthesis drew it, which is the logic that the ECO keeps in the layout
+(runs/revc_equivalence.rst).
+
 The RTL, model and bench changes are patches in ``eco/`` (``srg_revc_rtl.patch``,
 ``srg_revc_model.patch`` and ``srg_revc_tb.patch``), which ``make revc-sources`` applies
 to copies of the frozen files. The frozen files stay as released, so make still rebuilds
@@ -1429,10 +1437,13 @@ The run takes a few seconds, and the router leaves no violation.
 
 All 20 are base-layer instances. The ECO routed 23 nets again: the nets of the new cells,
 the clock leaf net, the core reset and scan enable nets that gained pins, and the four
-port nets. It checks the new paths on estimated wires and repairs nothing, since none is
-short of its budget, its transition or its hold margin. The hold margins of the scan
-hops at ff with 60 ps are +0.294 ns into the index registers and +0.328 ns out of them,
-so no hold buffer was needed.
+port nets. One of them, ``m_axis_tdata[61]``, came back with its old wires, and the
+detailed router moved the wires of three neighbours whose pins are unchanged, so 25 nets
+differ from revision B's wiring, the figure that sign-off counts. The ECO note gives both.
+The ECO checks the new paths on estimated wires and repairs nothing, since none is short
+of its budget, its transition or its hold margin. The hold margins of the scan hops at ff
+with 60 ps are +0.294 ns into the index registers and +0.328 ns out of them, so no hold
+buffer was needed.
 
 Sign-off's configuration ``srg_revc`` holds revision B's limits, and ``make limits`` checks
 that they equal revision B's but for the ECO's own bounds, at most 1% of revision B's

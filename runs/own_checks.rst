@@ -39,10 +39,20 @@ scripts/check_timing_models.tcl    revision B's models (no index arcs) checked a
 report_run_index_paths.tcl         revision B's layout, which has no index registers    fails: 0 index registers
 equivalence (make                  revision C's netlist against the unpatched RTL       no answer (exit 2): the four index
 revc-equivalence)                                                                       registers have no partner
+compare_parity_cones.py (make      a copy of the patched RTL's netlist with one XOR    fails (exit 1): u_level7.win_a_q[31]/D
+revc-cones)                        of level 7's macro A parity cone made an XNOR       differs between the netlists on
+                                                                                       random patterns
 bench (revision C patch)           the counter stepped at the load into the FIFO       fails 12 of 12 runs, as do a counter
                                    head (C-1); at every pop; reset to 1; without       at every pop, one reset to 1 and the
                                    core reset; without tready; without tvalid; the     unpatched RTL; without core reset,
-                                   unpatched RTL                                       tready or tvalid: 2, 4 and 1 runs
+                                   unpatched RTL; in the bench of the patches at       tready or tvalid: 2, 1 and 2 runs
+                                   commit 070e821, with the counter as a module of     (the tvalid one fails lengths at the
+                                   its own                                             record after idle cycles behind a
+                                                                                       TLAST record from a full FIFO, and
+                                                                                       backpressure; the tready one fails
+                                                                                       backpressure's stall check alone,
+                                                                                       where release 1.2's bench gave 4
+                                                                                       runs, not reproduced since)
 =================================  ==================================================  =====================================
 
 The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's

@@ -1,12 +1,13 @@
 Revision C ECO
 ==============
 
-Revision C puts the run index into ``m_axis_tdata[63:60]``. The RTL change is a 4-bit counter in
-``srg_egress``, stepped at the ``m_axis`` transfer with TLAST and driving the four outputs from its flip-flops
-(eco/srg_revc_rtl.patch). The layout change is eco/revc.tcl on revision B's routed database, run by ``make revc``.
-It finds the head registers, their clock leaf net, the core reset net, ``m_axis_tready`` behind its input buffer,
-the tie cells of the four outputs and the scan chains by query, builds the counter from 16 cells, removes the four
-tie cells, joins the registers to chain 0 and routes the changed nets again. The run takes a few seconds.
+Revision C puts the run index into ``m_axis_tdata[63:60]``. The RTL change is a 4-bit counter in a module of its own
+inside ``srg_egress`` (``u_egress.u_run_index``), stepped at the ``m_axis`` transfer with TLAST and driving the four
+outputs from its flip-flops (eco/srg_revc_rtl.patch). The layout change is eco/revc.tcl on revision B's routed
+database, run by ``make revc``. It finds the head registers, their clock leaf net, the core reset net,
+``m_axis_tready`` behind its input buffer, the tie cells of the four outputs and the scan chains by query, builds the
+counter from 16 cells, removes the four tie cells, joins the registers to chain 0 and routes the changed nets again.
+The run takes a few seconds.
 
 What failed on the way
 ----------------------
@@ -27,17 +28,11 @@ What failed on the way
 - A make target that passed another synthesis folder to the equivalence rule rebuilt revision A's layout from the
   patched RTL's netlist. The equivalence rule now takes its netlist, RTL and synthesis stages by variables of its
   own, and revisions A and B were rebuilt, with the same DEF as release 1.1.
-- Sign-off's equivalence check leaves two registers (``u_level7.win_a_q[31]``, ``u_level8.win_a_q[31]``) and two
-  macro inputs (``din0[31]`` of macro A in levels 7 and 8) undecided. This was first seen in the sign-off run of
-  the layout of commit 6c77ba7 with every check but the bench group (20 passed, equiv failed), and again in every
-  later run. It compares the layout's netlist, whose heap
-  logic is revision A's synthesis, with the patched RTL's new synthesis, and its proof stops at a fixed limit of
-  50,000 conflicts. The new synthesis maps the heap differently (26,412 cells against 26,474; it misses its own
-  estimate by 5 ps on the index outputs, where revision A's met it by 40 ps). The leftover problem that the check
-  writes is decided equal by the same prover with 1,000,000 conflicts, and the equivalence job of ``make
-  revc-equivalence`` proves revision C's netlist equal to the patched RTL (exit 0). Sign-off's own rtl check
-  passes, with 7 of 25,107 points on random cycles. The two items stand in signoff/pending as tool rows, so
-  srg_revc is signed off without the release bars and ends SIGNOFF OPEN.
+- Sign-off's equivalence check left two registers (``u_level7.win_a_q[31]``, ``u_level8.win_a_q[31]``) and two
+  macro inputs (``din0[31]`` of macro A in levels 7 and 8) undecided at its last proof limit of 50,000 conflicts,
+  first in the sign-off run of the layout of commit 6c77ba7 and in every run up to release 1.2, where they stood
+  open as tool rows. The patched RTL's synthesis had drawn the heap's parity trees anew. The counter is now a
+  module of its own that synthesis builds apart, and the check decides every point (runs/revc_equivalence.rst).
 
 Before and after
 ----------------
@@ -74,13 +69,16 @@ scan hop out of the registers      shift     +37.814 ns       +0.328 ns
 =================================  ========  ===============  ===============
 
 The ECO note counts 16 instances added, none resized or moved and 4 removed, against revision B's 32,496, and 23
-nets routed again. All 20 are base-layer cells: the base layers hold no spare cells, so this change needs new
-base masks, and so will any later one.
+nets routed again. One of these came back with its old wires and the detailed router moved three neighbours, so
+the wiring of 25 nets differs from revision B's, which is sign-off's ``nets_rerouted``. All 20 instances are
+base-layer cells. The base layers hold no spare cells, so this change needs new base masks, and so will any later
+one.
 
-The bench patch keeps the twelve runs. Its coverage is 100% of lines and 99.6% of branches, and mutants 29 of 30
-(one proved equivalent) and 18 of 20 in control logic; the mutant in the new counter (its step condition inverted)
-is caught. The three survivors are in frozen logic and change nothing at a port. Each bad counter in a scratch copy
-fails the bench (runs/own_checks.rst).
+The bench patch keeps the twelve runs. Its coverage is 100% of lines and 99.6% of branches, and mutants 29 of 30 (one
+proved equivalent) and 18 of 20 in control logic. The mutant drawn in the new counter is caught (its step condition
+inverted in release 1.2, bit 2 of its increment inverted since the counter became a module). The three survivors are
+in frozen logic and change nothing at a port. Each bad counter in a scratch copy fails the bench
+(runs/own_checks.rst).
 
 Not run: a gate-level bench of revision C's netlist with delays (sign-off's gatesim runs without delays), and
 chip-level timing with the new models.
