@@ -42,3 +42,9 @@ ci-revc,aff7feb,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed
 release-1.2-stopped,c1edc25,stopped,,,,,,,,make signoff on a clean clone stopped by its process group after about a minute to add the spare-cell sentence to the ECO note; no result
 release-1.2,5a95877,sign-off,2.427,0,0.085,,0,387428,26404,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) with --release; SIGNOFF OPEN srg_revc (30 passed; equiv open as tool rows) without the release bars; own checks scan four-state equivalence hand-off of all pass; 90 minutes
 ci-release-1.2,bc1809e,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 8.4 minutes (also at aff7feb in 11.4)
+revc-equiv-0,077604c,sign-off equiv,,,,,,,,sign-off's equiv of release 1.2's revision C files run again: the same 2 registers and 2 macro inputs undecided at 50000 conflicts (38 s)
+revc-equiv-1,077604c,sign-off equiv,,,,,,,26398,attempt 1: patched RTL synthesized with -like and revision A's operator choices (estimate met by 0.006 ns; scratch netlist): 3 registers and 3 macro inputs undecided (levels 6 7 8); rejected
+revc-equiv-2a,077604c,sign-off equiv,,,,,,,26388,attempt 2: the counter as a module of its own built apart (scratch netlist) against release 1.2's layout: equiv passes 6 of 6 in 19 s
+revc-equiv-2,fc0357b,sign-off equiv,,,,,,,26388,attempt 2 implemented (RTL patch with srg_run_index and revision C's synthesis script; ECO names the registers as the netlist): equiv passes 6 of 6 in 20 s; every point decided at 1000 conflicts
+revc-3,51dcd56,sign-off,2.427,0,0.085,,0,387428,26380,make revc-signoff: SIGNOFF PASS srg_revc (31 passed) with --release; own checks paths scan equivalence hand-off pass; 27 minutes; ECO note 23 nets routed again and 25 rewired as sign-off counts
+ci-revc-equiv,51dcd56,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.6 minutes

@@ -56,6 +56,6 @@ srg_revc,max_delays_ns,72.8
 srg_revc,period_ns,12.8
 srg_revc,power_mw,129.937
 srg_revc,setup_slack_ns,2.42739
-srg_revc,synth_cells,26404
+srg_revc,synth_cells,26380
 srg_revc,timed_endpoints,44384
 srg_revc,wire_length_um,2.29338e+06
