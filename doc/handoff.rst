@@ -46,7 +46,8 @@ Views
    * - ``eco_note.txt``
      - revisions B and C. The instances that the revision's ECO added, resized, moved and removed, counted
        against those of the revision that it started from (A for B, B for C) and listed with their cells.
-       Revision C's note also lists the nets routed again and where the index flip-flops sit in scan chain 0
+       Revision C's note also lists the nets routed again, the neighbours whose wires the router moved, and
+       where the index flip-flops sit in scan chain 0
 
 Both mode files end with ``source constraints/srg_common.sdc``, a path from the project root, and
 ``srg_common.sdc`` sources ``sdc.tcl`` of the sign-off command's install (``SIGNOFF_HOME``) for

@@ -45,15 +45,19 @@ setup slack, func, ss                  +2.427 ns           +2.427 ns
 hold slack with 60 ps, worst           +0.085 ns           +0.085 ns
 clock insertion at ss                  2.516 to 3.146 ns   2.516 to 3.146 ns
 clock transition at ss                 0.417 ns            0.417 ns
+register clock pin transition at tt    113.1 ps            138.0 ps
 read data race margin, 60 ps           +0.044 ns           +0.044 ns
 hold buffers, share of cell area       0.564%              0.564%
 scan chain 0                           1,144 flip-flops    1,148 flip-flops
 =====================================  ==================  ==================
 
 Revision B's column is sign-off's record of release 1.1 and ``make revb-checks`` of the same layout. Revision C's
-comes from its sign-off run with ``--record`` at commit aff7feb and ``make revc-checks``. ``make signoff`` of
-release 1.2 (commit 5a95877) built the same revision C layout from a clean clone and gave the same figures
-(runs/release_1.2.rst).
+comes from its sign-off run with ``--record`` at commit aff7feb and ``make revc-checks``. ``make signoff`` of releases
+1.2 and 1.3 built revision C's layout from a clean clone and gave the same figures (runs/release_1.2.rst,
+runs/release_1.3.rst). Between the two only the index registers' names changed, not cells, places or wires. The
+register clock pin transitions come from the release 1.3 run. The worst one in revision C is at
+``u_egress.u_run_index.index[3]``, one of the four sinks that the ECO added to the leaf net of the head registers, 12
+ps inside sign-off's limit of 150 ps.
 
 The new paths (``make revc-paths``, scripts/report_run_index_paths.tcl, revision B's constraints read last):
 

@@ -9,39 +9,40 @@ as one hard macro with an APB register port. A 100 MHz grade of the same RTL (`s
 faster part at 50 M records/s. Revision C (`srg_revc`), a functional ECO of revision B's layout for the controller's
 next stepping, carries each record's run index in `m_axis_tdata[63:60]`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 5a95877. Revisions A and B (`srg`, `srg_revb`) and the 100 MHz grade (`srg_100m`) are
-signed off at it. Revision C (`srg_revc`) is built, checked and handed off, but it is not signed off: two items
-of sign-off's equivalence check stay open, for a cause in the check (below). `make signoff` on a clean clone of
-5a95877, with build/ empty, ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed` and
-`SIGNOFF PASS srg_100m: 30 passed`, all three with `--release`, and in
-`SIGNOFF OPEN srg_revc: 30 passed; open: equiv` without the release bars, which a level with open rows can't pass.
-The project's own checks, the limits check, the scan shift and four-state simulations, equivalence of the grade's
-placed netlist and of revision C's netlist with their RTL, and the hand-off checks of all four passed, exit 0 in
-90 minutes (runs/release_1.2_5a95877.txt, runs/release_1.2.rst). Every figure in the four tables below comes from
-that run unless its row names another. Revisions A and B and the grade gave the same figures as at release 1.1,
-which sign-off's record check holds them to. After 5a95877 only documents, run records and the ECO picture's
-script and make target changed.
+Release 1.3 is commit 21f1eb7. All four levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
+`srg_revc`) and the 100 MHz grade (`srg_100m`). `make signoff` on a clean clone of 21f1eb7, with build/ empty,
+ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`
+and `SIGNOFF PASS srg_revc: 31 passed`, all four with `--release`. The project's own checks, the limits check,
+the scan shift and four-state simulations, equivalence of the grade's placed netlist and of revision C's netlist
+with their RTL, and the hand-off checks of all four passed, exit 0 in 94 minutes
+(runs/release_1.3_21f1eb7.txt, runs/release_1.3.rst). Every figure in the four tables below comes from that run
+unless its row names another. Revisions A and B and the grade gave the same figures as at release 1.2, which
+sign-off's record check holds them to. After 21f1eb7 only documents and run records changed.
 
 Revision C is the run index ECO on revision B's routed database (runs/revc_eco.rst): 16 cells added beside the
-`m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved, 23 nets routed again. The
-RTL, model and bench changes are patches in eco/ that make applies to copies, so the frozen files of revisions A
-and B and the grade stay as released.
+`m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved. The ECO routed 23 nets
+again, and the wiring of 25 differs from revision B's, which is sign-off's count: one of the 23 came back with
+its old wires, and the detailed router moved three neighbours. The RTL, model and bench changes are patches in
+eco/ that make applies to copies, so the frozen files of revisions A and B and the grade stay as released.
 
-Open at the release:
+Release 1.2 left two items of sign-off's equivalence check open for revision C. The cause was our reference
+netlist. Synthesis of the patched RTL as one flat design drew the heap's parity trees anew, so the layout's trees
+(revision A's) and the netlist's paired their bits differently, and the proof ran out at its limit. Meeting the
+synthesis estimate did not change that. The run index counter is now a module of its own that synthesis builds
+apart, the rest of the netlist keeps revision A's trees, and the check decides every point in 20 seconds
+(runs/revc_equivalence.rst, `make revc-cones`).
 
-- Revision C is not signed off. Sign-off's equivalence check leaves two registers (`u_level7.win_a_q[31]`,
-  `u_level8.win_a_q[31]`) and two macro inputs (`din0[31]` of macro A in levels 7 and 8) undecided, at its fixed
-  proof limit, between the layout's heap logic (revision A's synthesis) and the patched RTL's new synthesis, which
-  maps the unchanged heap differently. The leftover problem is decided equal with 20 times the limit (trial of the
-  layout of commit 6c77ba7, runs/revc_eco.rst), and our equivalence job (`make revc-equivalence`, release 1.2 run)
-  proves revision C's netlist equal to the patched RTL. The two items stand in signoff/pending as tool rows; every
-  other check of `srg_revc` passes.
+Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the release:
+
 - Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
   26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
 - Three mutants survive in each bench, revision C's included, because no test of the specified behavior can show
   them (doc/design_review.rst).
+- Revision C's bench catches a counter that ignores `m_axis_tready` in one of its twelve runs, by the stall check
+  of `backpressure` (bench of the patches at commit 070e821, runs/own_checks.rst). Release 1.2's record gave four
+  runs, which could not be reproduced.
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
   the grade and revision C too.
@@ -61,7 +62,7 @@ Open at the release:
 ![Routed layout of srg_100m](doc/images/layout_100m.png)
 
 The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
-1.0 and 1.1), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
+1.0, 1.1 and 1.3), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
 the grade's layout of commit 2467dda, which the release builds repeat.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -69,8 +70,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.2 (the same figures as
-releases 1.0 and 1.1):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.3 (the same figures as
+releases 1.0 to 1.2):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -157,25 +158,26 @@ The grade's hold at ff (+0.020 ns with 60 ps) is its thinnest slack, on a scan p
 registers. The gap measured at 10.0 ns on release 1.0's layout, the runs that decided the grade's flow and its read
 race ECO are in runs/grade_100m.rst; the specification's section 100 MHz grade gives its budgets and exceptions.
 
-Revision C `srg_revc`, the run index ECO, from its sign-off run (SIGNOFF OPEN, see above), `make revc-paths` and
-its own checks at 60 ps in the same `make signoff`:
+Revision C `srg_revc`, the run index ECO, from its sign-off run at the release bars, `make revc-paths` and its own
+checks at 60 ps in the same `make signoff`:
 
 | revision C target | limit | measured | source |
 |---|---|---|---|
-| run index in `m_axis_tdata[63:60]` | interface description, section Run index | every record of every run equal to the bench's own count of TLAST transfers; TLAST records under held, full-FIFO and pulsed `m_axis_tready`, a wrap, streams in a row, resets in mid-run | patched bench, 12 runs; sign-off bench and gatesim |
+| run index in `m_axis_tdata[63:60]` | interface description, section Run index | every record of every run equal to the bench's own count of TLAST transfers; TLAST records under held, full-FIFO and pulsed `m_axis_tready`, a record after idle cycles behind a TLAST record from a full FIFO, a wrap, streams in a row, resets in mid-run | patched bench, 12 runs; sign-off bench and gatesim |
 | every setup target of revision A | as above | `clk` +2.427 ns at ss, shift +13.028 ns | sign-off slack |
 | index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.500 / +4.850 / +9.367 ns at ss | `make revc-paths` |
 | hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns; scan hops into and out of the index registers +0.294 / +0.328 ns at ff | sign-off slack; `make revc-paths` |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss (0.254 at tt, 0.183 at ff) | scripts/check_clock_slew.tcl |
 | core clock insertion delay at ss, the four new sinks included | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 138 ps, at the index registers on the leaf net that the ECO gave four more sinks (revision B: 113 ps) | sign-off clocks |
 | port registers' clock skew from the mean | 0.5 ns | 0.220 ns | sign-off clocks, port skew |
 | SRAM input transition, read data race at 60 ps | 0.2 ns, margin > 0 | 0.162 ns, +0.044 ns at ff | scripts/check_sram_slew.tcl, check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.564% (564 buffers) | scripts/check_hold_buffers.tcl |
-| instances added / moved | 325 / 162 (1% / 0.5% of revision B's 32,496) | 16 added, 0 moved, 0 resized, 4 removed | sign-off goals, frozen |
+| instances added / moved | 325 / 162 (1% / 0.5% of revision B's 32,496) | 16 added, 0 moved, 0 resized, 4 removed; 25 nets with other wiring (23 routed again, one of them unchanged, 3 neighbours moved) | sign-off goals, frozen; ECO note |
 | frozen against revision B: macros, pins, pin order, outline, met5 straps, clock tree, placement | unchanged | unchanged but for the four index registers (new clock sinks) and the four removed tie cells, the table's only exceptions | sign-off frozen |
 | pins and pin order | revision A's | 238 pins, the same order in the DEF and as revision A's | scripts/check_pin_order.py |
-| equivalence with the patched RTL | equal | proved equal by `make revc-equivalence`; sign-off rtl passes (7 of 25,107 points on random cycles); sign-off equiv leaves 2 registers and 2 macro inputs undecided (open, tool rows) | equivalence job; sign-off rtl, equiv |
+| equivalence with the patched RTL | equal | proved equal by `make revc-equivalence`; sign-off equiv passes (6 of 6 items, every point decided); sign-off rtl passes (7 of 25,107 points on random cycles) | equivalence job; sign-off equiv, rtl |
 | scan shift through every chain | pass | pass; chain 0 holds 1,148 flip-flops | `make revc-scan` |
 | static IR drop per rail | 2% | 0.077% (1.24 mV) on VDD | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
@@ -184,7 +186,8 @@ its own checks at 60 ps in the same `make signoff`:
 
 ![The ECO's corner of revision C: new cells and rerouted nets beside the m_axis pins](doc/images/revc_eco.png)
 
-The picture is `make revc-image` on revision C's layout of commit 5a95877 (the same DEF as the release run's).
+The picture is `make revc-image` on revision C's layout of commit fc0357b, whose cells and wires the release run
+repeats; it is the same file, byte for byte, as the picture of release 1.2's layout.
 
 ## Building and testing
 
@@ -214,6 +217,7 @@ coverage and mutants on the patched copies and the early sign-off of the patched
 | `make revc-sources`, `make revc-synth` | copies of the RTL, model, bench and tests with the patches of eco/ applied (build/revc/src), and their synthesis |
 | `make revc` | revision C's ECO on revision B's routed database into build/revc, with the note of its changes |
 | `make revc-checks`, `revc-paths`, `revc-scan`, `revc-equivalence`, `revc-handoff` | revision C's own checks at 60 ps, its new paths, scan shift, equivalence with the patched RTL and hand-off views (build/handoff/srg_revc) |
+| `make revc-cones` | XOR gates of the heap's parity cones in the patched RTL's netlist without a twin in revision C's layout (runs/revc_equivalence.rst) |
 | `make revc-bench`, `make revc-early` | revision C's bench, coverage and mutants on the patched copies, and the early sign-off of the patched RTL's netlist |
 | `make revc-signoff` | revision C's limits check, whole sign-off run, own checks, scan shift, equivalence and hand-off |
 | `make gap` | release 1.0's routed layout timed at 10.0 ns with the grade's constraints, by path class |
