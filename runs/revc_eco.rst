@@ -56,8 +56,8 @@ comes from its sign-off run with ``--record`` at commit aff7feb and ``make revc-
 1.2 and 1.3 built revision C's layout from a clean clone and gave the same figures (runs/release_1.2.rst,
 runs/release_1.3.rst). Between the two only the index registers' names changed, not cells, places or wires. The
 register clock pin transitions come from the release 1.3 run. The worst one in revision C is at
-``u_egress.u_run_index.index[3]``, one of the four sinks that the ECO added to the leaf net of the head registers, 12
-ps inside sign-off's limit of 150 ps.
+``u_egress.u_run_index.index[3]``, one of the four sinks that the ECO added to the leaf net of the head registers,
+12 ps inside sign-off's limit of 150 ps.
 
 The new paths (``make revc-paths``, scripts/report_run_index_paths.tcl, revision B's constraints read last):
 
