@@ -49,3 +49,4 @@ revc-equiv-2,fc0357b,sign-off equiv,,,,,,,26388,attempt 2 implemented (RTL patch
 revc-3,51dcd56,sign-off,2.427,0,0.085,,0,387428,26380,make revc-signoff: SIGNOFF PASS srg_revc (31 passed) with --release; own checks paths scan equivalence hand-off pass; 27 minutes; ECO note 23 nets routed again and 25 rewired as sign-off counts
 ci-revc-equiv,51dcd56,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.6 minutes
 release-1.3,21f1eb7,sign-off,2.427,0,0.085,,0,387428,26380,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) all with --release; own checks scan four-state equivalence hand-off of all pass; 94 minutes
+ci-release-1.3,d93f75f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 8.1 minutes (also at 51dcd56 in 11.6)
