@@ -46,6 +46,7 @@ revc-equiv-0,077604c,sign-off equiv,,,,,,,,sign-off's equiv of release 1.2's rev
 revc-equiv-1,077604c,sign-off equiv,,,,,,,26398,attempt 1: patched RTL synthesized with -like and revision A's operator choices (estimate met by 0.006 ns; scratch netlist): 3 registers and 3 macro inputs undecided (levels 6 7 8); rejected
 revc-equiv-2a,077604c,sign-off equiv,,,,,,,26388,attempt 2: the counter as a module of its own built apart (scratch netlist) against release 1.2's layout: equiv passes 6 of 6 in 19 s
 revc-equiv-2,fc0357b,sign-off equiv,,,,,,,26388,attempt 2 implemented (RTL patch with srg_run_index and revision C's synthesis script; ECO names the registers as the netlist): equiv passes 6 of 6 in 20 s; every point decided at 1000 conflicts
+revc-bench-2,070e821,bench,,,,,,,,make revc-bench with the counter as a module and the new lengths case: bench 16 of 16; coverage 100% lines 99.6% branches; mutants 29 of 30 (1 equivalent) and 18 of 20; the counter's mutant caught; seven bad counters each fail (runs/own_checks.rst)
 revc-3,51dcd56,sign-off,2.427,0,0.085,,0,387428,26380,make revc-signoff: SIGNOFF PASS srg_revc (31 passed) with --release; own checks paths scan equivalence hand-off pass; 27 minutes; ECO note 23 nets routed again and 25 rewired as sign-off counts
 ci-revc-equiv,51dcd56,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.6 minutes
 release-1.3,21f1eb7,sign-off,2.427,0,0.085,,0,387428,26380,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) all with --release; own checks scan four-state equivalence hand-off of all pass; 94 minutes

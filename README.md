@@ -31,8 +31,9 @@ Release 1.2 left two items of sign-off's equivalence check open for revision C. 
 netlist. Synthesis of the patched RTL as one flat design drew the heap's parity trees anew, so the layout's trees
 (revision A's) and the netlist's paired their bits differently, and the proof ran out at its limit. Meeting the
 synthesis estimate did not change that. The run index counter is now a module of its own that synthesis builds
-apart, the rest of the netlist keeps revision A's trees, and the check decides every point in 20 seconds
-(runs/revc_equivalence.rst, `make revc-cones`).
+apart, the rest of the netlist keeps revision A's trees, and the check decides every point (in 20 seconds alone
+at commit fc0357b, run revc-equiv-2; in 88 seconds inside the release run). The cause, both attempts and the
+parity-cone counts of `make revc-cones` are in runs/revc_equivalence.rst.
 
 Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the release:
 
@@ -41,7 +42,7 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 - Three mutants survive in each bench, revision C's included, because no test of the specified behavior can show
   them (doc/design_review.rst).
 - Revision C's bench catches a counter that ignores `m_axis_tready` in one of its twelve runs, by the stall check
-  of `backpressure` (bench of the patches at commit 070e821, runs/own_checks.rst). Release 1.2's record gave four
+  of `backpressure` (bench of the patches at commit 070e821, run revc-bench-2, runs/own_checks.rst). Release 1.2's record gave four
   runs, which could not be reproduced.
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
