@@ -41,9 +41,9 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
   26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
 - Three mutants survive in each bench, revision C's included, because no test of the specified behavior can show
   them (doc/design_review.rst).
-- Revision C's bench catches a counter that ignores `m_axis_tready` in one of its twelve runs, by the stall check
-  of `backpressure` (bench of the patches at commit 070e821, run revc-bench-2, runs/own_checks.rst). Release 1.2's record gave four
-  runs, which could not be reproduced.
+- Revision C's bench catches a counter that ignores `m_axis_tready` in one of its twelve runs, by the stall check of
+  `backpressure` (bench of the patches at commit 070e821, run revc-bench-2, runs/own_checks.rst). Release 1.2's
+  record gave four runs, which could not be reproduced.
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
   the grade and revision C too.
