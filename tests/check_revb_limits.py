@@ -1,8 +1,10 @@
-"""Revision B's limits equal revision A's locked limits but for the ECO's own bars, and revision C's equal revision B's.
+"""Revision B's limits equal revision A's locked limits but for the ECO's own bars, revision C's equal revision B's,
+and the compact derivative's equal revision C's but for the die area and the ECO goals.
 
 Revision B's sign-off reads a limits file of its own, so that its constraint check can hold the 60 ps hold
 uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. Revision C keeps
-revision B's limits with the bounds of its own ECO. This compares the files and fails on any other difference.
+revision B's limits with the bounds of its own ECO. The compact derivative takes revision C's limits with the next
+chip's slot as its die area and no ECO goals. This compares the files and fails on any other difference.
 """
 
 import copy
@@ -12,10 +14,13 @@ import tomllib
 REVISION_A = "signoff/srg.limits.toml"
 REVISION_B = "signoff/srg_revb.limits.toml"
 REVISION_C = "signoff/srg_revc.limits.toml"
+COMPACT = "signoff/srg_compact.limits.toml"
 
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
 ECO_GOALS = {"cells_added", "cells_moved"}
+# The next chip's slot, 2,468 x 1,542.5 um
+SLOT_AREA_UM2 = 3806890
 
 
 def load(path):
@@ -40,6 +45,17 @@ def split_goals(limits, path, failures):
         failures.append(f"{path}: the ECO goals {sorted(ECO_GOALS)} must each appear once")
 
 
+def split_die_area(limits, path, failures):
+    """Takes the die area goal out of a limits file, which must give it once, and returns its bound."""
+    goals = limits.get("goal", [])
+    area_goals = [goal for goal in goals if goal.get("figure") == "die_area_um2"]
+    limits["goal"] = [goal for goal in goals if goal.get("figure") != "die_area_um2"]
+    if len(area_goals) != 1:
+        failures.append(f"{path}: the die area goal must appear once, not {len(area_goals)} times")
+        return None
+    return area_goals[0]
+
+
 def compare(expected, actual, label, failures):
     for key in sorted(set(expected) | set(actual)):
         if expected.get(key) != actual.get(key):
@@ -47,8 +63,8 @@ def compare(expected, actual, label, failures):
 
 
 def main():
-    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C][len(sys.argv) - 1:]
-    revision_a, revision_b, revision_c = (load(path) for path in paths)
+    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT][len(sys.argv) - 1:]
+    revision_a, revision_b, revision_c, compact = (load(path) for path in paths)
     failures = []
 
     # The ECO goals of each revision come on top of the limits that it carries
@@ -57,13 +73,22 @@ def main():
     compare(expected_from(revision_a), revision_b, "revision B", failures)
     compare(revision_b, revision_c, "revision C", failures)
 
+    # The compact derivative: revision C's limits with the slot as its die area and no ECO goals
+    revision_c_base = copy.deepcopy(revision_c)
+    split_die_area(revision_c_base, paths[2], failures)
+    slot = split_die_area(compact, paths[3], failures)
+    if slot is not None and slot != {"figure": "die_area_um2", "max": SLOT_AREA_UM2}:
+        failures.append(f"{paths[3]}: die area goal {slot!r}, expected at most {SLOT_AREA_UM2} um2")
+    compare(revision_c_base, compact, "the compact derivative", failures)
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
     print(f"ok revision B's limits equal revision A's, with hold uncertainty {HOLD_UNCERTAINTY_NS} ns, "
           f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}, and revision C's "
-          f"equal revision B's with goals of their own")
+          f"equal revision B's with goals of their own, and the compact derivative's equal revision C's with the "
+          f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals")
     return 0
 
 
