@@ -197,3 +197,12 @@ $(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.v $(REVC_RESULTS)/eco_note.t
 $(REVC_RESULTS)/6_final.gds: $(REVC_RESULTS)/6_final.def
 	mkdir -p $(REVC_LOGS)
 	$(ORFS) FLOW_VARIANT=revc do-gds
+
+# Compact derivative: the patched RTL of revision C with its units kept as modules, by the synthesis rule above with
+# SYNTH_SCRIPT set to COMPACT_SYNTH_SCRIPT, built against the border times committed in COMPACT_BORDERS.
+# COMPACT_WRITE_BORDERS=1 writes that file anew in place of reading it, once, when the kept modules' ports change.
+COMPACT_SYNTH_SCRIPT := tools/synth_compact.tcl
+COMPACT_BORDERS := tools/srg_compact_borders.txt
+ifeq ($(SYNTH_SCRIPT),$(COMPACT_SYNTH_SCRIPT))
+$(SYNTH_DIR)/srg.v: $(if $(filter 1,$(COMPACT_WRITE_BORDERS)),,$(COMPACT_BORDERS))
+endif
