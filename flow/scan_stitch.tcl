@@ -142,11 +142,17 @@ proc serpentine {flops width_dbu} {
 }
 
 # Domains
+# Spare flops (spare_*) stay off the chains, since their scan inputs are tied with the rest of their group.
 set by_domain [dict create clk {} pclk {}]
 set first_stages [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {![is_scan_flop $master]} {
@@ -163,6 +169,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 824 "Scan flops: [llength [dict get $by_domain clk]] on clk,\
   [llength [dict get $by_domain pclk]] on pclk, [dict size $first_stages] synchronizer first stages."
+if {$spare_flops > 0} {
+  utl::info FLW 833 "$spare_flops spare flops left off the chains."
+}
 
 # Chains
 set clk_flops {}

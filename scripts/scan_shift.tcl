@@ -28,6 +28,7 @@ set driver [dict create]
 set alias [dict create]
 set scan_data [dict create]
 set scan_flops 0
+set spare_flops 0
 
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
@@ -45,7 +46,10 @@ foreach statement [split $text ";"] {
     dict set connections $pin $net
   }
 
-  if {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell]} {
+  # Spare flops (spare_*) stay off the chains
+  if {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell] && [string match spare_* $name]} {
+    incr spare_flops
+  } elseif {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell]} {
     incr scan_flops
     foreach output {Q Q_N} {
       if {[dict exists $connections $output]} {
@@ -129,6 +133,9 @@ for {set i 0} {$i < $chains} {incr i} {
 # Every scan flop on exactly one chain
 set on_chains [dict size $visited]
 puts "scan flops: $scan_flops in the netlist, $on_chains on the chains"
+if {$spare_flops > 0} {
+  puts "spare flops: $spare_flops in the netlist, left off the chains"
+}
 if {$on_chains != $scan_flops} {
   incr failures
 }
