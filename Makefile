@@ -3,10 +3,10 @@
 BUILD := build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Constraints of each mode: constraints/SDC_PREFIX_MODE.sdc. The 100 MHz grade's files, and the revision B limits
-# that they read, count only for the grade.
+# that they read, count only for the grade; the compact derivative names its own.
 SDC_PREFIX := srg
 ifeq ($(SDC_PREFIX),srg)
-SDC_FILES := $(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc))
+SDC_FILES := $(filter-out constraints/srg_100m_% constraints/srg_compact_%,$(wildcard constraints/*.sdc))
 else
 SDC_FILES := $(wildcard constraints/*.sdc) eco/srg_revb.sdc
 endif
@@ -14,9 +14,10 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_CONFIG ?= flow/config.mk
 LAYOUT_FILES := $(addprefix flow/,layout.mk padding.tcl clock_trunk.tcl read_clock.tcl read_skew.tcl cts.tcl global_route.tcl \
     after_global_route.tcl)
-# A grade's own flow files (flow/srg_100m*) count only for that grade
-GRADE_FLOW_FILES := $(wildcard flow/srg_100m*)
-FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES) $(if $(filter flow/config.mk,$(FLOW_CONFIG)),$(GRADE_FLOW_FILES)), \
+# The grade's and the compact derivative's own flow files (flow/srg_100m*, flow/srg_compact*) count only for them
+VARIANT_FLOW_FILES := $(wildcard flow/srg_100m* flow/srg_compact*)
+OWN_FLOW_FILES := $(filter $(basename $(FLOW_CONFIG))%,$(VARIANT_FLOW_FILES))
+FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES) $(filter-out $(OWN_FLOW_FILES),$(VARIANT_FLOW_FILES)), \
     $(wildcard $(dir $(FLOW_CONFIG))*))
 FLOW_SDC := constraints/srg_flow.sdc
 FLOW_WORK := $(BUILD)/pnr
@@ -219,6 +220,13 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	touch $@
 
 equivalence: $(EQ_DIR)/pass
+
+# Floorplan targets of a layout other than revision A's, for the placed-design check (scripts/check_floorplan.tcl)
+CHECK_UTILIZATION :=
+CHECK_WEST_PIN_TOP :=
+CHECK_STREAMS_BETWEEN_COLUMNS :=
+CHECK_FLOP_DENSITY_MAX :=
+export CHECK_UTILIZATION CHECK_WEST_PIN_TOP CHECK_STREAMS_BETWEEN_COLUMNS CHECK_FLOP_DENSITY_MAX
 
 early: $(PLACE_DIR)/srg.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def --out $(BUILD)/signoff/early
@@ -460,3 +468,44 @@ grade-signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Compact derivative: revision C's function laid out anew in the next chip's slot, in a build folder of its own,
+# from the patched RTL with its heap levels, streams, sequencer and APB block kept as modules, with revision B's
+# limits and spare cell groups. 'make compact-TARGET' runs any target above for it, such as compact-place,
+# compact-checks, compact-scan or compact-equivalence.
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT_SIGNOFF_CONFIG := signoff/srg_compact.toml
+COMPACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(COMPACT_BUILD)/pnr/sram_views/*.lef)
+COMPACT_SETTINGS := BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/srg_compact.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
+    SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
+    RTL_FILES="$(REVC_RTL_FILES)" SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
+    HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(COMPACT_BUILD)/handoff/srg_compact \
+    HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc" \
+    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1 \
+    CHECK_UTILIZATION=56.4 CHECK_WEST_PIN_TOP=880 CHECK_STREAMS_BETWEEN_COLUMNS=1 CHECK_FLOP_DENSITY_MAX=75
+
+.PHONY: compact compact-pin-places
+compact: compact-final
+
+compact-%: revc-sources
+	$(MAKE) --no-print-directory $* $(COMPACT_SETTINGS)
+
+# The spare cell groups (scripts/check_spares.tcl) of the placed layout, with the spare flip-flops on clk, and of the
+# final layout, each on its nearest clk leaf buffer
+.PHONY: compact-spares compact-spares-final
+compact-spares: compact-place
+	@mkdir -p $(COMPACT_BUILD)/checks
+	LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(COMPACT_BUILD)/place/srg.def SPARE_STAGE=placed openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/check_spares.tcl > $(COMPACT_BUILD)/checks/spares_placed.log 2>&1; status=$$?; \
+	    grep -h "^FIGURE\|^FAIL" $(COMPACT_BUILD)/checks/spares_placed.log | head -20; exit $$status
+
+compact-spares-final: compact-final
+	@mkdir -p $(COMPACT_BUILD)/checks
+	LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(COMPACT_BUILD)/final/srg.def SPARE_STAGE=clock openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/check_spares.tcl > $(COMPACT_BUILD)/checks/spares_final.log 2>&1; status=$$?; \
+	    grep -h "^FIGURE\|^FAIL" $(COMPACT_BUILD)/checks/spares_final.log | head -20; exit $$status
+
+# Revision A's pin places moved into the slot in revision A's order (scripts/write_compact_pin_places.py)
+compact-pin-places:
+	python3 scripts/write_compact_pin_places.py flow/srg_100m_pins.tcl flow/srg_compact_pins.tcl

@@ -13,6 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set edge_channel 60.0
 set macro_channel 60.0
 set pair_channel 100.0
+# A layout may stand the level-6 column further off the west edge, to leave room for logic and wires there
+set west_channel [expr {[info exists ::env(SRG_WEST_CHANNEL)] ? $::env(SRG_WEST_CHANNEL) : $edge_channel}]
 
 # Orientation keeps the met4 supply bars upright, so the met5 straps cross them.
 # Mirroring turns the port-0 address pins (west edge in R0) toward the pair's
@@ -87,7 +89,7 @@ if {$x8a - ($x7b + $row_width) < $macro_channel} {
 lassign [macro_size [dict get $macros 6a]] column_width column_height
 set top6a [top_on_grid [expr {$row_y - $macro_channel}]]
 set top6b [top_on_grid [expr {$top6a - $column_height - $pair_channel}]]
-set x6 $x7a
+set x6 [site_up [expr {$core_x0 + $west_channel}]]
 
 # East column, level 9
 lassign [macro_size [dict get $macros 9a]] east_width east_height

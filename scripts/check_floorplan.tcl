@@ -78,11 +78,18 @@ unset ::env(CHECK_UTILIZATION_OF)
 load_design $::env(PLACED)
 set block [ord::get_db_block]
 
+# Targets of a layout other than revision A's, by environment: utilization at the floorplan (%), the top of the
+# west edge's pin span (um), streams between the side columns (1), and a bound on the densest flop square (%)
+proc target {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
 # Utilization and outline
-if {abs($start_utilization - 45.0) <= 1.0} {
-  pass [format "utilization %.1f%% at the floorplan" $start_utilization]
+set utilization_target [target CHECK_UTILIZATION 45.0]
+if {abs($start_utilization - $utilization_target) <= 1.0} {
+  pass [format "utilization %.1f%% at the floorplan, target %.1f%%" $start_utilization $utilization_target]
 } else {
-  fail [format "utilization %.1f%% at the floorplan, not 45%%" $start_utilization]
+  fail [format "utilization %.1f%% at the floorplan, not %.1f%%" $start_utilization $utilization_target]
 }
 
 set die [$block getDieArea]
@@ -255,6 +262,7 @@ set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 set middle_x [expr {($die_x0 + $die_x1) / 2}]
 set middle_y [expr {($die_y0 + $die_y1) / 2}]
+set west_top [target CHECK_WEST_PIN_TOP $middle_y]
 set layer_order {li1 met1 met2 met3 met4 met5}
 set pin_faults 0
 set stream_in_x {}
@@ -297,7 +305,7 @@ foreach bterm [$block getBTerms] {
     lappend clock_x $x
   } elseif {$base in {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq
                       test_mode scan_en scan_in scan_out}} {
-    set wanted [expr {$side eq "west" && $y < $middle_y}]
+    set wanted [expr {$side eq "west" && $y < $west_top}]
   } else {
     fail "port $name has no side in the floorplan"
     incr pin_faults
@@ -314,8 +322,23 @@ if {[llength $clock_x] != 2 || [llength $stream_in_x] == 0 || [llength $stream_o
   fail "clk and rst_n do not stand between the input and output streams"
   incr pin_faults
 }
+if {[llength $clock_x] == 2 && max(abs([lindex $clock_x 0] - $middle_x), abs([lindex $clock_x 1] - $middle_x)) > 15.0} {
+  fail [format "clk and rst_n at %.2f and %.2f um are not within 15 um of the middle, %.2f um" {*}$clock_x $middle_x]
+  incr pin_faults
+}
+if {[target CHECK_STREAMS_BETWEEN_COLUMNS 0] && [dict size $boxes] == 8 && [llength $stream_in_x] > 0
+    && [llength $stream_out_x] > 0} {
+  set west_column [expr {max([lindex [dict get $boxes 6a] 2], [lindex [dict get $boxes 6b] 2])}]
+  set east_column [expr {min([lindex [dict get $boxes 9a] 0], [lindex [dict get $boxes 9b] 0])}]
+  if {[tcl::mathfunc::min {*}$stream_in_x] < $west_column || [tcl::mathfunc::max {*}$stream_out_x] > $east_column} {
+    fail [format "stream pins reach %.1f to %.1f um, outside the side columns at %.1f and %.1f um" \
+      [tcl::mathfunc::min {*}$stream_in_x] [tcl::mathfunc::max {*}$stream_out_x] $west_column $east_column]
+    incr pin_faults
+  }
+}
 if {$pin_faults == 0} {
-  pass "pins: streams south (input west, output east, clk and rst_n between), APB and test on the west edge's south half"
+  pass [format "pins: streams south (input west, output east, clk and rst_n within 15 um of the middle between),\
+    APB and test on the west edge below %.1f um" $west_top]
 }
 
 # Routing layers in the flow's settings
@@ -450,12 +473,17 @@ proc scan_successors {net} {
   return $found
 }
 
-# Scan flops and their domains
+# Scan flops and their domains; spare flops (spare_*) stay off the chains
 set scan_flops [dict create]
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[$master findMTerm SCD] eq "NULL"} {
@@ -468,6 +496,9 @@ if {$plain_flops == 0} {
   pass "every one of [dict size $scan_flops] flops is a scan flop"
 } else {
   fail "$plain_flops flops have no scan input"
+}
+if {$spare_flops > 0} {
+  pass "$spare_flops spare flops left off the chains"
 }
 
 # Chains from scan_in to scan_out
@@ -581,7 +612,14 @@ set densest 0.0
 foreach key [dict keys $flop_bins] {
   set densest [expr {max($densest, [dict get $bins $key] / ($bin * $bin))}]
 }
-puts [format "note densest %.1f um square with flops holds %.0f%% cells" $bin [expr {100 * $densest}]]
+set density_bound [target CHECK_FLOP_DENSITY_MAX ""]
+if {$density_bound eq ""} {
+  puts [format "note densest %.1f um square with flops holds %.0f%% cells" $bin [expr {100 * $densest}]]
+} elseif {100 * $densest <= $density_bound} {
+  pass [format "densest %.1f um square with flops holds %.0f%% cells, at most %s%%" $bin [expr {100 * $densest}] $density_bound]
+} else {
+  fail [format "densest %.1f um square with flops holds %.0f%% cells, above %s%%" $bin [expr {100 * $densest}] $density_bound]
+}
 
 puts "check_floorplan: $failures failures"
 exit [expr {$failures > 0}]
