@@ -87,10 +87,12 @@ $(PLACE_DIR)/checked: $(PLACE_DIR)/srg.def scripts/check_placed.tcl scripts/chec
 	grep "check_floorplan:" $(PLACE_DIR)/check_floorplan.log
 	touch $@
 
-# Four-state simulation from the resets: no control output unknown
+# Four-state simulation from the resets: no control output unknown. FOURSTATE_RTL names another RTL folder, such as
+# the patched copies of revision C.
+FOURSTATE_RTL ?=
 $(BUILD)/fourstate/pass: tools/fourstate.sh tb/srg_fourstate_tb.sv design.json $(RTL_FILES)
 	rm -f $@
-	FOURSTATE_DIR=$(abspath $(BUILD)/fourstate) bash tools/fourstate.sh
+	FOURSTATE_DIR=$(abspath $(BUILD)/fourstate) bash tools/fourstate.sh $(FOURSTATE_RTL)
 	touch $@
 
 # Scan shift through every chain of the placed netlist, with the kit's cell and SRAM models. The chain lengths
