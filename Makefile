@@ -248,7 +248,7 @@ scan: $(SCAN_DIR)/pass
 # sign-off of the patched RTL's netlist.
 CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
     grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
-    revc-model revc-bench revc-early
+    revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -276,6 +276,7 @@ signoff: final
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
@@ -479,9 +480,11 @@ COMPACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(COMPACT_BUILD)/pnr/sram_views/*.lef)
 COMPACT_SETTINGS := BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/srg_compact.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
-    RTL_FILES="$(REVC_RTL_FILES)" SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
+    RTL_FILES="$(REVC_RTL_FILES)" FOURSTATE_RTL=$(REVC_SRC)/rtl SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) \
+    FINAL_ECO=eco/srg_compact_closure.tcl \
+    SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
     HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(COMPACT_BUILD)/handoff/srg_compact \
-    HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc" \
+    HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt" \
     MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1 \
     CHECK_UTILIZATION=56.4 CHECK_WEST_PIN_TOP=880 CHECK_STREAMS_BETWEEN_COLUMNS=1 CHECK_FLOP_DENSITY_MAX=75
 
@@ -505,6 +508,49 @@ compact-spares-final: compact-final
 	LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(COMPACT_BUILD)/final/srg.def SPARE_STAGE=clock openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/check_spares.tcl > $(COMPACT_BUILD)/checks/spares_final.log 2>&1; status=$$?; \
 	    grep -h "^FIGURE\|^FAIL" $(COMPACT_BUILD)/checks/spares_final.log | head -20; exit $$status
+
+# List of the spare cells for the hand-off, from the final layout, and the committed copy that the hand-off notes
+# point to (make compact-spare-list writes it)
+$(HANDOFF_DIR)/srg_spares.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_spare_list.tcl scripts/final_layout.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$< SPARE_LIST=$@ openroad -no_splash -threads $(THREADS) -exit \
+	    scripts/write_spare_list.tcl > $(HANDOFF_WORK)/spare_list.log 2>&1 \
+	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/spare_list.log; exit 1; }
+
+COMPACT_SPARE_LIST := doc/srg_compact_spares.txt
+.PHONY: compact-spare-list compact-handoff compact-image compact-signoff
+compact-spare-list: compact-final
+	$(MAKE) --no-print-directory $(COMPACT_BUILD)/handoff/srg_compact/srg_spares.txt $(COMPACT_SETTINGS)
+	cp $(COMPACT_BUILD)/handoff/srg_compact/srg_spares.txt $(COMPACT_SPARE_LIST)
+
+# Hand-off views of the derivative, with revision B's limits and the spare list, which must equal the committed one;
+# its pin order is checked against revision A's
+compact-handoff: compact-final
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff $(COMPACT_SETTINGS)
+	cmp $(COMPACT_BUILD)/handoff/srg_compact/srg_spares.txt $(COMPACT_SPARE_LIST) \
+	    || { echo "FAIL the spare list of the layout differs from $(COMPACT_SPARE_LIST)"; exit 1; }
+
+# Picture of the derivative's final layout, reduced to 900 pixels for the README
+compact-image: compact-final flow/images.tcl
+	DEF=$(COMPACT_BUILD)/final/srg.def LEFS="$(COMPACT_LEFS)" LAYOUT_IMAGE=$(COMPACT_BUILD)/final/srg_layout.png \
+	    CLOCK_IMAGE=$(COMPACT_BUILD)/final/srg_clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) \
+	    -exit flow/images.tcl
+	convert $(COMPACT_BUILD)/final/srg_layout.png -resize 900x doc/images/layout_compact.png
+
+# Sign-off of the derivative, its own checks, spare groups, scan shift, equivalence and hand-off; every step runs, and
+# any failure fails the target
+compact-signoff: compact-final
+	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -D build=$(COMPACT_BUILD) $(call release_bars,srg_compact) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory compact-spares-final || status=1; \
+	$(MAKE) --no-print-directory compact-scan || status=1; \
+	$(MAKE) --no-print-directory compact-fourstate || status=1; \
+	$(MAKE) --no-print-directory compact-equivalence || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || status=1; \
+	exit $$status
 
 # Revision A's pin places moved into the slot in revision A's order (scripts/write_compact_pin_places.py)
 compact-pin-places:

@@ -8,13 +8,16 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+# A layout other than revision A's may give the top of the west edge's pin span (um)
+set west_top [expr {[info exists ::env(CHECK_WEST_PIN_TOP)] && $::env(CHECK_WEST_PIN_TOP) ne ""
+  ? $::env(CHECK_WEST_PIN_TOP) * [$block getDbUnitsPerMicron] : $middle_y}]
 
 # Groups: edge, layer, count, and where along the edge
 set groups {
   input_stream  {south met2 67  {$x < $middle_x}}
   clock_reset   {south met2 2   {$x > $input_end && $x < $output_start}}
   output_stream {south met2 67  {$x > $middle_x}}
-  west_group    {west  met3 102 {$y < $middle_y}}
+  west_group    {west  met3 102 {$y < $west_top}}
 }
 
 proc group_of {name} {

@@ -1,0 +1,270 @@
+# Compact derivative: closing ECO on its routed database
+#
+# The flow sizes cells and chooses the SRAM ports' clock cells on its own wire estimates. Timed on the extracted
+# parasitics of all three corners, as sign-off and the project's checks do, the routed layout still shows a few
+# nets over the 1.0 ns transition limit and read ports at the edge of their window. This stage chooses each such
+# port's pin and read clock cells again, as the 100 MHz grade's read race stage does, repairs the transitions on
+# the extracted wires, and places and routes what changed with every other cell locked. The spare cells are
+# dont_touch and stay as they are.
+#   run from the project root; START_ODB, START_SPEF_DIR (srg_CORNER.spef), SRAM_LIBS, ECO_SDC, LAYOUT_RC_RULES,
+#   RESULT_ODB, RESULT_DEF and ECO_NOTE come from the environment
+
+# Libraries
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# The routed layout with its extracted parasitics
+read_db $::env(START_ODB)
+set ::clock_tree_built 1
+foreach sdc $::env(ECO_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(START_SPEF_DIR)/srg_$corner.spef
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
+source flow/global_route.tcl
+
+# Timing as the flow left it
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# Cell choice of flow/read_skew.tcl, with the window of the read race check less 30 ps at each end, the clock
+# transition limit less 50 ps on both buffers' nets, and 0.22 ns at ss on the read buffer's net, which keeps
+# register clock pins that it drives directly under sign-off's 150 ps at tt (ss reads about 1.56 times tt), and the
+# late arrival at the macro pin and the registers 50 ps under the 3.5 ns insertion limit
+set check_window {-0.2 0.0}
+# A port is chosen again once it lies within 20 ps of either end: near 0 the race margin at ff runs out (7 ps at
+# one level-7 port), near -0.2 ns the window itself
+set trigger_window {-0.18 -0.02}
+set ::env(READ_CLOCK_MAX_SLEW) 0.7
+set ::env(READ_BRANCH_MAX_SLEW) 0.22
+set ::env(READ_CLOCK_MAX_INSERTION) 3.45
+source flow/read_skew.tcl
+set ::skew_low [expr {[lindex $check_window 0] + 0.03}]
+set ::skew_high [expr {[lindex $check_window 1] - 0.03}]
+# A read branch may also take the delay cells of longer delay, which move its registers later at ss by more than at
+# ff, where a port's registers lie too early at ss while its ff skew leaves room
+lappend ::read_cells clkdlybuf4s25_2 clkdlybuf4s50_2
+
+proc is_fill {inst} {
+  return [string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]
+}
+set block [ord::get_db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# A port that no pair of cells brings inside the window has its read registers too early even behind the slowest
+# read cell that keeps their clock pins' transition. A delay cell goes in ahead of its read buffer, at the same
+# place, and of the cells below the one that brings the port nearest the middle of the window is kept, with the
+# pair below it chosen again for each.
+set ::delay_cells {clkbuf_16 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+proc add_read_delay {key macro_pin} {
+  set block [ord::get_db_block]
+  set read_buffer [$block findInst clk_read_$key]
+  lassign [$read_buffer getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # The tree's cells and nets are held from repair; the read buffer and the net into it are let go for the insertion
+  set input_net [[$read_buffer findITerm A] getNet]
+  set held [$input_net isDoNotTouch]
+  $read_buffer setDoNotTouch 0
+  $input_net setDoNotTouch 0
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins clk_read_$key/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_read_delay_$key -net_name clk_read_delay_${key}_net
+  $input_net setDoNotTouch $held
+  $read_buffer setDoNotTouch 1
+  set delay [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match clk_read_delay_$key* [$inst getName]] ? $inst : [continue]}}]] 0]
+  $delay setDoNotTouch 1
+  set best {}
+  foreach cell $::delay_cells {
+    swap_cell $delay $cell
+    set choice [align_read_port $key $macro_pin]
+    if {$best eq "" || [lindex $choice 0] < [lindex $best 0]} {
+      set best [concat [list [lindex $choice 0] $cell] [lrange $choice 1 end]]
+    }
+  }
+  lassign $best cost cell pin_cell read_cell skews
+  swap_cell $delay $cell
+  swap_cell [$block findInst clk_macro_$key] $pin_cell
+  swap_cell $read_buffer $read_cell
+  utl::info FLW 934 [format "%s: delay cell %s ahead of read buffer %s, pin buffer %s: read register skews %s ns." \
+    [get_full_name $macro_pin] $cell $read_cell $pin_cell [join [lmap skew $skews {format %+.3f $skew}] " "]]
+}
+
+# Ports near or outside the check's window at any corner
+set realigned {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  regexp {u_level([0-9]).*u_mem_([ab])} [$macro getName] -> level half
+  foreach port {0 1} {
+    set key $level$half$port
+    set macro_pin [get_pins [$macro getName]/clk$port]
+    set registers [get_fanout -from [get_nets clk_read_${key}_net] -endpoints_only]
+    set skews [read_skews $registers $macro_pin]
+    set text [join [lmap skew $skews {format %+.3f $skew}] " "]
+    set earliest [tcl::mathfunc::min {*}$skews]
+    set latest [tcl::mathfunc::max {*}$skews]
+    set excess [slew_excess [$block findInst clk_macro_$key] [$block findInst clk_read_$key]]
+    if {$earliest >= [lindex $trigger_window 0] && $latest <= [lindex $trigger_window 1] && $excess <= 0.0} {
+      utl::info FLW 931 "[get_full_name $macro_pin]: read register skews $text ns, inside the window."
+      continue
+    }
+    utl::info FLW 932 [format "%s: read register skews %s ns, transition %.3f ns over its bound; cells chosen again." \
+      [get_full_name $macro_pin] $text [expr {max($excess, 0.0)}]]
+    set best [align_read_port $key $macro_pin]
+    lappend realigned $key
+    if {[lindex $best 0] >= 1.0} {
+      add_read_delay $key $macro_pin
+    }
+  }
+}
+
+# Gates behind tie cells
+# The kept modules keep gates whose other inputs are tied at a module's border (level 9 has no children). Our
+# timer takes such a gate's output as a constant and leaves its net out of repair, while sign-off's timer still
+# works out its transition: in the first layout two a22oi_1 of level 9 with six loads drove 1.28 ns. Each gate
+# with a tied input and four or more loads takes at least the second drive strength of its kind.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]
+      || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([01])$} [$master getName] -> kind drive]} {
+    continue
+  }
+  set tied 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match *__conb_* [[[$term getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  set stronger [[ord::get_db] findMaster ${kind}_2]
+  if {$tied && $loads >= 4 && $stronger ne "NULL"} {
+    $inst swapMaster $stronger
+    incr upsized
+  }
+}
+utl::info FLW 935 "$upsized gates behind tie cells with four or more loads take the second drive strength."
+
+# Changed cells
+proc changed_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst]} {
+      continue
+    }
+    if {![dict exists $::start $name] || [[$inst getMaster] getName] ne [lindex [dict get $::start $name] 0]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Transitions
+# Nets are repaired to 10% under the limit on the extracted wires, so that those just under it stay there once
+# rerouted and extracted again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10
+set changed [changed_cells]
+utl::info FLW 933 "[llength $realigned] ports chosen again, [llength $changed] cells changed."
+
+# Placement: only the changed cells find their sites
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing: the wires of every net on a changed cell are taken out and routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(RESULT_DEF)]_drc.rpt
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULT_ODB)
+write_def $::env(RESULT_DEF)
+
+# Timing as the stage leaves it, on wires estimated where they changed
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# Note of the changes
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getLocation] ne [lindex [dict get $start $name] 1]} {
+    lappend moved $inst
+  }
+}
+set note [open $::env(ECO_NOTE) w]
+puts $note "Closing ECO of the compact derivative on its routed database"
+puts $note ""
+puts $note "Ports whose cells were chosen again: [expr {[llength $realigned] ? [join $realigned {, }] : {none}}]"
+set added [lmap inst $changed {expr {[dict exists $start [$inst getName]] ? [continue] : $inst}}]
+set resized [lmap inst $changed {expr {[dict exists $start [$inst getName]] ? $inst : [continue]}}]
+puts $note "[llength $added] cells added, [llength $resized] cells resized, [llength $moved] cells moved,\
+  [llength $touched] nets routed again."
+puts $note ""
+foreach inst $added {
+  puts $note "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  set name [$inst getName]
+  puts $note "resized $name [lindex [dict get $start $name] 0] [[$inst getMaster] getName]"
+}
+foreach inst $moved {
+  puts $note "moved [$inst getName]"
+}
+close $note
