@@ -29,6 +29,21 @@ srg_100m,setup_slack_ns,1.08526
 srg_100m,synth_cells,26465
 srg_100m,timed_endpoints,44348
 srg_100m,wire_length_um,2.38962e+06
+srg_compact,bench_latency_cycles,4
+srg_compact,bench_throughput_mrps,39.062
+srg_compact,cell_area_um2,410775
+srg_compact,core_area_um2,3.72162e+06
+srg_compact,die_area_um2,3.80609e+06
+srg_compact,excepted_endpoints,19216
+srg_compact,exceptions,10
+srg_compact,hold_slack_ns,0.127773
+srg_compact,max_delays_ns,72.8
+srg_compact,period_ns,12.8
+srg_compact,power_mw,131.118
+srg_compact,setup_slack_ns,2.84633
+srg_compact,synth_cells,27744
+srg_compact,timed_endpoints,44384
+srg_compact,wire_length_um,2.19874e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
 srg_revb,cell_area_um2,387240
