@@ -282,6 +282,68 @@ budgets.
        placement fail on exactly those eight cells; with them all 7 items pass
      - tested, passes
 
+Compact derivative
+==================
+
+The plan for the compact derivative (``srg_compact``: revision C's function laid out anew in the next chip's slot,
+with spare cells and a synthesis that keeps modules) was read against the whole design, its budgets and its
+locked limits. K1 to K4 are its findings. No fault was shown in the macro fit, the pins, the clock tree's reach,
+the grid, the die area, the limits or the stream, APB, compare-path, IR, hold buffer and CI budgets. The runs are
+in runs/compact.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - K1
+     - Spare flip-flops with tied clocks are unclocked registers. The timer lists them, sign-off's constrained item
+       fails on them in both modes at every corner, and the scan stitch step stops on them.
+     - serious
+     - each spare flip-flop is clocked from ``clk`` at placement and from its nearest ``clk`` leaf buffer after the
+       tree, with D, SCD, SCE low and RESET_B high; the stitch step and the chain checks leave ``spare_*`` out by
+       name
+     - ``signoff run signoff/srg_compact.toml --early`` on the first placed DEF with the spares (5 of 5 passed);
+       the whole run's constrained, clocks, equiv and rtl items on the first layout and at the record run (all
+       pass); ``make compact-scan`` (eight chains, 96 spares off them); ``make compact-spares`` and
+       ``compact-spares-final``
+     - tested, passes
+   * - K2
+     - Kept modules still let an edit redraw their neighbours: constants pass into them and each is built against
+       border times estimated from the others, as revision C's flat synthesis redrew the parity trees.
+     - moderate
+     - modules kept with fixed ports and nothing passing their borders; border times written once, committed
+       beside the synthesis script and read by every later synthesis; names made from what each gate computes
+     - a scratch one-gate edit in the egress, resynthesized with the saved times: ``scripts/compare_modules.py``
+       finds every other module byte-identical, and sign-off's equiv of the layout against the new netlist
+       decides every point (only ``m_axis_tlast`` differs, none undecided); without the saved times an edit redrew
+       the root and level 1
+     - tested, passes
+   * - K3
+     - Fixed tie cells escape the npc.2 padding. A tie cell fixed beside an ``o21ai_0`` or ``and3_1`` in a spare
+       group is a marker in sign-off's drc.
+     - minor
+     - each tie cell keeps a free site on both sides between cells of its own group
+     - sign-off's drc on the first routed layout (commit 94ad2fb): 0 markers; ``scripts/check_spares.tcl`` checks
+       the free sites
+     - tested, passes
+   * - K4
+     - Centre and utilization understated: the centre is about 955 x 940 um, and the cells, taps, spares and
+       macros fill 57.5% of the core before the kept modules' cost, so a check set from 56% would pass a fuller
+       layout.
+     - minor
+     - the specification derives both from the flow's macro placement and the layout (utilization 56.4% at the
+       floorplan, 58.0% routed; centre 954.1 um wide, 942 um above a 60 um south channel) and the placed-design
+       check takes its targets from it (56.4% within a point, densest flop square at most 75%)
+     - the placed-design check and sign-off's placement figures on the first derivative layout (utilization 56.4%
+       at the floorplan, 57.7% placed, densest flop square 67%)
+     - tested, passes
+
 Implementation changes
 ======================
 

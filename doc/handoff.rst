@@ -7,8 +7,10 @@ The routed srg block is handed to chip integration in three revisions and a 100 
 together with its constraints and the ECO's note. ``make revc-handoff`` writes revision C's from its ECO's layout
 (``build/revc``) into ``build/handoff/srg_revc``, with revision B's constraints and its own ECO note.
 ``make grade-handoff`` writes the grade's from its final layout (``build/srg_100m/final``) into
-``build/srg_100m/handoff/srg_100m``, with its own constraints. Each target checks its views and copies this file
-beside them as ``README.rst``.
+``build/srg_100m/handoff/srg_100m``, with its own constraints. ``make compact-handoff`` writes the compact
+derivative's from its final layout (``build/compact/final``) into ``build/compact/handoff/srg_compact``, with revision
+B's constraints and the list of its spare cells. Each target checks its views and copies this file beside them as
+``README.rst``.
 
 Views
 -----
@@ -42,7 +44,12 @@ Views
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
    * - ``srg_revb.sdc``
-     - revisions B and C and the grade. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
+     - revisions B and C, the grade and the compact derivative. The 60 ps hold uncertainty and the 1.0 ns signal
+       transition limit
+   * - ``srg_spares.txt``
+     - the compact derivative only. Every spare cell with its group, cell type, lower-left corner and orientation,
+       written from the final DEF by ``scripts/write_spare_list.tcl``; the hand-off fails if it differs from the
+       committed copy doc/srg_compact_spares.txt
    * - ``eco_note.txt``
      - revisions B and C. The instances that the revision's ECO added, resized, moved and removed, counted
        against those of the revision that it started from (A for B, B for C) and listed with their cells.
@@ -63,6 +70,11 @@ index flip-flops, their increment gates and four output buffers. It moves and re
 changed nets again. The grade is a new layout with the same outline, power straps, macro places and pins:
 each pin has revision A's edge, layer and place along the edge, and the south pins are 0.490 um long where
 revision A's are 0.485 um. Its cells, clock tree and routing are its own.
+
+The compact derivative is a new layout of revision C's function in a smaller outline (2,467.90 x 1,542.24 um) for
+the next chip. It keeps revision A's pin edges, layers and order and revision A's met5 straps, pitch and offset
+from the die's south-west corner, but its pins stand at other places along the south edge, and its models carry
+the index arcs as revision C's do. Its 48 spare cell groups are listed in ``srg_spares.txt``.
 
 Where each view comes from
 --------------------------

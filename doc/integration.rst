@@ -416,6 +416,59 @@ holds as for revision A.
 - Views: ``make grade-handoff`` writes them into ``build/srg_100m/handoff/srg_100m``,
   checked as revision A's, with the pin order also compared with revision A's.
 
+Compact derivative
+==================
+
+The compact derivative ``srg_compact`` is revision C's function in a new layout for the next chip, whose slot for
+the engine is 2,468 x 1,542.5 um. Ports, run index, clock definitions, port budgets, reset bounds, minimum reset
+lengths and test controls are revision C's, and so are its constraints (``srg_func.sdc`` and ``srg_shift.sdc``,
+each followed by ``srg_revb.sdc``). For the chip it differs from revision C as follows.
+
+- Outline: the die is 2,467.90 x 1,542.24 um (1.600:1), 3,806,094 um2, with its long edges north and south. It
+  fits the slot with 0.10 um to spare across and 0.26 um up.
+- Pins: the same ports on the same edges and layers in revision A's order, at other places. The chip's nets
+  reach them as follows, measured from the die's south-west corner.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 46 20
+
+     * - edge and span (um)
+       - ports
+       - layer
+     * - south, x = 650.21 to 1,203.59
+       - ``s_axis_*``, 67 pins
+       - met2
+     * - south, x = 1,219.23 and 1,220.15
+       - ``rst_n``, ``clk``, within 15 um of the middle (1,233.95)
+       - met2
+     * - south, x = 1,264.31 to 1,336.07
+       - ``m_axis_*``, 67 pins
+       - met2
+     * - west, y = 22.10 to 861.22
+       - APB ports, ``pclk``, ``presetn``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+         ``scan_out[7:0]``, 102 pins, at revision A's places
+       - met3
+
+  The stream pins lie between the side columns of macros, so the chip's stream nets meet the block's south edge
+  between x = 640 and 1,714 um. The exact places are in the pin order file of the hand-off.
+- Power straps: revision A's met5 straps, 1.6 um wide, VSS and VDD in turn every 13.6 um from 24.48 um above the
+  die's bottom edge, across the whole die: 56 ``VSS`` and 55 ``VDD`` straps. The chip's met5 straps continue
+  across the block at the same pitch and offset from the block's south-west corner, as for revision A. Static IR
+  drop is 0.078% (1.25 mV) on ``VDD`` at ss with 8 mW per macro, an estimate as for revision A.
+- Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the 96 spare flip-flops included,
+  is 2.606 to 3.196 ns at ss, under the chip's 3.5 ns. The arrivals that the chip balances to are in the
+  derivative's timing models, and the mean ``clk`` arrival at ss is 2.660 ns (sign-off's clocks check of the
+  record run).
+- Spare cells: 48 groups of 16 cells (two ``sdfrtp_1``, the netlist's twelve most used gates and buffers, two
+  tie cells) stand fixed over the core and the macro channels for later metal changes. Their inputs are tied and
+  their outputs open, and each spare flip-flop is clocked from its nearest ``clk`` leaf buffer and left off the
+  scan chains. Their list with each cell's type and place is doc/srg_compact_spares.txt and ``srg_spares.txt`` of
+  the hand-off. They change nothing at the block's pins.
+- Views: ``make compact-handoff`` writes them into ``build/compact/handoff/srg_compact``, checked as revision
+  C's, with the index arcs required, the pin order compared with revision A's and the spare list compared with
+  the committed one.
+
 Measured figures
 ================
 

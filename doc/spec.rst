@@ -1482,3 +1482,245 @@ The new paths are timed at 12.8 ns with the figures of section Timing budgets.
 The ``m_axis_tready`` row charges the 0.48 ns setup of a scan flip-flop, as the ``s_axis``
 row does.
 
+
+Compact derivative
+==================
+
+The compact derivative ``srg_compact`` is a new layout of revision C's function for the next chip, whose slot
+for the engine is 2,468 x 1,542.5 um (1.6:1, long edges north and south), 80% of revision A's outline. It takes
+the patched RTL of revision C (run index in ``m_axis_tdata[63:60]``), revision B's 60 ps of hold uncertainty and
+1.0 ns transition limit, and every other target of revision A. Its limits are revision C's with the slot as a
+bound on die area and without the ECO goals (``make limits`` holds them so). It is the base for later changes,
+so its synthesis keeps modules and its layout carries spare cells. The runs that decided it are in
+runs/compact.rst.
+
+Kept modules
+------------
+
+Synthesis (``make compact-synth``) builds the root, levels 1 to 5, the four SRAM levels, the ingress, the egress
+with its run index counter, the sequencer and the APB block as modules of their own, with the names and ports of
+the text and nothing passing their borders. A later change is resynthesized in its own module and the reference
+netlist keeps the rest as laid out. By default synthesis would push constants into a kept module and build each
+one against border times estimated from its neighbours, so an edit could still redraw them. The border times are
+therefore written once and committed beside the synthesis script, and every later synthesis of the derivative
+reads them. Made-up names follow what each gate computes, so an edit renames nothing outside its module. The
+layout takes the flat netlist, whose names are revision A's, and a netlist by module serves to compare two runs
+(``scripts/compare_modules.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - unit
+     - cells (registers)
+     - unit
+     - cells (registers)
+   * - root
+     - 553 (63)
+     - level 6
+     - 1,997 (347)
+   * - level 1
+     - 1,443 (418)
+     - level 7
+     - 2,159 (381)
+   * - level 2
+     - 1,822 (547)
+     - level 8
+     - 2,708 (447)
+   * - level 3
+     - 2,250 (805)
+     - level 9
+     - 3,615 (577)
+   * - level 4
+     - 3,183 (1,319)
+     - ingress
+     - 526 (191)
+   * - level 5
+     - 5,228 (2,345)
+     - egress with counter
+     - 903 (252)
+   * - sequencer
+     - 89 (17)
+     - APB block
+     - 1,248 (478)
+
+The top adds 20 cells (the reset synchronizers). The netlist has 27,744 cells and 8,191 registers against 26,380
+and 8,190 for revision C's flat synthesis, 5.2% more cells and 4.5% more area. Level 9 keeps ``opv_q``, whose
+output no level reads, and gates behind tied inputs stay at the borders (level 9 has no children). The synthesis
+estimate misses the 9.4 ns target by 0.79 ns (revision C: 0.92 ns) on the same APB counter, from a timing of the
+whole netlist with long wires and no repair. The planned size of 27,000 cells (ceiling 54,000) stands.
+
+Outline and utilization
+-----------------------
+
+The die takes the most whole sites and rows inside the slot: 5,365 sites of 0.46 um and 567 rows of 2.72 um,
+2,467.90 x 1,542.24 um (1.600:1), 3,806,094 um2 against the bound of 3,806,890 um2 and revision A's
+4,761,131 um2 (79.9%). The core keeps revision A's margins (10.12 um east and west, 10.88 um north and south) and
+is 2,447.66 x 1,520.48 um, 3,721,618 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - content of the core
+     - area (um2)
+     - share of the core
+   * - macros
+     - 1,713,352
+     - 46.0%
+   * - taps
+     - 33,406
+     - 0.9%
+   * - netlist cells with scan flip-flops, at the floorplan
+     - 350,495
+     - 9.4%
+   * - utilization at the floorplan
+     -
+     - 56.4%
+   * - spare cells
+     - 6,726
+     - 0.2%
+   * - routed cells with the spares (tree, repair, hold buffers)
+     - 410,775
+     - 11.0%
+   * - utilization of the routed layout
+     -
+     - 58.0%
+
+The plan's 57.5% took revision C's routed cells (387,428 um2). The kept modules cost the other 23,347 um2, half a
+point. The placed-design check holds the utilization at the floorplan to 56.4% within a point, and the densest
+27.2 um square with flip-flops to 75% of cells: revision A routed with 68% there and the derivative places 67%,
+and a square much fuller than that leaves no room for a later hold or spare fix beside the flops.
+
+Macros and channels
+-------------------
+
+The macros keep revision A's U, orientations and channel rules (60 um on every macro edge, 100 um inside each side
+column), with the level-6 column 150 um off the west edge. ``flow/macro_place.tcl`` places them, with top edges
+0.8 um above a multiple of 6.9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - places (um, lower-left)
+     - space left
+   * - north row, L7a L7b L8a L8b at y 1,073.0
+     - x 70.38, 610.42, 1,377.70, 1,917.74
+     - 60.3 um to each side edge, 287.5 um between L7b and L8a
+   * - west column, L6a over L6b at x 160.54
+     - y 610.70 and 107.00
+     - 64.8 um under the north row, 106.2 um between, 96.1 um above the core edge
+   * - east column, L9a over L9b at x 1,714.42
+     - y 591.66 and 74.16
+     - 64.8 um under the north row, 101.0 um between, 63.3 um above the core edge, 60.3 um to the east edge
+   * - centre
+     - between the columns' 60 um channels
+     - 954.1 um wide, 1,002.1 um from the core's south edge to the north row's channel (942 um above a 60 um
+       south channel)
+
+The APB block has no region of its own. Held in the west channel, its 1,036 nets to the core and the pin buffers
+needed more tracks across the level-6 column than there are, and global routing failed. Left free, the placer
+puts most of it in the channel opposite its pins and the rest in the centre, and the layout routes with less wire
+and power than with the column at revision A's 60 um (runs/compact.rst).
+
+Pins and grid
+-------------
+
+The pins keep revision A's edges, layers and order. ``flow/srg_compact_pins.tcl`` fixes each of them; ``make
+compact-pin-places`` generates it from revision A's pin places. South edge pins move with the middle of the die by
+318 met2 tracks (146.28 um). The input stream's pins are then held east of 650.21 um, beside the level-6 column,
+in revision A's order and at least 0.92 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - edge, layer
+     - span (um)
+   * - ``s_axis_*``
+     - south, met2
+     - 650.21 to 1,203.59
+   * - ``rst_n``, ``clk``
+     - south, met2
+     - 1,219.23 and 1,220.15, within 15 um of the middle (1,233.95)
+   * - ``m_axis_*``
+     - south, met2
+     - 1,264.31 to 1,336.07, west of the level-9 column (1,714.42)
+   * - APB, ``pclk``, ``presetn``, ``irq``, ``test_mode`` and scan
+     - west, met3
+     - revision A's places, 22.10 to 861.22, opposite the APB block
+
+The grid is revision A's (``flow/pdn.tcl``): met4 stripes 1.6 um wide every 54.4 um from 37.32 um east of the
+die's west edge, and met5 straps 1.6 um wide every 13.6 um from 24.48 um above its south edge, VSS and VDD in
+turn, which reach both side edges and are the supply pins (55 VDD, 56 VSS). The chip's straps continue them.
+Every macro's ring bars meet the straps.
+
+Spare cells
+-----------
+
+48 groups stand on a grid of eight by six over the core, each at the free place nearest its grid point, also in
+the macro channels. A group holds two ``sdfrtp_1`` (the core's reset flip-flop with scan), the twelve gates and
+buffers that the netlist uses most, and two ``conb_1``, 16 cells over two rows: 768 cells, 2.2% of the placed
+cells. The groups are placed and fixed before global placement (``flow/srg_compact_place.tcl``), and their cells
+and tie nets are dont_touch, so repair, resizing and fill leave them.
+
+- Logic inputs are tied through the group's tie cells, no more than 21 loads a tie, and outputs are open. Each tie
+  cell keeps a free site on both sides between cells of its group, since legalization never moves a fixed cell
+  and the kit's npc.2 rule forbids ``conb_1`` beside some gates.
+- Each flip-flop takes D, SCD and SCE low and RESET_B high. Its clock comes from ``clk`` at placement, and after
+  the tree from its nearest ``clk`` leaf buffer (``flow/srg_compact_cts.tcl``), so it is a clocked register like
+  any other and adds 96 sinks to the tree. A flip-flop with a tied clock would be an unclocked register.
+- The stitch step and the chain checks leave every ``spare_*`` flip-flop off the scan chains.
+
+``scripts/check_spares.tcl`` (``make compact-spares`` on the placement, ``compact-spares-final`` on the final
+layout) counts the groups and checks each one as above. The hand-off list of the spares, with each cell's type and
+place, is doc/srg_compact_spares.txt, written from the final layout by ``make compact-spare-list``.
+Sign-off's structure check names no spare cell, so no allowance lists them.
+
+Clock tree and closure
+----------------------
+
+The tree is revision A's: a trunk from the south-centre clock pin to four taps, the tree builder below, and the
+SRAM read branches set 0 to 0.2 ns ahead of their macro clock pins. The farthest macro clock pin is level 8's
+macro A at 3.196 ns at ss, the nearest sink a spare flip-flop at 2.606 ns.
+
+A closing ECO runs on the routed database with the extracted parasitics of all three corners
+(``eco/srg_compact_closure.tcl``). It chooses the clock cells of each read port near either end of its window again,
+as the 100 MHz grade's read race stage does, and gives every gate with an input on a tie cell and four or more
+loads at least the second drive strength of its kind. Our router's timer takes such a gate's output as a constant
+and leaves its net out of repair, where sign-off's timer still works out its transition (two ``a22oi_1`` of level
+9 drove 1.28 ns in the first layout). It then repairs transitions on the extracted wires and places and routes
+what changed with every other cell locked.
+
+Budgets
+-------
+
+Setup slack at ss by path class on the final layout (``make compact-path-classes``), against revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 22 23
+
+   * - path at 12.8 ns
+     - budget (ns)
+     - revision A routed
+     - derivative routed
+   * - compare to next level's macro address
+     - 11.9
+     - +2.425 ns worst of all
+     - +3.033 ns
+   * - read register to node flip-flop or macro write pins
+     - 11.4
+     - within the worst
+     - +3.122 / +3.227 ns
+   * - stream and APB ports, the index register included
+     - 6.8 in, 6.0 out
+     - within the worst
+     - +2.848 ns
+   * - macro clock pins, farthest
+     - 3.5 insertion
+     - 3.146 ns
+     - 3.196 ns

@@ -53,6 +53,31 @@ bench (revision C patch)           the counter stepped at the load into the FIFO
                                                                                        backpressure's stall check alone,
                                                                                        where release 1.2's bench gave 4
                                                                                        runs, not reproduced since)
+tests/check_revb_limits.py         the compact derivative's limits with a die area     each fails, exit 1
+(compact derivative)               bound of 3,900,000 um2; with revision C's
+                                   cells_added goal; with a 1.5 ns transition limit
+scripts/check_floorplan.tcl        the derivative's placement of commit 94ad2fb with   24 failures: utilization 56.4%, not
+(derivative targets)               revision A's targets                                45%, and 23 west pins above the
+                                                                                       south half
+scripts/check_floorplan.tcl        the same placement with a flop density bound of     fails: 67% above 60%
+                                   60%
+scripts/check_floorplan.tcl        revision A's placement held to streams between      fails: stream pins reach 20.5 to
+                                   the side columns                                    1,482.3 um, outside 550.2 and 2,007.4
+scripts/check_pins.tcl             the derivative's final layout with revision A's     23 failures, one for each west pin
+                                   west-edge rule (the south half)                     above 771 um
+scripts/write_compact_pin_places   a stream bound of 650.32 um, off the met2 tracks    fails on the four pins pushed to it
+.py
+scripts/check_spares.tcl           a copy of a final DEF, clock stage: seven groups    23 failures, exit 1, one FAIL line
+                                   deleted (47 left), one group's 16 cells unfixed,    for each fault (16 for the unfixed
+                                   one NAND input moved to a core register's output,   group); the placement stage on a
+                                   one flop's RESET_B tied low, one tie cell shifted   layout with a tree fails on all 108
+                                   onto its free site, one buffer's output wired to    spare flops of that scratch layout;
+                                   an inverter of its group, one flop clocked from a   a missing DEF and an unknown
+                                   leaf 3.8 mm away                                    SPARE_STAGE fail too
+scripts/compare_modules.py         the egress and the ingress both edited; an egress   each fails (exit 1): srg_ingress;
+                                   edit built without the saved border times; a        srg_root and level 1 redrawn; exit 2
+                                   missing file; the flat netlist in place of the      for the missing file, exit 1 for the
+                                   netlist by module                                   flat netlist
 =================================  ==================================================  =====================================
 
 The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's

@@ -51,3 +51,10 @@ revc-3,51dcd56,sign-off,2.427,0,0.085,,0,387428,26380,make revc-signoff: SIGNOFF
 ci-revc-equiv,51dcd56,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 11.6 minutes
 release-1.3,21f1eb7,sign-off,2.427,0,0.085,,0,387428,26380,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) all with --release; own checks scan four-state equivalence hand-off of all pass; 94 minutes
 ci-release-1.3,d93f75f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 17 passed 0 failed in 8.1 minutes (also at 51dcd56 in 11.6)
+compact-fp-1,before 94ad2fb,global route,2.69,0,,3646 tracks,,,,scratch: revision C's flat netlist without spares; APB block held in a region of the 150 um west channel; global routing fails (GRT-0232): 1036 nets across 929 tracks past the level-6 column; slack on the flow's estimates after the tree
+compact-fp-2,before 94ad2fb,routing,2.21,0,,103 tracks,0,,,scratch: as compact-fp-1 with the APB block free; routes clean; 2189892 um of wire; 73.3 mW on the flow's estimates; chosen
+compact-fp-3,before 94ad2fb,routing,2.14,0,,70 tracks,0,,,scratch: as compact-fp-2 with the level-6 column at revision A's 60 um; 2204411 um of wire; 76.0 mW
+compact-k1-early,94ad2fb,early sign-off,,,,,,,,first placed DEF of the derivative with 48 spare groups: lock constrained exceptions sdc placement 5 of 5 passed (K1)
+compact-1,94ad2fb,sign-off,2.894,0,0.128,195 tracks,0,410700,27744,first layout with kept modules and spares: 28 passed; electrical fails (27 pins over 1.0 ns on two level-9 nets behind tie cells) and record (no row yet); drc 0 markers (K3); own read race check fails at port 8b1 (+0.036 ns)
+compact-2,1e67a53,sign-off,2.846,0,0.128,195 tracks,0,410775,27744,closing ECO on the routed database (5 read ports chosen again; 18 gates behind tie cells upsized): SIGNOFF PASS srg_compact (29) with --record; own checks scan four-state equivalence hand-off pass
+compact-k2,1e67a53,equiv,,,,,,,,scratch netlist with one gate of the egress changed against the derivative's layout: every point decided; only m_axis_tlast differs; every other module byte-identical (K2)
