@@ -58,3 +58,4 @@ compact-k1-early,94ad2fb,early sign-off,,,,,,,,first placed DEF of the derivativ
 compact-1,94ad2fb,sign-off,2.894,0,0.128,195 tracks,0,410700,27744,first layout with kept modules and spares: 28 passed; electrical fails (27 pins over 1.0 ns on two level-9 nets behind tie cells) and record (no row yet); drc 0 markers (K3); own read race check fails at port 8b1 (+0.036 ns)
 compact-2,1e67a53,sign-off,2.846,0,0.128,195 tracks,0,410775,27744,closing ECO on the routed database (5 read ports chosen again; 18 gates behind tie cells upsized): SIGNOFF PASS srg_compact (29) with --record; own checks scan four-state equivalence hand-off pass
 compact-k2,1e67a53,equiv,,,,,,,,scratch netlist with one gate of the egress changed against the derivative's layout: every point decided; only m_axis_tlast differs; every other module byte-identical (K2)
+ci-compact,9132194,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 passed 0 failed in 10.6 minutes (adds the compact derivative's placement placed-design checks spare check scan shift and early sign-off)
