@@ -7,15 +7,15 @@ the current grade, revision B, a timing ECO of the same layout, for the
 extended-temperature stepping, and revision C, a functional ECO of revision B that adds the
 run index to ``m_axis_tdata[63:60]``, for the next stepping. The ECOs keep the outline,
 pins, power pins and clock tree, so the chip can take any of them without a change to its
-floorplan. The ports and their behavior are in the interface description.
+floorplan. The ports and their behavior are in the interface description. Two further
+layouts have sections of their own: the 100 MHz grade and the compact derivative, revision
+C's function in the next chip's smaller slot.
 
-Revisions A and B sign off at release 1.2 (commit 5a95877), as they did at releases 1.0 and
-1.1. In ``make signoff`` on a clean clone of that commit, revision A passed the whole
-sign-off run of ``srg`` and revision B that of ``srg_revb``, both at the release bars, and
-the project's own checks passed on each layout with its own hold uncertainty (40 and
-60 ps). Revision C passed every check of ``srg_revc`` but two items of the equivalence
-check, which stay open for a cause in the check (section Revision C), so it is not signed
-off. Pins, clocks and power below apply to all three.
+All five sign off at release 1.4 (commit b9ae211). In ``make signoff`` on a clean clone of
+that commit every level passed its whole sign-off run at the release bars, and the
+project's own checks passed on each layout with its own hold uncertainty (40 ps in
+revision A, 60 ps in the others). Pins, clocks and power below apply to revisions A, B and
+C; the grade's and the derivative's sections say what differs for them.
 
 Pins
 ====
@@ -420,8 +420,8 @@ Compact derivative
 ==================
 
 The compact derivative ``srg_compact`` is revision C's function in a new layout for the next chip, whose slot for
-the engine is 2,468 x 1,542.5 um. Ports, run index, clock definitions, port budgets, reset bounds, minimum reset
-lengths and test controls are revision C's, and so are its constraints (``srg_func.sdc`` and ``srg_shift.sdc``,
+the engine is 2,468 x 1,542.5 um. Ports, run index, clock definitions, port budgets, minimum reset lengths and
+test controls are revision C's, and so are its constraints (``srg_func.sdc`` and ``srg_shift.sdc``,
 each followed by ``srg_revb.sdc``). For the chip it differs from revision C as follows.
 
 - Outline: the die is 2,467.90 x 1,542.24 um (1.600:1), 3,806,094 um2, with its long edges north and south. It
@@ -460,6 +460,10 @@ each followed by ``srg_revb.sdc``). For the chip it differs from revision C as f
   is 2.606 to 3.196 ns at ss, under the chip's 3.5 ns. The arrivals that the chip balances to are in the
   derivative's timing models, and the mean ``clk`` arrival at ss is 2.660 ns (sign-off's clocks check of the
   record run).
+- Reset bounds for the timing models, made as in section Resets from the derivative's own late clock arrival at
+  the synchronizers at ss (2.793 ns at ``clk``, 0.697 ns at ``pclk``, read with the timer from the derivative's
+  final layout of commit 1e67a53): ``set_max_delay 10.00`` to ``clk`` and ``set_max_delay 19.30`` to ``pclk``. A
+  chip that times the derivative's netlist writes the full periods, 12.8 and 20.0 ns.
 - Spare cells: 48 groups of 16 cells (two ``sdfrtp_1``, the netlist's twelve most used gates and buffers, two
   tie cells) stand fixed over the core and the macro channels for later metal changes. Their inputs are tied and
   their outputs open, and each spare flip-flop is clocked from its nearest ``clk`` leaf buffer and left off the
@@ -471,6 +475,9 @@ each followed by ``srg_revb.sdc``). For the chip it differs from revision C as f
 
 Measured figures
 ================
+
+The compact derivative's figures are in its section above, in the specification's section Compact derivative and
+in the README's fifth table.
 
 Revisions A and B's figures come from the whole sign-off runs and the project's checks in
 ``make signoff`` of release 1.0 (commit b8caf1e), which releases 1.1 and 1.2 repeated,

@@ -59,3 +59,4 @@ compact-1,94ad2fb,sign-off,2.894,0,0.128,195 tracks,0,410700,27744,first layout 
 compact-2,1e67a53,sign-off,2.846,0,0.128,195 tracks,0,410775,27744,closing ECO on the routed database (5 read ports chosen again; 18 gates behind tie cells upsized): SIGNOFF PASS srg_compact (29) with --record; own checks scan four-state equivalence hand-off pass
 compact-k2,1e67a53,equiv,,,,,,,,scratch netlist with one gate of the egress changed against the derivative's layout: every point decided; only m_axis_tlast differs; every other module byte-identical (K2)
 ci-compact,9132194,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 passed 0 failed in 10.6 minutes (adds the compact derivative's placement placed-design checks spare check scan shift and early sign-off)
+release-1.4,b9ae211,sign-off,2.846,0,0.128,,0,410775,27744,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) all with --release; own checks limits scan four-state equivalence spares hand-off of all pass; 118 minutes; figures of the compact derivative

@@ -7,33 +7,45 @@ record enters and one leaves every two cycles of the 78.125 MHz core clock (39.0
 average about twice the heap size on random input. The block is flat, in sky130hd, and goes to chip integration
 as one hard macro with an APB register port. A 100 MHz grade of the same RTL (`srg_100m`) serves the controller's
 faster part at 50 M records/s. Revision C (`srg_revc`), a functional ECO of revision B's layout for the controller's
-next stepping, carries each record's run index in `m_axis_tdata[63:60]`.
+next stepping, carries each record's run index in `m_axis_tdata[63:60]`. The compact derivative (`srg_compact`)
+lays revision C's function out anew in the next chip's slot of 2,468 x 1,542.5 um, 80% of revision A's outline,
+with spare cells for later changes and a synthesis that keeps the heap levels and units as modules.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 21f1eb7. All four levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
-`srg_revc`) and the 100 MHz grade (`srg_100m`). `make signoff` on a clean clone of 21f1eb7, with build/ empty,
-ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`
-and `SIGNOFF PASS srg_revc: 31 passed`, all four with `--release`. The project's own checks, the limits check,
-the scan shift and four-state simulations, equivalence of the grade's placed netlist and of revision C's netlist
-with their RTL, and the hand-off checks of all four passed, exit 0 in 94 minutes
-(runs/release_1.3_21f1eb7.txt, runs/release_1.3.rst). Every figure in the four tables below comes from that run
-unless its row names another. Revisions A and B and the grade gave the same figures as at release 1.2, which
-sign-off's record check holds them to. After 21f1eb7 only documents and run records changed.
+Release 1.4 is commit b9ae211. All five levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
+`srg_revc`), the 100 MHz grade (`srg_100m`) and the compact derivative (`srg_compact`). `make signoff` on a clean
+clone of b9ae211, with build/ empty, ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`,
+`SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed` and `SIGNOFF PASS srg_compact: 30 passed`,
+all five with `--release`. The project's own checks, the limits check, the scan shift and four-state simulations,
+equivalence of the grade's, revision C's and the derivative's netlists with their RTL, the derivative's spare
+check and the hand-off checks of all five passed, exit 0 in 118 minutes (runs/release_1.4_b9ae211.txt,
+runs/release_1.4.rst).
+Every figure in the five tables below comes from that run unless its row names another. Revisions A, B and C and
+the grade gave the same figures as at release 1.3, which sign-off's record check holds them to. After b9ae211 only
+documents and run records changed.
 
-Revision C is the run index ECO on revision B's routed database (runs/revc_eco.rst): 16 cells added beside the
-`m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved. The ECO routed 23 nets
-again, and the wiring of 25 differs from revision B's, which is sign-off's count: one of the 23 came back with
-its old wires, and the detailed router moved three neighbours. The RTL, model and bench changes are patches in
-eco/ that make applies to copies, so the frozen files of revisions A and B and the grade stay as released.
+The compact derivative is a new layout of revision C's patched RTL in a die of 2,467.90 x 1,542.24 um
+(runs/compact.rst, specification section Compact derivative). Synthesis keeps each heap level, the ingress, the
+egress with the run index counter, the sequencer and the APB block as modules with fixed ports, built against
+border times that are committed beside its script, so that a later change rebuilds only its own module: a scratch
+one-gate edit in the egress left every other module byte-identical, and sign-off's equivalence check of the layout
+against that netlist decided every point. The macros keep revision A's U, with the level-6 column 150 um off the
+west edge, and the pins keep revision A's edges and order. 48 spare groups of 16 cells stand fixed over the core,
+each spare flip-flop on its nearest `clk` leaf buffer and off the scan chains. The APB block was first held in the
+west channel, where its nets to the core could not cross the level-6 column (global routing failed); left free, it
+routes. The first layout missed the 1.0 ns transition limit on two level-9 nets behind tie cells, which our
+router's timer takes as constants, and one read port's window; a closing ECO on the routed database mends both.
 
-Release 1.2 left two items of sign-off's equivalence check open for revision C. The cause was our reference
-netlist. Synthesis of the patched RTL as one flat design drew the heap's parity trees anew, so the layout's trees
-(revision A's) and the netlist's paired their bits differently, and the proof ran out at its limit. Meeting the
-synthesis estimate did not change that. The run index counter is now a module of its own that synthesis builds
-apart, the rest of the netlist keeps revision A's trees, and the check decides every point (in 20 seconds alone
-at commit fc0357b, run revc-equiv-2; in 88 seconds inside the release run). The cause, both attempts and the
-parity-cone counts of `make revc-cones` are in runs/revc_equivalence.rst.
+Revision C, the run index ECO on revision B's routed database (runs/revc_eco.rst), is as released in 1.3: 16
+cells added beside the `m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved, 25
+nets with other wiring. The RTL, model and bench changes are patches in eco/ that make applies to copies, so the
+frozen files of revisions A and B and the grade stay as released.
+
+Release 1.3 closed revision C's equivalence check, which release 1.2 had left open: a flat synthesis of the
+patched RTL drew the heap's parity trees anew, and with the run index counter built as a module of its own the
+check decides every point (runs/revc_equivalence.rst). That failure is why the compact derivative keeps all its
+units as modules.
 
 Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the release:
 
@@ -46,33 +58,50 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
   record gave four runs, which could not be reproduced.
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
 - The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
-  the grade and revision C too.
+  the grade, revision C and the compact derivative too.
 - The densest 27.2 um square of flops in revision A's placement holds 68% cells (the placed-design check of CI at
   commit bc1809e; 67% when first measured at commit 97ae5c6), against the 65% aimed at for the ECO's room.
 - The grade's thinnest margins are hold at ff, +0.020 ns with 60 ps on a scan path between two level-8 read
   registers, and the read race, +0.039 ns at ff at a level-7 register beside its data pin. Both pass; both are
-  the smallest of the four layouts.
+  the smallest of the five layouts but for the compact derivative's read race below.
 - Global routing of the grade leaves 50 tracks of overflow on 50 gcell edges (revision A: 43 on 40), which
   detailed routing clears with no violation (the grade's layout of commit 2467dda, which the release builds
   repeat; runs/grade_100m.rst).
 - The grade's south pin shapes are 0.490 um long where revision A's are 0.485 um; edges, order, layers and places
   along the edge are revision A's (runs/grade_100m.rst).
+- The compact derivative's thinnest margins are the read race, +0.030 ns at ff at a level-7 read register, and
+  hold at ff, +0.128 ns with 60 ps on a scan path of level 9. Both pass.
+- Sign-off's rtl check of the compact derivative rests one of 25,107 compare points
+  (`u_level1.u_order.held_pair_q`) on random cycles, with a note; revision C's rests seven. It passes.
+- The compact derivative's closing ECO upsizes gates behind tie cells by a structural rule (four or more loads),
+  because our router's timer takes their outputs as constants and leaves them out of repair and of its reports.
+  Sign-off's timer is the one that counts, and it finds no transition over the limit.
+- With the saved border times, an edit that touches the logic of a module's inputs can still reorder a few lines
+  of the top module without changing its logic (runs/compact.rst). The comparison script reports it, and such an
+  edit needs the top's netlist read as logic, not as text.
+- The floorplan runs that decided where the APB block goes used revision C's flat netlist without spares, as
+  scratch runs; make does not repeat them (runs/compact.rst).
+- The spare cells are not named in sign-off's structure allowances, as the plan asked: the structure check names
+  none of them (it passes with the spares and no allowance), and an allowance whose names match nothing fails it.
 
 ![Routed layout of srg](doc/images/layout.png)
 
 ![Routed layout of srg_100m](doc/images/layout_100m.png)
 
+![Routed layout of srg_compact](doc/images/layout_compact.png)
+
 The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
-1.0, 1.1 and 1.3), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
-the grade's layout of commit 2467dda, which the release builds repeat.
+1.0, 1.1, 1.3 and 1.4), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
+the grade's layout of commit 2467dda, which the release builds repeat. The third is `make compact-image` on the
+compact derivative's layout of commit 1e67a53, which the release run repeats, to the same scale of 900 pixels.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.3 (the same figures as
-releases 1.0 to 1.2):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.4 (the same figures as
+releases 1.0 to 1.3):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -190,6 +219,39 @@ checks at 60 ps in the same `make signoff`:
 The picture is `make revc-image` on revision C's layout of commit fc0357b, whose cells and wires the release run
 repeats; it is the same file, byte for byte, as the picture of release 1.2's layout.
 
+The compact derivative `srg_compact`, from its sign-off run at the release bars, its own checks at 60 ps and
+`make compact-path-classes` on the same layout (the build of commit 1e67a53, whose DEF the release repeats):
+
+| compact derivative target (specification, Compact derivative) | limit | measured | source |
+|---|---|---|---|
+| die in the next chip's slot | at most 3,806,890 um2, 1.6:1 | 3,806,094 um2 (2,467.90 x 1,542.24 um, 1.600:1), 79.9% of revision A's 4,761,131 um2; 58.0% utilization routed | sign-off goals, placement |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.846 ns at `scan_out[6]`'s budget, +3.037 ns between registers (revision C: +2.427 ns), TNS 0 | sign-off slack |
+| paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns | `make compact-path-classes` |
+| scan shift, both clocks, setup at ss | 40 ns | slack +14.398 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (revision C: +0.415 / +0.172 / +0.085 ns) | sign-off slack |
+| throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload` on the patched RTL, sign-off goals |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.396 ns at ss (0.241 at tt, 0.174 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.606 to 3.196 ns | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 110.7 ps, at a spare flip-flop | sign-off clocks |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.168 ns | sign-off clocks, port skew |
+| SRAM input transition at ss | 0.2 ns | 0.137 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.030 ns at ff; registers 0.023 to 0.185 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.932% (977 buffers) | scripts/check_hold_buffers.tcl |
+| utilization at the floorplan, densest 27.2 um flop square | 56.4% within a point, 75% | 56.4%, 67% | placed-design check |
+| pins | revision A's edges, layers and order; streams between the side columns; `clk`, `rst_n` within 15 um of the middle | 238 pins; the same order in the DEF and as revision A's; streams from 650.21 to 1,336.07 um; `clk`, `rst_n` 13.8 and 14.7 um from the middle | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
+| grid | revision A's met4 stripes and met5 straps, pitch and offset | the same, 55 `VDD` and 56 `VSS` straps, every macro's rings on the straps | flow/pdn.tcl; sign-off grid |
+| spare cells | at least 48 groups, about 2% of the cells, placed, fixed, tied, clocked | 48 groups of 16, 768 cells, 2.2%; each check passes | `make compact-spares-final` |
+| kept modules | an edit rebuilds only its module | a one-gate edit in the egress: every other module byte-identical; sign-off's equiv decides every point (only `m_axis_tlast` differs) | scripts/compare_modules.py; run compact-k2 |
+| power, wire length (activity of the workload) | against revision C's 129.94 mW, 2.29 m | 131.1 mW, 2.20 m | sign-off power, routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV) on VDD | sign-off ir |
+| DRC, LVS, router | clean | 0 markers (npc.2 included), LVS pass, 0 violations | sign-off drc, lvs, routing |
+| size | 54,000 cells planned | 27,744 synthesized (revision C: 26,380), 35,145 placed | sign-off size, placement |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| equivalence with the patched RTL | equal | proved equal by `make compact-equivalence`; sign-off equiv passes; sign-off rtl passes (1 of 25,107 points on random cycles) | equivalence job; sign-off equiv, rtl |
+| scan shift through every chain, four-state | pass | pass, eight chains, the 96 spare flip-flops off them; pass | `make compact-scan`, `compact-fourstate` |
+| every other limit of revision C | equal | equal but the die area and the ECO goals | `make limits` (tests/check_revb_limits.py) |
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
@@ -197,8 +259,9 @@ four-state simulation, synthesis and placement, the placed-design and floorplan 
 simulation, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the
 comparison of revision B's and C's limits with revision A's; then the grade's bench at 10.0 ns, synthesis,
 placement, placed-design checks, scan shift, equivalence and early sign-off; then revision C's model, its bench,
-coverage and mutants on the patched copies and the early sign-off of the patched RTL's netlist. It ends with a line
-`N passed, N failed`.
+coverage and mutants on the patched copies and the early sign-off of the patched RTL's netlist; then the compact
+derivative's synthesis with kept modules, placement with the spare groups, placed-design checks, spare check, scan
+shift and early sign-off. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -207,11 +270,11 @@ coverage and mutants on the patched copies and the early sign-off of the patched
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C and the grade at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade and the compact derivative at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
-| `make limits` | revision B's limits against revision A's locked ones, and revision C's against revision B's |
+| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's and the compact derivative's against revision C's |
 | `make images` | layout and clock tree pictures of the final layout |
 | `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
 | `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
@@ -224,6 +287,11 @@ coverage and mutants on the patched copies and the early sign-off of the patched
 | `make gap` | release 1.0's routed layout timed at 10.0 ns with the grade's constraints, by path class |
 | `make path-classes` | setup slack of a final layout by path class (`grade-path-classes` for the grade) |
 | `make pin-places` | revision A's pin places for the grade, written from revision A's final DEF into flow/srg_100m_pins.tcl |
+| `make compact`, `make compact-TARGET` | the compact derivative's final layout (synthesis with kept modules, floorplan, spares, placement, tree, routing, closing ECO) in build/compact, and any target above for it (`compact-synth`, `compact-place`, `compact-checks`, `compact-scan`, `compact-fourstate`, `compact-equivalence`, `compact-path-classes`) |
+| `make compact-spares`, `make compact-spares-final` | the check of the spare groups on the placement and on the final layout |
+| `make compact-handoff`, `make compact-spare-list` | the derivative's hand-off views (build/compact/handoff/srg_compact) with its spare list, and the committed copy of that list (doc/srg_compact_spares.txt) |
+| `make compact-signoff` | the derivative's limits check, whole sign-off run at the release bars, own checks, spare check, scan shift, four-state, equivalence and hand-off |
+| `make compact-pin-places`, `make compact-image` | the derivative's pin places from revision A's (flow/srg_compact_pins.tcl), and its layout picture (doc/images/layout_compact.png) |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
 
@@ -239,7 +307,7 @@ listed in [tools/README.rst](tools/README.rst), which also says which tool runs 
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | testbench, reference model, generated cases and their generator |
 | constraints/ | SDC of the functional and scan shift modes, and the flow's own |
-| eco/ | the ECO scripts of revisions B and C and of the grade's read race, revision B's constraints, and revision C's RTL, model and bench patches |
+| eco/ | the ECO scripts of revisions B and C, of the grade's read race and of the compact derivative's closure, revision B's constraints, and revision C's RTL, model and bench patches |
 | flow/ | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree, routing |
 | scripts/ | the project's checks and view writers |
 | signoff/ | sign-off configuration and the specification's limits |
