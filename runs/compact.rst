@@ -148,6 +148,12 @@ input on a tie cell, 21 of them with four or more loads.
 Closing ECO (commit 1e67a53)
 ----------------------------
 
+A first version of the stage (run compact-eco-1, not committed on its own) chose the read ports' cells again and
+then ran the transition repair on the extracted wires. It resized 10 clock cells on 5 ports and routed 19 nets
+again, but the repair changed nothing: our router's timer reported no pin over 1.0 ns before or after it. OpenROAD's
+timer on the same layout and parasitics, with the flow's constraints, showed the same 27 pins as sign-off. That
+difference led to the cause above and to the upsizing rule, which the committed stage adds.
+
 ``eco/srg_compact_closure.tcl`` runs on the routed database with our extraction of all three corners:
 
 - every SRAM port whose read registers come within 20 ps of either end of the window, or whose clock buffers are

@@ -61,3 +61,4 @@ compact-k2,1e67a53,equiv,,,,,,,,scratch netlist with one gate of the egress chan
 ci-compact,9132194,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 passed 0 failed in 10.6 minutes (adds the compact derivative's placement placed-design checks spare check scan shift and early sign-off)
 release-1.4,b9ae211,sign-off,2.846,0,0.128,,0,410775,27744,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) all with --release; own checks limits scan four-state equivalence spares hand-off of all pass; 118 minutes; figures of the compact derivative
 ci-release-1.4,4109249,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 passed 0 failed in 9.7 minutes (also at 9132194 in 10.6)
+compact-eco-1,before 1e67a53,eco,2.615,0,0.124,,0,,27744,first closing ECO without the upsizing rule on the layout of 94ad2fb: 5 read ports chosen again (10 cells resized; 19 nets routed again); transition repair changed nothing because our timer saw no pin over 1.0 ns while OpenROAD's timer on the same parasitics showed 27; led to the upsizing rule (figures are the stage's own estimate)

@@ -30,12 +30,14 @@ The compact derivative is a new layout of revision C's patched RTL in a die of 2
 egress with the run index counter, the sequencer and the APB block as modules with fixed ports, built against
 border times that are committed beside its script, so that a later change rebuilds only its own module: a scratch
 one-gate edit in the egress left every other module byte-identical, and sign-off's equivalence check of the layout
-against that netlist decided every point. The macros keep revision A's U, with the level-6 column 150 um off the
+against that netlist decided every point (run compact-k2). The macros keep revision A's U, with the level-6 column 150 um off the
 west edge, and the pins keep revision A's edges and order. 48 spare groups of 16 cells stand fixed over the core,
 each spare flip-flop on its nearest `clk` leaf buffer and off the scan chains. The APB block was first held in the
-west channel, where its nets to the core could not cross the level-6 column (global routing failed); left free, it
-routes. The first layout missed the 1.0 ns transition limit on two level-9 nets behind tie cells, which our
-router's timer takes as constants, and one read port's window; a closing ECO on the routed database mends both.
+west channel, where its nets to the core could not cross the level-6 column (global routing failed, scratch run
+compact-fp-1); left free, it routes (compact-fp-2). The first layout (commit 94ad2fb, run compact-1) missed the
+1.0 ns transition limit on two level-9 nets behind tie cells, which our router's timer takes as constants, and one
+read port's window; a closing ECO on the routed database mends both (commit 1e67a53, runs compact-eco-1 and
+compact-2).
 
 Revision C, the run index ECO on revision B's routed database (runs/revc_eco.rst), is as released in 1.3: 16
 cells added beside the `m_axis` pins, the four tie cells of `tdata[63:60]` removed, nothing resized or moved, 25
@@ -70,9 +72,11 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 - The grade's south pin shapes are 0.490 um long where revision A's are 0.485 um; edges, order, layers and places
   along the edge are revision A's (runs/grade_100m.rst).
 - The compact derivative's thinnest margins are the read race, +0.030 ns at ff at a level-7 read register, and
-  hold at ff, +0.128 ns with 60 ps on a scan path of level 9. Both pass.
+  hold at ff, +0.128 ns with 60 ps on a scan path of level 9 (release run of commit b9ae211, run release-1.4).
+  Both pass.
 - Sign-off's rtl check of the compact derivative rests one of 25,107 compare points
-  (`u_level1.u_order.held_pair_q`) on random cycles, with a note; revision C's rests seven. It passes.
+  (`u_level1.u_order.held_pair_q`) on random cycles, with a note; revision C's rests seven (both in the release run
+  of commit b9ae211). It passes.
 - The compact derivative's closing ECO upsizes gates behind tie cells by a structural rule (four or more loads),
   because our router's timer takes their outputs as constants and leaves them out of repair and of its reports.
   Sign-off's timer is the one that counts, and it finds no transition over the limit.
@@ -226,7 +230,7 @@ The compact derivative `srg_compact`, from its sign-off run at the release bars,
 |---|---|---|---|
 | die in the next chip's slot | at most 3,806,890 um2, 1.6:1 | 3,806,094 um2 (2,467.90 x 1,542.24 um, 1.600:1), 79.9% of revision A's 4,761,131 um2; 58.0% utilization routed | sign-off goals, placement |
 | core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.846 ns at `scan_out[6]`'s budget, +3.037 ns between registers (revision C: +2.427 ns), TNS 0 | sign-off slack |
-| paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns | `make compact-path-classes` |
+| paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns | `make compact-path-classes` on the build of commit 1e67a53 (run compact-2) |
 | scan shift, both clocks, setup at ss | 40 ns | slack +14.398 ns | sign-off slack |
 | hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (revision C: +0.415 / +0.172 / +0.085 ns) | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload` on the patched RTL, sign-off goals |
@@ -238,11 +242,11 @@ The compact derivative `srg_compact`, from its sign-off run at the release bars,
 | SRAM input transition at ss | 0.2 ns | 0.137 ns | scripts/check_sram_slew.tcl |
 | SRAM read data race at 60 ps, every corner | margin > 0 | +0.030 ns at ff; registers 0.023 to 0.185 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.932% (977 buffers) | scripts/check_hold_buffers.tcl |
-| utilization at the floorplan, densest 27.2 um flop square | 56.4% within a point, 75% | 56.4%, 67% | placed-design check |
+| utilization at the floorplan, densest 27.2 um flop square | 56.4% within a point, 75% | 56.4%, 67% | placed-design check in CI at commit 4109249 (run ci-release-1.4; the same at 94ad2fb) |
 | pins | revision A's edges, layers and order; streams between the side columns; `clk`, `rst_n` within 15 um of the middle | 238 pins; the same order in the DEF and as revision A's; streams from 650.21 to 1,336.07 um; `clk`, `rst_n` 13.8 and 14.7 um from the middle | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
 | grid | revision A's met4 stripes and met5 straps, pitch and offset | the same, 55 `VDD` and 56 `VSS` straps, every macro's rings on the straps | flow/pdn.tcl; sign-off grid |
 | spare cells | at least 48 groups, about 2% of the cells, placed, fixed, tied, clocked | 48 groups of 16, 768 cells, 2.2%; each check passes | `make compact-spares-final` |
-| kept modules | an edit rebuilds only its module | a one-gate edit in the egress: every other module byte-identical; sign-off's equiv decides every point (only `m_axis_tlast` differs) | scripts/compare_modules.py; run compact-k2 |
+| kept modules | an edit rebuilds only its module | a one-gate edit in the egress: every other module byte-identical; sign-off's equiv decides every point (only `m_axis_tlast` differs) | scripts/compare_modules.py and sign-off equiv on the layout of commit 1e67a53, run compact-k2 |
 | power, wire length (activity of the workload) | against revision C's 129.94 mW, 2.29 m | 131.1 mW, 2.20 m | sign-off power, routing |
 | static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV) on VDD | sign-off ir |
 | DRC, LVS, router | clean | 0 markers (npc.2 included), LVS pass, 0 violations | sign-off drc, lvs, routing |
