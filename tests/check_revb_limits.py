@@ -1,10 +1,12 @@
 """Revision B's limits equal revision A's locked limits but for the ECO's own bars, revision C's equal revision B's,
-and the compact derivative's equal revision C's but for the die area and the ECO goals.
+the compact derivative's equal revision C's but for the die area and the ECO goals, and metal revision M1's equal
+the compact derivative's but for its own goals.
 
 Revision B's sign-off reads a limits file of its own, so that its constraint check can hold the 60 ps hold
 uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. Revision C keeps
 revision B's limits with the bounds of its own ECO. The compact derivative takes revision C's limits with the next
-chip's slot as its die area and no ECO goals. This compares the files and fails on any other difference.
+chip's slot as its die area and no ECO goals. Metal revision M1 keeps the compact derivative's limits and adds no
+cell added, removed, resized or moved. This compares the files and fails on any other difference.
 """
 
 import copy
@@ -15,10 +17,12 @@ REVISION_A = "signoff/srg.limits.toml"
 REVISION_B = "signoff/srg_revb.limits.toml"
 REVISION_C = "signoff/srg_revc.limits.toml"
 COMPACT = "signoff/srg_compact.limits.toml"
+METAL_M1 = "signoff/srg_compact_m1.limits.toml"
 
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
 ECO_GOALS = {"cells_added", "cells_moved"}
+METAL_GOALS = {"cells_added", "cells_removed", "cells_resized", "cells_moved"}
 # The next chip's slot, 2,468 x 1,542.5 um
 SLOT_AREA_UM2 = 3806890
 
@@ -63,8 +67,8 @@ def compare(expected, actual, label, failures):
 
 
 def main():
-    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT][len(sys.argv) - 1:]
-    revision_a, revision_b, revision_c, compact = (load(path) for path in paths)
+    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT, METAL_M1][len(sys.argv) - 1:]
+    revision_a, revision_b, revision_c, compact, metal_m1 = (load(path) for path in paths)
     failures = []
 
     # The ECO goals of each revision come on top of the limits that it carries
@@ -74,12 +78,24 @@ def main():
     compare(revision_b, revision_c, "revision C", failures)
 
     # The compact derivative: revision C's limits with the slot as its die area and no ECO goals
+    compact_full = copy.deepcopy(compact)
     revision_c_base = copy.deepcopy(revision_c)
     split_die_area(revision_c_base, paths[2], failures)
     slot = split_die_area(compact, paths[3], failures)
     if slot is not None and slot != {"figure": "die_area_um2", "max": SLOT_AREA_UM2}:
         failures.append(f"{paths[3]}: die area goal {slot!r}, expected at most {SLOT_AREA_UM2} um2")
     compare(revision_c_base, compact, "the compact derivative", failures)
+
+    # Metal revision M1: the compact derivative's limits, full, with a bound of 0 on each of its own goals
+    goals = metal_m1.get("goal", [])
+    metal_goals = [goal for goal in goals if goal.get("figure") in METAL_GOALS]
+    metal_m1["goal"] = [goal for goal in goals if goal.get("figure") not in METAL_GOALS]
+    if sorted(goal["figure"] for goal in metal_goals) != sorted(METAL_GOALS):
+        failures.append(f"{paths[4]}: the goals {sorted(METAL_GOALS)} must each appear once")
+    for goal in metal_goals:
+        if goal != {"figure": goal["figure"], "max": 0}:
+            failures.append(f"{paths[4]}: goal {goal!r}, expected at most 0")
+    compare(compact_full, metal_m1, "metal revision M1", failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
@@ -88,7 +104,8 @@ def main():
     print(f"ok revision B's limits equal revision A's, with hold uncertainty {HOLD_UNCERTAINTY_NS} ns, "
           f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}, and revision C's "
           f"equal revision B's with goals of their own, and the compact derivative's equal revision C's with the "
-          f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals")
+          f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals, and metal revision M1's equal the "
+          f"compact derivative's with at most 0 of {', '.join(sorted(METAL_GOALS))}")
     return 0
 
 
