@@ -555,3 +555,32 @@ compact-signoff: compact-final
 # Revision A's pin places moved into the slot in revision A's order (scripts/write_compact_pin_places.py)
 compact-pin-places:
 	python3 scripts/write_compact_pin_places.py flow/srg_100m_pins.tcl flow/srg_compact_pins.tcl
+
+# Metal revision M1 of the compact derivative: copies of revision C's patched sources with every M1 patch of eco/
+# applied, and the patched model's self-check. A patch that fails to apply fails the target.
+M1_BUILD := $(BUILD)/compact_m1
+M1_SRC := $(M1_BUILD)/src
+M1_PATCHES := $(sort $(wildcard eco/srg_m1_*.patch))
+M1_RTL_FILES := $(addprefix $(M1_SRC)/,$(RTL_FILES))
+M1_SYNTH_DIR := $(M1_BUILD)/synth
+M1_SIGNOFF_CONFIG := signoff/srg_compact_m1.toml
+
+.PHONY: m1-sources m1-model m1-bench
+m1-sources: $(M1_SRC)/patched
+
+$(M1_SRC)/patched: $(REVC_SRC)/patched $(M1_PATCHES)
+	rm -rf $(M1_SRC)
+	mkdir -p $(M1_SRC)
+	cd $(REVC_SRC) && cp --parents $(REVC_INPUTS) $(abspath $(M1_SRC))/
+	for patch in $(M1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(M1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+m1-model: $(M1_SRC)/patched
+	python3 $(M1_SRC)/tests/test_model.py
+
+# Bench, coverage and mutants on the patched copies
+m1-bench: m1-sources
+	signoff run $(M1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/m1_bench

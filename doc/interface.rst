@@ -172,7 +172,8 @@ There are no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser`` signals.
    * - ``[63:60]``
      - reserved, run index
      - ignored on ``s_axis``. On ``m_axis`` driven 0 in revisions A and B and the 100 MHz
-       grade, and the run index in revision C (see Run index below)
+       grade, and the run index in revision C, the compact derivative and M1 (see Run
+       index below)
 
 Runs and TLAST
 --------------
@@ -193,47 +194,82 @@ During fill (the first 1,023 records of a stream) nothing leaves. After that, ea
 accepted record releases one record. After TLAST the block flushes all stored records,
 clears the heap and accepts the next stream.
 
-Run index (revision C)
-----------------------
+Run index (revision C and M1)
+-----------------------------
 
-In revision C, ``m_axis_tdata[63:60]`` carries the run index of each record: the number of
-``m_axis`` transfers with ``m_axis_tlast`` high since the core left reset, modulo 16,
-counted before the record's own transfer. Every record of a run carries the same index,
-the record with TLAST included, and the first record of the next run carries the index
-plus one. The end of a stream, the flush and the clear do not restart the count, so it
-runs on across streams and wraps from 15 to 0. The first run after a core reset has
-index 0.
+In revision C and in the compact derivative, ``m_axis_tdata[63:60]`` carries the run index
+of each record: the number of ``m_axis`` transfers with ``m_axis_tlast`` high since the
+core left reset, modulo 16, counted before the record's own transfer. Every record of a
+run carries the same index, the record with TLAST included, and the first record of the
+next run carries the index plus one. The end of a stream, the flush and the clear do not
+restart the count, so it runs on across streams and wraps from 15 to 0. The first run
+after a core reset has index 0.
+
+In metal revision M1 of the compact derivative (``srg_compact_m1``), and in no other
+revision, the index counts only the transfers of the record's own stream, so it restarts
+with each stream. The first record of every stream's output carries 0, within the stream
+the index steps and wraps as in revision C, and a core reset starts it at 0. The restart
+does not depend on when the old stream's last records leave. They may leave before the
+clear, during it, or thousands of cycles later with the next stream's first records right
+behind them in the output FIFO, and in each case the next stream's first record carries 0.
+
+In the table, the old stream's last run has index 5 in both revisions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 40 18 12 30
 
    * - transfer
-     - ``tdata[63:60]``
+     - revision C
+     - M1
      - note
    * - first record after ``rst_n``
+     - 0
      - 0
      -
    * - each later record of that run
      - 0
+     - 0
      - the one with ``m_axis_tlast`` too
    * - first record of the second run
+     - 1
      - 1
      - also when sent in the cycle right after the TLAST transfer
    * - first record of the 17th run
      - 0
-     - wrap
-   * - first record of the next stream
-     - index of the previous stream's last run plus 1
-     - no restart at a clear
+     - 0
+     - wrap, in M1 inside one stream of more than 16 runs
+   * - first record of the next stream, ``m_axis_tready`` high
+     - 6
+     - 0
+     - back-to-back streams
+   * - old stream's last record, leaving during the clear, then the next stream's first
+       record
+     - 5, 6
+     - 5, 0
+     -
+   * - old stream's last record, held by ``m_axis_tready`` until 3,000 cycles after its
+       push, then the next stream's first records right behind it
+     - 5, 6
+     - 5, 0
+     - the rest of that first run carries the same index
+   * - first record after a core reset that came while old records waited in the FIFO
+     - 0
+     - 0
+     - the waiting records are lost
+   * - old stream's last record held by ``m_axis_tready``, the only record of a stream of
+       one that ended behind it, then the next stream's first record
+     - 5, 6, 7
+     - 5, 0, 0
+     - two stream ends waiting at once
 
 The index is counted from the ``m_axis`` transfers alone. It steps at the ``clk`` edge of
 each transfer with ``m_axis_tlast``, so a record shown in the next cycle already carries
 the new index, whether it was waiting in the output FIFO or arrives later. While
 ``m_axis_tready`` holds a record back, its index stays unchanged with the rest of
 ``tdata``. The field comes straight from four flip-flops.
-``RUNS`` counts the same transfers, but one cycle later and through snapshots, so it is no
-reference for the field.
+``RUNS`` counts the same transfers in every revision, but one cycle later, through
+snapshots and across streams, so it is no reference for the field.
 
 Backpressure
 ------------
