@@ -32,6 +32,14 @@ rename synthesize synthesize_design
 proc synthesize {args} {
     if {!$::write_borders} {
         synthesize_design {*}$args -content_names -borders $::borders
+        # COMPACT_REPORT_BORDERS writes the times of this run, the file's and those that new ports got, to another
+        # file, for a revision whose kept modules gained a port
+        if {[info exists ::env(COMPACT_REPORT_BORDERS)] && $::env(COMPACT_REPORT_BORDERS) ne ""} {
+            set handle [open $::env(COMPACT_REPORT_BORDERS) w]
+            puts $handle "# metal revision M1's border times, written by make m1-borders from a run against the compact derivative's file"
+            close $handle
+            report_borders >> $::env(COMPACT_REPORT_BORDERS)
+        }
         return
     }
     synthesize_design {*}$args -content_names

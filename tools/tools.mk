@@ -208,3 +208,26 @@ COMPACT_BORDERS := tools/srg_compact_borders.txt
 ifeq ($(SYNTH_SCRIPT),$(COMPACT_SYNTH_SCRIPT))
 $(SYNTH_DIR)/srg.v: $(if $(filter 1,$(COMPACT_WRITE_BORDERS)),,$(COMPACT_BORDERS))
 endif
+
+# Metal revision M1: the ECO script on the compact derivative's final database and parasitics, in a flow variant of
+# the derivative's flow, and the merged GDS of its result. Make runs these with the derivative's settings, so that
+# FLOW_WORK is the derivative's. The ECO log gives the chain lengths after the change in the stitching log's form.
+M1_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/m1
+M1_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/m1
+M1_START_SPEFS = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FINAL_DIR)/srg_$(corner).spef)
+
+$(M1_RESULTS)/6_final.def $(M1_RESULTS)/6_final.v $(M1_RESULTS)/eco_note.txt $(M1_RESULTS)/spares_taken.txt &: \
+    $(FINAL_DIR)/srg.def $(M1_START_SPEFS) eco/srg_compact_m1.tcl $(FLOW_SDC) flow/global_route.tcl flow/padding.tcl
+	rm -rf $(M1_RESULTS) $(M1_LOGS)
+	mkdir -p $(M1_RESULTS) $(M1_LOGS)
+	START_ODB=$(ECO_RESULTS)/6_final.odb START_SPEF_DIR=$(FINAL_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
+	    ECO_SDC="$(FLOW_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	    RESULT_ODB=$(M1_RESULTS)/6_final.odb RESULT_DEF=$(M1_RESULTS)/6_final.def RESULT_NETLIST=$(M1_RESULTS)/6_final.v \
+	    ECO_NOTE=$(M1_RESULTS)/eco_note.txt SPARES_TAKEN=$(M1_RESULTS)/spares_taken.txt \
+	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit eco/srg_compact_m1.tcl \
+	    > $(M1_LOGS)/eco.log 2>&1 || { rm -f $(M1_RESULTS)/6_final.def; grep "^FAIL" $(M1_LOGS)/eco.log; tail -5 $(M1_LOGS)/eco.log; exit 1; }
+	grep -h "^estimate worst\|^Scan chain\|^scan:" $(M1_LOGS)/eco.log
+
+$(M1_RESULTS)/6_final.gds: $(M1_RESULTS)/6_final.def
+	mkdir -p $(M1_LOGS)
+	$(ORFS) FLOW_VARIANT=m1 do-gds
