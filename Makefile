@@ -245,10 +245,12 @@ scan: $(SCAN_DIR)/pass
 
 # Landing checks; each step is tried and the last line counts them. The grade's steps run its bench at 10.0 ns and
 # check its own netlist and placement. Revision C's run its model, its bench on the patched copies and the early
-# sign-off of the patched RTL's netlist.
+# sign-off of the patched RTL's netlist, and M1's its model, its bench and its reference synthesis with the module
+# comparison.
 CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
     grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
-    revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early
+    revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early \
+    m1-model m1-bench m1-compare
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -264,8 +266,8 @@ ci:
 SIGNOFF_BARS := --release
 release_bars = $(if $(shell grep -s '^$(1):' signoff/pending),,$(SIGNOFF_BARS))
 
-# Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade and revision C; every step
-# runs, and any failure fails the target
+# Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade, revision C, the
+# compact derivative and its metal revision M1; every step runs, and any failure fails the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(call release_bars,srg) || status=1; \
@@ -277,6 +279,7 @@ signoff: final
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory m1-signoff || status=1; \
 	exit $$status
 
 # Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
@@ -557,7 +560,8 @@ compact-pin-places:
 	python3 scripts/write_compact_pin_places.py flow/srg_100m_pins.tcl flow/srg_compact_pins.tcl
 
 # Metal revision M1 of the compact derivative: copies of revision C's patched sources with every M1 patch of eco/
-# applied, and the patched model's self-check. A patch that fails to apply fails the target.
+# applied, the patched model's self-check, and the reference netlist, built by the derivative's synthesis with
+# kept modules against the committed border times. A patch that fails to apply fails the target.
 M1_BUILD := $(BUILD)/compact_m1
 M1_SRC := $(M1_BUILD)/src
 M1_PATCHES := $(sort $(wildcard eco/srg_m1_*.patch))
@@ -565,7 +569,7 @@ M1_RTL_FILES := $(addprefix $(M1_SRC)/,$(RTL_FILES))
 M1_SYNTH_DIR := $(M1_BUILD)/synth
 M1_SIGNOFF_CONFIG := signoff/srg_compact_m1.toml
 
-.PHONY: m1-sources m1-model m1-bench
+.PHONY: m1-sources m1-model m1-synth m1-compare m1-bench
 m1-sources: $(M1_SRC)/patched
 
 $(M1_SRC)/patched: $(REVC_SRC)/patched $(M1_PATCHES)
@@ -581,6 +585,179 @@ $(M1_SRC)/patched: $(REVC_SRC)/patched $(M1_PATCHES)
 m1-model: $(M1_SRC)/patched
 	python3 $(M1_SRC)/tests/test_model.py
 
+m1-synth: $(M1_SYNTH_DIR)/srg.v
+
+# The egress gained the clr port, and synthesis keeps one set of border times for each module, so M1 reads a file
+# of its own: the derivative's with new times for the egress and its counter alone, written by make m1-borders
+# from a run that reads the derivative's file. m1-borders fails if any other module's times differ.
+M1_BORDERS := tools/srg_compact_m1_borders.txt
+ifneq ($(SYNTH_DIR),$(M1_SYNTH_DIR))
+$(M1_SYNTH_DIR)/srg.v: $(M1_SRC)/patched $(COMPACT_SYNTH_SCRIPT) $(M1_BORDERS)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M1_SYNTH_DIR) RTL_FILES="$(M1_RTL_FILES)" \
+	    SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) COMPACT_BORDERS=$(M1_BORDERS)
+endif
+
+.PHONY: m1-borders
+m1-borders: $(M1_SRC)/patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M1_BUILD)/borders RTL_FILES="$(M1_RTL_FILES)" \
+	    SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) COMPACT_REPORT_BORDERS=$(M1_BORDERS)
+	python3 scripts/compare_borders.py $(COMPACT_BORDERS) $(M1_BORDERS) --edited srg_egress srg_run_index
+
+# Module comparison of the reference netlist with the derivative's: only the top, the egress and the run index
+# counter may differ (scripts/compare_modules.py)
+m1-compare: $(M1_SYNTH_DIR)/srg.v
+	$(MAKE) --no-print-directory compact-synth
+	python3 scripts/compare_modules.py $(COMPACT_BUILD)/synth/srg_modules.v $(M1_SYNTH_DIR)/srg_modules.v \
+	    --edited srg srg_egress srg_run_index
+
 # Bench, coverage and mutants on the patched copies
 m1-bench: m1-sources
 	signoff run $(M1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/m1_bench
+
+# M1's layout: the ECO stage on the derivative's final database (eco/srg_compact_m1.tcl, rules in tools.mk), run
+# with the derivative's settings, and copies of its DEF, GDS, netlist, note, list of spares taken and log in
+# M1_DIR. SPARES_TAKEN names that list for the scan, chain and spare checks and the spare list; it is empty for
+# every other layout.
+M1_DIR :=
+M1_SETTINGS = $(COMPACT_SETTINGS) M1_DIR=$(abspath $(M1_BUILD)) SPARES_TAKEN=$(abspath $(M1_BUILD))/spares_taken.txt \
+    HANDOFF_DIR=$(abspath $(M1_BUILD))/handoff/srg_compact_m1 HANDOFF_WORK=$(abspath $(M1_BUILD))/handoff/work \
+    HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt eco_note.txt" ECO_NOTE_SOURCE=$(abspath $(M1_BUILD))
+SPARES_TAKEN :=
+export SPARES_TAKEN
+
+.PHONY: m1 m1-layout m1-checks m1-paths m1-scan m1-chains m1-spares m1-fourstate m1-equivalence m1-spare-list \
+    m1-handoff m1-masks m1-note m1-image m1-signoff
+m1: revc-sources
+	$(MAKE) --no-print-directory m1-layout $(M1_SETTINGS)
+
+ifneq ($(M1_DIR),)
+m1-layout: $(M1_DIR)/srg.def $(M1_DIR)/srg.gds $(M1_DIR)/srg.v $(M1_DIR)/eco_note.txt $(M1_DIR)/spares_taken.txt
+
+$(M1_DIR)/srg.def: $(M1_RESULTS)/6_final.gds
+	mkdir -p $(M1_DIR)
+	cp $(M1_RESULTS)/6_final.def $@
+	cp $(M1_LOGS)/eco.log $(M1_DIR)/eco.log
+
+$(M1_DIR)/srg.gds: $(M1_RESULTS)/6_final.gds flow/pin_shapes.py
+	mkdir -p $(M1_DIR)
+	klayout -b -rd input=$< -rd output=$@ -r flow/pin_shapes.py
+
+$(M1_DIR)/srg.v $(M1_DIR)/eco_note.txt $(M1_DIR)/spares_taken.txt: $(M1_DIR)/%: $(M1_RESULTS)/6_final.def
+	mkdir -p $(M1_DIR)
+	cp $(M1_RESULTS)/$(if $(filter srg.v,$*),6_final.v,$*) $@
+
+$(M1_DIR)/srg_%.spef: $(M1_DIR)/srg.def scripts/extract.tcl
+	$(EXTRACT)
+endif
+
+# The project's own checks of M1's layout at the derivative's bars
+m1-checks: m1
+	$(MAKE) --no-print-directory checks $(M1_SETTINGS) CHECK_LAYOUT=$(abspath $(M1_BUILD)) \
+	    CHECK_DIR=$(abspath $(M1_BUILD))/checks
+
+# Slack of M1's new paths at ss against the plan's budgets, and hold of the scan hops at ff
+# (scripts/report_stream_end_paths.tcl)
+m1-paths: m1
+	$(MAKE) --no-print-directory $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(abspath $(M1_BUILD))/srg_$(corner).spef) \
+	    $(M1_SETTINGS)
+	@mkdir -p $(M1_BUILD)/checks; for mode in func shift; do \
+	    LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(M1_BUILD)/srg.def FINAL_SPEF_DIR=$(M1_BUILD) CHECK_MODE=$$mode \
+	        SPARES_TAKEN=$(M1_BUILD)/spares_taken.txt openroad -no_splash -threads $(THREADS) -exit \
+	        scripts/report_stream_end_paths.tcl > $(M1_BUILD)/checks/stream_end_$$mode.log 2>&1 \
+	        || { grep FAIL $(M1_BUILD)/checks/stream_end_$$mode.log; exit 1; }; \
+	    grep "^FIGURE" $(M1_BUILD)/checks/stream_end_$$mode.log; \
+	done
+
+# Scan shift through every chain at its length after the change, with the taken spare flip-flops as scan flops
+m1-scan: m1
+	$(MAKE) --no-print-directory scan $(M1_SETTINGS) SCAN_LAYOUT=$(abspath $(M1_BUILD))/srg.def \
+	    SCAN_NETLIST=$(abspath $(M1_BUILD))/srg.v SCAN_STITCH_LOG=$(abspath $(M1_BUILD))/eco.log \
+	    SCAN_DIR=$(abspath $(M1_BUILD))/scan
+
+# Chain check of M1's layout (scripts/check_floorplan.tcl on its chains alone)
+m1-chains: m1
+	@mkdir -p $(M1_BUILD)/checks
+	CHECK_CHAINS_ONLY=1 LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(M1_BUILD)/srg.def SPARES_TAKEN=$(M1_BUILD)/spares_taken.txt \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(M1_BUILD)/checks/chains.log 2>&1 \
+	    || { grep -v "^ok" $(M1_BUILD)/checks/chains.log | tail -20; exit 1; }
+	grep "check_floorplan:" $(M1_BUILD)/checks/chains.log
+
+# Spare groups of M1's layout: taken spares as ordinary cells, the others as in the derivative
+m1-spares: m1
+	@mkdir -p $(M1_BUILD)/checks
+	LEFS="$(COMPACT_LEFS)" FINAL_DEF=$(M1_BUILD)/srg.def SPARE_STAGE=clock SPARES_TAKEN=$(M1_BUILD)/spares_taken.txt \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(M1_BUILD)/checks/spares.log 2>&1; \
+	    status=$$?; grep -h "^FIGURE\|^FAIL" $(M1_BUILD)/checks/spares.log | head -20; exit $$status
+
+# Four-state simulation of the twice-patched RTL
+m1-fourstate: m1-sources
+	$(MAKE) --no-print-directory fourstate BUILD=$(M1_BUILD) FOURSTATE_RTL=$(M1_SRC)/rtl RTL_FILES="$(M1_RTL_FILES)"
+
+# Equivalence of M1's final netlist with the twice-patched RTL, by the same job as the placed netlist's
+m1-equivalence: m1 $(M1_SYNTH_DIR)/srg.v
+	$(MAKE) --no-print-directory equivalence EQ_DIR=$(M1_BUILD)/equivalence EQ_LAYOUT=$(M1_BUILD)/srg.def \
+	    EQ_NETLIST=$(M1_BUILD)/srg.v EQ_STAGES=$(M1_SYNTH_DIR)/stages EQ_RTL_FILES="$(M1_RTL_FILES)"
+
+# Masks that M1 changes: a layer-by-layer XOR of the derivative's GDS and M1's (scripts/compare_masks.py), which
+# fails if any base layer up to li1, met5 or via4 differs, and the ECO note (scripts/write_m1_note.py) with the
+# spares taken, the chains changed, the spares left and those masks. make m1-note-doc writes the committed copy
+# that the hand-off compares with.
+M1_NOTE := doc/srg_compact_m1_eco_note.txt
+M1_SPARE_LIST := doc/srg_compact_m1_spares.txt
+m1-masks: $(M1_BUILD)/note/masks.txt
+
+$(M1_BUILD)/note/masks.txt: $(M1_BUILD)/srg.gds $(COMPACT_BUILD)/final/srg.gds scripts/compare_masks.py
+	mkdir -p $(@D)
+	klayout -b -r scripts/compare_masks.py -rd before=$(COMPACT_BUILD)/final/srg.gds -rd after=$(M1_BUILD)/srg.gds \
+	    -rd report=$@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+m1-note: $(M1_BUILD)/note/eco_note.txt
+
+$(M1_BUILD)/note/eco_note.txt: $(M1_BUILD)/eco_note.txt $(M1_BUILD)/note/masks.txt $(COMPACT_SPARE_LIST) \
+    scripts/write_m1_note.py
+	python3 scripts/write_m1_note.py $(M1_BUILD)/eco_note.txt $(M1_BUILD)/note/masks.txt $(COMPACT_SPARE_LIST) $@
+
+.PHONY: m1-note-doc
+m1-note-doc: m1-note m1-spare-list
+	cp $(M1_BUILD)/note/eco_note.txt $(M1_NOTE)
+
+# The hand-off's spare list after M1, without the spares taken
+m1-spare-list: m1
+	$(MAKE) --no-print-directory $(abspath $(M1_BUILD))/handoff/srg_compact_m1/srg_spares.txt $(M1_SETTINGS) \
+	    HANDOFF_LAYOUT=$(abspath $(M1_BUILD))
+	cp $(M1_BUILD)/handoff/srg_compact_m1/srg_spares.txt $(M1_SPARE_LIST)
+
+# Hand-off views of M1, with revision B's limits, the ECO note and the spare list, which must equal the committed
+# ones; its pin order is checked against revision A's
+m1-handoff: m1 m1-note
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff $(M1_SETTINGS) HANDOFF_LAYOUT=$(abspath $(M1_BUILD)) \
+	    ECO_NOTE_SOURCE=$(abspath $(M1_BUILD))/note
+	cmp $(M1_BUILD)/handoff/srg_compact_m1/srg_spares.txt $(M1_SPARE_LIST) \
+	    || { echo "FAIL the spare list of M1's layout differs from $(M1_SPARE_LIST)"; exit 1; }
+	cmp $(M1_BUILD)/note/eco_note.txt $(M1_NOTE) \
+	    || { echo "FAIL the ECO note of M1's layout differs from $(M1_NOTE)"; exit 1; }
+
+# Picture of the ECO's area: the spares taken and the nets routed again
+m1-image: m1 flow/m1_eco_image.tcl
+	DEF=$(M1_BUILD)/srg.def LEFS="$(COMPACT_LEFS)" ECO_NOTE=$(M1_BUILD)/eco_note.txt IMAGE=$(M1_BUILD)/m1_eco.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/m1_eco_image.tcl
+	convert $(M1_BUILD)/m1_eco.png -resize 900x doc/images/m1_eco.png
+
+# Sign-off of M1, its own checks, new paths, scan shift, chains, spare groups, four-state, equivalence, module
+# comparison, masks and hand-off; every step runs, and any failure fails the target
+m1-signoff: m1-sources m1
+	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
+	signoff run $(M1_SIGNOFF_CONFIG) -D build=$(COMPACT_BUILD) $(call release_bars,srg_compact_m1) || status=1; \
+	$(MAKE) --no-print-directory m1-checks || status=1; \
+	$(MAKE) --no-print-directory m1-paths || status=1; \
+	$(MAKE) --no-print-directory m1-scan || status=1; \
+	$(MAKE) --no-print-directory m1-chains || status=1; \
+	$(MAKE) --no-print-directory m1-spares || status=1; \
+	$(MAKE) --no-print-directory m1-fourstate || status=1; \
+	$(MAKE) --no-print-directory m1-equivalence || status=1; \
+	$(MAKE) --no-print-directory m1-compare || status=1; \
+	$(MAKE) --no-print-directory m1-handoff || status=1; \
+	exit $$status

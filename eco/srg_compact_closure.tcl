@@ -1,13 +1,4 @@
 # Compact derivative: closing ECO on its routed database
-#
-# The flow sizes cells and chooses the SRAM ports' clock cells on its own wire estimates. Timed on the extracted
-# parasitics of all three corners, as sign-off and the project's checks do, the routed layout still shows a few
-# nets over the 1.0 ns transition limit and read ports at the edge of their window. This stage chooses each such
-# port's pin and read clock cells again, as the 100 MHz grade's read race stage does, repairs the transitions on
-# the extracted wires, and places and routes what changed with every other cell locked. The spare cells are
-# dont_touch and stay as they are.
-#   run from the project root; START_ODB, START_SPEF_DIR (srg_CORNER.spef), SRAM_LIBS, ECO_SDC, LAYOUT_RC_RULES,
-#   RESULT_ODB, RESULT_DEF and ECO_NOTE come from the environment
 
 # Libraries
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}

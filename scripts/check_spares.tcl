@@ -2,7 +2,8 @@
 #   openroad -exit scripts/check_spares.tcl, with the environment of final_layout.tcl
 # SPARE_STAGE=clock holds each spare flop to its nearest clk leaf buffer, on a layout with a clock tree; without it,
 # the spare flops must sit on the core's clk net as at placement. The DEF carries no dont_touch, so the check holds
-# the groups to their places, cells and wiring instead.
+# the groups to their places, cells and wiring instead. SPARES_TAKEN names the list of spare cells that a metal
+# revision took, which are held to their listed cells and places and must have left their ties.
 
 source [file join [file dirname [info script]] final_layout.tcl]
 
@@ -72,6 +73,31 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare cells that a metal revision took, with their cells and places as listed
+set taken [dict create]
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+  need $::env(SPARES_TAKEN)
+  set handle [open $::env(SPARES_TAKEN)]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [regexp {^chain\s+[0-9]+\s+[0-9]+$} $line]} {
+      continue
+    }
+    if {![regexp {^(spare_(g[0-9]+)_\S+)\s+(g[0-9]+)\s+(sky130_fd_sc_hd__\w+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\S} $line \
+          -> name name_group group cell x y] || $name_group ne $group
+        || ![string is double $x] || ![string is double $y]} {
+      fail "line $number of $::env(SPARES_TAKEN) does not parse: $line"
+    } elseif {[dict exists $taken $name]} {
+      fail "$name is listed twice in $::env(SPARES_TAKEN)"
+    } else {
+      dict set taken $name [list $cell $x $y]
+    }
+  }
+  close $handle
+}
+
 # Spare cells by group, and the placed cells they are counted against
 set groups [dict create]
 set placed_cells 0
@@ -91,6 +117,11 @@ puts "FIGURE spare_groups [dict size $groups]"
 puts "FIGURE spare_cells $spare_cells"
 puts [format "FIGURE spare_share_pct %.2f (of %d placed cells)" \
   [expr {$placed_cells ? 100.0 * $spare_cells / $placed_cells : 0}] $placed_cells]
+if {[dict size $taken] > 0} {
+  set taken_groups [lsort -unique [lmap name [dict keys $taken] {regexp -inline {^spare_g[0-9]+} $name}]]
+  puts "FIGURE spare_cells_taken [dict size $taken]"
+  puts "FIGURE spare_groups_taken [llength $taken_groups]"
+}
 if {[dict size $groups] < $least_groups} {
   fail "[dict size $groups] spare groups, fewer than $least_groups"
 }
@@ -133,13 +164,73 @@ if {$stage eq "clock" && [dict size $leaves] == 0} {
 # Tie cells of every group and the sites beside them
 set tie_sites [dict create]
 set tie_loads 0
+set taken_found [dict create]
 dict for {group insts} $groups {
   set flops 0
   set gates 0
   set ties 0
+  set taken_flops 0
+  set taken_gates 0
   foreach inst $insts {
     set master [$inst getMaster]
     set name [$inst getName]
+
+    # A taken cell keeps its cell and place, has left its ties and drives a load. A taken flop's reset, scan input
+    # and scan enable have all left them.
+    if {[dict exists $taken $name]} {
+      dict set taken_found $name 1
+      lassign [dict get $taken $name] listed_cell listed_x listed_y
+      lassign [$inst getLocation] x y
+      if {[$master getName] ne $listed_cell} {
+        fail "taken $name is [$master getName], not $listed_cell as listed"
+      }
+      if {$x != round($listed_x * $dbu) || $y != round($listed_y * $dbu)} {
+        fail [format "taken %s is at (%.3f, %.3f), not at (%s, %s) as listed" $name [um $x] [um $y] $listed_x $listed_y]
+      }
+      if {[is_flop $master]} {
+        incr flops
+        incr taken_flops
+      } else {
+        incr gates
+        incr taken_gates
+      }
+      set untied {}
+      foreach iterm [signal_iterms $inst INPUT] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin eq "CLK" && [is_flop $master]} {
+          continue
+        }
+        if {$net eq "NULL"} {
+          fail "taken $name/$pin is open"
+          continue
+        }
+        set sources [drivers $net]
+        if {[llength $sources] != 1 || [llength [$net getBTerms]] || ![is_tie [[[lindex $sources 0] getInst] getMaster]]} {
+          lappend untied $pin
+        }
+      }
+      if {[llength $untied] == 0} {
+        fail "taken $name has every input on its ties"
+      }
+      foreach pin [expr {[is_flop $master] ? {RESET_B SCD SCE} : {}}] {
+        if {$pin ni $untied} {
+          fail "taken $name/$pin is still on its tie"
+        }
+      }
+      set loads 0
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+      if {$loads == 0} {
+        fail "taken $name drives nothing"
+      }
+      continue
+    }
+
     if {![$inst isPlaced] || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
       fail "$name is [string tolower [$inst getPlacementStatus]], not fixed"
     }
@@ -214,6 +305,14 @@ dict for {group insts} $groups {
   if {$flops != 2 || $gates < $least_gates || $ties == 0} {
     fail "$group holds $flops flops, $gates gates and $ties tie cells, not 2, $least_gates or more, and 1 or more"
   }
+  if {$taken_flops + $taken_gates > 0} {
+    puts "note $group: $taken_flops of $flops flops and $taken_gates of $gates gates taken"
+  }
+}
+foreach name [dict keys $taken] {
+  if {![dict exists $taken_found $name]} {
+    fail "taken $name is not in the layout"
+  }
 }
 
 # A free site each side of every tie cell: fill alone may take it
@@ -239,7 +338,7 @@ foreach inst [$block getInsts] {
 # Clock pins of the spare flops
 set reach_max 0.0
 foreach inst [concat {*}[dict values $groups]] {
-  if {![is_flop [$inst getMaster]]} {
+  if {![is_flop [$inst getMaster]] || [dict exists $taken [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -282,8 +381,14 @@ if {$stage eq "clock"} {
 }
 puts "note at most $tie_loads loads on a spare tie net"
 
-if {$::failures == 0} {
+set flop_clocks [expr {$stage eq "clock" ? "their nearest clk leaf buffer" : "clk's net"}]
+if {$::failures == 0 && [dict size $taken] == 0} {
   pass "[dict size $groups] spare groups, $spare_cells cells, fixed, tied within their groups, outputs open,\
-    a free site beside every tie cell, flops on [expr {$stage eq "clock" ? "their nearest clk leaf buffer" : "clk's net"}]"
+    a free site beside every tie cell, flops on $flop_clocks"
+} elseif {$::failures == 0} {
+  pass "[dict size $groups] spare groups, $spare_cells cells, of which [dict size $taken] taken in\
+    [llength $taken_groups] groups are in place, off their ties and driving loads, and the other\
+    [expr {$spare_cells - [dict size $taken]}] fixed, tied within their groups, outputs open, flops on $flop_clocks,\
+    with a free site beside every tie cell"
 }
 finish

@@ -19,6 +19,43 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# Spare cells that a metal revision took, from the list that SPARES_TAKEN names. Its flops are traced as scan
+# flops, and the length that it gives a changed chain must match the log.
+set taken [dict create]
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+  if {![file exists $::env(SPARES_TAKEN)]} {
+    puts "spares taken: $::env(SPARES_TAKEN) is missing"
+    exit 1
+  }
+  set handle [open $::env(SPARES_TAKEN)]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^(spare_(g[0-9]+)_\S+)\s+(g[0-9]+)\s+(sky130_fd_sc_hd__\w+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\S} $line \
+          -> name name_group group cell] && $name_group eq $group} {
+      if {[dict exists $taken $name]} {
+        puts "spares taken: $name is listed twice"
+        incr failures
+      }
+      dict set taken $name $cell
+    } elseif {[regexp {^chain\s+([0-9]+)\s+([0-9]+)$} $line -> chain length]} {
+      if {![dict exists $stitched $chain] || [dict get $stitched $chain] != $length} {
+        puts "spares taken: chain $chain of $length flops, but the log $stitch_log gives\
+          [expr {[dict exists $stitched $chain] ? [dict get $stitched $chain] : "none"}]"
+        incr failures
+      }
+    } else {
+      puts "spares taken: line $number of $::env(SPARES_TAKEN) does not parse: $line"
+      incr failures
+    }
+  }
+  close $handle
+}
+
 # Drivers, assigns and scan inputs of the netlist
 set handle [open $netlist]
 set text [read $handle]
@@ -29,6 +66,7 @@ set alias [dict create]
 set scan_data [dict create]
 set scan_flops 0
 set spare_flops 0
+set found [dict create]
 
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
@@ -46,8 +84,12 @@ foreach statement [split $text ";"] {
     dict set connections $pin $net
   }
 
-  # Spare flops (spare_*) stay off the chains
-  if {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell] && [string match spare_* $name]} {
+  if {[dict exists $taken $name]} {
+    dict set found $name $cell
+  }
+
+  # Spare flops (spare_*) stay off the chains, but for those taken
+  if {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell] && [string match spare_* $name] && ![dict exists $taken $name]} {
     incr spare_flops
   } elseif {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell]} {
     incr scan_flops
@@ -133,6 +175,27 @@ for {set i 0} {$i < $chains} {incr i} {
 # Every scan flop on exactly one chain
 set on_chains [dict size $visited]
 puts "scan flops: $scan_flops in the netlist, $on_chains on the chains"
+if {[dict size $taken] > 0} {
+  set taken_flops 0
+  set taken_on_chains 0
+  dict for {name cell} $taken {
+    if {![dict exists $found $name]} {
+      puts "spares taken: $name is not in the netlist"
+      incr failures
+    } elseif {[dict get $found $name] ne $cell} {
+      puts "spares taken: $name is [dict get $found $name] in the netlist, not $cell"
+      incr failures
+    } elseif {[regexp {__s[a-z]*df[a-z]*_[0-9]+$} $cell]} {
+      incr taken_flops
+      if {[dict exists $visited $name]} {
+        incr taken_on_chains
+      } else {
+        puts "spares taken: $name is on no chain"
+      }
+    }
+  }
+  puts "spare cells taken: [dict size $taken], with $taken_flops flops, $taken_on_chains of them on the chains"
+}
 if {$spare_flops > 0} {
   puts "spare flops: $spare_flops in the netlist, left off the chains"
 }
