@@ -344,6 +344,79 @@ in runs/compact.rst.
        at the floorplan, 57.7% placed, densest flop square 67%)
      - tested, passes
 
+Metal revision M1
+=================
+
+The plan for metal revision M1 (``srg_compact_m1``: the run index restarting with each stream, made on the compact
+derivative's routed database with its spare cells and metal only) was read against the whole design and its
+budgets. E1 to E4 are its findings. No fault was shown in back-to-back streams with ``m_axis_tready`` high, streams
+shorter than the heap, more than 16 runs in a stream, a full FIFO when ``clr`` rises, the core reset alone, in
+mid-stream and in the first cycle after it, the APB reset alone, the restart and the step in one cycle, the 11.9 ns
+and 6.8 ns setup paths, the frozen table, the unchanged clock tree and hold on the scan hops. The runs are in
+runs/m1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - E1
+     - An empty FIFO does not mark the stream boundary. Stream A's last record R waits alone with ``m_axis_tready``
+       low from s + 1 for 3,000 cycles; stream B's first record B0 is pushed behind it at about s + 2,572, R leaves
+       at s + 3,001 and B0 takes A's next index, and the index is forced to 0 a few records later in mid-run.
+     - serious
+     - the egress marks the entry that holds each stream's last record while ``clr`` is high, moves the marks with
+       the entries and restarts the index at the transfer of a marked record, or while ``clr`` is high with the
+       FIFO empty (specification, section Metal revision M1)
+     - bench patch, ``lengths`` run: ``m_axis_tready`` low until 3,000 cycles after the old stream's last push with
+       1 to 4 old records, next streams of 1 and 1,100 records, and ``tready`` rising in the cycle that pushes the
+       next stream's first record; every record's index against the bench's own count. A copy that restarts on
+       the first empty-FIFO cycle after ``clr`` fails ``lengths`` and ``apb_reset`` (13 of 14 cases), one that
+       restarts on ``clr`` alone fails four runs, and revision C's RTL fails nine
+     - tested, passes
+   * - E2
+     - Spare gates cannot drive the planned wires within 1.0 ns. A spare ``a21oi_1`` gives 1.87 ns at 400 um at ss,
+       and the counter's own ``xor2_1``, which can't be resized, 1.21 ns at 250 um.
+     - serious
+     - each spare kind drives only its reach; group 04 masks the index beside the counter, the counter's own nets
+       go no further than group 04, and each FIFO valid register drives a single receiver at the near edge of
+       group 03; the stage estimates every changed net before routing and stops above 0.9 ns
+     - the stage's estimate (worst 0.812 ns) and sign-off's electrical check of M1 at every corner (19 of 19; worst
+       routed transition 0.996 ns). The first map, with three valid registers each driving two or three gates
+       across group 03, failed it at 1.06 ns (runs/m1.rst)
+     - tested, passes
+   * - E3
+     - The project's own scan and spare checks reject a spare flip-flop on a chain: the scan shift leaves
+       ``spare_*`` flip-flops out of its drivers, the chain check out of its flop table, and the spare check fails
+       every taken spare for its pins off their ties.
+     - moderate
+     - the ECO writes the list of spares that it takes with each changed chain's length; the checks read it, treat
+       taken spares as ordinary cells and check the others as before; the hand-off spare list drops the taken cells
+     - ``make m1-scan`` (8 chains, 2,550 shift cycles), ``make m1-chains`` and ``make m1-spares`` on M1's layout, all
+       pass; the spare check fails once on a scratch copy of the derivative's layout with one untaken spare's tie
+       lifted
+     - tested, passes
+   * - E4
+     - The committed border times have no line for the new port, and writing the file again would estimate every
+       border anew, the derivative's own failing case.
+     - moderate
+     - synthesis keeps one set of times for each module, so it refuses a second set for the egress in the same file;
+       M1's file is written from a run that reads the derivative's, in which only the egress and its counter get
+       new times, and ``scripts/compare_borders.py`` holds every other module's lines equal
+     - ``make m1-borders`` and ``make m1-compare`` (16 modules, only the top, the egress and the counter differ), and
+       sign-off's equiv of M1 with every point decided
+     - tested, passes
+
+The mark of every old entry that the plan gives was replaced by a mark of each stream's last record, because the
+plan's rule fails when two stream ends wait in the FIFO at once (specification, section Metal revision M1). That
+change had no separate plan review. The bench's ``lengths`` run holds three such cases, and a copy with the plan's
+rule fails exactly those.
+
 Implementation changes
 ======================
 
@@ -408,11 +481,22 @@ With the counter in a module of its own (``make revc-bench`` at commit 070e821) 
 and survivors are the same, and the counter's mutant, bit 2 of its increment inverted, is
 caught too.
 
+M1's bench runs on the twice-patched RTL (``make m1-bench``). It caught all 30 of its draw
+(two more proved equivalent), among them the one in the new logic (the last-valid test of
+an entry inverted, caught by ``apb_reset``), and 18 of 20 control mutants, whose two
+survivors are ``rec_in_event`` and ``clr_in_range`` above. One weakness of the bench is
+known from a hand-made copy: marks that are not reset pass every run. After a core reset
+the FIFO is empty, and a stale mark leaves within the first four transfers, which all carry
+index 0 or end a stream, so it shows only on ``tdata[63:60]`` while ``tvalid`` is low, where
+the field has no meaning. A mutant drawn there would survive.
+
 Bench runs
 ==========
 
 The top-level testbench ``tb/srg_tb.sv`` selects a run with ``+test=NAME``. This table is
-the one place that names them.
+the one place that names them. Revision C's and M1's bench patches add cases to
+``lengths``, ``backpressure``, ``core_reset`` and ``apb_reset`` (sections Revision C and Metal
+revision M1 above), and keep the twelve runs.
 
 .. list-table::
    :header-rows: 1

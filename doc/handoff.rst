@@ -9,7 +9,9 @@ together with its constraints and the ECO's note. ``make revc-handoff`` writes r
 ``make grade-handoff`` writes the grade's from its final layout (``build/srg_100m/final``) into
 ``build/srg_100m/handoff/srg_100m``, with its own constraints. ``make compact-handoff`` writes the compact
 derivative's from its final layout (``build/compact/final``) into ``build/compact/handoff/srg_compact``, with revision
-B's constraints and the list of its spare cells. Each target checks its views and copies this file beside them as
+B's constraints and the list of its spare cells. ``make m1-handoff`` writes metal revision M1's from its ECO's layout
+(``build/compact_m1``) into ``build/compact_m1/handoff/srg_compact_m1``, with revision B's constraints, its ECO note and
+the list of the spare cells that it left. Each target checks its views and copies this file beside them as
 ``README.rst``.
 
 Views
@@ -47,14 +49,18 @@ Views
      - revisions B and C, the grade and the compact derivative. The 60 ps hold uncertainty and the 1.0 ns signal
        transition limit
    * - ``srg_spares.txt``
-     - the compact derivative only. Every spare cell with its group, cell type, lower-left corner and orientation,
-       written from the final DEF by ``scripts/write_spare_list.tcl``; the hand-off fails if it differs from the
-       committed copy doc/srg_compact_spares.txt
+     - the compact derivative and M1. Every spare cell with its group, cell type, lower-left corner and
+       orientation, written from the final DEF by ``scripts/write_spare_list.tcl``; M1's leaves out the 35 cells
+       that it took. The hand-off fails if it differs from the committed copy (doc/srg_compact_spares.txt,
+       doc/srg_compact_m1_spares.txt)
    * - ``eco_note.txt``
-     - revisions B and C. The instances that the revision's ECO added, resized, moved and removed, counted
-       against those of the revision that it started from (A for B, B for C) and listed with their cells.
-       Revision C's note also lists the nets routed again, the neighbours whose wires the router moved, and
-       where the index flip-flops sit in scan chain 0
+     - revisions B and C and M1. The instances that the revision's ECO added, resized, moved and removed, counted
+       against those of the revision that it started from (A for B, B for C, the compact derivative for M1) and
+       listed with their cells. Revision C's note also lists the nets routed again, the neighbours whose wires the
+       router moved, and where the index flip-flops sit in scan chain 0. M1's lists each spare cell taken with its
+       group, kind, place and function, the scan chains changed and their lengths, the spares left by kind, the
+       masks that differ from the derivative's and the nets routed again; the hand-off fails if it differs from
+       the committed copy doc/srg_compact_m1_eco_note.txt
 
 Both mode files end with ``source constraints/srg_common.sdc``, a path from the project root, and
 ``srg_common.sdc`` sources ``sdc.tcl`` of the sign-off command's install (``SIGNOFF_HOME``) for
@@ -74,7 +80,9 @@ revision A's are 0.485 um. Its cells, clock tree and routing are its own.
 The compact derivative is a new layout of revision C's function in a smaller outline (2,467.90 x 1,542.24 um) for
 the next chip. It keeps revision A's pin edges, layers and order and revision A's met5 straps, pitch and offset
 from the die's south-west corner, but its pins stand at other places along the south edge, and its models carry
-the index arcs as revision C's do. Its 48 spare cell groups are listed in ``srg_spares.txt``.
+the index arcs as revision C's do. Its 48 spare cell groups are listed in ``srg_spares.txt``. M1 is the derivative
+with metal changes only: the same cells in the same places, outline, pins, straps and clock tree, and the run
+index restarting with each stream.
 
 Where each view comes from
 --------------------------

@@ -473,11 +473,32 @@ each followed by ``srg_revb.sdc``). For the chip it differs from revision C as f
   C's, with the index arcs required, the pin order compared with revision A's and the spare list compared with
   the committed one.
 
+Metal revision M1
+=================
+
+Metal revision M1 (``srg_compact_m1``) is the compact derivative with the run index restarting at 0 with each
+stream (interface description, section Run index). It is a metal-only change of the derivative, for the chip whose
+base layers are taped out with the derivative. For the chip it is the derivative in the same slot:
+
+- Outline, pins and their places, pin order, met5 straps with their pitch and offset, clock tree, insertion delay,
+  reset bounds and constraints are the derivative's, unchanged.
+- ``m_axis_tdata[63:60]`` carries the run index of the record's own stream: 0 for every stream's first record,
+  stepping at each TLAST transfer within the stream and wrapping from 15 to 0. ``RUNS`` still counts across
+  streams.
+- Masks: only mcon, met1, via, met2, via2, met3, via3 and met4 differ from the derivative's GDS. Every base layer up
+  to li1, met5 and via4 show no difference in the layer-by-layer XOR of the two files, so the derivative's base
+  masks and its met5 and via4 masks serve M1 as they are (doc/srg_compact_m1_eco_note.txt lists the layers).
+- Spare cells: M1 takes 35 of the 768 spares (groups 03, 04 and 11). ``srg_spares.txt`` of M1's hand-off and
+  doc/srg_compact_m1_spares.txt list the 733 that are left, for a later metal change.
+- Views: ``make m1-handoff`` writes them into ``build/compact_m1/handoff/srg_compact_m1``, checked as the
+  derivative's, with the ECO note and the spare list compared with the committed ones.
+
 Measured figures
 ================
 
 The compact derivative's figures are in its section above, in the specification's section Compact derivative and
-in the README's fifth table.
+in the README's fifth table, and M1's in the specification's section Metal revision M1 and the README's sixth
+table.
 
 Revisions A and B's figures come from the whole sign-off runs and the project's checks in
 ``make signoff`` of release 1.0 (commit b8caf1e), which releases 1.1 and 1.2 repeated,

@@ -1724,3 +1724,173 @@ Setup slack at ss by path class on the final layout (``make compact-path-classes
      - 3.5 insertion
      - 3.146 ns
      - 3.196 ns
+
+
+Metal revision M1
+=================
+
+The next chip's base layers are taped out with the compact derivative. Its flash writer numbers the runs of each
+stream from that stream's first run, so metal revision M1 (``srg_compact_m1``) restarts the run index with each
+stream (interface description, section Run index). Everything else behaves as in revision C. The change is made on
+the derivative's routed database with its spare cells and metal only: every cell keeps its type and place, and
+the base layers up to li1, the met5 straps and via4 stay as released. Only mcon, met1 to met4 and the vias between
+them change. Revisions A to C, the grade and the derivative stay as released.
+
+Stream ends
+-----------
+
+The egress learns of a stream's end from the sequencer's ``clr``, which is high for the 512 cycles of CLEAR. CLEAR
+starts at s + 10, after the last flush op's level-9 step (s is the last flush slot), so every record of the ended
+stream is in the egress FIFO or gone by then, and the next stream's first record is pushed no earlier than about
+s + 2,572 (op 1,024 of its fill). Neither ``clr`` alone nor an empty FIFO marks the boundary. Credit counts only free
+entries, so with ``m_axis_tready`` low from s + 1 the next stream's fill ops return their credit and its first
+record B0 is pushed behind the old stream's last record R at about s + 2,572. If ``tready`` stays low until
+s + 3,001, R leaves then with B0 right behind it. An index restarted at the first empty-FIFO cycle after ``clr``
+would give B0 the old stream's next index and restart a few records later, in the middle of B0's run, and one
+restarted by ``clr`` alone would give R's own index to the rest of the old stream.
+
+The egress therefore marks the FIFO entry that holds a stream's last record (``stream_end``, one bit for each
+entry, reset with the core):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - next state
+   * - ``stream_end[i]``
+     - the mark of the entry that moves into entry i with this cycle's pop, or of entry i without a pop; and set
+       while ``clr`` is high if entry i is the last valid entry (entry i valid and entry i + 1 empty), before the
+       pop's shift
+   * - run index
+     - 0 at the transfer of a marked record, and 0 while ``clr`` is high with the FIFO empty after this cycle's pop;
+       else as in revision C
+
+No push happens while ``clr`` is high, so the last valid entry then always holds the ended stream's last record,
+and marks only ever sit on valid entries. A restart and a step fall in the same cycle when a marked record (always
+a TLAST record) leaves, and the restart wins, so the next record carries 0 whether it leaves in the next cycle or
+thousands of cycles later. The restart while ``clr`` is high with the FIFO empty covers a last record that left
+before it could be marked.
+
+The plan marked every entry that is valid while ``clr`` is high and restarted at the pop of the last marked one.
+That fails when two stream ends wait in the FIFO at once. A stream of one or two records ends while the previous
+stream's last record still waits (``m_axis_tready`` low for more than about 4,600 cycles); its CLEAR then marks
+both streams' records, and the short stream's first record takes the old stream's next index. Marking only each
+stream's last record keeps every boundary, and costs the same four flip-flops. The bench holds such cases
+(``lengths``), and a copy with the plan's rule fails exactly those.
+
+The RTL change is a patch in ``eco/`` (``srg_m1_rtl.patch``) applied after revision C's, with the model's and the
+bench's (``srg_m1_model.patch``, ``srg_m1_tb.patch``). It touches the egress, its counter module and the top's
+connection of ``clr``. ``make m1-sources`` applies them to copies.
+
+Reference netlist
+-----------------
+
+M1's netlist for sign-off's equivalence comes from the derivative's synthesis with kept modules on the twice-patched
+RTL. Synthesis keeps one set of border times for each module, so the egress with its new ``clr`` port can't take a
+second set beside the derivative's in the same file. The file was therefore written again
+(``tools/srg_compact_m1_borders.txt``, by ``make m1-borders``) from a run that reads the derivative's file, in which
+every other module keeps the derivative's times and the egress and its counter get new ones. The derivative keeps
+its own file. ``scripts/compare_borders.py`` fails if any module but those two differs between the files, and
+``scripts/compare_modules.py`` (``make m1-compare``) finds every module but the top, the egress and the counter
+byte-identical to the derivative's netlist. The netlist has 27,777 cells (8,195 registers), 33 more than the
+derivative's.
+
+Cell map
+--------
+
+The spares nearest the change are groups 04 (above the egress, about 120 um from the index registers and 100 um
+from the FIFO's valid registers), 03 (about 300 um west) and 11 (253 um above group 03). Each group holds one gate of
+each kind, and the spare gates are the kit's weakest drives. From the ss Liberty with routed wire, ``a221oi_1`` and
+``o21ai_0`` reach about 100 um within 1.0 ns, ``nor2_1`` and the other complex gates 150 to 200 um, ``nand2_1``,
+``a22o_1``, ``inv_1`` and a flip-flop's Q about 300 um, and ``buf_2`` and ``inv_2`` more than 500 um. The map follows
+from that:
+
+- Group 04 masks the next state of the four index registers with the restart, each bit behind a gate that reaches
+  them (``a22o_1``, ``buf_2``, ``inv_2`` and ``inv_1``). The counter's own gates can't drive group 04, so bits 1 and
+  3 are decoded there again from its stronger nets, and bit 3 as an XOR of the index bit's complement with a mux
+  of the carry and that complement. Group 04 also forms the restart from ``pop``, the mark of entry 0, ``clr``
+  and the head's valid after the pop.
+- Group 03 holds the marks of entries 0 and 1, group 11 those of entries 2 and 3. Each valid register drives one
+  receiving gate at group 03's near edge: ``valid[0]``, ``valid[1]`` and ``valid[2]`` reach it within 1.0 ns only
+  so. Group 03 passes ``valid[2]`` and ``valid[3]`` on to group 11, and group 11 passes its ``clr`` complement and the
+  entry-2 hold term back.
+- The far loads of ``pop`` hang on its buffered copy that drives the FIFO's record shift, not on ``pop`` itself,
+  which lies on the path from ``m_axis_tready`` to the counter.
+
+The map takes 35 spares, 4 flip-flops and 31 gates, listed with their functions in the ECO note
+(doc/srg_compact_m1_eco_note.txt).
+
+The ECO
+-------
+
+``eco/srg_compact_m1.tcl`` (``make m1``) runs on the derivative's final database with its extracted parasitics and
+writes its results under build/compact_m1. It
+
+- finds by query the FIFO's valid registers, ``pop`` and its buffered copy, the branch of the ``clr`` tree that
+  passes nearest the egress, the index registers and the gates of the counter,
+- takes the spares by name, clears their dont_touch, moves every used input off its tie cell and connects the
+  outputs, and removes the tie nets left without loads unless a tie cell would lose its last connection,
+- connects each mark's reset pin to the nearest branch of the core reset, keeps its clock pin on its ``clk`` leaf
+  and joins it into the scan chain that passes nearest, between two of its registers, with the scan enable of that
+  chain (two marks into chain 0 and two into chain 2, each now 1,147 long),
+- estimates every changed net's transition on placement wires at ss before routing and stops above 0.9 ns,
+- routes only the changed nets again, incrementally, with no repair, so no cell or diode is added.
+
+It writes the list of spares that it takes with each changed chain's length (spares_taken.txt). The scan shift
+simulation, the chain check and the spare check read that list: taken spares are ordinary cells there, and the
+untaken ones are checked as before. The hand-off spare list drops the taken cells
+(doc/srg_compact_m1_spares.txt). The ECO note is generated from the stage's record, the derivative's spare list
+and a layer-by-layer XOR of the two GDS files (``scripts/compare_masks.py``), which fails if any base layer, met5 or
+via4 differs. ``make m1-image`` draws the area of the change (doc/images/m1_eco.png).
+
+Budgets of the new paths
+------------------------
+
+``make m1-paths`` times the new paths on M1's extracted layout with revision B's limits. The figures are from the
+layout of commit 056032d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - path at 12.8 ns
+     - budget (ns)
+     - path at ss (ns)
+     - slack
+   * - ``clr`` to the marks
+     - 11.9
+     - 6.32
+     - +4.824 setup, +1.335 hold at ff
+   * - marks to the index registers
+     - 11.9
+     - 2.63
+     - +7.562, +0.675 hold
+   * - FIFO valid registers to the index registers
+     - 11.9
+     - 4.81
+     - +5.438, +0.890 hold
+   * - marks to the marks, FIFO valid registers to the marks
+     - 11.9
+     - 1.46, 3.02
+     - +9.306, +7.223; +0.314, +0.594 hold
+   * - ``m_axis_tready`` to the marks
+     - 6.8
+     - 3.00
+     - +3.395, +0.395 hold
+   * - ``m_axis_tready`` to the index registers
+     - 6.8
+     - 4.79
+     - +1.469, +0.582 hold
+   * - scan hops into and out of the marks, hold at ff with 60 ps
+     - 0
+     -
+     - +0.220 and +0.264
+   * - every changed net, transition at ss
+     - 1.0
+     - 0.812 estimated
+     - worst routed 0.996 (``valid[0]`` at group 03)
+
+The register paths count from the launching register's clock pin and the port paths from the port, against the
+budgets of section Revision C. The transitions of ``valid[0]`` and ``valid[1]`` at group 03 (0.996 and 0.995 ns) are
+the change's thinnest margins, since those registers' Q also drives their own FIFO logic.

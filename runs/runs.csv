@@ -62,3 +62,10 @@ ci-compact,9132194,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 pas
 release-1.4,b9ae211,sign-off,2.846,0,0.128,,0,410775,27744,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) all with --release; own checks limits scan four-state equivalence spares hand-off of all pass; 118 minutes; figures of the compact derivative
 ci-release-1.4,4109249,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 22 passed 0 failed in 9.7 minutes (also at 9132194 in 10.6)
 compact-eco-1,before 1e67a53,eco,2.615,0,0.124,,0,,27744,first closing ECO without the upsizing rule on the layout of 94ad2fb: 5 read ports chosen again (10 cells resized; 19 nets routed again); transition repair changed nothing because our timer saw no pin over 1.0 ns while OpenROAD's timer on the same parasitics showed 27; led to the upsizing rule (figures are the stage's own estimate)
+m1-1,before 056032d,sign-off,0.170,0,0.128,,0,410775,27769,M1's first cell map: SIGNOFF FAIL on electrical only (21 pins over 1.0 ns on valid[0] 1.025 valid[1] 1.051 valid[2] 1.059 ns: the FIFO valid registers drove two or three gates each across to group 03) and the missing record row; equiv frozen goals drc lvs pass (runs/m1.rst)
+m1-met34,before 056032d,eco,,,,,0,,,scratch: the first map with changed nets over 150 um routed on met3 and met4; valid nets 1.054 1.160 1.087 ns at ss (worse)
+m1-spacing,before 056032d,eco,,,,,0,,,scratch: the first map with changed nets over 150 um at twice the spacing; valid nets 1.143 1.090 1.069 ns at ss (worse)
+m1-repeat,before 056032d,eco,,,,,0,,,scratch: group 04's inv_1 and nand2_1 repeat valid[1] and valid[2]; valid nets 0.966 to 0.978 ns but index bit 3 behind a nor2_1 gave 0.977 then 1.121 ns on rerouting
+m1-receive,before 056032d,eco,0.104,,,,0,,,scratch: single receivers at group 03's near edge and a strong final for every index bit; every net under 1.0 ns (0.998 worst) but m_axis_tready to the index registers +0.104 ns (far loads on pop and the counter's nets)
+m1-pop,before 056032d,sign-off,1.467,0,0.128,,0,410775,27769,far loads of pop on its buffered copy: electrical 19 of 19 (worst 0.996 ns) and m_axis_tready to the index +1.469 ns; SIGNOFF FAIL on goals cells_removed 1 (a tie cell left without connections) and the record row
+m1-record,056032d,sign-off,1.467,0,0.128,,0,410775,27769,SIGNOFF PASS srg_compact_m1 (30) with --record; the stage keeps a tie cell's last net; 35 spares taken (4 flip-flops 31 gates); 0 cells added removed resized moved; 131.15 mW; 2.21 m

@@ -44,6 +44,21 @@ srg_compact,setup_slack_ns,2.84633
 srg_compact,synth_cells,27744
 srg_compact,timed_endpoints,44384
 srg_compact,wire_length_um,2.19874e+06
+srg_compact_m1,bench_latency_cycles,4
+srg_compact_m1,bench_throughput_mrps,39.062
+srg_compact_m1,cell_area_um2,410775
+srg_compact_m1,core_area_um2,3.72162e+06
+srg_compact_m1,die_area_um2,3.80609e+06
+srg_compact_m1,excepted_endpoints,19232
+srg_compact_m1,exceptions,10
+srg_compact_m1,hold_slack_ns,0.127773
+srg_compact_m1,max_delays_ns,72.8
+srg_compact_m1,period_ns,12.8
+srg_compact_m1,power_mw,131.146
+srg_compact_m1,setup_slack_ns,1.46689
+srg_compact_m1,synth_cells,27769
+srg_compact_m1,timed_endpoints,44412
+srg_compact_m1,wire_length_um,2.20507e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
 srg_revb,cell_area_um2,387240
