@@ -1808,9 +1808,9 @@ from that:
 
 - Group 04 masks the next state of the four index registers with the restart, each bit behind a gate that reaches
   them (``a22o_1``, ``buf_2``, ``inv_2`` and ``inv_1``). The counter's own gates can't drive group 04, so bits 1 and
-  3 are decoded there again from its stronger nets, and bit 3 as an XOR of the index bit's complement with a mux
-  of the carry and that complement. Group 04 also forms the restart from ``pop``, the mark of entry 0, ``clr``
-  and the head's valid after the pop.
+  3 are decoded there again from its stronger nets. Bit 3 goes through an XOR whose second input carries the
+  counter's carry, or on a restart the index bit itself, so that the restart clears it. Group 04 also forms the
+  restart from the buffered copy of ``pop``, the mark of entry 0, ``clr`` and the head's valid after the pop.
 - Group 03 holds the marks of entries 0 and 1, group 11 those of entries 2 and 3. Each valid register drives one
   receiving gate at group 03's near edge: ``valid[0]``, ``valid[1]`` and ``valid[2]`` reach it within 1.0 ns only
   so. Group 03 passes ``valid[2]`` and ``valid[3]`` on to group 11, and group 11 passes its ``clr`` complement and the

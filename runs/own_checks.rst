@@ -78,6 +78,34 @@ scripts/compare_modules.py         the egress and the ingress both edited; an eg
                                    edit built without the saved border times; a        srg_root and level 1 redrawn; exit 2
                                    missing file; the flat netlist in place of the      for the missing file, exit 1 for the
                                    netlist by module                                   flat netlist
+tests/check_revb_limits.py (M1)    M1's limits with a cells_resized goal of 1; with a  each fails, exit 1
+                                   1.5 ns transition limit; without the cells_removed
+                                   goal
+scripts/check_spares.tcl (M1)      a copy of M1's final DEF with the untaken           1 failure, exit 1: its input is
+                                   spare_g05_nor2_1_0's B input moved off its tie      driven by a taken gate, not a tie
+                                                                                       of group 05
+scripts/check_spares.tcl (M1)      the derivative's final DEF with a made-up list of   11 failures, exit 1: each listed cell
+                                   four taken spares                                   still on its ties and driving nothing
+scripts/check_floorplan.tcl        a scratch copy of the derivative's DEF with a       fails: chain 0 holds the spare, which
+(chains, CHECK_CHAINS_ONLY)        spare flop stitched into chain 0, without the list  is not in the table of scan flops
+scripts/scan_shift.tcl (M1)        the same stitch without the list; a made-up list    each fails: the trace stops at a net
+                                   on the derivative's netlist                         without driver; the chain length and
+                                                                                       a taken flop on no chain
+scripts/compare_borders.py         M1's border file with one number of srg_root's      fails (exit 1): srg_root differs
+                                   block changed
+report_stream_end_paths.tcl        M1's layout with a list that names no mark          fails: 0 stream-end registers
+scripts/compare_masks.py           the derivative's GDS before its closing ECO         fails (exit 1): 169 cell references
+                                   against its final GDS                               and 10 base layers (diff, poly,
+                                                                                       li1, npc among them) differ
+scripts/write_m1_note.py           that comparison's report                            fails (exit 1) on the masks that must
+                                                                                       keep
+ECO stage estimate (M1)            the first cell map, whose index bit 1 ended on an   stops before routing: FAIL, 1.387 ns
+                                   a221oi_1 about 180 um from its register             over 0.9 ns
+bench (M1 patch)                   a restart on the first empty-FIFO cycle after       the first fails lengths and apb_reset
+                                   clr; a restart on clr alone; revision C's           (13 of 14 stream-end cases); the
+                                   unpatched RTL; the plan's mark of every old entry   second 4 runs; revision C 9 of 12;
+                                                                                       the plan's rule lengths, at the three
+                                                                                       cases with two stream ends waiting
 =================================  ==================================================  =====================================
 
 The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's
