@@ -1815,6 +1815,8 @@ from that:
   receiving gate at group 03's near edge: ``valid[0]``, ``valid[1]`` and ``valid[2]`` reach it within 1.0 ns only
   so. Group 03 passes ``valid[2]`` and ``valid[3]`` on to group 11, and group 11 passes its ``clr`` complement and the
   entry-2 hold term back.
+- Group 11 is taken before 05 and 12, because the marks of entries 2 and 3 exchange five nets with group 03, and
+  group 11 lies 253 um above it where 05 and 12 lie about 580 and 550 um away.
 - The far loads of ``pop`` hang on its buffered copy that drives the FIFO's record shift, not on ``pop`` itself,
   which lies on the path from ``m_axis_tready`` to the counter.
 

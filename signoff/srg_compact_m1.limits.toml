@@ -1,5 +1,4 @@
-# Nacrite-SRG metal revision M1 of the compact derivative: the derivative's limits unchanged, with a metal-only
-# change's own goals of no cell added, removed, resized or moved
+# Nacrite-SRG metal revision M1: the compact derivative's limits with a metal-only change's goals
 kind = "block"
 kit = "sky130hd"
 

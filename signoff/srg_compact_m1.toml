@@ -1,5 +1,4 @@
-# Nacrite-SRG metal revision M1: the run index restarting with each stream, made on the compact derivative's
-# routed database with its spare cells and metal only
+# Nacrite-SRG metal revision M1 of the compact derivative
 include = "signoff/srg_compact_m1.limits.toml"
 name = "srg_compact_m1"
 design = "design_m1.json"
