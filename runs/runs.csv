@@ -69,3 +69,4 @@ m1-repeat,before 056032d,eco,,,,,0,,,scratch: group 04's inv_1 and nand2_1 repea
 m1-receive,before 056032d,eco,0.104,,,,0,,,scratch: single receivers at group 03's near edge and a strong final for every index bit; every net under 1.0 ns (0.998 worst) but m_axis_tready to the index registers +0.104 ns (far loads on pop and the counter's nets)
 m1-pop,before 056032d,sign-off,1.467,0,0.128,,0,410775,27769,far loads of pop on its buffered copy: electrical 19 of 19 (worst 0.996 ns) and m_axis_tready to the index +1.469 ns; SIGNOFF FAIL on goals cells_removed 1 (a tie cell left without connections) and the record row
 m1-record,056032d,sign-off,1.467,0,0.128,,0,410775,27769,SIGNOFF PASS srg_compact_m1 (30) with --record; the stage keeps a tie cell's last net; 35 spares taken (4 flip-flops 31 gates); 0 cells added removed resized moved; 131.15 mW; 2.21 m
+ci-m1,62d97db,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 14.1 minutes (adds M1's model bench coverage mutants and reference synthesis with the module comparison)
