@@ -746,8 +746,9 @@ m1-image: m1 flow/m1_eco_image.tcl
 	convert $(M1_BUILD)/m1_eco.png -resize 900x doc/images/m1_eco.png
 
 # Sign-off of M1, its own checks, new paths, scan shift, chains, spare groups, four-state, equivalence, module
-# comparison, masks and hand-off; every step runs, and any failure fails the target
-m1-signoff: m1-sources m1
+# comparison, masks and hand-off; every step runs, and any failure fails the target. Sign-off reads the reference
+# netlist, so it is built first.
+m1-signoff: m1-sources m1 $(M1_SYNTH_DIR)/srg.v
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
 	signoff run $(M1_SIGNOFF_CONFIG) -D build=$(COMPACT_BUILD) $(call release_bars,srg_compact_m1) || status=1; \
