@@ -9,21 +9,41 @@ as one hard macro with an APB register port. A 100 MHz grade of the same RTL (`s
 faster part at 50 M records/s. Revision C (`srg_revc`), a functional ECO of revision B's layout for the controller's
 next stepping, carries each record's run index in `m_axis_tdata[63:60]`. The compact derivative (`srg_compact`)
 lays revision C's function out anew in the next chip's slot of 2,468 x 1,542.5 um, 80% of revision A's outline,
-with spare cells for later changes and a synthesis that keeps the heap levels and units as modules.
+with spare cells for later changes and a synthesis that keeps the heap levels and units as modules. Its metal
+revision M1 (`srg_compact_m1`) restarts the run index with each stream, made with the derivative's spare cells
+and metal only, so the next chip's base masks stay as taped out.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit b9ae211. All five levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
-`srg_revc`), the 100 MHz grade (`srg_100m`) and the compact derivative (`srg_compact`). `make signoff` on a clean
-clone of b9ae211, with build/ empty, ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`,
-`SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed` and `SIGNOFF PASS srg_compact: 30 passed`,
-all five with `--release`. The project's own checks, the limits check, the scan shift and four-state simulations,
-equivalence of the grade's, revision C's and the derivative's netlists with their RTL, the derivative's spare
-check and the hand-off checks of all five passed, exit 0 in 118 minutes (runs/release_1.4_b9ae211.txt,
-runs/release_1.4.rst).
-Every figure in the five tables below comes from that run unless its row names another. Revisions A, B and C and
-the grade gave the same figures as at release 1.3, which sign-off's record check holds them to. After b9ae211 only
-documents and run records changed.
+Release 1.5 is commit f8bc681. All six levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
+`srg_revc`), the 100 MHz grade (`srg_100m`), the compact derivative (`srg_compact`) and its metal revision M1
+(`srg_compact_m1`). `make signoff` on a clean clone of f8bc681, with build/ empty, ended in
+`SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`,
+`SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_compact: 30 passed` and
+`SIGNOFF PASS srg_compact_m1: 31 passed`, all six with `--release`. The project's own checks, the limits check,
+the scan shift and four-state simulations and the hand-off checks of all six passed, and so did the equivalence of
+the grade's, revision C's, the derivative's and M1's netlists with their RTL, the spare checks of the derivative and
+M1, and M1's module comparison and mask list; exit 0 in 142 minutes (runs/release_1.5_f8bc681.txt,
+runs/release_1.5.rst). An earlier such run at commit 62d97db failed M1's sign-off on the four items that read its
+reference netlist, which `make m1-signoff` did not yet build first; f8bc681 adds that prerequisite.
+Every figure in the six tables below comes from that run unless its row names another. The first five levels
+gave the same figures as at release 1.4 and M1 those of its record run (commit 056032d), which sign-off's record
+check holds them to.
+
+Metal revision M1 is a scripted stage on the compact derivative's final database (`make m1`, eco/srg_compact_m1.tcl;
+specification section Metal revision M1, runs/m1.rst). The egress marks the FIFO entry that holds each stream's
+last record while the sequencer's `clr` is high, and the run index restarts at that record's transfer, or during
+the clear with the FIFO empty. The plan marked every old entry instead, which fails when two stream ends wait in
+the FIFO at once, so the specification chose a mark of each stream's last record (doc/design_review.rst, E1 and
+the note below it). The stage takes 35 spares by name from groups 04, 03 and 11 (the four marks and 31 gates),
+moves their inputs off the tie cells, joins the marks to the core reset and to scan chains 0 and 2, and routes only
+the changed nets again: no cell is added, removed, resized or moved, and a layer-by-layer XOR of the two GDS files
+shows only mcon, met1 to met4 and their vias changed. The first cell map missed the 1.0 ns transition limit on
+three FIFO valid nets (1.06 ns, run m1-1); routing them on met3 and met4 or at twice the spacing made them worse,
+and the map that passes gives each valid register a single receiver at group 03's near edge and hangs the far
+loads of `pop` on its buffered copy (run m1-record). M1's reference netlist comes from the derivative's synthesis
+with kept modules, with a border file of its own in which only the egress and its counter differ from the
+derivative's; only the top, the egress and the counter differ in the netlist.
 
 The compact derivative is a new layout of revision C's patched RTL in a die of 2,467.90 x 1,542.24 um
 (runs/compact.rst, specification section Compact derivative). Synthesis keeps each heap level, the ingress, the
@@ -87,6 +107,17 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
   scratch runs; make does not repeat them (runs/compact.rst).
 - The spare cells are not named in sign-off's structure allowances, as the plan asked: the structure check names
   none of them (it passes with the spares and no allowance), and an allowance whose names match nothing fails it.
+- M1's thinnest margins are the transitions of the FIFO's `valid[0]` and `valid[1]` nets at group 03, 0.996 and
+  0.995 ns against 1.0 ns, because those registers' Q also drives their own FIFO logic (runs/m1.rst). They pass
+  and repeat exactly at the pinned thread count; a change near the egress needs them measured again. Its hold at
+  ff, +0.128 ns, is the derivative's.
+- M1 marks each stream's last record where the plan marked every old entry (specification, section Metal
+  revision M1). The change had no separate plan review; the bench's three cases with two stream ends waiting
+  cover it, and a copy with the plan's rule fails them.
+- M1's bench can't show marks that are not reset: after a core reset a stale mark only shows on `tdata[63:60]`
+  while `tvalid` is low (doc/design_review.rst, Mutants). A mutant drawn there would survive.
+- M1 takes 35 of the 768 spares; 733 are left for later metal changes, none of group 04's gates among them, so a
+  next change near the egress has no spare gate within 200 um of the index registers.
 
 ![Routed layout of srg](doc/images/layout.png)
 
@@ -94,18 +125,22 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 
 ![Routed layout of srg_compact](doc/images/layout_compact.png)
 
+![Metal revision M1: the spares taken and the nets routed again above the egress](doc/images/m1_eco.png)
+
 The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
-1.0, 1.1, 1.3 and 1.4), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
+1.0, 1.1, 1.3, 1.4 and 1.5), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
 the grade's layout of commit 2467dda, which the release builds repeat. The third is `make compact-image` on the
-compact derivative's layout of commit 1e67a53, which the release run repeats, to the same scale of 900 pixels.
+compact derivative's layout of commit 1e67a53, which the release run repeats, to the same scale of 900 pixels. The
+fourth is `make m1-image` on M1's layout of commit 056032d, which the release run repeats: groups 11 (top left), 03
+and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.4 (the same figures as
-releases 1.0 to 1.3):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.5 (the same figures as
+releases 1.0 to 1.4):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -256,6 +291,31 @@ The compact derivative `srg_compact`, from its sign-off run at the release bars,
 | scan shift through every chain, four-state | pass | pass, eight chains, the 96 spare flip-flops off them; pass | `make compact-scan`, `compact-fourstate` |
 | every other limit of revision C | equal | equal but the die area and the ECO goals | `make limits` (tests/check_revb_limits.py) |
 
+Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `make m1-paths`, its own checks at
+60 ps and its note in the same `make signoff`:
+
+| M1 target (specification, Metal revision M1) | limit | measured | source |
+|---|---|---|---|
+| run index restarting with each stream | interface description, section Run index | every record's index equal to the bench's own count of TLAST transfers since its stream's first output; E1's stalls with 1 to 4 old records and next streams of 1 and 1,100 records, two stream ends waiting at once, a wrap inside one stream, resets with marked records waiting | M1's bench, 12 runs; sign-off bench and gatesim |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +1.467 ns, from `m_axis_tready` to the index registers (derivative: +2.846 ns), TNS 0 | sign-off slack |
+| new paths at ss: `clr`, marks and valid registers to the marks and index registers; `m_axis_tready` to them | 11.9 ns, 6.8 ns | 6.32, 4.81, 3.02 and 2.63 ns; 3.00 and 4.79 ns | `make m1-paths` |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (the derivative's); scan hops into and out of the marks +0.220 / +0.264 ns at ff | sign-off slack; `make m1-paths` |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over; 0.812 ns worst of the stage's estimate before routing, 0.996 ns worst routed on a changed net | sign-off electrical; the ECO stage; runs/m1.rst |
+| cells added / removed / resized / moved | 0 | 0 / 0 / 0 / 0; 69 nets with other wiring (sign-off), of them 2 neighbours whose pins did not change | sign-off goals, frozen; ECO note |
+| spares taken by kind | at most 4 flip-flops and about 30 gates | 4 `sdfrtp_1`; 3 each of `a21oi_1`, `a221oi_1`, `a22o_1`, `a22oi_1`, `inv_1`, `inv_2`, `nor2_1`, `o22ai_1`; 2 each of `buf_2`, `nand2_1`, `o21ai_0`; 1 `xor2_1` (31 gates) | doc/srg_compact_m1_eco_note.txt |
+| frozen against the derivative: base layers, pins, pin order, outline, clock tree, met5, via4 | unchanged | unchanged, no exception | sign-off frozen |
+| masks changed | mcon, met1 to met4 and their vias only | mcon, met1, via, met2, via2, met3, via3, met4; every base layer up to li1, met5 and via4 equal | `make m1-masks` (layer-by-layer XOR) |
+| scan chains | every chain, its new length | chains 0 and 2 now 1,147 flip-flops; shift passes through all eight | `make m1-scan`, `m1-chains` |
+| spare groups | untaken spares as before | 733 untaken spares pass every check; the 35 taken off their ties | `make m1-spares` |
+| equivalence with the twice-patched RTL | equal | proved equal by `make m1-equivalence`; sign-off equiv passes, every point decided; sign-off rtl passes (1 of 25,119 points on random cycles) | equivalence job; sign-off equiv, rtl |
+| reference netlist | only the top, the egress and its counter differ from the derivative's | 16 modules, 13 identical; border times of every other module equal | `make m1-compare`, `m1-borders` |
+| power, wire length (activity of the workload) | against the derivative's 131.1 mW, 2.20 m | 131.15 mW, 2.21 m | sign-off power, routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV) on VSS | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| clock transition, insertion, SRAM slew, read race, hold buffers, pins, four-state | the derivative's bars | the derivative's figures, unchanged (clock tree and cells as released) | `make m1-checks`, `m1-fourstate` |
+| every other limit of the compact derivative | equal | equal but the four goals of no cell changed | `make limits` (tests/check_revb_limits.py) |
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
@@ -265,7 +325,8 @@ comparison of revision B's and C's limits with revision A's; then the grade's be
 placement, placed-design checks, scan shift, equivalence and early sign-off; then revision C's model, its bench,
 coverage and mutants on the patched copies and the early sign-off of the patched RTL's netlist; then the compact
 derivative's synthesis with kept modules, placement with the spare groups, placed-design checks, spare check, scan
-shift and early sign-off. It ends with a line `N passed, N failed`.
+shift and early sign-off; then M1's model, its bench, coverage and mutants, and its reference synthesis with the
+module comparison. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -274,11 +335,11 @@ shift and early sign-off. It ends with a line `N passed, N failed`.
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade and the compact derivative at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative and M1 at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
-| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's and the compact derivative's against revision C's |
+| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's, the compact derivative's against revision C's and M1's against the derivative's |
 | `make images` | layout and clock tree pictures of the final layout |
 | `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
 | `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
@@ -296,6 +357,12 @@ shift and early sign-off. It ends with a line `N passed, N failed`.
 | `make compact-handoff`, `make compact-spare-list` | the derivative's hand-off views (build/compact/handoff/srg_compact) with its spare list, and the committed copy of that list (doc/srg_compact_spares.txt) |
 | `make compact-signoff` | the derivative's limits check, whole sign-off run at the release bars, own checks, spare check, scan shift, four-state, equivalence and hand-off |
 | `make compact-pin-places`, `make compact-image` | the derivative's pin places from revision A's (flow/srg_compact_pins.tcl), and its layout picture (doc/images/layout_compact.png) |
+| `make m1-sources`, `m1-model`, `m1-bench` | copies with revision C's and M1's patches applied (build/compact_m1/src), the patched model's self-check, and M1's bench, coverage and mutants |
+| `make m1-synth`, `m1-compare`, `m1-borders` | M1's reference netlist with its own border times, its module comparison with the derivative's, and the border file written again from a run against the derivative's, with its comparison |
+| `make m1` | the ECO stage on the derivative's final database into build/compact_m1, with its list of spares taken and its record |
+| `make m1-checks`, `m1-paths`, `m1-scan`, `m1-chains`, `m1-spares`, `m1-fourstate`, `m1-equivalence` | M1's own checks at 60 ps, its new paths against the budgets, scan shift, chain check, spare check, four-state and equivalence with the twice-patched RTL |
+| `make m1-masks`, `m1-note`, `m1-note-doc`, `m1-spare-list`, `m1-image` | the layer-by-layer XOR against the derivative's GDS, the ECO note, the committed copies of the note and the spare list, and the picture of the change |
+| `make m1-handoff`, `make m1-signoff` | M1's hand-off views (build/compact_m1/handoff/srg_compact_m1), and its limits check, whole sign-off run and every check above |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
 
@@ -311,7 +378,7 @@ listed in [tools/README.rst](tools/README.rst), which also says which tool runs 
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | testbench, reference model, generated cases and their generator |
 | constraints/ | SDC of the functional and scan shift modes, and the flow's own |
-| eco/ | the ECO scripts of revisions B and C, of the grade's read race and of the compact derivative's closure, revision B's constraints, and revision C's RTL, model and bench patches |
+| eco/ | the ECO scripts of revisions B and C, of the grade's read race, of the compact derivative's closure and of M1, revision B's constraints, and revision C's and M1's RTL, model and bench patches |
 | flow/ | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree, routing |
 | scripts/ | the project's checks and view writers |
 | signoff/ | sign-off configuration and the specification's limits |
