@@ -72,3 +72,4 @@ m1-record,056032d,sign-off,1.467,0,0.128,,0,410775,27769,SIGNOFF PASS srg_compac
 ci-m1,62d97db,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 14.1 minutes (adds M1's model bench coverage mutants and reference synthesis with the module comparison)
 release-1.5-try,62d97db,sign-off,1.467,0,0.128,,0,410775,,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) all with --release; SIGNOFF FAIL srg_compact_m1 on size equiv gatesim record (its reference netlist not built before its sign-off run); exit 2 after 139 minutes; figures of M1 from its failing run (no synthesis cell count without the netlist)
 release-1.5,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) srg_compact_m1 (31) all with --release; own checks limits scan four-state equivalence module comparison spares masks hand-off of all pass; exit 0 after 142 minutes; figures of M1
+ci-release-1.5,f549697,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 13.8 minutes (release record and README only after f8bc681)
