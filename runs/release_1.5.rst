@@ -27,6 +27,12 @@ passed``, exit 0 after 21 minutes; the whole run above followed on a fresh clone
 
 runs/release_1.5_f8bc681.txt holds the check lines, figures and verdicts of the whole run at f8bc681.
 
+``.ci/run`` on a clean clone of commit f549697 (this record and the README on top of f8bc681), with HOME empty,
+ended ``25 passed, 0 failed`` in 13.8 minutes. A first attempt, started with the whole environment cleared rather
+than HOME alone, ended ``7 passed, 18 failed``: synthesis and the four-state run stopped on the kit's unset
+variable. That was an error in starting it, not a result of the commit; both runs have rows in the run table
+(ci-release-1.5-try, ci-release-1.5).
+
 ==========================================  ===========================================================
 step                                        result
 ==========================================  ===========================================================

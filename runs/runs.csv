@@ -71,5 +71,7 @@ m1-pop,before 056032d,sign-off,1.467,0,0.128,,0,410775,27769,far loads of pop on
 m1-record,056032d,sign-off,1.467,0,0.128,,0,410775,27769,SIGNOFF PASS srg_compact_m1 (30) with --record; the stage keeps a tie cell's last net; 35 spares taken (4 flip-flops 31 gates); 0 cells added removed resized moved; 131.15 mW; 2.21 m
 ci-m1,62d97db,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 14.1 minutes (adds M1's model bench coverage mutants and reference synthesis with the module comparison)
 release-1.5-try,62d97db,sign-off,1.467,0,0.128,,0,410775,,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) all with --release; SIGNOFF FAIL srg_compact_m1 on size equiv gatesim record (its reference netlist not built before its sign-off run); exit 2 after 139 minutes; figures of M1 from its failing run (no synthesis cell count without the netlist)
+release-1.5-m1,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make m1-signoff alone in the clone of release-1.5-try pulled to f8bc681: reference netlist built first (byte-identical to the record run's); SIGNOFF PASS srg_compact_m1 (31) with --release; every M1 check passes; exit 0 after 21 minutes
 release-1.5,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) srg_compact_m1 (31) all with --release; own checks limits scan four-state equivalence module comparison spares masks hand-off of all pass; exit 0 after 142 minutes; figures of M1
+ci-release-1.5-try,f549697,ci,,,,,,,,.ci/run on a clean clone started with the whole environment cleared (not only HOME): 7 passed 18 failed in 7.6 minutes; synthesis and the four-state run stopped on the kit's unset variable; an error of the invocation and not a CI result of the commit; run again with only HOME empty (next row)
 ci-release-1.5,f549697,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 13.8 minutes (release record and README only after f8bc681)

@@ -108,9 +108,13 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 - The spare cells are not named in sign-off's structure allowances, as the plan asked: the structure check names
   none of them (it passes with the spares and no allowance), and an allowance whose names match nothing fails it.
 - M1's thinnest margins are the transitions of the FIFO's `valid[0]` and `valid[1]` nets at group 03, 0.996 and
-  0.995 ns against 1.0 ns, because those registers' Q also drives their own FIFO logic (runs/m1.rst). They pass
+  0.995 ns against 1.0 ns, because those registers' Q also drives their own FIFO logic (run m1-record of commit 056032d, runs/m1.rst; the
+  release run built the same DEF). They pass
   and repeat exactly at the pinned thread count; a change near the egress needs them measured again. Its hold at
   ff, +0.128 ns, is the derivative's.
+- M1 takes its spares from groups 04, 03 and 11, where the plan's order was 04, then 03, 05, 11 and 12: the marks
+  of FIFO entries 2 and 3 exchange five nets with group 03, and group 11 lies 253 um from it where groups 05 and 12
+  lie about 580 and 550 um away (specification, section Metal revision M1). No spare of group 05 or 12 is taken.
 - M1 marks each stream's last record where the plan marked every old entry (specification, section Metal
   revision M1). The change had no separate plan review; the bench's three cases with two stream ends waiting
   cover it, and a copy with the plan's rule fails them.
@@ -300,7 +304,7 @@ Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `
 | core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +1.467 ns, from `m_axis_tready` to the index registers (derivative: +2.846 ns), TNS 0 | sign-off slack |
 | new paths at ss: `clr`, marks and valid registers to the marks and index registers; `m_axis_tready` to them | 11.9 ns, 6.8 ns | 6.32, 4.81, 3.02 and 2.63 ns; 3.00 and 4.79 ns | `make m1-paths` |
 | hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (the derivative's); scan hops into and out of the marks +0.220 / +0.264 ns at ff | sign-off slack; `make m1-paths` |
-| max transition, signal nets, every corner | 1.0 ns | 0 pins over; 0.812 ns worst of the stage's estimate before routing, 0.996 ns worst routed on a changed net | sign-off electrical; the ECO stage; runs/m1.rst |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over; 0.812 ns worst of the stage's estimate before routing, 0.996 ns worst routed on a changed net (run m1-record of commit 056032d, the same DEF) | sign-off electrical; the ECO stage; runs/m1.rst |
 | cells added / removed / resized / moved | 0 | 0 / 0 / 0 / 0; 69 nets with other wiring (sign-off), of them 2 neighbours whose pins did not change | sign-off goals, frozen; ECO note |
 | spares taken by kind | at most 4 flip-flops and about 30 gates | 4 `sdfrtp_1`; 3 each of `a21oi_1`, `a221oi_1`, `a22o_1`, `a22oi_1`, `inv_1`, `inv_2`, `nor2_1`, `o22ai_1`; 2 each of `buf_2`, `nand2_1`, `o21ai_0`; 1 `xor2_1` (31 gates) | doc/srg_compact_m1_eco_note.txt |
 | frozen against the derivative: base layers, pins, pin order, outline, clock tree, met5, via4 | unchanged | unchanged, no exception | sign-off frozen |
