@@ -1,12 +1,14 @@
 """Revision B's limits equal revision A's locked limits but for the ECO's own bars, revision C's equal revision B's,
 the compact derivative's equal revision C's but for the die area and the ECO goals, and metal revision M1's equal
-the compact derivative's but for its own goals.
+the compact derivative's but for its own goals, and the five flop levels derivative's equal the compact
+derivative's but for the cell ceiling and the die area.
 
 Revision B's sign-off reads a limits file of its own, so that its constraint check can hold the 60 ps hold
 uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. Revision C keeps
 revision B's limits with the bounds of its own ECO. The compact derivative takes revision C's limits with the next
 chip's slot as its die area and no ECO goals. Metal revision M1 keeps the compact derivative's limits and adds no
-cell added, removed, resized or moved. This compares the files and fails on any other difference.
+cell added, removed, resized or moved. The five flop levels derivative keeps the compact derivative's limits with
+its own cell ceiling and die area. This compares the files and fails on any other difference.
 """
 
 import copy
@@ -18,6 +20,7 @@ REVISION_B = "signoff/srg_revb.limits.toml"
 REVISION_C = "signoff/srg_revc.limits.toml"
 COMPACT = "signoff/srg_compact.limits.toml"
 METAL_M1 = "signoff/srg_compact_m1.limits.toml"
+FLOP_LEVELS_5 = "signoff/srg_fl5.limits.toml"
 
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
@@ -25,6 +28,9 @@ ECO_GOALS = {"cells_added", "cells_moved"}
 METAL_GOALS = {"cells_added", "cells_removed", "cells_resized", "cells_moved"}
 # The next chip's slot, 2,468 x 1,542.5 um
 SLOT_AREA_UM2 = 3806890
+# Five flop levels: about 23,200 synthesized cells doubled, and the 45% outline at 44%
+FL5_CELLS = 46400
+FL5_AREA_UM2 = 5700000
 
 
 def load(path):
@@ -67,8 +73,8 @@ def compare(expected, actual, label, failures):
 
 
 def main():
-    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT, METAL_M1][len(sys.argv) - 1:]
-    revision_a, revision_b, revision_c, compact, metal_m1 = (load(path) for path in paths)
+    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT, METAL_M1, FLOP_LEVELS_5][len(sys.argv) - 1:]
+    revision_a, revision_b, revision_c, compact, metal_m1, flop_levels_5 = (load(path) for path in paths)
     failures = []
 
     # The ECO goals of each revision come on top of the limits that it carries
@@ -79,6 +85,7 @@ def main():
 
     # The compact derivative: revision C's limits with the slot as its die area and no ECO goals
     compact_full = copy.deepcopy(compact)
+    compact_base = copy.deepcopy(compact)
     revision_c_base = copy.deepcopy(revision_c)
     split_die_area(revision_c_base, paths[2], failures)
     slot = split_die_area(compact, paths[3], failures)
@@ -97,6 +104,16 @@ def main():
             failures.append(f"{paths[4]}: goal {goal!r}, expected at most 0")
     compare(compact_full, metal_m1, "metal revision M1", failures)
 
+    # Five flop levels: the compact derivative's limits with a cell ceiling and die area of its own
+    outline = split_die_area(flop_levels_5, paths[5], failures)
+    if outline is not None and outline != {"figure": "die_area_um2", "max": FL5_AREA_UM2}:
+        failures.append(f"{paths[5]}: die area goal {outline!r}, expected at most {FL5_AREA_UM2} um2")
+    split_die_area(compact_base, paths[3], [])
+    if flop_levels_5.get("cells") != FL5_CELLS:
+        failures.append(f"{paths[5]}: cells {flop_levels_5.get('cells')!r}, expected {FL5_CELLS}")
+    flop_levels_5["cells"] = compact_base.get("cells")
+    compare(compact_base, flop_levels_5, "the five flop levels derivative", failures)
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -105,7 +122,8 @@ def main():
           f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}, and revision C's "
           f"equal revision B's with goals of their own, and the compact derivative's equal revision C's with the "
           f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals, and metal revision M1's equal the "
-          f"compact derivative's with at most 0 of {', '.join(sorted(METAL_GOALS))}")
+          f"compact derivative's with at most 0 of {', '.join(sorted(METAL_GOALS))}, and the five flop levels "
+          f"derivative's equal the compact derivative's with at most {FL5_CELLS} cells and {FL5_AREA_UM2} um2")
     return 0
 
 
