@@ -226,7 +226,8 @@ CHECK_UTILIZATION :=
 CHECK_WEST_PIN_TOP :=
 CHECK_STREAMS_BETWEEN_COLUMNS :=
 CHECK_FLOP_DENSITY_MAX :=
-export CHECK_UTILIZATION CHECK_WEST_PIN_TOP CHECK_STREAMS_BETWEEN_COLUMNS CHECK_FLOP_DENSITY_MAX
+CHECK_LEVEL5_COLUMN :=
+export CHECK_UTILIZATION CHECK_WEST_PIN_TOP CHECK_STREAMS_BETWEEN_COLUMNS CHECK_FLOP_DENSITY_MAX CHECK_LEVEL5_COLUMN
 
 early: $(PLACE_DIR)/srg.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/srg.def --out $(BUILD)/signoff/early
@@ -762,3 +763,61 @@ m1-signoff: m1-sources m1 $(M1_SYNTH_DIR)/srg.v
 	$(MAKE) --no-print-directory m1-compare || status=1; \
 	$(MAKE) --no-print-directory m1-handoff || status=1; \
 	exit $$status
+
+# Five flop levels derivative: copies of M1's patched sources with every derivative patch of eco/ applied
+# (FLOP_LEVELS 5 and its bench), laid out anew in its own outline from a build folder of its own. A patch that fails
+# to apply fails the target.
+FL5_BUILD := $(BUILD)/fl5
+FL5_SRC := $(FL5_BUILD)/src
+FL5_PATCHES := $(sort $(wildcard eco/srg_fl5_*.patch))
+FL5_RTL_FILES := $(addprefix $(FL5_SRC)/,$(RTL_FILES))
+FL5_SIGNOFF_CONFIG := signoff/srg_fl5.toml
+
+.PHONY: fl5-sources fl5-model fl5-bench
+fl5-sources: $(FL5_SRC)/patched
+
+$(FL5_SRC)/patched: $(M1_SRC)/patched $(FL5_PATCHES)
+	rm -rf $(FL5_SRC)
+	mkdir -p $(FL5_SRC)
+	cd $(M1_SRC) && cp --parents $(REVC_INPUTS) $(abspath $(FL5_SRC))/
+	for patch in $(FL5_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(FL5_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+fl5-model: $(FL5_SRC)/patched
+	python3 $(FL5_SRC)/tests/test_model.py
+
+# Bench, coverage and mutants on the patched copies
+fl5-bench: fl5-sources
+	signoff run $(FL5_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/fl5_bench
+
+# The derivative's layout, checks and views: every target above in its own build folder with its settings, such as
+# fl5-synth, fl5-place, fl5-placed-checks, fl5-final, fl5-checks, fl5-scan or fl5-equivalence
+FL5_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FL5_BUILD)/pnr/sram_views/*.lef)
+FL5_SETTINGS := BUILD=$(FL5_BUILD) FLOW_CONFIG=flow/srg_fl5.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
+    SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
+    RTL_FILES="$(FL5_RTL_FILES)" FOURSTATE_RTL=$(FL5_SRC)/rtl SYNTH_SCRIPT=$(FL5_SYNTH_SCRIPT) \
+    COMPACT_BORDERS=$(FL5_BORDERS) FINAL_ECO=eco/srg_compact_closure.tcl SIGNOFF_CONFIG=$(FL5_SIGNOFF_CONFIG) \
+    HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(FL5_BUILD)/handoff/srg_fl5 \
+    HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt" \
+    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1 \
+    CHECK_UTILIZATION=45 CHECK_LEVEL5_COLUMN=1
+
+.PHONY: fl5 fl5-outline fl5-pin-places
+fl5: fl5-final
+
+fl5-%: fl5-sources
+	$(MAKE) --no-print-directory $* $(FL5_SETTINGS)
+
+# Outline at 45% from the frozen RTL's netlist, with about 80 spare groups of 140 um2 counted in
+fl5-outline:
+	$(MAKE) --no-print-directory fl5-flow-outline SPARE_AREA=11211
+
+# Revision A's pin places moved into the derivative's outline, the streams anywhere in their halves
+fl5-pin-places:
+	python3 scripts/write_compact_pin_places.py flow/srg_100m_pins.tcl flow/srg_fl5_pins.tcl \
+	    $(word 6,$(shell grep "DIE_AREA" flow/srg_fl5_outline.mk)) 10.12 \
+	    $(word 6,$(shell grep "CORE_AREA" flow/srg_fl5_outline.mk))

@@ -499,8 +499,9 @@ INJECT (0x01C)
      - RW
      - 0 (``presetn``)
      - write: the SRAM level to inject at (``FLOP_LEVELS`` to 9, so 6 to 9 as
-       built). Read: the level of the last accepted request, or 0 from ``presetn``
-       until the next accepted request
+       built, and 5 to 9 in the five flop levels derivative ``srg_fl5``, whose
+       level 5 is a macro pair). Read: the level of the last accepted request, or
+       0 from ``presetn`` until the next accepted request
 
 A write with ``[0] = 1`` and a level outside ``FLOP_LEVELS`` to 9, or any write with
 ``[0] = 1`` while a request is pending, changes nothing and gets ``pslverr = 1``. Both are
