@@ -1,11 +1,16 @@
 # gatesyn script for the compact derivative: revision A's script on the patched RTL, with its units kept as modules
 
-# Units kept apart, by module and instance
+# Units kept apart, by module and instance; a derivative's script may name its own before sourcing this one
+if {![info exists kept_units]} {
 set kept_units {
     srg_sequencer u_sequencer srg_ingress u_ingress srg_root u_root srg_flop_level u_level1 srg_flop_level u_level2
     srg_flop_level u_level3 srg_flop_level u_level4 srg_flop_level g_level5.u_level5 srg_sram_level u_level6
     srg_sram_level u_level7 srg_sram_level u_level8 srg_sram_level u_level9 srg_egress u_egress
     srg_run_index u_run_index srg_apb_regs u_apb_regs
+}
+}
+if {![info exists borders_title]} {
+    set borders_title "compact derivative's border times, written once by make compact-synth COMPACT_WRITE_BORDERS=1"
 }
 set kept_modules [lsort -unique [lmap {module instance} $kept_units {set module}]]
 
@@ -44,7 +49,7 @@ proc synthesize {args} {
     }
     synthesize_design {*}$args -content_names
     set handle [open $::borders w]
-    puts $handle "# compact derivative's border times, written once by make compact-synth COMPACT_WRITE_BORDERS=1"
+    puts $handle "# $::borders_title"
     close $handle
     report_borders >> $::borders
 }

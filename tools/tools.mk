@@ -209,6 +209,18 @@ ifeq ($(SYNTH_SCRIPT),$(COMPACT_SYNTH_SCRIPT))
 $(SYNTH_DIR)/srg.v: $(if $(filter 1,$(COMPACT_WRITE_BORDERS)),,$(COMPACT_BORDERS))
 endif
 
+# Five flop levels derivative: the compact derivative's script with level 5 kept as an SRAM level, against border
+# times of its own. flow-outline sizes an outline from the netlist by the flow's settings.
+FL5_SYNTH_SCRIPT := tools/synth_fl5.tcl
+FL5_BORDERS := tools/srg_fl5_borders.txt
+ifeq ($(SYNTH_SCRIPT),$(FL5_SYNTH_SCRIPT))
+$(SYNTH_DIR)/srg.v: $(COMPACT_SYNTH_SCRIPT) $(if $(filter 1,$(COMPACT_WRITE_BORDERS)),,$(COMPACT_BORDERS))
+endif
+
+.PHONY: flow-outline
+flow-outline: $(SYNTH_DIR)/srg.v
+	$(ORFS) outline SPARE_AREA=$(SPARE_AREA)
+
 # Metal revision M1: the ECO script on the compact derivative's final database and parasitics, in a flow variant of
 # the derivative's flow, and the merged GDS of its result. Make runs these with the derivative's settings, so that
 # FLOW_WORK is the derivative's. The ECO log gives the chain lengths after the change in the stitching log's form.
