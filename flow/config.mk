@@ -64,7 +64,8 @@ $(SRAM_VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib $(FLOW_DIR)/sram_views.tcl
 
 # Outline from the first synthesized netlist, fixed at RTL freeze
 .PHONY: outline
+OUTLINE_FILE ?= $(FLOW_DIR)/outline.mk
 outline: $(ADDITIONAL_LEFS)
-	NETLIST=$(SYNTH_NETLIST_FILES) OUTLINE=$(FLOW_DIR)/outline.mk \
+	NETLIST=$(SYNTH_NETLIST_FILES) OUTLINE=$(OUTLINE_FILE) SPARE_AREA=$(SPARE_AREA) \
 	  $(OPENROAD_EXE) -no_splash -exit $(FLOW_DIR)/size_outline.tcl
 -include $(FLOW_DIR)/layout.mk

@@ -54,6 +54,10 @@ foreach inst [$block getInsts] {
   incr cells
 }
 
+# Spare cell groups, which placement adds later, by the area that the layout gives them
+set spare_area [expr {[info exists ::env(SPARE_AREA)] && $::env(SPARE_AREA) ne "" ? $::env(SPARE_AREA) : 0.0}]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # Core
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set site_width [expr {[$tap getWidth] / double($dbu)}]
@@ -83,6 +87,10 @@ set lines [list \
   [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height] \
   [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]]
+
+if {$spare_area > 0} {
+  set lines [linsert $lines 2 [format "# spare cell groups %.0f um2, counted with the cells" $spare_area]]
+}
 
 set handle [open $::env(OUTLINE) w]
 puts $handle [join $lines "\n"]

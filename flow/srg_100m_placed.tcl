@@ -16,8 +16,8 @@ foreach group [$block getGroups] {
     incr removed
   }
 }
-if {$removed != 3} {
-  utl::error FLW 863 "Expected three read register bands after global placement, found $removed."
+if {$removed ni {3 4}} {
+  utl::error FLW 863 "Expected three or four read register bands after global placement, found $removed."
 }
 utl::info FLW 864 "The read register bands are out; the APB corner stays."
 

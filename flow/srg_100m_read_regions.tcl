@@ -7,7 +7,8 @@
 # the macros' read data reach, go into a band 100 um deep on the core side of its macros, beyond the 60 um pin
 # channel: east of the level-6 column, below the north row for levels 7 and 8, and west of the level-9 column.
 # The bands guide global placement only: srg_100m_placed.tcl takes them out again, so that detailed placement,
-# the pin buffers and repair may use them. Revision A's APB corner comes first and stays.
+# the pin buffers and repair may use them. Revision A's APB corner comes first and stays. With five flop levels,
+# level 5's column stands inside level 6's, its band lies east of it, and the north band reaches over both columns.
 
 source [file join [file dirname [info script]] regions.tcl]
 
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp {u_level([0-9])[./]} [$inst getName] -> level]} {
     continue
   }
-  set side [expr {$level == 6 ? "west" : ($level == 9 ? "east" : "north")}]
+  set side [expr {$level == 5 ? "inner" : ($level == 6 ? "west" : ($level == 9 ? "east" : "north"))}]
   set box [$inst getBBox]
   if {[dict exists $::side_box $side]} {
     lassign [dict get $::side_box $side] x0 y0 x1 y1
@@ -32,7 +33,8 @@ foreach inst [$block getInsts] {
     dict set ::side_box $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-if {[lsort [dict keys $::side_box]] ne {east north west}} {
+set inner_column [dict exists $::side_box inner]
+if {[lsort [dict keys $::side_box]] ni {{east north west} {east inner north west}}} {
   utl::error FLW 861 "Expected SRAM levels 6 to 9 on three sides, found [lsort [dict keys $::side_box]]."
 }
 lassign [dict get $::side_box west] west_x0 west_y0 west_x1 west_y1
@@ -47,6 +49,14 @@ set read_boxes [dict create \
   north [list [expr {$west_x1 + $channel}] $north_bottom [expr {$east_x0 - $channel}] $north_top] \
   west [list [expr {$west_x1 + $channel}] $west_y0 [expr {$west_x1 + $channel + $depth}] $north_bottom] \
   east [list [expr {$east_x0 - $channel - $depth}] $east_y0 [expr {$east_x0 - $channel}] $north_bottom]]
+if {$inner_column} {
+  lassign [dict get $::side_box inner] inner_x0 inner_y0 inner_x1 inner_y1
+  set core [$block getCoreArea]
+  dict set read_boxes north [list [expr {[$core xMin] + $channel}] $north_bottom [expr {$east_x0 - $channel}] $north_top]
+  dict set read_boxes west [list [expr {$west_x1 + $channel}] $west_y0 $inner_x0 $north_bottom]
+  dict set read_boxes inner [list [expr {$inner_x1 + $channel}] $inner_y0 [expr {$inner_x1 + $channel + $depth}] \
+    $north_bottom]
+}
 
 # Read registers: the registers that each macro's read data reach through combinational cells
 proc read_registers {macro} {
@@ -97,7 +107,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp {u_level([0-9])[./]} [$inst getName] -> level]} {
     continue
   }
-  set side [expr {$level == 6 ? "west" : ($level == 9 ? "east" : "north")}]
+  set side [expr {$level == 5 ? "inner" : ($level == 6 ? "west" : ($level == 9 ? "east" : "north"))}]
   foreach register [read_registers $inst] {
     if {[$register getGroup] eq "NULL"} {
       [dict get $read_groups $side] addInst $register

@@ -114,8 +114,9 @@ proc spare_take {y x sites} {
   }
 }
 
-# Groups on a regular grid over the core, placed, fixed and kept from every later change, before global placement
-proc place_spare_groups {} {
+# Groups on a regular grid over the core, placed, fixed and kept from every later change, before global placement.
+# A layout may give the grid's size, the gate kinds, and leave out grid points that fall on a macro.
+proc place_spare_groups {{columns 8} {grid_rows 6} {kind_names {}} {skip_macros 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -137,6 +138,12 @@ proc place_spare_groups {} {
     dict incr counts [$master getName]
   }
   set kinds [lrange [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0 23]
+  if {[llength $kind_names]} {
+    set kinds {}
+    foreach name $kind_names {
+      lappend kinds sky130_fd_sc_hd__$name [expr {[dict exists $counts sky130_fd_sc_hd__$name] ? [dict get $counts sky130_fd_sc_hd__$name] : 0}]
+    }
+  }
   if {[llength $kinds] < 24} {
     utl::error FLW 881 "The netlist has fewer than 12 kinds of gates and buffers."
   }
@@ -256,9 +263,13 @@ proc place_spare_groups {} {
 
   # Grid: each group at the free place nearest its grid point
   # Eight by six gives the 48 groups and 96 spare flip-flops of the plan, about 300 um apart, 2.2% of the cells.
-  set columns 8
-  set grid_rows 6
   set core [$block getCoreArea]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {$skip_macros && [[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
   set group_count 0
   set cell_count 0
   set reach_max 0.0
@@ -266,6 +277,15 @@ proc place_spare_groups {} {
     for {set i 0} {$i < $columns} {incr i} {
       set grid_x [expr {[$core xMin] + ($i + 0.5) * ([$core xMax] - [$core xMin]) / $columns}]
       set grid_y [expr {[$core yMin] + ($j + 0.5) * ([$core yMax] - [$core yMin]) / $grid_rows}]
+      set on_macro 0
+      foreach box $macro_boxes {
+        if {$grid_x > [$box xMin] && $grid_x < [$box xMax] && $grid_y > [$box yMin] && $grid_y < [$box yMax]} {
+          set on_macro 1
+        }
+      }
+      if {$on_macro} {
+        continue
+      }
       set candidates {}
       foreach stretch $stretches {
         lassign $stretch y x0 x1
@@ -307,7 +327,7 @@ proc place_spare_groups {} {
       }
 
       # Cells, tie nets and connections
-      set group [format "spare_g%02d" [expr {$j * $columns + $i}]]
+      set group [format "spare_g%02d" $group_count]
       lassign $best y lower upper
       set used [dict create]
       set ties 0

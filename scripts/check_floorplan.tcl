@@ -114,6 +114,11 @@ if {!$chains_only} {
 
   # Macros
   set orientation {6a MY 6b R180 7a MY 7b R0 8a MY 8b R0 9a R0 9b MX}
+  # The five flop levels derivative adds level 5 as an inner west column, port 0 toward the centre
+  set level5_column [target CHECK_LEVEL5_COLUMN 0]
+  if {$level5_column} {
+    lappend orientation 5a MY 5b R180
+  }
   set macros [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -126,7 +131,7 @@ if {!$chains_only} {
     dict set macros $level$half $inst
   }
   if {[lsort [dict keys $macros]] ne [lsort [dict keys $orientation]]} {
-    fail "macros found: [lsort [dict keys $macros]], expected level 6 to 9 pairs"
+    fail "macros found: [lsort [dict keys $macros]], expected level [expr {$level5_column ? 5 : 6}] to 9 pairs"
   }
 
   set core [$block getCoreArea]
@@ -156,7 +161,7 @@ if {!$chains_only} {
   }
 
   # The U: level 6 west, 7 and 8 north with 7 west of 8, level 9 east, a above b
-  if {[dict size $boxes] == 8} {
+  if {[dict size $boxes] == [dict size $orientation]} {
     set width [expr {$core_x1 - $core_x0}]
     set height [expr {$core_y1 - $core_y0}]
     set u_ok 1
@@ -180,8 +185,16 @@ if {!$chains_only} {
         || [centre [dict get $boxes 9a] 1] < [centre [dict get $boxes 9b] 1]} {
       set u_ok 0
     }
+    if {$level5_column} {
+      set west_edge [tcl::mathfunc::max [lindex [dict get $boxes 6a] 2] [lindex [dict get $boxes 6b] 2]]
+      if {[lindex [dict get $boxes 5a] 0] < $west_edge || [lindex [dict get $boxes 5b] 0] < $west_edge
+          || [centre [dict get $boxes 5a] 0] > $core_x0 + 0.5 * $width
+          || [centre [dict get $boxes 5a] 1] < [centre [dict get $boxes 5b] 1]} {
+        set u_ok 0
+      }
+    }
     if {$u_ok} {
-      pass "macros along the U: level 6 west, 7 and 8 north, 9 east"
+      pass "macros along the U: level [expr {$level5_column ? "6 and then 5" : 6}] west, 7 and 8 north, 9 east"
     } else {
       fail "macros are not along the U of levels 6 to 9"
     }
@@ -263,6 +276,27 @@ if {!$chains_only} {
   }
   if {$channel_faults == 0 && [dict size $boxes] > 0} {
     pass "every macro has channels of 60 um or more, with rows and taps, or sits flush"
+  }
+
+  # Channels of the west columns: level 6's step between the columns, level 5's step in its pair's gap, and the
+  # wires to the centre above both columns
+  if {$level5_column && [dict size $boxes] == [dict size $orientation]} {
+    set row_bottom [tcl::mathfunc::min [lindex [dict get $boxes 7a] 1] [lindex [dict get $boxes 7b] 1]]
+    set widths [dict create \
+      "level 6's step channel" [list [expr {[lindex [dict get $boxes 5a] 0] - [lindex [dict get $boxes 6a] 2]}] \
+        [target CHECK_STEP_CHANNEL 150.0]] \
+      "level 5's gap" [list [expr {[lindex [dict get $boxes 5a] 1] - [lindex [dict get $boxes 5b] 3]}] \
+        [target CHECK_LEVEL5_GAP 250.0]] \
+      "channel above the west columns" [list [expr {$row_bottom - max([lindex [dict get $boxes 5a] 3], \
+        [lindex [dict get $boxes 6a] 3])}] [target CHECK_WEST_TOP_CHANNEL 100.0]]]
+    dict for {name figures} $widths {
+      lassign $figures width least
+      if {$width >= $least - 0.01} {
+        pass [format "%s %.1f um, at least %.1f um" $name $width $least]
+      } else {
+        fail [format "%s %.1f um, not the %.1f um of the floorplan" $name $width $least]
+      }
+    }
   }
 
   # Pins

@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 8} {
-    fail "expected 8 SRAM macros, found [llength $macros]"
+# Eight macro pairs' halves as built, ten with five flop levels
+set macro_count [expr {[info exists ::env(CHECK_LEVEL5_COLUMN)] && $::env(CHECK_LEVEL5_COLUMN) eq "1" ? 10 : 8}]
+if {[llength $macros] != $macro_count} {
+    fail "expected $macro_count SRAM macros, found [llength $macros]"
 }
 foreach inst $macros {
     set name [$inst getName]
