@@ -252,14 +252,34 @@ CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
     grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
     revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early \
     m1-model m1-bench m1-compare
+# The five flop levels derivative's steps run beside the others at 4 threads, after the sources that both share,
+# so that CI stays near its 20 minutes; their log follows the others'.
+CI_FL5_STEPS := fl5-model fl5-bench fl5-place fl5-placed-checks fl5-paths fl5-spares fl5-scan fl5-early
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p $(BUILD); shared=0; $(MAKE) --no-print-directory fl5-sources || shared=1; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_FL5_STEPS)" CI_COUNT=$(BUILD)/ci_fl5.count THREADS=4 \
+	    > $(BUILD)/ci_fl5.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_STEPS)" CI_COUNT=$(BUILD)/ci_main.count; \
+	wait $$derivative; \
+	echo "ci: the five flop levels derivative's steps"; cat $(BUILD)/ci_fl5.log; \
+	passed=0; failed=$$shared; \
+	for count in $(BUILD)/ci_main.count $(BUILD)/ci_fl5.count; do \
+	    if [ -s $$count ]; then read step_passed step_failed < $$count; \
+	    else step_passed=0; step_failed=1; echo "ci: no count in $$count"; fi; \
+	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: ci-steps
+ci-steps:
+	@rm -f $(CI_COUNT); passed=0; failed=0; \
+	for step in $(CI_RUN); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_COUNT); \
+	echo "$$passed passed, $$failed failed of: $(CI_RUN)"
 
 # Whole sign-off runs hold the release bars, so nothing may be pending; SIGNOFF_BARS= runs them without. A level
 # with rows in signoff/pending can't pass those bars, so it runs without them and its verdict is SIGNOFF OPEN, with
@@ -268,7 +288,8 @@ SIGNOFF_BARS := --release
 release_bars = $(if $(shell grep -s '^$(1):' signoff/pending),,$(SIGNOFF_BARS))
 
 # Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade, revision C, the
-# compact derivative and its metal revision M1; every step runs, and any failure fails the target
+# compact derivative, its metal revision M1 and the five flop levels derivative; every step runs, and any failure
+# fails the target
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(call release_bars,srg) || status=1; \
@@ -281,6 +302,7 @@ signoff: final
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory m1-signoff || status=1; \
+	$(MAKE) --no-print-directory fl5-signoff || status=1; \
 	exit $$status
 
 # Revision B: the ECO on revision A's routed database, the DEF and GDS of its result and the note that counts its
@@ -812,12 +834,75 @@ fl5: fl5-final
 fl5-%: fl5-sources
 	$(MAKE) --no-print-directory $* $(FL5_SETTINGS)
 
-# Outline at 45% from the frozen RTL's netlist, with about 80 spare groups of 140 um2 counted in
+# Outline at 45% from the frozen RTL's netlist, with the layout's 115 spare groups of 140.13 um2 counted in
 fl5-outline:
-	$(MAKE) --no-print-directory fl5-flow-outline SPARE_AREA=11211
+	$(MAKE) --no-print-directory fl5-flow-outline SPARE_AREA=16115
 
 # Revision A's pin places moved into the derivative's outline, the streams anywhere in their halves
 fl5-pin-places:
 	python3 scripts/write_compact_pin_places.py flow/srg_100m_pins.tcl flow/srg_fl5_pins.tcl \
 	    $(word 6,$(shell grep "DIE_AREA" flow/srg_fl5_outline.mk)) 10.12 \
 	    $(word 6,$(shell grep "CORE_AREA" flow/srg_fl5_outline.mk))
+
+# Paths into level 5's and level 6's macro address pins at placement, at ss with placement wire estimates, against
+# the plan's budget rows (scripts/report_level5_paths.tcl)
+.PHONY: fl5-paths fl5-spares fl5-spares-final fl5-spare-list fl5-handoff fl5-image fl5-signoff
+fl5-paths: fl5-place
+	$(MAKE) --no-print-directory fl5-level5-paths-log
+
+.PHONY: fl5-level5-paths-log
+fl5-level5-paths-log:
+	PLACED=$(FL5_BUILD)/pnr/results/sky130hd/srg/base/3_place.odb \
+	    LIBS="$(SLOW_LIB) $(wildcard $(FL5_BUILD)/pnr/sram_views/*.lib)" SDC="constraints/srg_func.sdc eco/srg_revb.sdc" \
+	    $(PNR_EXE) -no_splash -exit scripts/report_level5_paths.tcl > $(FL5_BUILD)/place/level5_paths.log 2>&1; \
+	    status=$$?; grep "^FIGURE\|^FAIL" $(FL5_BUILD)/place/level5_paths.log; exit $$status
+
+# Spare groups of the placed and the final layout (scripts/check_spares.tcl), with the largest distance from a
+# standard cell to the nearest group
+fl5-spares: fl5-place
+	@mkdir -p $(FL5_BUILD)/checks
+	LEFS="$(FL5_LEFS)" FINAL_DEF=$(FL5_BUILD)/place/srg.def SPARE_STAGE=placed SPARE_LEAST_GROUPS=115 SPARE_REACH_MAX=250 \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(FL5_BUILD)/checks/spares_placed.log 2>&1; \
+	    status=$$?; grep -h "^FIGURE\|^FAIL" $(FL5_BUILD)/checks/spares_placed.log | head -20; exit $$status
+
+fl5-spares-final: fl5-final
+	@mkdir -p $(FL5_BUILD)/checks
+	LEFS="$(FL5_LEFS)" FINAL_DEF=$(FL5_BUILD)/final/srg.def SPARE_STAGE=clock SPARE_LEAST_GROUPS=115 SPARE_REACH_MAX=250 \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(FL5_BUILD)/checks/spares_final.log 2>&1; \
+	    status=$$?; grep -h "^FIGURE\|^FAIL" $(FL5_BUILD)/checks/spares_final.log | head -20; exit $$status
+
+# The hand-off's spare list, and the committed copy that the integration notes point to
+FL5_SPARE_LIST := doc/srg_fl5_spares.txt
+fl5-spare-list: fl5-final
+	$(MAKE) --no-print-directory $(FL5_BUILD)/handoff/srg_fl5/srg_spares.txt $(FL5_SETTINGS)
+	cp $(FL5_BUILD)/handoff/srg_fl5/srg_spares.txt $(FL5_SPARE_LIST)
+
+# Hand-off views of the derivative, with revision B's limits and the spare list, which must equal the committed
+# one; its pin order is checked against revision A's
+fl5-handoff: fl5-final
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff $(FL5_SETTINGS)
+	cmp $(FL5_BUILD)/handoff/srg_fl5/srg_spares.txt $(FL5_SPARE_LIST) \
+	    || { echo "FAIL the spare list of the layout differs from $(FL5_SPARE_LIST)"; exit 1; }
+
+# Picture of the derivative's final layout, reduced to 900 pixels for the README
+fl5-image: fl5-final flow/images.tcl
+	DEF=$(FL5_BUILD)/final/srg.def LEFS="$(FL5_LEFS)" LAYOUT_IMAGE=$(FL5_BUILD)/final/srg_layout.png \
+	    CLOCK_IMAGE=$(FL5_BUILD)/final/srg_clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) \
+	    -exit flow/images.tcl
+	convert $(FL5_BUILD)/final/srg_layout.png -resize 900x doc/images/layout_fl5.png
+
+# Sign-off of the derivative, its own checks, placed paths, spare groups, scan shift, four-state, equivalence and
+# hand-off; every step runs, and any failure fails the target
+fl5-signoff: fl5-final
+	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
+	signoff run $(FL5_SIGNOFF_CONFIG) -D build=$(FL5_BUILD) $(call release_bars,srg_fl5) || status=1; \
+	$(MAKE) --no-print-directory fl5-checks || status=1; \
+	$(MAKE) --no-print-directory fl5-paths || status=1; \
+	$(MAKE) --no-print-directory fl5-spares-final || status=1; \
+	$(MAKE) --no-print-directory fl5-scan || status=1; \
+	$(MAKE) --no-print-directory fl5-fourstate || status=1; \
+	$(MAKE) --no-print-directory fl5-equivalence || status=1; \
+	$(MAKE) --no-print-directory fl5-handoff || status=1; \
+	exit $$status

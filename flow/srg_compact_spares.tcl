@@ -115,8 +115,9 @@ proc spare_take {y x sites} {
 }
 
 # Groups on a regular grid over the core, placed, fixed and kept from every later change, before global placement.
-# A layout may give the grid's size, the gate kinds, and leave out grid points that fall on a macro.
-proc place_spare_groups {{columns 8} {grid_rows 6} {kind_names {}} {skip_macros 0}} {
+# A layout may give the grid's size, the gate kinds, and a depth (um) beyond which a grid point inside a macro
+# gets no group; a point nearer the macro's edge takes the nearest free place in the channel.
+proc place_spare_groups {{columns 8} {grid_rows 6} {kind_names {}} {skip_depth 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -266,10 +267,11 @@ proc place_spare_groups {{columns 8} {grid_rows 6} {kind_names {}} {skip_macros 
   set core [$block getCoreArea]
   set macro_boxes {}
   foreach inst [$block getInsts] {
-    if {$skip_macros && [[$inst getMaster] getType] eq "BLOCK"} {
+    if {$skip_depth > 0 && [[$inst getMaster] getType] eq "BLOCK"} {
       lappend macro_boxes [$inst getBBox]
     }
   }
+  set skip_depth [expr {round($skip_depth * $dbu)}]
   set group_count 0
   set cell_count 0
   set reach_max 0.0
@@ -277,13 +279,14 @@ proc place_spare_groups {{columns 8} {grid_rows 6} {kind_names {}} {skip_macros 
     for {set i 0} {$i < $columns} {incr i} {
       set grid_x [expr {[$core xMin] + ($i + 0.5) * ([$core xMax] - [$core xMin]) / $columns}]
       set grid_y [expr {[$core yMin] + ($j + 0.5) * ([$core yMax] - [$core yMin]) / $grid_rows}]
-      set on_macro 0
+      set deep 0
       foreach box $macro_boxes {
-        if {$grid_x > [$box xMin] && $grid_x < [$box xMax] && $grid_y > [$box yMin] && $grid_y < [$box yMax]} {
-          set on_macro 1
+        set depth [expr {min($grid_x - [$box xMin], [$box xMax] - $grid_x, $grid_y - [$box yMin], [$box yMax] - $grid_y)}]
+        if {$depth > $skip_depth} {
+          set deep 1
         }
       }
-      if {$on_macro} {
+      if {$deep} {
         continue
       }
       set candidates {}
@@ -438,10 +441,97 @@ proc release_spare_flops {} {
   utl::info FLW 887 "$count spare flops open to the clock tree."
 }
 
+# A layout may keep the spare flops out of the tree instead: their clock pins are open while the trunk and the tree
+# builder run, so the builder balances the real sinks alone, and the hook after the tree connects each to its
+# nearest leaf
+proc detach_spare_flops {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [spare_is_flop [$inst getMaster]]} {
+      $inst setDoNotTouch 0
+      [$inst findITerm CLK] disconnect
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  utl::info FLW 893 "$count spare flops off the clock net until the tree stands."
+}
+
+# After the tree of a layout that kept the spare flops out of it: the spare flops farther than a reach (um) from
+# every leaf of clk's tree get trees of their own, one below each trunk tap, built by the tree builder on their own
+# nets, so that they neither wait for the rest of the tree nor hold it back. The others stay open for
+# connect_spare_clocks.
+proc build_spare_trees {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set far {}
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clk_tap_* [$inst getName]]} {
+      dict set taps $inst [spare_centre $inst]
+    }
+    if {![spare_is_flop [$inst getMaster]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [spare_driver $net]}]
+    if {$driver ne "NULL" && [spare_is_buffer [[$driver getInst] getMaster]]} {
+      lappend leaves {*}[spare_centre [$driver getInst]]
+    }
+  }
+  set assigned [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![spare_is_flop [$inst getMaster]]} {
+      continue
+    }
+    lassign [spare_centre $inst] x y
+    set nearest Inf
+    foreach {leaf_x leaf_y} $leaves {
+      set nearest [expr {min($nearest, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+    }
+    if {$nearest / double($dbu) <= $reach} {
+      continue
+    }
+    set tap ""
+    set tap_distance Inf
+    dict for {candidate place} $taps {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $tap_distance} {
+        set tap $candidate
+        set tap_distance $distance
+      }
+    }
+    dict lappend assigned $tap $inst
+  }
+  set nets {}
+  dict for {tap flops} $assigned {
+    set name clk_spare_[regsub {^clk_tap_} [$tap getName] ""]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $root setLocation [[$tap getBBox] xMin] [[$tap getBBox] yMin]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [[$tap findITerm Y] getNet]
+    [$root findITerm X] connect $net
+    foreach flop $flops {
+      $flop setDoNotTouch 0
+      [$flop findITerm CLK] connect $net
+      $flop setDoNotTouch 1
+    }
+    lappend nets ${name}_net
+    utl::info FLW 896 "$name: [llength $flops] spare flops below [$tap getName]."
+  }
+  if {[llength $nets]} {
+    clock_tree_synthesis -clk_nets $nets -max_sink_slew 0.22
+  }
+}
+
 # After the tree: each spare flop's clock from the nearest leaf of clk's tree, a buffer or inverter that drives
 # flop clock pins, behind which only buffers and inverters stand and no SRAM read branch. Tree buffers left
-# without loads come out.
-proc connect_spare_clocks {} {
+# without loads come out. A layout may give a reach (um) beyond which the leaf, if the tree builder gave it a
+# first or second drive for its own sinks, takes the fourth drive of its kind for the longer wire.
+proc connect_spare_clocks {{far_reach 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -470,6 +560,7 @@ proc connect_spare_clocks {} {
   }
 
   set moved 0
+  set far_leaves [dict create]
   set reach_max 0.0
   set reach_sum 0.0
   set old_drivers [dict create]
@@ -512,8 +603,24 @@ proc connect_spare_clocks {} {
       incr moved
     }
     $flop setDoNotTouch 1
+    if {$far_reach > 0 && $nearest_distance / double($dbu) > $far_reach} {
+      dict set far_leaves $nearest 1
+    }
     set reach_sum [expr {$reach_sum + $nearest_distance / double($dbu)}]
     set reach_max [expr {max($reach_max, $nearest_distance / double($dbu))}]
+  }
+
+  # Leaves that reach far
+  foreach leaf [dict keys $far_leaves] {
+    set name [[$leaf getMaster] getName]
+    if {[regexp {^(sky130_fd_sc_hd__(clk)?buf)_[12]$} $name -> family]} {
+      set stronger [[ord::get_db] findMaster ${family}_4]
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      $leaf swapMaster $stronger
+      $leaf setDoNotTouch $kept
+      utl::info FLW 892 "[$leaf getName]: $name to [$stronger getName] for a spare flop beyond $far_reach um."
+    }
   }
 
   # Tree buffers left without loads, up to the first that still drives something

@@ -28,10 +28,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/srg_fl5_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/srg_100m_placed.tcl
 
 # Clock tree
-# The compact derivative's hooks: the spare flip-flops are sinks of the trunk and the tree builder, and each then
-# moves to its nearest clk leaf buffer, ahead of revision A's hook after the tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/srg_compact_trunk.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/srg_compact_cts.tcl
+# The spare flip-flops stay off the clock net while the trunk and the tree builder run, and each then takes its
+# nearest clk leaf buffer, ahead of revision A's hook after the tree. Groups in the wider channels lie up to 235 um
+# from their nearest leaf, and a buf_1 leaf gave two spare flops 200 um away 403 ps of clock transition at tt in
+# the first layout, against sign-off's 150 ps, so such a leaf takes the fourth drive.
+export PRE_CTS_TCL = $(FLOW_DIR)/srg_fl5_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/srg_fl5_cts.tcl
 
 # Read clock branches, bounded as in the 100 MHz grade: 0.7 ns on the flow's estimates for the cell pairs of each
 # branch, under the 0.75 ns clock transition limit, and 0.23 ns on each read buffer's own registers

@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] srg_100m_read_regions.tcl]
 source [file join [file dirname [info script]] srg_compact_spares.tcl]
 
 # The compact derivative's groups stand about 205 um apart, and a late change reaches only that far with spare
-# gates at ss, so no grid step is wider. Grid points on a macro get no group.
+# gates at ss, so no grid step is wider. A grid point more than half a step inside a macro gets no group, and one
+# nearer its edge takes the channel beside it, where the pin buffers of the macros' far edges lie.
 set spare_pitch 205.0
 set core [[ord::get_db_block] getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -17,4 +18,4 @@ utl::info FLW 891 [format "Spare grid %d x %d, %.1f x %.1f um apart." $spare_col
   [expr {$core_width / $spare_columns}] [expr {$core_height / $spare_rows}]]
 
 place_spare_groups $spare_columns $spare_rows \
-  {a21oi_1 a221oi_1 a22o_1 a22oi_1 buf_2 inv_1 inv_2 nand2_1 nor2_1 o21ai_0 o22ai_1 xor2_1} 1
+  {a21oi_1 a221oi_1 a22o_1 a22oi_1 buf_2 inv_1 inv_2 nand2_1 nor2_1 o21ai_0 o22ai_1 xor2_1} 60

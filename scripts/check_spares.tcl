@@ -7,7 +7,7 @@
 
 source [file join [file dirname [info script]] final_layout.tcl]
 
-set least_groups 48
+set least_groups [expr {[info exists ::env(SPARE_LEAST_GROUPS)] ? $::env(SPARE_LEAST_GROUPS) : 48}]
 set least_gates 12
 set stage [expr {[info exists ::env(SPARE_STAGE)] && $::env(SPARE_STAGE) ne "" ? $::env(SPARE_STAGE) : "placed"}]
 if {$stage ni {placed clock}} {
@@ -124,6 +124,44 @@ if {[dict size $taken] > 0} {
 }
 if {[dict size $groups] < $least_groups} {
   fail "[dict size $groups] spare groups, fewer than $least_groups"
+}
+
+# Reach: the largest distance from a standard cell to the centre of its nearest group, checked against
+# SPARE_REACH_MAX (um) where a layout sets one
+if {[info exists ::env(SPARE_REACH_MAX)] && $::env(SPARE_REACH_MAX) ne ""} {
+  set group_centres {}
+  dict for {group insts} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend group_centres [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  }
+  set farthest {0.0 none}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {__(fill|decap|tap)} [$master getName]]
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set nearest Inf
+    foreach {group_x group_y} $group_centres {
+      set nearest [expr {min($nearest, abs($group_x - $x) + abs($group_y - $y))}]
+    }
+    if {$nearest > [lindex $farthest 0]} {
+      set farthest [list $nearest [$inst getName]]
+    }
+  }
+  set reach [expr {[lindex $farthest 0] / double($dbu)}]
+  puts [format "FIGURE spare_reach_max_um %.1f %s" $reach [lindex $farthest 1]]
+  if {$reach > $::env(SPARE_REACH_MAX)} {
+    fail [format "%s is %.1f um from the nearest spare group, more than %s um" [lindex $farthest 1] $reach \
+      $::env(SPARE_REACH_MAX)]
+  }
 }
 
 # Clock that the spare flops take: the core's clk net at placement, the nearest leaf of clk's tree after it
