@@ -75,3 +75,17 @@ release-1.5-m1,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make m1-signoff al
 release-1.5,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make signoff on a clean clone: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) srg_compact_m1 (31) all with --release; own checks limits scan four-state equivalence module comparison spares masks hand-off of all pass; exit 0 after 142 minutes; figures of M1
 ci-release-1.5-try,f549697,ci,,,,,,,,.ci/run on a clean clone started with the whole environment cleared (not only HOME): 7 passed 18 failed in 7.6 minutes; synthesis and the four-state run stopped on the kit's unset variable; an error of the invocation and not a CI result of the commit; run again with only HOME empty (next row)
 ci-release-1.5,f549697,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 13.8 minutes (release record and README only after f8bc681)
+fl5-freeze,99ecec9,bench,,,,,,,,five flop levels derivative: M1's bench on FLOP_LEVELS 5 fails only registers (level 5 still expected refused); the derivative's bench passes 16 of 16; coverage 100% lines 99.6% branches; mutants 29 of 30 and 19 of 20; RTL frozen (F1 F5)
+fl5-synth,fc51ab2,synthesis,,,,,,,24395,kept modules with level 5 an SRAM level; border times written once; 6190 registers (plan 23190 cells and 6181 registers); a run that reads the border file gives the same netlist
+fl5-fp-1,before 70afeeb,routing,,,,86 tracks,0,,,scratch: first layout of the frozen netlist; no read register bands; 75 spare groups; own checks fail: insertion 3.783 ns and clock transition 1.163 ns on level 7's port-1 read branch of macro B (registers split above and below the north row); read race 0.002 ns
+fl5-fp-2,before 70afeeb,routing,,,,,0,,,scratch: as fl5-fp-1 with the grade's read register bands (a fourth east of level 5) and the compact derivative's closing ECO: insertion 3.227 ns; clock transition 0.378 ns; read race +0.138 ns; every own check passes
+fl5-spares-a,before 9469781,placement,,,,,,,,spare grid 15 x 9 at 197.6 x 204.9 um with every point on a macro skipped: 75 groups; largest distance from a standard cell to a group 604 um (channel above the north row)
+fl5-spares-b,before 9469781,placement,,,,,,,,points more than 40 um inside a macro skipped: 102 groups; 375 um
+fl5-spares-c,before 9469781,placement,,,,,,,,points more than 60 um inside a macro skipped: 115 groups; 227 um; chosen (points more than 102 um inside: 123 groups; under 200 um)
+fl5-1,before 9469781,sign-off,,,,,,,,layout with 115 groups: clocks fails at tt (403 ps on spare flops of group 10 moved to a buf_1 leaf 200 um away; 150 ps allowed); stopped after the clocks check
+fl5-2,before 9469781,sign-off,2.243,0,0.101,145 tracks,0,354970,24385,weak leaves taking the fourth drive: 29 passed; record fails (no row yet); own checks fail insertion 3.682 ns (the tree held 0.6 ns later by spare flops in far channels as its sinks) SRAM input 0.335 ns (a buf_1 pin buffer) and read race; 154.6 mW; 2.41 m of wire
+fl5-3,before 9469781,own checks,,,,,,,,scratch: spare flops off the clock net during the tree and then on their nearest leaf: leaves up to 1207 um away; insertion and clock transition fail
+fl5-4,before 9469781,own checks,,,,,,,,scratch: groups more than 150 um from every leaf on a clkbuf_4 of their own fed from the nearest tap: 68 such buffers load the taps; insertion 4.023 ns; clock transition 0.961 ns
+fl5-5,before 9469781,own checks,,,,,,,,scratch: trees of their own for the far spare flops below each tap (the tree builder on 4 nets): insertion 3.420 ns; clock transition 0.386 ns; read race +0.132 ns; SRAM input 0.335 ns still
+fl5-6,9469781,own checks,,,,,0,,,buf_1 pin buffers at five SRAM inputs taken to buf_2: every own check passes: insertion 3.414 ns (level 7 macro A clk1); clock transition 0.387 ns; SRAM inputs 0.156 ns; read race +0.129 ns; hold buffers 0.60%; spares within 228 um of every cell; scan shift equivalence four-state hand-off pass
+fl5-record,586c3b0,sign-off,2.370,0,0.103,,0,353583,24385,SIGNOFF PASS srg_fl5 (29) with --record on the layout of 9469781; setup +2.370 ns (sequencer to level 8); hold at ff +0.103 ns; IR 0.077% on VSS; 154.3 mW (macros 113.0); 2.41 m of wire; 32520 placed cells; register clock pin transition at tt 138.7 ps (a spare flip-flop); rtl rests 1 of 19218 points on random cycles

@@ -59,6 +59,21 @@ srg_compact_m1,setup_slack_ns,1.46689
 srg_compact_m1,synth_cells,27769
 srg_compact_m1,timed_endpoints,44412
 srg_compact_m1,wire_length_um,2.20507e+06
+srg_fl5,bench_latency_cycles,4
+srg_fl5,bench_throughput_mrps,39.062
+srg_fl5,cell_area_um2,353583
+srg_fl5,core_area_um2,5.46653e+06
+srg_fl5,die_area_um2,5.5688e+06
+srg_fl5,excepted_endpoints,15150
+srg_fl5,exceptions,10
+srg_fl5,hold_slack_ns,0.103128
+srg_fl5,max_delays_ns,72.8
+srg_fl5,period_ns,12.8
+srg_fl5,power_mw,154.315
+srg_fl5,setup_slack_ns,2.37008
+srg_fl5,synth_cells,24385
+srg_fl5,timed_endpoints,34427
+srg_fl5,wire_length_um,2.41264e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
 srg_revb,cell_area_um2,387240
