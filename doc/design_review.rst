@@ -417,6 +417,86 @@ plan's rule fails when two stream ends wait in the FIFO at once (specification, 
 change had no separate plan review. The bench's ``lengths`` run holds three such cases, and a copy with the plan's
 rule fails exactly those.
 
+Five flop levels derivative
+===========================
+
+The plan for the five flop levels derivative (``srg_fl5``: ``FLOP_LEVELS`` 5 with M1's function, ten macros, in
+an outline of its own) was read twice against the whole design and its budgets. F1 to F6 are the findings. No
+fault was shown in the macro area, the core and die estimate, the fit rows, the chain length and parity coverage,
+the 11.9, 11.4, 6.8 and 6.0 ns budget arithmetic, the pin counts, the cell ceiling, level 5's read and write edges
+and forward timing as an SRAM level, the macros' clock energy, M1's marks at a stream end and the clock reach.
+Hold buffers and CI time were not checked in the review, for lack of figures. The runs are in runs/fl5.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - F1
+     - Level 5's parity is never tested. With only ``FLOP_LEVELS`` set to 5 the bench still injects at levels 6
+       to 9 and expects level 5 to be refused, so an open level-5 injection enable, a decode that accepts only 6
+       to 9 or a level-4 forward without parity passes every run.
+     - serious
+     - a bench patch of the derivative's own (``eco/srg_fl5_tb.patch``): ``INJECT`` accepts 5 to 9 and refuses
+       0 to 4 and 10 to 15, injection at every level from 5 to 9, one level-5 injection read back through level
+       4's forward, ``LEVEL`` 5 and ``ADDRESS`` 22 checked; the interface description lists level 5
+     - ``make fl5-bench`` (16 of 16, coverage 100% and 99.6%, mutants 29 of 30 and 19 of 20), in CI and in
+       sign-off's bench and gatesim; copies with level 5's injection enable tied low, a forward that recomputes
+       parity, and a decode of 6 to 9 fail it, and M1's bench passes the first
+     - tested, passes
+   * - F2
+     - Nothing crosses the inner column. About 330 to 550 nets between the centre and the west side had only a
+       100 um gap in level 5's column and a 60 um channel above it, and about 190 would detour under level 5
+       through the APB corner.
+     - serious
+     - a 250 um gap holding level 5's step, 100 um above the west columns, a step channel of 150 um, derived from
+       the wire count at no more than 75% of the met2 and met3 tracks (specification, section Five flop levels
+       derivative)
+     - placed-design check of the three channels (150.4, 251.1 and 106.2 um); global routing (145 tracks of
+       overflow, none more than 3 over an edge) and detailed routing without marker; routed crossings 284 in the
+       gap, 192 above, 22 under level 5, 90 across the step channel; sign-off's routing and drc
+     - tested, passes
+   * - F3
+     - IR drop analysed at the wrong corner in the plan: at 1.60 V a macro-heavy rail reads about 1.27 times its
+       typical drop, and the derivative adds two macros.
+     - moderate
+     - the derivative's configuration keeps the power corner at ss, 1.60 V, 100 C with 8 mW per macro
+     - sign-off's ir check of the derivative at ss: 0.077% (1.24 mV) on VSS and 0.065% on VDD (run fl5-record)
+     - tested, passes
+   * - F4
+     - Level 5's ports face one user each: level 4's port-1 address runs about 1.1 mm to level 5's far face, and
+       level 5's step about 0.7 to 1.0 mm to level 6's port-1 pins.
+     - moderate
+     - level 5 turned with port 0 toward its gap and the centre; the budget rows give 1.1 mm and 0.7 to 1.0 mm,
+       checked at placement against revision A's worst path (+2.425 ns)
+     - ``make fl5-paths`` on the placement: level 4 to level 5's address +2.813 to +3.787 ns, level 5 to level
+       6's +2.269 to +2.702 ns; every address path routed +2.539 ns; sign-off's setup slack at ss +2.370 ns (run fl5-record)
+     - tested, passes
+   * - F5
+     - Outline and border times fixed before the level-5 branches ran: a bench fix that widens a kept module's
+       ports after the border file is written would redraw its neighbours.
+     - moderate
+     - the RTL is frozen when its bench passes, and the outline and border times come from the synthesis after
+       that
+     - freeze commit 99ecec9 with its bench run, then the synthesis that wrote ``tools/srg_fl5_borders.txt`` and
+       the outline; no RTL change after it
+     - tested, passes
+   * - F6
+     - Spare groups too sparse at 2% of the cells: about 41 groups 285 um apart, beyond every spare gate's reach
+       at ss.
+     - moderate
+     - the grid set by pitch, 197.6 x 204.9 um; a point more than 60 um inside a macro gets no group, 115 groups
+       in all, where the plan gave about 80
+     - ``make fl5-spares`` on the placement: no standard cell more than 227 um from its nearest group (fails
+       above 250 um); with every point on a macro skipped, 75 groups left 604 um; the spare check on the final
+       layout
+     - tested, passes
+
 Implementation changes
 ======================
 

@@ -11,8 +11,9 @@ together with its constraints and the ECO's note. ``make revc-handoff`` writes r
 derivative's from its final layout (``build/compact/final``) into ``build/compact/handoff/srg_compact``, with revision
 B's constraints and the list of its spare cells. ``make m1-handoff`` writes metal revision M1's from its ECO's layout
 (``build/compact_m1``) into ``build/compact_m1/handoff/srg_compact_m1``, with revision B's constraints, its ECO note and
-the list of the spare cells that it left. Each target checks its views and copies this file beside them as
-``README.rst``.
+the list of the spare cells that it left. ``make fl5-handoff`` writes the five flop levels derivative's from its
+final layout (``build/fl5/final``) into ``build/fl5/handoff/srg_fl5``, with revision B's constraints and the list
+of its spare cells. Each target checks its views and copies this file beside them as ``README.rst``.
 
 Views
 -----
@@ -46,13 +47,13 @@ Views
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
    * - ``srg_revb.sdc``
-     - revisions B and C, the grade and the compact derivative. The 60 ps hold uncertainty and the 1.0 ns signal
-       transition limit
+     - revisions B and C, the grade, the compact derivative, M1 and the five flop levels derivative. The 60 ps
+       hold uncertainty and the 1.0 ns signal transition limit
    * - ``srg_spares.txt``
-     - the compact derivative and M1. Every spare cell with its group, cell type, lower-left corner and
-       orientation, written from the final DEF by ``scripts/write_spare_list.tcl``; M1's leaves out the 35 cells
-       that it took. The hand-off fails if it differs from the committed copy (doc/srg_compact_spares.txt,
-       doc/srg_compact_m1_spares.txt)
+     - the compact derivative, M1 and the five flop levels derivative. Every spare cell with its group, cell
+       type, lower-left corner and orientation, written from the final DEF by ``scripts/write_spare_list.tcl``;
+       M1's leaves out the 35 cells that it took. The hand-off fails if it differs from the committed copy
+       (doc/srg_compact_spares.txt, doc/srg_compact_m1_spares.txt, doc/srg_fl5_spares.txt)
    * - ``eco_note.txt``
      - revisions B and C and M1. The instances that the revision's ECO added, resized, moved and removed, counted
        against those of the revision that it started from (A for B, B for C, the compact derivative for M1) and
@@ -83,6 +84,11 @@ from the die's south-west corner, but its pins stand at other places along the s
 the index arcs as revision C's do. Its 48 spare cell groups are listed in ``srg_spares.txt``. M1 is the derivative
 with metal changes only: the same cells in the same places, outline, pins, straps and clock tree, and the run
 index restarting with each stream.
+
+The five flop levels derivative is a new layout of M1's function with ``FLOP_LEVELS`` 5 and ten macros, in an
+outline of its own (2,984.48 x 1,865.92 um). It keeps revision A's pin edges, layers and order and revision A's
+met5 straps, pitch and offset, with its pins at other places along the south edge. Its models carry the index
+arcs, and its 115 spare cell groups are listed in ``srg_spares.txt``.
 
 Where each view comes from
 --------------------------

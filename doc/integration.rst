@@ -493,6 +493,60 @@ base layers are taped out with the derivative. For the chip it is the derivative
 - Views: ``make m1-handoff`` writes them into ``build/compact_m1/handoff/srg_compact_m1``, checked as the
   derivative's, with the ECO note and the spare list compared with the committed ones.
 
+Five flop levels derivative
+===========================
+
+The five flop levels derivative ``srg_fl5`` is M1's function with ``FLOP_LEVELS`` 5: level 5 is held in a fifth pair
+of 256x32 macros, so the block has ten macros, and its 32 nodes are under parity with levels 6 to 9. Ports, the
+run index (restarting with each stream, as in M1), clock definitions, port budgets, minimum reset lengths, test
+controls and constraints (``srg_func.sdc`` and ``srg_shift.sdc``, each followed by ``srg_revb.sdc``) are M1's. For
+the chip it differs as follows.
+
+- Parity injection: ``INJECT`` accepts levels 5 to 9 and refuses 0 to 4 and 10 to 15 with ``pslverr``. ``LEVEL``
+  reports 5 to 9 and ``ADDRESS`` the word within the level (0 to 31 at level 5; the interface description, section
+  INJECT).
+- Scan: seven ``clk`` chains of 855 to 859 flip-flops and the ``pclk`` chain of 180, on the same ports; a scan
+  test shifts 859 cycles a pattern instead of 1,144.
+- Outline: the die is 2,984.48 x 1,865.92 um (1.600:1), 5,568,801 um2, with its long edges north and south.
+- Pins: the same ports on the same edges and layers in revision A's order. Measured from the die's south-west
+  corner:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 46 20
+
+     * - edge and span (um)
+       - ports
+       - layer
+     * - south, x = 132.25 to 1,461.65
+       - ``s_axis_*``, 67 pins
+       - met2
+     * - south, x = 1,477.29 and 1,478.21
+       - ``rst_n``, ``clk``, within 15 um of the middle (1,492.24)
+       - met2
+     * - south, x = 1,522.37 to 1,594.13
+       - ``m_axis_*``, 67 pins
+       - met2
+     * - west, y = 22.10 to 861.22
+       - APB ports, ``pclk``, ``presetn``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+         ``scan_out[7:0]``, 102 pins, at revision A's places
+       - met3
+
+- Power straps: revision A's met5 straps, VSS and VDD in turn every 13.6 um from 24.48 um above the die's bottom
+  edge, across the whole die, on which every macro's rings end. Static IR drop is 0.077% (1.24 mV) on ``VSS`` at ss
+  with 8 mW per macro, an estimate as for revision A.
+- Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the 230 spare flip-flops included,
+  is 2.525 to 3.414 ns at ss, under the chip's 3.5 ns, and the mean arrival is 2.794 ns (sign-off's clocks check of
+  run fl5-record).
+- Reset bounds for the timing models, made as in section Resets from the late clock arrival at the synchronizers
+  at ss (2.782 ns at ``clk``, 1.037 ns at ``pclk``, sign-off's timing of run fl5-record): ``set_max_delay 10.01``
+  to ``clk`` and ``set_max_delay 18.96`` to ``pclk``.
+- Spare cells: 115 groups of the compact derivative's 16 cells stand fixed over the core and the macro channels,
+  no standard cell more than 227 um from the nearest group. Each spare flip-flop is clocked from its nearest ``clk``
+  leaf buffer and left off the scan chains. The list is doc/srg_fl5_spares.txt and ``srg_spares.txt`` of the
+  hand-off.
+- Views: ``make fl5-handoff`` writes them into ``build/fl5/handoff/srg_fl5``, checked as the compact derivative's.
+
 Measured figures
 ================
 

@@ -1896,3 +1896,303 @@ layout of commit 056032d.
 The register paths count from the launching register's clock pin and the port paths from the port, against the
 budgets of section Revision C. The transitions of ``valid[0]`` and ``valid[1]`` at group 03 (0.996 and 0.995 ns) are
 the change's thinnest margins, since those registers' Q also drives their own FIFO logic.
+
+
+Five flop levels derivative
+===========================
+
+The derivative ``srg_fl5`` is the configuration ``FLOP_LEVELS`` = 5 laid out anew: level 5's 32 nodes leave their
+flip-flops for a fifth macro pair of 256x32 macros, so the heap is held in ten macros, with capacity, throughput
+and latency unchanged. The controller's next part has a shorter scan test budget and wants more of the heap under
+parity. About 2,000 flip-flops leave, the seven ``clk`` chains shorten from 1,144 to 859, and parity covers 992 of
+the 1,023 nodes instead of 960. It takes metal revision M1's function (the run index in ``m_axis_tdata[63:60]``,
+restarting with each stream), revision B's 60 ps of hold uncertainty and 1.0 ns transition limit, and every other
+target of revision A, the 45% outline rule included. Its limits are the compact derivative's with a cell ceiling of
+46,400 and a die area of at most 5,700,000 um2 (``make limits`` holds them so). Revisions A to C, the grade, the
+compact derivative and M1 stay as released. The runs that decided it are in runs/fl5.rst.
+
+Function
+--------
+
+The RTL and bench are M1's patched copies with two more patches from ``eco/``: ``srg_fl5_rtl.patch`` sets the top's
+default ``FLOP_LEVELS`` to 5, since the bench can't override parameters, and ``srg_fl5_tb.patch`` makes level 5 an
+SRAM level for the bench too. ``INJECT`` then accepts levels 5 to 9 and refuses 0 to 4 and 10 to 15. The parity run
+injects at every level from 5 to 9 and checks ``LEVEL`` 5 with ``ADDRESS`` 22, level 5's node on the planted path.
+In that case the next op reads the level-5 pair in the cycle of the write, so the bad word reaches the check through
+level 4's forward and not through the macro, and a second case reads it from the macro long after the write. The
+model needs no change. This bench was the first simulation of the ``FLOP_LEVELS`` 5 branches of the RTL, and it
+found no fault in them. A copy whose level-5 injection enable is tied off fails it, where M1's bench passes it.
+
+The RTL was frozen when this bench passed (commit 99ecec9), and the border times and the outline below come from
+the synthesis of the frozen copy.
+
+Synthesis
+---------
+
+Synthesis keeps the compact derivative's units as modules with fixed ports (``tools/synth_fl5.tcl``), with level
+5 now an SRAM level module, against border times of its own that were written once from the frozen RTL and are
+committed beside the script. A run that reads them gives the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - plan (revision A's flat run at 5)
+     - derivative
+     - compact derivative
+   * - standard cells
+     - 23,190
+     - 24,385 (+5.2%)
+     - 27,744
+   * - registers
+     - 6,181
+     - 6,190
+     - 8,191
+   * - level 5's module, cells (registers)
+     -
+     - 1,815 (329)
+     - 5,228 (2,345)
+
+Synthesis counts 24,395 cells with the ten macros. The kept modules add 5.2% of cells, as in the compact
+derivative, so the planned size is corrected to about 24,400 cells. The ceiling of 46,400 stands. The outline
+below counts 24,385 cells, of which 6,190 flip-flops, at their scan twins' area.
+
+Outline
+-------
+
+``make fl5-outline`` runs the project's outline script (``flow/size_outline.tcl``) on the frozen netlist. Standard
+cells with their scan flip-flops (309,305 um2 with the spare groups), taps (1.64% of the free rows) and the ten
+macros (8 x 190,713 + 2 x 284,538 = 2,094,777 um2) fill 45% of the core. The 115 spare groups of the layout (140.13
+um2 each, 16,115 um2) are counted with the cells. With revision A's margins the core is 2,964.24 x 1,844.16 um
+(5,466,533 um2) and the die 2,984.48 x 1,865.92 um (1.600:1 to the nearest site and row), 5,568,801 um2 against the
+ceiling of 5,700,000 um2. The placed-design check measures 44.6% at the floorplan, against 45% within a point,
+and the routed layout fills 45.8% (sign-off's placement figures, run fl5-record).
+
+Floorplan
+---------
+
+The macro LEF blocks met1 to met4 over nearly the whole macro, so no wire crosses a column of macros, and every wire
+between the centre and the west side passes through the gap between L5a and L5b, the channel above the west
+columns, or under level 5. Level 5's step sits in that gap and level 6's step in the channel between the columns.
+``flow/srg_fl5_macros.tcl`` finds the ten macros by name and places them, with top edges 0.8 um above a multiple of
+6.9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - places (um, lower-left), orientation
+     - space left
+   * - north row, L7a L7b L8a L8b at y 1,397.30
+     - x 70.38, 610.42, 1,894.28, 2,434.32; MY, R0, MY, R0
+     - 60.3 um to each side edge
+   * - level 6, outer west column
+     - x 70.38, y 893.60 and 389.90; MY, R180
+     - 106.2 um between the pair, 379.0 um under it
+   * - level 5, inner west column
+     - x 700.58, y 893.60 and 245.00; MY, R180
+     - 251.1 um between the pair, 234.1 um under it
+   * - level 9, east column
+     - x 2,231.00, y 915.96 and 398.46; R0, MX
+     - 101.0 um between the pair, 60.3 um to the east edge
+   * - channels
+     - 150.4 um between the west columns, 106.2 um above them
+     - centre 1,050.6 um between level 5's and level 9's channels
+
+Port 0 of each west macro has its address pins on the east face and its data toward the pair's own gap, so level
+6's port 0 faces its step in the channel and level 5's faces its gap and the centre, where level 4's lookahead
+addresses the left child and level 5's step writes it. Level 4's port-1 address runs to level 5's far face, and
+level 5's step to level 6's port-1 pins on the west face.
+
+We sized the three channels from the wires that must pass them. The nets between the centre and the west side are
+level 4's record, sibling and position to level 5, level 5's forward and read data back, the link from level 6 to
+level 7 and level 7's writes, about 330 to 550 nets. Horizontal wires take met3 (0.68 um pitch) and vertical ones
+met2 (0.46 um), each to at most 75% of its tracks after the rows, read registers and pin buffers in the channel,
+with met1 left to the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - channel
+     - width
+     - met3 or met2 tracks at 75%
+     - routed nets across it
+   * - level 5's gap (level 5's step)
+     - 250 um
+     - 275 met3
+     - 284 (105 on met3, 179 on met1)
+   * - above the west columns
+     - 100 um
+     - 110 met3
+     - 192 (71 on met3, 124 on met1)
+   * - under level 5
+     - 234 um
+     - 258 met3
+     - 22
+   * - between the columns (level 6's step), across
+     - 150 um
+     - 244 met2
+     - 90 (61 on met2, 30 on met4)
+
+The routed nets were counted on the final layout where wires cross the middle of level 5's column, and across the
+middle of level 6's pair gap for the step channel. The router used met1 for many long horizontal runs, so met3
+carries 28% and 45% of its tracks in the gap and above the columns. The 100 um above the columns is the fullest
+channel, and a narrower gap would push more wires into it.
+
+Pins and grid
+-------------
+
+The pins keep revision A's edges, layers and order. ``make fl5-pin-places`` moves the south edge pins with the
+middle of the die by 243 met2 tracks (111.78 um) and keeps revision A's west edge places, opposite the APB block in
+the south-west corner (``flow/srg_fl5_pins.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - edge, layer
+     - span (um)
+   * - ``s_axis_*``
+     - south, met2
+     - 132.25 to 1,461.65, west of the middle
+   * - ``rst_n``, ``clk``
+     - south, met2
+     - 1,477.29 and 1,478.21, within 15 um of the middle (1,492.24)
+   * - ``m_axis_*``
+     - south, met2
+     - 1,522.37 to 1,594.13, east of the middle
+   * - APB, ``pclk``, ``presetn``, ``irq``, ``test_mode`` and scan
+     - west, met3
+     - revision A's places, 22.10 to 861.22
+
+The grid is revision A's (``flow/pdn.tcl``), with its met4 stripes and met5 straps at their pitch and offset from
+the die's south-west corner, and every macro's ring bars on the straps.
+
+Read registers and clock
+------------------------
+
+Each port's read registers hang below one clock buffer of their own and must lie together. In the first layout
+the placer split level 7's port-1 registers of macro B above and below the north row, and that branch reached
+3.78 ns of insertion and 1.16 ns of clock transition at ss. The derivative therefore takes the 100 MHz grade's read
+register bands for global placement (``flow/srg_100m_read_regions.tcl``): below the north row, east of level 6's
+column in the step channel, east of level 5's column and west of level 9's, 100 um deep beyond each 60 um pin
+channel. They come out again after global placement, and each scan input then gets a buffer at its port.
+
+The tree is revision A's trunk from the south-centre clock pin to four taps, with the tree builder below and the
+SRAM read branches 0 to 0.2 ns ahead of their macro clock pins. The farthest sink, the port-1 clock pin of level 7's
+macro A, is reached in 3.414 ns at ss, against the plan's 3.3 to 3.4 ns to L7a and the 3.5 ns limit. The spare
+flip-flops stay off the clock net while the tree is built (below). The closing ECO is the compact derivative's
+(``eco/srg_compact_closure.tcl``); in the layout of commit 9469781 it chose the cells of seven read ports again.
+
+Spare cells
+-----------
+
+Spare groups of the compact derivative's kinds (two ``sdfrtp_1``, its twelve gates and buffers and two ``conb_1``,
+16 cells) stand on a grid of 15 by 9 points, 197.6 x 204.9 um apart, each at the free place nearest its point
+(``flow/srg_fl5_place.tcl``). A point more than 60 um inside a macro gets no group, and a point nearer the macro's
+edge takes the channel beside it. Skipping every point on a macro gave 75 groups, but the cells in the 60 um
+channels above the north row, which hold the pin buffers of the macros' far edges, were then 604 um from the
+nearest group. The 115 groups (1,840 cells, 16,115 um2) leave no standard cell more than 227 um from the centre of
+its nearest group on the placement, and ``make fl5-spares`` fails above 250 um. The plan's 80 groups assumed the
+rows to be one area, where much of them are channels one group wide.
+
+The spare flip-flops can't be sinks of the tree builder as in the compact derivative. Many groups stand in channels
+far from every other sink, and the builder then balanced the whole tree to them and held every sink about 0.6 ns
+later (3.682 ns at level 8's macro A). They therefore stay off the clock net while the trunk and the tree builder
+run (``flow/srg_fl5_trunk.tcl``). After the tree, the 133 spare flip-flops more than 150 um from every leaf hang on
+one ``clkbuf_8`` below their nearest trunk tap, and the tree builder builds those four nets on their own
+(``flow/srg_fl5_cts.tcl``). Every spare flip-flop then takes its nearest leaf of either tree, at most 230 um away,
+and a leaf of the first or second drive that reaches one beyond 100 um takes the fourth drive, since a ``buf_1``
+leaf gave two spare flip-flops 200 um away 403 ps of clock transition at tt, against sign-off's 150 ps. The spare
+check, the hand-off list (doc/srg_fl5_spares.txt) and the chain checks treat the spares as in the compact
+derivative. The same hook gives ``buf_2`` to the five ``buf_1`` that repair left as SRAM pin buffers, which gave up
+to 0.335 ns against the 0.2 ns of section Timing budgets.
+
+Budgets
+-------
+
+Setup slack at ss of the plan's rows. The address paths are checked on the placement (``make fl5-paths``), and
+every path class on the final layout of commit 9469781 (``make fl5-path-classes``), which the sign-off record
+repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - path at 12.8 ns
+     - budget (ns)
+     - plan
+     - derivative
+   * - level-4 step to level 5's macro address
+     - 11.9
+     - port 0 about 0.4 mm, port 1 about 1.1 mm
+     - +2.813 ns (5a port 0) to +3.787 ns at placement; +2.539 ns for every address path routed
+   * - level-5 step to level 6's macro address
+     - 11.9
+     - as revision A's worst path, +2.425 ns
+     - +2.269 ns (6a port 1) to +2.702 ns at placement
+   * - level-5 macro read data to its read registers
+     - 11.4
+     - registers at the pair
+     - +2.954 ns, the worst read data path of every level, routed
+   * - farthest macro clock pin
+     - 3.5 insertion
+     - 3.3 to 3.4 ns to L7a
+     - 3.414 ns, level 7's macro A port 1
+   * - ``m_axis_tready`` to the marks and index registers
+     - 6.8
+     - M1's function in RTL
+     - +2.497 ns, the worst port path, routed
+
+Against M1 and revision A
+-------------------------
+
+No power target is set. Power is sign-off's at ss with the workload run's activity and 8 mW per macro, so the
+macros' share is an estimate, as for every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - revision A
+     - M1
+     - derivative
+   * - registers (synthesized)
+     - 8,186
+     - 8,195 (the four marks on spare flip-flops)
+     - 6,190
+   * - scan chain length on ``clk``
+     - 1,144
+     - 1,144 to 1,147
+     - 855 to 859
+   * - macros
+     - 8
+     - 8
+     - 10
+   * - standard-cell area, placed (um2)
+     - 387,165
+     - 410,775
+     - 353,583
+   * - die area (um2)
+     - 4,761,150
+     - 3,806,094
+     - 5,568,801
+   * - power at the workload's activity (mW)
+     - 129.9
+     - 131.1
+     - 154.3 (113.0 of it in the macros)
+   * - wire length (m)
+     - 2.29
+     - 2.21
+     - 2.41
+
+The derivative drops 2,001 registers and 34,000 um2 of cells against M1, but its die is 46% larger for the two
+macros and the 45% rule, and it draws 23 mW more. The SRAM Liberty charges each port's clock energy at every
+edge whether or not the macro is selected, so the fifth pair's clock energy outweighs the flip-flops that leave.
+The figures of the derivative come from the sign-off record (run fl5-record), those of revision A and M1 from the
+release 1.5 run.

@@ -31,8 +31,8 @@ F1's failing cases, each on a scratch copy of the patched sources with the deriv
    * - ``INJECT`` accepts only 6 to 9
      - fails ``parity``, ``registers`` and ``reset_sweep``
 
-The synthesis of the frozen copy wrote the border times (``tools/srg_fl5_borders.txt``) and gave 24,395 cells
-and 6,190 registers (plan 23,190 and 6,181). A second run that reads the file gives the same netlist byte for
+The synthesis of the frozen copy wrote the border times (``tools/srg_fl5_borders.txt``) and gave 24,385 standard
+cells (24,395 with the ten macros in its log) and 6,190 registers (plan 23,190 and 6,181). A second run that reads the file gives the same netlist byte for
 byte, and the outline was sized from it.
 
 First layout: read register branches

@@ -76,7 +76,7 @@ release-1.5,f8bc681,sign-off,1.467,0,0.128,,0,410775,27769,make signoff on a cle
 ci-release-1.5-try,f549697,ci,,,,,,,,.ci/run on a clean clone started with the whole environment cleared (not only HOME): 7 passed 18 failed in 7.6 minutes; synthesis and the four-state run stopped on the kit's unset variable; an error of the invocation and not a CI result of the commit; run again with only HOME empty (next row)
 ci-release-1.5,f549697,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 25 passed 0 failed in 13.8 minutes (release record and README only after f8bc681)
 fl5-freeze,99ecec9,bench,,,,,,,,five flop levels derivative: M1's bench on FLOP_LEVELS 5 fails only registers (level 5 still expected refused); the derivative's bench passes 16 of 16; coverage 100% lines 99.6% branches; mutants 29 of 30 and 19 of 20; RTL frozen (F1 F5)
-fl5-synth,fc51ab2,synthesis,,,,,,,24395,kept modules with level 5 an SRAM level; border times written once; 6190 registers (plan 23190 cells and 6181 registers); a run that reads the border file gives the same netlist
+fl5-synth,fc51ab2,synthesis,,,,,,,24385,kept modules with level 5 an SRAM level; border times written once; 24385 standard cells and 10 macros (24395 in the synthesis log); 6190 registers (plan 23190 cells and 6181 registers); a run that reads the border file gives the same netlist
 fl5-fp-1,before 70afeeb,routing,,,,86 tracks,0,,,scratch: first layout of the frozen netlist; no read register bands; 75 spare groups; own checks fail: insertion 3.783 ns and clock transition 1.163 ns on level 7's port-1 read branch of macro B (registers split above and below the north row); read race 0.002 ns
 fl5-fp-2,before 70afeeb,routing,,,,,0,,,scratch: as fl5-fp-1 with the grade's read register bands (a fourth east of level 5) and the compact derivative's closing ECO: insertion 3.227 ns; clock transition 0.378 ns; read race +0.138 ns; every own check passes
 fl5-spares-a,before 9469781,placement,,,,,,,,spare grid 15 x 9 at 197.6 x 204.9 um with every point on a macro skipped: 75 groups; largest distance from a standard cell to a group 604 um (channel above the north row)
