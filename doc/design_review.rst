@@ -425,7 +425,8 @@ an outline of its own) was read twice against the whole design and its budgets. 
 fault was shown in the macro area, the core and die estimate, the fit rows, the chain length and parity coverage,
 the 11.9, 11.4, 6.8 and 6.0 ns budget arithmetic, the pin counts, the cell ceiling, level 5's read and write edges
 and forward timing as an SRAM level, the macros' clock energy, M1's marks at a stream end and the clock reach.
-Hold buffers and CI time were not checked in the review, for lack of figures. The runs are in runs/fl5.rst.
+Hold buffers and CI time were not checked in the review, for lack of figures; the layout has hold buffers of 0.595%
+of its cell area, and CI with the derivative's steps took 13.4 minutes (run ci-fl5). The runs are in runs/fl5.rst.
 
 .. list-table::
    :header-rows: 1

@@ -1926,6 +1926,10 @@ found no fault in them. A copy whose level-5 injection enable is tied off fails 
 The RTL was frozen when this bench passed (commit 99ecec9), and the border times and the outline below come from
 the synthesis of the frozen copy.
 
+The derivative is timed with revision A's constraints of each mode followed by revision B's file, as the compact
+derivative and M1 are. None of them names a level-5 flip-flop or instance, and the sign-off configuration's
+SRAM pin list (``*.u_macro/addr0*`` and the like) takes in level 5's macros as they are, so nothing needed adapting.
+
 Synthesis
 ---------
 

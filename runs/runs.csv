@@ -89,3 +89,4 @@ fl5-4,before 9469781,own checks,,,,,,,,scratch: groups more than 150 um from eve
 fl5-5,before 9469781,own checks,,,,,,,,scratch: trees of their own for the far spare flops below each tap (the tree builder on 4 nets): insertion 3.420 ns; clock transition 0.386 ns; read race +0.132 ns; SRAM input 0.335 ns still
 fl5-6,9469781,own checks,,,,,0,,,buf_1 pin buffers at five SRAM inputs taken to buf_2: every own check passes: insertion 3.414 ns (level 7 macro A clk1); clock transition 0.387 ns; SRAM inputs 0.156 ns; read race +0.129 ns; hold buffers 0.60%; spares within 228 um of every cell; scan shift equivalence four-state hand-off pass
 fl5-record,586c3b0,sign-off,2.370,0,0.103,,0,353583,24385,SIGNOFF PASS srg_fl5 (29) with --record on the layout of 9469781; setup +2.370 ns (sequencer to level 8); hold at ff +0.103 ns; IR 0.077% on VSS; 154.3 mW (macros 113.0); 2.41 m of wire; 32520 placed cells; register clock pin transition at tt 138.7 ps (a spare flip-flop); rtl rests 1 of 19218 points on random cycles
+ci-fl5,82029a5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 33 passed 0 failed in 13.4 minutes (25 steps as at release 1.5 and the derivative's 8 beside them at 4 threads) while the release run of the same commit ran on the machine
