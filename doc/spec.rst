@@ -2087,7 +2087,10 @@ column in the step channel, east of level 5's column and west of level 9's, 100 
 channel. They come out again after global placement, and each scan input then gets a buffer at its port.
 
 The tree is revision A's trunk from the south-centre clock pin to four taps, with the tree builder below and the
-SRAM read branches 0 to 0.2 ns ahead of their macro clock pins. The farthest sink, the port-1 clock pin of level 7's
+SRAM read branches 0 to 0.2 ns ahead of their macro clock pins. Each tap sits at the centre of its quarter's
+sinks, so the two western taps stand at (1,185, 454) and (1,250, 1,205) um, at the east edge of level 5's column,
+and reach the west columns and the north row with five to seven levels of the tree builder's buffers (level 7's
+macro A through ``clk_tap_01`` in 3.414 ns, level 6's macro B through ``clk_tap_00`` in 3.066 ns). The farthest sink, the port-1 clock pin of level 7's
 macro A, is reached in 3.414 ns at ss, against the plan's 3.3 to 3.4 ns to L7a and the 3.5 ns limit. The spare
 flip-flops stay off the clock net while the tree is built (below). The closing ECO is the compact derivative's
 (``eco/srg_compact_closure.tcl``); in the layout of commit 9469781 it chose the cells of seven read ports again.
