@@ -11,24 +11,43 @@ next stepping, carries each record's run index in `m_axis_tdata[63:60]`. The com
 lays revision C's function out anew in the next chip's slot of 2,468 x 1,542.5 um, 80% of revision A's outline,
 with spare cells for later changes and a synthesis that keeps the heap levels and units as modules. Its metal
 revision M1 (`srg_compact_m1`) restarts the run index with each stream, made with the derivative's spare cells
-and metal only, so the next chip's base masks stay as taped out.
+and metal only, so the next chip's base masks stay as taped out. The five flop levels derivative (`srg_fl5`) holds
+level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
+shorter scan test and more of the heap under parity.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit f8bc681. All six levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
-`srg_revc`), the 100 MHz grade (`srg_100m`), the compact derivative (`srg_compact`) and its metal revision M1
-(`srg_compact_m1`). `make signoff` on a clean clone of f8bc681, with build/ empty, ended in
-`SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`,
-`SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_compact: 30 passed` and
-`SIGNOFF PASS srg_compact_m1: 31 passed`, all six with `--release`. The project's own checks, the limits check,
-the scan shift and four-state simulations and the hand-off checks of all six passed, and so did the equivalence of
-the grade's, revision C's, the derivative's and M1's netlists with their RTL, the spare checks of the derivative and
-M1, and M1's module comparison and mask list; exit 0 in 142 minutes (runs/release_1.5_f8bc681.txt,
-runs/release_1.5.rst). An earlier such run at commit 62d97db failed M1's sign-off on the four items that read its
-reference netlist, which `make m1-signoff` did not yet build first; f8bc681 adds that prerequisite.
-Every figure in the six tables below comes from that run unless its row names another. The first five levels
-gave the same figures as at release 1.4 and M1 those of its record run (commit 056032d), which sign-off's record
-check holds them to.
+Release 1.6 is commit 82029a5. All seven levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
+`srg_revc`), the 100 MHz grade (`srg_100m`), the compact derivative (`srg_compact`), its metal revision M1
+(`srg_compact_m1`) and the five flop levels derivative (`srg_fl5`). `make signoff` on a clean clone of 82029a5,
+with build/ empty, ended in `SIGNOFF PASS srg: 29 passed`, `SIGNOFF PASS srg_revb: 31 passed`,
+`SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_compact: 30 passed`,
+`SIGNOFF PASS srg_compact_m1: 31 passed` and `SIGNOFF PASS srg_fl5: 30 passed`, all seven with `--release`. The
+project's own checks, the limits check, the scan shift and four-state simulations, the equivalence checks, the
+spare checks, M1's module comparison and mask list and the hand-off checks of all seven passed; exit 0 in 151
+minutes (runs/release_1.6_82029a5.txt, runs/release_1.6.rst). `srg` counts 29 because its lock item had no lock
+folder beside the clone when the run started; a run of that item alone in the same clone passed, and the six
+later levels compared it. Every figure in the seven tables below comes from that run unless its row names another.
+The first six levels gave the same figures and DEFs as at release 1.5 (commit f8bc681, runs/release_1.5.rst), and
+the derivative those of its record run (run fl5-record, commit 586c3b0), which sign-off's record check holds them
+to. CI on a clean clone of 82029a5 passed 33 steps in 13.4 minutes (run ci-fl5).
+
+The five flop levels derivative is the configuration `FLOP_LEVELS` 5 with M1's function (specification section
+Five flop levels derivative, runs/fl5.rst). Level 5's 32 nodes move into a fifth pair of 256x32 macros, so 2,001
+flip-flops leave, the seven `clk` scan chains shorten from 1,144 to 859, and parity covers 992 of the 1,023 nodes.
+Its RTL is M1's with one more patch that sets the top's default, and its bench patch makes level 5 an injection
+level: `INJECT` takes 5 to 9, and a level-5 injection is read back through level 4's forward. That bench was the
+first simulation of the level-5 SRAM branches and found no fault; the RTL was frozen when it passed (commit
+99ecec9), and the border times and the outline come from the synthesis after it. The outline script puts cells,
+taps, the 115 spare groups and the ten macros at 45% of the core: 2,984.48 x 1,865.92 um, 5,568,801 um2 against
+the ceiling of 5,700,000 um2. Level 6 keeps revision A's place as the outer west column and level 5 stands as an
+inner column beside it, with level 6's step in a 150 um channel between them, level 5's step in a 251 um gap
+between its macros and 106 um above both for the wires to the centre, each derived from the wire count. The first
+layout split level 7's port-1 read registers around the north row (3.78 ns of insertion); the 100 MHz grade's read
+register bands mend it. Spare groups on a grid of about 200 um put spare flip-flops into channels far from every
+other sink, and as sinks of the tree builder they held the whole tree 0.6 ns later, past the 3.5 ns insertion
+limit. The spare flip-flops therefore stay off the clock net while the tree is built, the far ones then get trees
+of their own below the trunk taps, and each takes its nearest leaf (runs fl5-1 to fl5-6).
 
 Metal revision M1 is a scripted stage on the compact derivative's final database (`make m1`, eco/srg_compact_m1.tcl;
 specification section Metal revision M1, runs/m1.rst). The egress marks the FIFO entry that holds each stream's
@@ -70,6 +89,27 @@ check decides every point (runs/revc_equivalence.rst). That failure is why the c
 units as modules.
 
 Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the release:
+
+- The five flop levels derivative's thinnest margins are the register clock pin transition at tt, 138.7 ps
+  against 150 ps at a spare flip-flop, the insertion delay, 3.414 ns against 3.5 ns at level 7's macro A, and hold
+  at ff, +0.103 ns with 60 ps on a scan input path (run fl5-record). All pass.
+- The derivative has 115 spare groups where the plan gave about 80 (5.7% of its placed cells, 16,115 um2). The
+  plan counted the rows as one area, but much of them are channels one group wide; with every grid point on a
+  macro skipped, the 75 groups left cells 604 um from the nearest (runs/fl5.rst).
+- The derivative's spare flip-flops are not sinks of the tree builder as in the compact derivative: they stay off
+  the clock net while the tree is built, 133 of them then get four trees of their own below the trunk taps, and
+  each takes its nearest leaf, at most 230 um away. A later metal change that takes one keeps that clock.
+- The channel widths of the derivative were derived from the wire count and checked by global and detailed
+  routing; the track use in runs/fl5.rst is read from the routed wires at one cut per channel, not from the
+  router's own capacity map.
+- The derivative's post-tree hook gives `buf_2` to five `buf_1` that repair left as SRAM pin buffers. Revision
+  A's hook keeps such a buffer as the pin's own in every level; the other levels pass the 0.2 ns check as built.
+- The derivative's bench can't see which path a read took: that its level-5 case reads through level 4's forward
+  rests on a copy with a level-5 forward that recomputes parity failing only that case. A parity error in level
+  5's right child is only reached by the random fill injection, whose address is checked to lie below 32, not
+  exactly.
+- The derivative's bench found no fault in the `FLOP_LEVELS` 5 branches, so nothing is open against the released
+  levels from it.
 
 - Removing three redundant clear terms from the heap RTL gives 241 fewer cells in synthesis (26,233 against
   26,474, runs/clear_terms.rst). The RTL is frozen, so this waits for the first area job.
@@ -131,20 +171,25 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 
 ![Metal revision M1: the spares taken and the nets routed again above the egress](doc/images/m1_eco.png)
 
+![Routed layout of srg_fl5](doc/images/layout_fl5.png)
+
 The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
-1.0, 1.1, 1.3, 1.4 and 1.5), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
+1.0, 1.1, 1.3, 1.4, 1.5 and 1.6), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
 the grade's layout of commit 2467dda, which the release builds repeat. The third is `make compact-image` on the
 compact derivative's layout of commit 1e67a53, which the release run repeats, to the same scale of 900 pixels. The
 fourth is `make m1-image` on M1's layout of commit 056032d, which the release run repeats: groups 11 (top left), 03
-and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn.
+and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn. The fifth is
+`make fl5-image` on the five flop levels derivative's layout of commit 9469781, which the release run repeats:
+levels 7 and 8 along the north edge, level 6 as the outer and level 5 as the inner west column, level 9 on the
+east side, and the APB block in the south-west corner.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.5 (the same figures as
-releases 1.0 to 1.4):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.6 (the same figures as
+releases 1.0 to 1.5):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -320,6 +365,47 @@ Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `
 | clock transition, insertion, SRAM slew, read race, hold buffers, pins, four-state | the derivative's bars | the derivative's figures, unchanged (clock tree and cells as released) | `make m1-checks`, `m1-fourstate` |
 | every other limit of the compact derivative | equal | equal but the four goals of no cell changed | `make limits` (tests/check_revb_limits.py) |
 
+The five flop levels derivative `srg_fl5`, from its sign-off run at the release bars, its own checks at 60 ps,
+`make fl5-paths` on its placement and `make fl5-path-classes` on the same layout (the build of commit 9469781,
+whose DEF the record run fl5-record and the release run repeat):
+
+| five flop levels target (specification, Five flop levels derivative) | limit | measured | source |
+|---|---|---|---|
+| outline at 45% from the frozen netlist, 1.6:1 | at most 5,700,000 um2; 45% within a point | 5,568,801 um2 (2,984.48 x 1,865.92 um, 1.600:1); 44.6% at the floorplan, 45.8% routed | sign-off goals, placement; placed-design check |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.370 ns, sequencer to level 8 (M1: +1.467 ns), TNS 0 | sign-off slack |
+| paths by class at ss: macro address, read data, write pins, heap, ports | 11.9, 11.4, 11.4, 11.9, 6.8 in and 6.0 out | +2.539, +2.954, +2.667, +2.374, +2.497 ns | `make fl5-path-classes` |
+| level 4 to level 5's and level 5 to level 6's macro address at placement (F4) | 11.9 ns, against revision A's +2.425 ns | +2.813 to +3.787 ns; +2.269 to +2.702 ns | `make fl5-paths` |
+| scan shift, both clocks, setup at ss | 40 ns | slack +14.217 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.484 / +0.208 / +0.103 ns | sign-off slack |
+| throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload`, sign-off goals |
+| level 5 parity injection (F1) | `INJECT` 5 to 9, status of level 5 | accepted and refused as specified; `LEVEL` 5, `ADDRESS` 22 through level 4's forward and from the macro | the derivative's bench, 12 runs; sign-off bench and gatesim |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.387 ns at ss (0.236 at tt, 0.171 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.525 to 3.414 ns (level 7's macro A port 1) | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 138.7 ps, at a spare flip-flop | sign-off clocks |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.229 ns | sign-off clocks, port skew |
+| SRAM input transition at ss | 0.2 ns | 0.156 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.129 ns at ff; registers 0.023 to 0.178 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.595% (514 buffers) | scripts/check_hold_buffers.tcl |
+| channels (F2) | level 6's step 150 um, level 5's gap 250 um, 100 um above the west columns | 150.4, 251.1 and 106.2 um; 284, 192 and 90 routed nets across them; 145 tracks of global route overflow, 0 router violations | placed-design check; runs/fl5.rst |
+| pins | revision A's edges, layers and order; streams in their halves; `clk`, `rst_n` within 15 um of the middle | 238 pins in revision A's order; `clk`, `rst_n` 14.03 and 14.95 um from the middle (1,492.24 um) | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
+| grid | revision A's met4 stripes and met5 straps, pitch and offset, every macro's rings on them | the same, 67 `VDD` and 68 `VSS` straps | flow/pdn.tcl; sign-off grid |
+| spare cells (F6) | a grid no wider than about 205 um, about 80 groups | 115 groups of 16 on a 197.6 x 204.9 um grid, 1,840 cells; every standard cell within 228 um of a group; 230 flip-flops on their nearest leaf | `make fl5-spares`, `fl5-spares-final` |
+| scan chains | every chain, against 1,144 | seven of 855 to 859 on `clk`, 180 on `pclk`; shift passes through all eight | `make fl5-scan`, placed-design check |
+| equivalence with the patched RTL | equal | proved equal by `make fl5-equivalence`; sign-off equiv passes; sign-off rtl passes (1 of 19,218 points on random cycles) | equivalence job; sign-off equiv, rtl |
+| power, wire length (activity of the workload) | no target; against M1's 131.1 mW, 2.21 m | 154.3 mW (113.0 in the ten macros), 2.41 m | sign-off power, routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V (F3) | 2% | 0.077% (1.24 mV) on VSS | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| size | 46,400 cells planned | 24,385 synthesized (plan 23,190), 32,520 placed | sign-off size, placement |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30, 19 of 20 | sign-off coverage, mutants |
+| four-state | no control output unknown after reset | pass | `make fl5-fourstate` |
+| every other limit of the compact derivative | equal | equal but the cell ceiling and the die area | `make limits` (tests/check_revb_limits.py) |
+
+Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revision A 8,186), scan chains of 859
+(1,147 and 1,144), ten macros (eight), 353,583 um2 of placed cells (410,775 and 387,165), a die of 5,568,801 um2
+(3,806,094 and 4,761,150), 154.3 mW at the workload's activity (131.1 and 129.9) and 2.41 m of wire (2.21 and
+2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
@@ -330,7 +416,9 @@ placement, placed-design checks, scan shift, equivalence and early sign-off; the
 coverage and mutants on the patched copies and the early sign-off of the patched RTL's netlist; then the compact
 derivative's synthesis with kept modules, placement with the spare groups, placed-design checks, spare check, scan
 shift and early sign-off; then M1's model, its bench, coverage and mutants, and its reference synthesis with the
-module comparison. It ends with a line `N passed, N failed`.
+module comparison. Beside those, at 4 threads, run the five flop levels derivative's model, bench, coverage and
+mutants, placement, placed-design checks, placed address paths, spare check, scan shift and early sign-off. It
+ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -339,11 +427,11 @@ module comparison. It ends with a line `N passed, N failed`.
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative and M1 at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1 and the five flop levels derivative at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
-| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's, the compact derivative's against revision C's and M1's against the derivative's |
+| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's, the compact derivative's against revision C's, M1's against the derivative's and the five flop levels derivative's against the compact derivative's |
 | `make images` | layout and clock tree pictures of the final layout |
 | `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
 | `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
@@ -367,6 +455,11 @@ module comparison. It ends with a line `N passed, N failed`.
 | `make m1-checks`, `m1-paths`, `m1-scan`, `m1-chains`, `m1-spares`, `m1-fourstate`, `m1-equivalence` | M1's own checks at 60 ps, its new paths against the budgets, scan shift, chain check, spare check, four-state and equivalence with the twice-patched RTL |
 | `make m1-masks`, `m1-note`, `m1-note-doc`, `m1-spare-list`, `m1-image` | the layer-by-layer XOR against the derivative's GDS, the ECO note, the committed copies of the note and the spare list, and the picture of the change |
 | `make m1-handoff`, `make m1-signoff` | M1's hand-off views (build/compact_m1/handoff/srg_compact_m1), and its limits check, whole sign-off run and every check above |
+| `make fl5-sources`, `fl5-model`, `fl5-bench` | copies with revision C's, M1's and the derivative's patches applied (build/fl5/src), the model's self-check, and the derivative's bench, coverage and mutants |
+| `make fl5`, `make fl5-TARGET` | the five flop levels derivative's final layout in build/fl5, and any target above for it (`fl5-synth`, `fl5-place`, `fl5-placed-checks`, `fl5-checks`, `fl5-scan`, `fl5-fourstate`, `fl5-equivalence`, `fl5-path-classes`) |
+| `make fl5-outline`, `make fl5-pin-places` | the derivative's outline from its netlist (flow/srg_fl5_outline.mk), and its pin places from revision A's (flow/srg_fl5_pins.tcl) |
+| `make fl5-paths`, `fl5-spares`, `fl5-spares-final` | the placed paths into level 5's and level 6's macro addresses, and the spare check with its reach on the placement and the final layout |
+| `make fl5-handoff`, `fl5-spare-list`, `fl5-image`, `fl5-signoff` | the derivative's hand-off views (build/fl5/handoff/srg_fl5), the committed spare list, its picture (doc/images/layout_fl5.png), and its limits check, whole sign-off run and every check above |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
 
@@ -382,7 +475,7 @@ listed in [tools/README.rst](tools/README.rst), which also says which tool runs 
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | testbench, reference model, generated cases and their generator |
 | constraints/ | SDC of the functional and scan shift modes, and the flow's own |
-| eco/ | the ECO scripts of revisions B and C, of the grade's read race, of the compact derivative's closure and of M1, revision B's constraints, and revision C's and M1's RTL, model and bench patches |
+| eco/ | the ECO scripts of revisions B and C, of the grade's read race, of the compact derivative's closure and of M1, revision B's constraints, and revision C's, M1's and the five flop levels derivative's RTL, model and bench patches |
 | flow/ | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree, routing |
 | scripts/ | the project's checks and view writers |
 | signoff/ | sign-off configuration and the specification's limits |
