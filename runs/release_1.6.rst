@@ -21,7 +21,9 @@ runs/release_1.6_82029a5.txt holds the check lines, figures and verdicts of the 
 
 ``.ci/run`` on a clean clone of commit 82029a5 with HOME empty ended ``33 passed, 0 failed`` in 13.4 minutes (run
 ci-fl5): the 25 steps of release 1.5 and the derivative's 8, which run beside them at 4 threads. The release run
-was running on the same machine at the time, so the figure is an upper bound.
+was running on the same machine at the time, so the figure is an upper bound. On commit f6d8fce (this record and the
+README on top of 82029a5), with nothing else running, it ended ``33 passed, 0 failed`` in 12.8 minutes (run
+ci-release-1.6).
 
 ==========================================  ===========================================================
 step                                        result

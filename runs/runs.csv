@@ -91,3 +91,4 @@ fl5-6,9469781,own checks,,,,,0,,,buf_1 pin buffers at five SRAM inputs taken to 
 fl5-record,586c3b0,sign-off,2.370,0,0.103,,0,353583,24385,SIGNOFF PASS srg_fl5 (29) with --record on the layout of 9469781; setup +2.370 ns (sequencer to level 8); hold at ff +0.103 ns; IR 0.077% on VSS; 154.3 mW (macros 113.0); 2.41 m of wire; 32520 placed cells; register clock pin transition at tt 138.7 ps (a spare flip-flop); rtl rests 1 of 19218 points on random cycles
 ci-fl5,82029a5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 33 passed 0 failed in 13.4 minutes (25 steps as at release 1.5 and the derivative's 8 beside them at 4 threads) while the release run of the same commit ran on the machine
 release-1.6,82029a5,sign-off,2.370,0,0.103,,0,353583,24385,make signoff on a clean clone: SIGNOFF PASS srg (29; lock not applicable without a lock folder beside the clone at the start; --only lock then passed) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) srg_compact_m1 (31) srg_fl5 (30) all with --release; own checks limits scan four-state equivalence module comparison spares masks hand-off of all seven pass; DEFs of the first six equal to release 1.5 and srg_fl5 equal to its record run; exit 0 in 151 minutes; figures of srg_fl5
+ci-release-1.6,f6d8fce,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 33 passed 0 failed in 12.8 minutes (release record and README only after 82029a5)
