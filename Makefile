@@ -857,6 +857,11 @@ fl5-level5-paths-log:
 	    $(PNR_EXE) -no_splash -exit scripts/report_level5_paths.tcl > $(FL5_BUILD)/place/level5_paths.log 2>&1; \
 	    status=$$?; grep "^FIGURE\|^FAIL" $(FL5_BUILD)/place/level5_paths.log; exit $$status
 
+# Routed nets across the west channels of the final layout (scripts/report_channel_crossings.py)
+.PHONY: fl5-channels
+fl5-channels: fl5-final
+	python3 scripts/report_channel_crossings.py $(FL5_BUILD)/final/srg.def
+
 # Spare groups of the placed and the final layout (scripts/check_spares.tcl), with the largest distance from a
 # standard cell to the nearest group
 fl5-spares: fl5-place

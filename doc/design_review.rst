@@ -458,9 +458,10 @@ of its cell area, and CI with the derivative's steps took 13.4 minutes (run ci-f
      - a 250 um gap holding level 5's step, 100 um above the west columns, a step channel of 150 um, derived from
        the wire count at no more than 75% of the met2 and met3 tracks (specification, section Five flop levels
        derivative)
-     - placed-design check of the three channels (150.4, 251.1 and 106.2 um); global routing (145 tracks of
-       overflow, none more than 3 over an edge) and detailed routing without marker; routed crossings 284 in the
-       gap, 192 above, 22 under level 5, 90 across the step channel; sign-off's routing and drc
+     - placed-design check of the three channels (150.4, 251.1 and 106.2 um); global routing (166 tracks of
+       overflow, none more than 3 over an edge) and detailed routing without marker; routed crossings 288 in the
+       gap, 196 above, 24 under level 5, 84 across the step channel (``make fl5-channels``, run fl5-6); sign-off's
+       routing and drc
      - tested, passes
    * - F3
      - IR drop analysed at the wrong corner in the plan: at 1.60 V a macro-heavy rail reads about 1.27 times its

@@ -2027,23 +2027,24 @@ with met1 left to the cells.
    * - level 5's gap (level 5's step)
      - 250 um
      - 275 met3
-     - 284 (105 on met3, 179 on met1)
+     - 288 (100 on met3, 188 on met1)
    * - above the west columns
      - 100 um
      - 110 met3
-     - 192 (71 on met3, 124 on met1)
+     - 196 (73 on met3, 125 on met1)
    * - under level 5
      - 234 um
      - 258 met3
-     - 22
+     - 24
    * - between the columns (level 6's step), across
      - 150 um
      - 244 met2
-     - 90 (61 on met2, 30 on met4)
+     - 84 (52 on met2, 34 on met4)
 
-The routed nets were counted on the final layout where wires cross the middle of level 5's column, and across the
-middle of level 6's pair gap for the step channel. The router used met1 for many long horizontal runs, so met3
-carries 28% and 45% of its tracks in the gap and above the columns. The 100 um above the columns is the fullest
+The routed nets were counted on the final layout of commit 9469781, which the release run repeats, where wires
+cross the middle of level 5's column, and across the middle of level 6's pair gap for the step channel
+(``make fl5-channels``). The router used met1 for many long horizontal runs, so met3 carries 27% and 47% of its
+tracks in the gap and above the columns. The 100 um above the columns is the fullest
 channel, and a narrower gap would push more wires into it.
 
 Pins and grid

@@ -74,13 +74,16 @@ of their window (run fl5-fp-2):
 Channels (F2)
 -------------
 
-The routed layout was read where wires cross the middle of level 5's column, and across the middle of level 6's
-pair gap in the step channel. In the 251 um gap 284 nets cross (105 on met3, 179 on met1), above the columns 192
-(71 and 124), under level 5 22, and 90 nets cross the 150 um step channel (61 on met2, 30 on met4). Global routing
-ended with 145 tracks of overflow on 139 gcell edges and detailed routing with no marker. The congestion report of
-the last incremental global route lists 103 edges, none more than 3 tracks over: 68 in the corner between level
-8's row and level 9's column, 22 in the channel above the west columns by level 7's macro B, 12 in level 5's gap
-near its east mouth and one elsewhere. The step channel has none.
+The final layout of commit 9469781 (run fl5-6, the DEF that the record and release runs repeat) was read where
+wires cross the middle of level 5's column, and across the middle of level 6's pair gap in the step channel
+(``make fl5-channels``, scripts/report_channel_crossings.py, which fails on a layout without the ten macros such
+as the compact derivative's). In the 251 um gap 288 nets cross (100 on met3, 188 on met1), above the columns 196
+(73 and 125), under level 5 24, and 84 nets cross the 150 um step channel (52 on met2, 34 on met4). Global routing
+ended with 166 tracks of overflow on 154 gcell edges and detailed routing with no marker. The congestion report of
+the last incremental global route lists 79 edges, none more than 3 tracks over: 43 in the corner between level 8's
+row and level 9's column, 17 in the channel above the west columns by level 7's macro B, 15 in level 5's gap and
+4 elsewhere. The step channel has none. The first figures of this section, taken on the layout of run fl5-1 before
+the clock changes, differed by at most 6 nets a channel.
 
 Spare groups (F6)
 -----------------

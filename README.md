@@ -387,7 +387,7 @@ whose DEF the record run fl5-record and the release run repeat):
 | SRAM input transition at ss | 0.2 ns | 0.156 ns | scripts/check_sram_slew.tcl |
 | SRAM read data race at 60 ps, every corner | margin > 0 | +0.129 ns at ff; registers 0.023 to 0.178 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.595% (514 buffers) | scripts/check_hold_buffers.tcl |
-| channels (F2) | level 6's step 150 um, level 5's gap 250 um, 100 um above the west columns | 150.4, 251.1 and 106.2 um; 284, 192 and 90 routed nets across them; 145 tracks of global route overflow, 0 router violations | placed-design check; runs/fl5.rst |
+| channels (F2) | level 6's step 150 um, level 5's gap 250 um, 100 um above the west columns | 150.4, 251.1 and 106.2 um; 288, 196 and 84 routed nets across them; 166 tracks of global route overflow, 0 router violations | placed-design check; `make fl5-channels` (run fl5-6); runs/fl5.rst |
 | pins | revision A's edges, layers and order; streams in their halves; `clk`, `rst_n` within 15 um of the middle | 238 pins in revision A's order; `clk`, `rst_n` 14.03 and 14.95 um from the middle (1,492.24 um) | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
 | grid | revision A's met4 stripes and met5 straps, pitch and offset, every macro's rings on them | the same, 67 `VDD` and 68 `VSS` straps | flow/pdn.tcl; sign-off grid |
 | spare cells (F6) | a grid no wider than about 205 um, about 80 groups | 115 groups of 16 on a 197.6 x 204.9 um grid, 1,840 cells; every standard cell within 228 um of a group; 230 flip-flops on their nearest leaf | `make fl5-spares`, `fl5-spares-final` |
@@ -458,7 +458,7 @@ ends with a line `N passed, N failed`.
 | `make fl5-sources`, `fl5-model`, `fl5-bench` | copies with revision C's, M1's and the derivative's patches applied (build/fl5/src), the model's self-check, and the derivative's bench, coverage and mutants |
 | `make fl5`, `make fl5-TARGET` | the five flop levels derivative's final layout in build/fl5, and any target above for it (`fl5-synth`, `fl5-place`, `fl5-placed-checks`, `fl5-checks`, `fl5-scan`, `fl5-fourstate`, `fl5-equivalence`, `fl5-path-classes`) |
 | `make fl5-outline`, `make fl5-pin-places` | the derivative's outline from its netlist (flow/srg_fl5_outline.mk), and its pin places from revision A's (flow/srg_fl5_pins.tcl) |
-| `make fl5-paths`, `fl5-spares`, `fl5-spares-final` | the placed paths into level 5's and level 6's macro addresses, and the spare check with its reach on the placement and the final layout |
+| `make fl5-paths`, `fl5-channels`, `fl5-spares`, `fl5-spares-final` | the placed paths into level 5's and level 6's macro addresses, the routed nets across the west channels, and the spare check with its reach on the placement and the final layout |
 | `make fl5-handoff`, `fl5-spare-list`, `fl5-image`, `fl5-signoff` | the derivative's hand-off views (build/fl5/handoff/srg_fl5), the committed spare list, its picture (doc/images/layout_fl5.png), and its limits check, whole sign-off run and every check above |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
