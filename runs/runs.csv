@@ -93,3 +93,4 @@ ci-fl5,82029a5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 33 passed 
 release-1.6,82029a5,sign-off,2.370,0,0.103,,0,353583,24385,make signoff on a clean clone: SIGNOFF PASS srg (29; lock not applicable without a lock folder beside the clone at the start; --only lock then passed) srg_revb (31) srg_100m (30) srg_revc (31) srg_compact (30) srg_compact_m1 (31) srg_fl5 (30) all with --release; own checks limits scan four-state equivalence module comparison spares masks hand-off of all seven pass; DEFs of the first six equal to release 1.5 and srg_fl5 equal to its record run; exit 0 in 151 minutes; figures of srg_fl5
 ci-release-1.6,f6d8fce,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 33 passed 0 failed in 12.8 minutes (release record and README only after 82029a5)
 fl5-channels,9469781,routing,,,166 tracks,0,,,routed nets across the west channels of the final layout (make fl5-channels): 288 in level 5's gap (100 on met3) 196 above the west columns (73 on met3) 24 under level 5 84 across the step channel (52 on met2); congestion report of the last global route 79 edges none more than 3 tracks over; the same DEF as fl5-record and release-1.6
+ci-release-1.6-channels,b650462,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 33 passed 0 failed in 13.3 minutes (adds the channel count target after f6d8fce)
