@@ -1,14 +1,17 @@
 """Revision B's limits equal revision A's locked limits but for the ECO's own bars, revision C's equal revision B's,
 the compact derivative's equal revision C's but for the die area and the ECO goals, and metal revision M1's equal
-the compact derivative's but for its own goals, and the five flop levels derivative's equal the compact
-derivative's but for the cell ceiling and the die area.
+the compact derivative's but for its own goals, the five flop levels derivative's equal the compact derivative's
+but for the cell ceiling and the die area, and the low-power stepping's equal the compact derivative's but for the
+cell ceiling, the die area, the power goal and the power mode and corner.
 
 Revision B's sign-off reads a limits file of its own, so that its constraint check can hold the 60 ps hold
 uncertainty and the 1.0 ns transition limit, which the locked file sets to 40 ps and 1.5 ns. Revision C keeps
 revision B's limits with the bounds of its own ECO. The compact derivative takes revision C's limits with the next
 chip's slot as its die area and no ECO goals. Metal revision M1 keeps the compact derivative's limits and adds no
 cell added, removed, resized or moved. The five flop levels derivative keeps the compact derivative's limits with
-its own cell ceiling and die area. This compares the files and fails on any other difference.
+its own cell ceiling and die area. The low-power stepping keeps them with revision A's outline as its die area,
+its own cell ceiling, a power goal, and the functional mode and slow corner for power. This compares the files and
+fails on any other difference.
 """
 
 import copy
@@ -21,6 +24,7 @@ REVISION_C = "signoff/srg_revc.limits.toml"
 COMPACT = "signoff/srg_compact.limits.toml"
 METAL_M1 = "signoff/srg_compact_m1.limits.toml"
 FLOP_LEVELS_5 = "signoff/srg_fl5.limits.toml"
+LOW_POWER = "signoff/srg_lp.limits.toml"
 
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
@@ -31,6 +35,12 @@ SLOT_AREA_UM2 = 3806890
 # Five flop levels: about 23,200 synthesized cells doubled, and the 45% outline at 44%
 FL5_CELLS = 46400
 FL5_AREA_UM2 = 5700000
+# Low-power stepping: about 26,400 synthesized cells doubled, revision A's outline, 120 mW at ss in func
+LP_CELLS = 52800
+LP_AREA_UM2 = 4761152
+LP_POWER_MW = 120.0
+LP_POWER_MODE = "func"
+LP_POWER_CORNER = "ss_100C_1v60"
 
 
 def load(path):
@@ -73,8 +83,9 @@ def compare(expected, actual, label, failures):
 
 
 def main():
-    paths = sys.argv[1:] + [REVISION_A, REVISION_B, REVISION_C, COMPACT, METAL_M1, FLOP_LEVELS_5][len(sys.argv) - 1:]
-    revision_a, revision_b, revision_c, compact, metal_m1, flop_levels_5 = (load(path) for path in paths)
+    defaults = [REVISION_A, REVISION_B, REVISION_C, COMPACT, METAL_M1, FLOP_LEVELS_5, LOW_POWER]
+    paths = sys.argv[1:] + defaults[len(sys.argv) - 1:]
+    revision_a, revision_b, revision_c, compact, metal_m1, flop_levels_5, low_power = (load(path) for path in paths)
     failures = []
 
     # The ECO goals of each revision come on top of the limits that it carries
@@ -109,10 +120,32 @@ def main():
     if outline is not None and outline != {"figure": "die_area_um2", "max": FL5_AREA_UM2}:
         failures.append(f"{paths[5]}: die area goal {outline!r}, expected at most {FL5_AREA_UM2} um2")
     split_die_area(compact_base, paths[3], [])
+    compact_power = copy.deepcopy(compact_base)
     if flop_levels_5.get("cells") != FL5_CELLS:
         failures.append(f"{paths[5]}: cells {flop_levels_5.get('cells')!r}, expected {FL5_CELLS}")
     flop_levels_5["cells"] = compact_base.get("cells")
     compare(compact_base, flop_levels_5, "the five flop levels derivative", failures)
+
+    # Low-power stepping: the compact derivative's limits with revision A's outline, a cell ceiling, a power goal and
+    # the mode and corner of the power figure of its own
+    outline = split_die_area(low_power, paths[6], failures)
+    if outline is not None and outline != {"figure": "die_area_um2", "max": LP_AREA_UM2}:
+        failures.append(f"{paths[6]}: die area goal {outline!r}, expected at most {LP_AREA_UM2} um2")
+    goals = low_power.get("goal", [])
+    power_goals = [goal for goal in goals if goal.get("figure") == "power_mw"]
+    low_power["goal"] = [goal for goal in goals if goal.get("figure") != "power_mw"]
+    if power_goals != [{"figure": "power_mw", "max": LP_POWER_MW}]:
+        failures.append(f"{paths[6]}: power goal {power_goals!r}, expected one of at most {LP_POWER_MW} mW")
+    if low_power.get("cells") != LP_CELLS:
+        failures.append(f"{paths[6]}: cells {low_power.get('cells')!r}, expected {LP_CELLS}")
+    low_power["cells"] = compact_power.get("cells")
+    power = low_power.get("power", {})
+    if power.get("mode") != LP_POWER_MODE or power.get("corner") != LP_POWER_CORNER:
+        failures.append(f"{paths[6]}: power mode {power.get('mode')!r} and corner {power.get('corner')!r}, "
+                        f"expected {LP_POWER_MODE!r} and {LP_POWER_CORNER!r}")
+    power.pop("mode", None)
+    power.pop("corner", None)
+    compare(compact_power, low_power, "the low-power stepping", failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
@@ -123,7 +156,9 @@ def main():
           f"equal revision B's with goals of their own, and the compact derivative's equal revision C's with the "
           f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals, and metal revision M1's equal the "
           f"compact derivative's with at most 0 of {', '.join(sorted(METAL_GOALS))}, and the five flop levels "
-          f"derivative's equal the compact derivative's with at most {FL5_CELLS} cells and {FL5_AREA_UM2} um2")
+          f"derivative's equal the compact derivative's with at most {FL5_CELLS} cells and {FL5_AREA_UM2} um2, and the "
+          f"low-power stepping's equal the compact derivative's with at most {LP_CELLS} cells, {LP_AREA_UM2} um2 "
+          f"and {LP_POWER_MW} mW in {LP_POWER_MODE} at {LP_POWER_CORNER}")
     return 0
 
 
