@@ -458,6 +458,12 @@ revc-signoff: revc-sources revc
 	$(MAKE) --no-print-directory revc-handoff || status=1; \
 	exit $$status
 
+# Revision C's power by group from its sign-off run (scripts/report_power_groups.py), the measurement that the
+# stepping's gates were chosen from
+.PHONY: lp-breakdown
+lp-breakdown:
+	python3 scripts/report_power_groups.py $(BUILD)/signoff/srg_revc
+
 # 100 MHz grade: the frozen RTL synthesized and laid out anew for a 10.0 ns core clock, in a build folder of its
 # own, with its constraints, synthesis margin, flow settings, read race ECO stage, sign-off configuration and hold
 # uncertainty.
