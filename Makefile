@@ -917,3 +917,32 @@ fl5-signoff: fl5-final
 	$(MAKE) --no-print-directory fl5-equivalence || status=1; \
 	$(MAKE) --no-print-directory fl5-handoff || status=1; \
 	exit $$status
+
+# Low-power stepping: copies of revision C's patched sources with every stepping patch of eco/ applied (clock gates
+# at the macro ports and the step phases), laid out anew in revision A's outline from a build folder of its own.
+# A patch that fails to apply fails the target.
+LP_BUILD := $(BUILD)/lp
+LP_SRC := $(LP_BUILD)/src
+LP_PATCHES := $(sort $(wildcard eco/srg_lp_*.patch))
+LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+LP_SIGNOFF_CONFIG := signoff/srg_lp.toml
+
+.PHONY: lp-sources lp-model lp-bench
+lp-sources: $(LP_SRC)/patched
+
+$(LP_SRC)/patched: $(REVC_SRC)/patched $(LP_PATCHES)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cd $(REVC_SRC) && cp --parents $(REVC_INPUTS) $(abspath $(LP_SRC))/
+	for patch in $(LP_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(LP_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+lp-model: $(LP_SRC)/patched
+	python3 $(LP_SRC)/tests/test_model.py
+
+# Revision C's bench as it is, with the gating checker bound into the design, its coverage and mutants
+lp-bench: lp-sources
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lp_bench
