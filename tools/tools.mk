@@ -95,6 +95,12 @@ $(BUILD)/fourstate/pass: tools/fourstate.sh tb/srg_fourstate_tb.sv design.json $
 	FOURSTATE_DIR=$(abspath $(BUILD)/fourstate) bash tools/fourstate.sh $(FOURSTATE_RTL)
 	touch $@
 
+# A bench with checkers of its own on the RTL with the kit's cell models, run from the folder that holds its cases:
+# $(call simulate_bench,FOLDER,SOURCES,TOP,PLUSARGS,LOG)
+simulate_bench = (cd $(1) && poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 4 --seed 1 \
+    $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(2) --top $(3) $(4)) \
+    > $(5) 2>&1
+
 # Scan shift through every chain of the placed netlist, with the kit's cell and SRAM models. The chain lengths
 # are those that the placement log reports for the stitching. SCAN_LAYOUT, SCAN_NETLIST, SCAN_STITCH_LOG and
 # SCAN_DIR name another layout, such as an ECO's, its netlist and the log that gives its chain lengths.
