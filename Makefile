@@ -943,6 +943,33 @@ $(LP_SRC)/patched: $(REVC_SRC)/patched $(LP_PATCHES)
 lp-model: $(LP_SRC)/patched
 	python3 $(LP_SRC)/tests/test_model.py
 
-# Revision C's bench as it is, with the gating checker bound into the design, its coverage and mutants
+# Revision C's bench as it is, its coverage and mutants
 lp-bench: lp-sources
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lp_bench
+
+# The same bench in the simulator with the gating checker (tb/srg_lp_gating.sv) bound into the design, every run of
+# the bench, from the patched copies' folder where the bench finds its cases. Sign-off takes no bench that reaches
+# into the design, so the checker runs here. A run passes with the bench's pass line, every one of the 43 gated
+# clocks bound and no gating fault. The SRAM models are run-time copies that print no access.
+LP_GATING := $(LP_BUILD)/gating
+LP_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in \
+    json.load(open("design_lp.json"))["bench"]["plusargs"] if arg.startswith("+test=")))')
+.PHONY: lp-gating
+lp-gating: lp-sources
+	rm -rf $(LP_GATING)
+	mkdir -p $(LP_GATING)
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	    sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(KIT)/sky130_sram_macros/verilog/$$macro.v \
+	        > $(LP_GATING)/$$macro.v || exit 1; \
+	done
+	failed=0; for test in $(LP_TESTS); do \
+	    log=$(abspath $(LP_GATING))/$$test.log; \
+	    $(call simulate_bench,$(LP_SRC),$(abspath $(LP_GATING))/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	        $(abspath $(LP_GATING))/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/srg_tb.sv \
+	        $(abspath tb/srg_lp_gating.sv),srg_tb,+test=$$test +period_ns=12.8,$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "GATING total clocks 43 .* faults 0$$" $$log; \
+	    then echo "pass $$test"; else echo "FAIL $$test, log in $$log"; grep -h "GATING FAULT\|ERROR" $$log | head -3; \
+	        failed=$$((failed + 1)); fi; \
+	done; \
+	grep -h "^GATING total" $(LP_GATING)/workload.log; \
+	test $$failed -eq 0

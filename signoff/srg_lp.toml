@@ -1,0 +1,87 @@
+# Nacrite-SRG low-power stepping: revision C's function with clock gates at the macro ports and the step phases, in revision A's outline
+include = "signoff/srg_lp.limits.toml"
+name = "srg_lp"
+design = "design_lp.json"
+patience = 3
+
+# The stepping's build folder, which make passes on
+[vars]
+build = "build/lp"
+
+[files]
+synth = "$build/synth/srg.v"
+def = "$build/final/srg.def"
+gds = "$build/final/srg.gds"
+
+# Modes, each with revision B's uncertainty and transition limit read after revision A's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/srg_func.sdc", "eco/srg_revb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srg_shift.sdc", "eco/srg_revb.sdc"]
+
+# Kit SRAMs, by the flow's copies of their LEF, which give the inputs an antenna gate area
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/pnr/sram_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/pnr/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, below what any kit cell gives at ss; each pin has its own buffer beside it"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_core.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_sync_apb.stage"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+# Core and APB clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_snapshot.request", "u_apb_regs.u_snapshot.acknowledge", "u_apb_regs.u_inject.request", "u_apb_regs.u_inject.acknowledge"]
+reason = "request and acknowledge toggles of the snapshot and injection handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_snapshot.held", "u_apb_regs.u_inject.held", "u_apb_regs.inject_enable"]
+reason = "held registers that the other side loads only once its synchronized request toggle has changed"
+
+# Inputs with no function
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[63]", "s_axis_tdata[62]", "s_axis_tdata[61]", "s_axis_tdata[60]"]
+reason = "tdata[63:60] of the input stream are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]", "pwdata[30]", "pwdata[29]", "pwdata[28]", "pwdata[27]", "pwdata[26]", "pwdata[25]", "pwdata[24]", "pwdata[23]", "pwdata[22]", "pwdata[21]", "pwdata[20]", "pwdata[19]", "pwdata[18]", "pwdata[17]", "pwdata[16]", "pwdata[15]", "pwdata[14]", "pwdata[13]", "pwdata[12]", "pwdata[11]", "pwdata[10]", "pwdata[9]", "pwdata[8]", "pwdata[7]", "pwdata[6]", "pwdata[5]"]
+reason = "no register has a writable field above bit 4"
+
