@@ -12,10 +12,11 @@ SDC_FILES := $(wildcard constraints/*.sdc) eco/srg_revb.sdc
 endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_CONFIG ?= flow/config.mk
-LAYOUT_FILES := $(addprefix flow/,layout.mk padding.tcl clock_trunk.tcl read_clock.tcl read_skew.tcl cts.tcl global_route.tcl \
-    after_global_route.tcl)
-# The grade's and the compact derivative's own flow files (flow/srg_100m*, flow/srg_compact*) count only for them
-VARIANT_FLOW_FILES := $(wildcard flow/srg_100m* flow/srg_compact*)
+LAYOUT_FILES := $(addprefix flow/,layout.mk padding.tcl clock_trunk.tcl read_clock.tcl read_skew.tcl cts.tcl cts_finish.tcl \
+    global_route.tcl after_global_route.tcl)
+# The grade's, the compact derivative's and the low-power stepping's own flow files (flow/srg_100m*, flow/srg_compact*,
+# flow/srg_lp*) count only for them
+VARIANT_FLOW_FILES := $(wildcard flow/srg_100m* flow/srg_compact* flow/srg_lp*)
 OWN_FLOW_FILES := $(filter $(basename $(FLOW_CONFIG))%,$(VARIANT_FLOW_FILES))
 FLOW_FILES := $(filter-out $(FLOW_CONFIG) $(LAYOUT_FILES) $(filter-out $(OWN_FLOW_FILES),$(VARIANT_FLOW_FILES)), \
     $(wildcard $(dir $(FLOW_CONFIG))*))
@@ -973,3 +974,61 @@ lp-gating: lp-sources
 	done; \
 	grep -h "^GATING total" $(LP_GATING)/workload.log; \
 	test $$failed -eq 0
+
+# The stepping's layout, checks and views: every target above in its own build folder with its settings, such as
+# lp-synth, lp-place, lp-placed-checks, lp-final, lp-checks, lp-scan or lp-equivalence
+LP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(LP_BUILD)/pnr/sram_views/*.lef)
+LP_SETTINGS := BUILD=$(LP_BUILD) FLOW_CONFIG=flow/srg_lp.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
+    SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
+    RTL_FILES="$(LP_RTL_FILES)" FOURSTATE_RTL=$(LP_SRC)/rtl FINAL_ECO=eco/srg_100m_race.tcl ECO_HOLD_MARGIN=0.04 \
+    ECO_TRIGGER_WINDOW="-0.195 -0.02" \
+    ECO_TITLE="Read race and hold ECO of the low-power stepping on its routed database" \
+    SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(LP_BUILD)/handoff/srg_lp \
+    HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc" \
+    MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1 CHECK_UTILIZATION=44.5
+
+.PHONY: lp
+lp: lp-final
+
+lp-%: lp-sources
+	$(MAKE) --no-print-directory $* $(LP_SETTINGS)
+
+# Hand-off views of the stepping with revision B's limits; its pin order is checked against revision A's, and its
+# footprint, pins and pin places against revision C's hand-off (scripts/compare_footprint.py)
+.PHONY: lp-handoff lp-footprint lp-image lp-power-groups lp-signoff
+lp-handoff: lp-final
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/srg_pins.txt
+	$(MAKE) --no-print-directory handoff $(LP_SETTINGS)
+	$(MAKE) --no-print-directory lp-footprint
+
+lp-footprint:
+	$(MAKE) --no-print-directory revc-handoff
+	python3 scripts/compare_footprint.py $(LP_BUILD)/handoff/srg_lp/srg.lef $(LP_BUILD)/handoff/srg_lp/srg_pins.txt \
+	    $(BUILD)/handoff/srg_revc/srg.lef $(BUILD)/handoff/srg_revc/srg_pins.txt
+
+# Picture of the stepping's final layout, reduced to 900 pixels for the README
+lp-image: lp-final flow/images.tcl
+	DEF=$(LP_BUILD)/final/srg.def LEFS="$(LP_LEFS)" LAYOUT_IMAGE=$(LP_BUILD)/final/srg_layout.png \
+	    CLOCK_IMAGE=$(LP_BUILD)/final/srg_clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) \
+	    -exit flow/images.tcl
+	convert $(LP_BUILD)/final/srg_layout.png -resize 900x doc/images/layout_lp.png
+
+# The stepping's power by group from its sign-off run, as revision C's
+lp-power-groups:
+	python3 scripts/report_power_groups.py $(BUILD)/signoff/srg_lp
+
+# Sign-off of the stepping, its own checks, the gating checker, scan shift, four-state, equivalence, hand-off and
+# power by group; every step runs, and any failure fails the target
+lp-signoff: lp-final
+	status=0; \
+	$(MAKE) --no-print-directory limits || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) -D build=$(LP_BUILD) $(call release_bars,srg_lp) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	$(MAKE) --no-print-directory lp-gating || status=1; \
+	$(MAKE) --no-print-directory lp-scan || status=1; \
+	$(MAKE) --no-print-directory lp-fourstate || status=1; \
+	$(MAKE) --no-print-directory lp-equivalence || status=1; \
+	$(MAKE) --no-print-directory lp-handoff || status=1; \
+	$(MAKE) --no-print-directory lp-power-groups || status=1; \
+	exit $$status

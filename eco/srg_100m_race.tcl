@@ -42,6 +42,11 @@ set check_window {-0.2 0.0}
 # A port is chosen again once it lies within 20 ps of either end: near 0 the race margin at ff runs out (7 ps at
 # one level-7 port), near -0.2 ns the window itself
 set trigger_window {-0.18 -0.02}
+# ECO_TRIGGER_WINDOW ("LOW HIGH", ns) sets another, for a layout whose changed ports come out of extraction
+# further from the stage's estimate than they went in
+if {[info exists ::env(ECO_TRIGGER_WINDOW)]} {
+  set trigger_window $::env(ECO_TRIGGER_WINDOW)
+}
 set ::env(READ_CLOCK_MAX_SLEW) 0.7
 set ::env(READ_BRANCH_MAX_SLEW) 0.22
 set ::env(READ_CLOCK_MAX_INSERTION) 3.45
@@ -132,6 +137,13 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Hold after the new read branches
+# A read branch made later takes hold margin from the scan paths into its registers. Where ECO_HOLD_MARGIN (ns) is
+# set, hold is repaired to that margin on the extracted wires before the changed cells find their sites.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
 # Changed cells
 proc changed_cells {} {
   set found {}
@@ -198,7 +210,8 @@ foreach inst [$block getInsts] {
   }
 }
 set note [open $::env(ECO_NOTE) w]
-puts $note "Read race ECO of the 100 MHz grade on its routed database"
+puts $note [expr {[info exists ::env(ECO_TITLE)] ? $::env(ECO_TITLE)
+  : "Read race ECO of the 100 MHz grade on its routed database"}]
 puts $note ""
 puts $note "Ports whose cells were chosen again: [expr {[llength $realigned] ? [join $realigned {, }] : {none}}]"
 set added [lmap inst $changed {expr {[dict exists $start [$inst getName]] ? [continue] : $inst}}]

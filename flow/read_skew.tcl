@@ -15,6 +15,10 @@ set ::pin_cells {
   clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2
 }
 set ::read_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2}
+# READ_CLOCK_EXTRA_CELLS adds cells to the read buffer's list, for a layout whose pin side is slower than a buffer.
+if {[info exists ::env(READ_CLOCK_EXTRA_CELLS)]} {
+  lappend ::read_cells {*}$::env(READ_CLOCK_EXTRA_CELLS)
+}
 set ::skew_low -0.14
 set ::skew_high -0.01
 # READ_CLOCK_SKEW_WINDOW ("LOW HIGH", ns) sets another window for a layout whose estimates stray further.
