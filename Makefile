@@ -253,18 +253,22 @@ CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
     grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
     revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early \
     m1-model m1-bench m1-compare
-# The five flop levels derivative's steps run beside the others at 4 threads, after the sources that both share,
-# so that CI stays near its 20 minutes; their log follows the others'.
+# The five flop levels derivative's and the low-power stepping's steps run beside the others at 4 threads each,
+# after the sources that they share, so that CI stays near its 20 minutes; their logs follow the others'.
 CI_FL5_STEPS := fl5-model fl5-bench fl5-place fl5-placed-checks fl5-paths fl5-spares fl5-scan fl5-early
+CI_LP_STEPS := lp-model lp-bench lp-gating lp-place lp-placed-checks lp-scan lp-early
 ci:
-	@mkdir -p $(BUILD); shared=0; $(MAKE) --no-print-directory fl5-sources || shared=1; \
+	@mkdir -p $(BUILD); shared=0; $(MAKE) --no-print-directory fl5-sources lp-sources || shared=1; \
 	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_FL5_STEPS)" CI_COUNT=$(BUILD)/ci_fl5.count THREADS=4 \
 	    > $(BUILD)/ci_fl5.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_LP_STEPS)" CI_COUNT=$(BUILD)/ci_lp.count THREADS=4 \
+	    > $(BUILD)/ci_lp.log 2>&1 & stepping=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_STEPS)" CI_COUNT=$(BUILD)/ci_main.count; \
-	wait $$derivative; \
+	wait $$derivative; wait $$stepping; \
 	echo "ci: the five flop levels derivative's steps"; cat $(BUILD)/ci_fl5.log; \
+	echo "ci: the low-power stepping's steps"; cat $(BUILD)/ci_lp.log; \
 	passed=0; failed=$$shared; \
-	for count in $(BUILD)/ci_main.count $(BUILD)/ci_fl5.count; do \
+	for count in $(BUILD)/ci_main.count $(BUILD)/ci_fl5.count $(BUILD)/ci_lp.count; do \
 	    if [ -s $$count ]; then read step_passed step_failed < $$count; \
 	    else step_passed=0; step_failed=1; echo "ci: no count in $$count"; fi; \
 	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
@@ -289,10 +293,13 @@ SIGNOFF_BARS := --release
 release_bars = $(if $(shell grep -s '^$(1):' signoff/pending),,$(SIGNOFF_BARS))
 
 # Sign-off of the final layout and the project's own checks, then of revision B, the 100 MHz grade, revision C, the
-# compact derivative, its metal revision M1 and the five flop levels derivative; every step runs, and any failure
-# fails the target
+# low-power stepping with revision C's power by group; beside them, at the same time, of the compact derivative,
+# its metal revision M1 and the five flop levels derivative, whose log follows. The sources that both share and
+# revision A's pin order are made first. Every step runs, and any failure fails the target.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory revc-sources m1-sources fl5-sources lp-sources $(HANDOFF_DIR)/srg_pins.txt || status=1; \
+	$(MAKE) --no-print-directory signoff-derivatives > $(BUILD)/signoff_derivatives.log 2>&1 & derivatives=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(call release_bars,srg) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
@@ -301,6 +308,16 @@ signoff: final
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-breakdown || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	wait $$derivatives || status=1; \
+	echo "signoff: the compact derivative, M1 and the five flop levels derivative"; \
+	cat $(BUILD)/signoff_derivatives.log; \
+	exit $$status
+
+.PHONY: signoff-derivatives
+signoff-derivatives:
+	status=0; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory m1-signoff || status=1; \
 	$(MAKE) --no-print-directory fl5-signoff || status=1; \

@@ -26,6 +26,8 @@ UNITS = {"u_root": "root", "u_ingress": "ingress", "u_egress": "egress", "u_sequ
 SECTIONS = ["macros", "clock tree", "gated node registers", "step registers", "other registers", "combinational",
             "other"]
 CLOCK_NAMES = [
+    (r"u_gate[01]\.u_cell$", "macro port clock gates sdlclkp (u_gate0, u_gate1)"),
+    (r"u_(op|step|hit)_gate\.u_cell$", "phase clock gates sdlclkp (u_op_gate, u_step_gate, u_hit_gate)"),
     (r"u_gate\.u_cell$", "node clock gates sdlclkp (u_gate.u_cell)"),
     (r"^clk_(root|hub|branch_\d+|tap_\d+)$", "trunk clk_root, clk_hub, clk_branch_*, clk_tap_*"),
     (r"^clk_macro_", "macro pin buffers clk_macro_*"),
@@ -283,12 +285,15 @@ def main(folder, netlist):
         "sram_read_register_tree_mw": tree["step registers sram"] * 1e3,
         "q_toggle_energy_pj": slope * 1e12, "enable_mux_cells": len(muxes),
         "enable_mux_mw": mux_w * 1e3, "every_cycle_nets_to_muxes_mw": enable["enable muxes"] * 1e3,
-        "unclassified_mw": groups[("combinational", "unclassified")][1] * 1e3,
-        "estimate_port1_gates_mw": port1 * 1e3, "estimate_port0_gates_mw": port0 * 1e3,
-        "estimate_phase_gates_mw": phase * 1e3,
-        "estimate_phase_gates_with_muxes_and_nets_mw": (phase + mux_w + enable["enable muxes"]) * 1e3,
-        "estimate_sram_read_registers_on_phase_gates_mw": 0.5 * (read_pins + tree["step registers sram"]) * 1e3,
-        "estimate_total_mw": (port1 + port0 + phase) * 1e3}
+        "unclassified_mw": groups[("combinational", "unclassified")][1] * 1e3}
+    # Estimates of the planned gates, only for a layout that has none of them yet
+    if not any(key_of[n][1].startswith(("macro port clock gates", "phase clock gates")) for n in clock_cells):
+        results.update({
+            "estimate_port1_gates_mw": port1 * 1e3, "estimate_port0_gates_mw": port0 * 1e3,
+            "estimate_phase_gates_mw": phase * 1e3,
+            "estimate_phase_gates_with_muxes_and_nets_mw": (phase + mux_w + enable["enable muxes"]) * 1e3,
+            "estimate_sram_read_registers_on_phase_gates_mw": 0.5 * (read_pins + tree["step registers sram"]) * 1e3,
+            "estimate_total_mw": (port1 + port0 + phase) * 1e3})
     print()
     for label, value in results.items():
         print(f"FIGURE {label} {value:.3f}" if isinstance(value, float) else f"FIGURE {label} {value}")
