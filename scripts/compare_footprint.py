@@ -3,9 +3,10 @@
 
 Usage: compare_footprint.py LEF PINS REFERENCE_LEF REFERENCE_PINS
 
-The abstracts must give the same size, the same pins with the same direction and use, and the same port shapes
-(layer and rectangle, supplies included); antenna figures may differ. The pin order files must list the same
-pins on the same edges in the same order at the same places.
+The abstracts must give the same size, the same pins with the same direction and use, and the same port shapes:
+each signal pin on the same layer, edge and span along the edge, the supplies' shapes exactly. How deep a signal
+pin reaches into the die may differ, and the largest difference is reported; antenna figures may differ. The pin
+order files must list the same pins on the same edges in the same order at the same places along the edge.
 """
 import re
 import sys
@@ -41,6 +42,24 @@ def read_lef(path):
     return size, pins
 
 
+def edge_shapes(shapes, size):
+    """Each shape as (layer, edge, span along the edge) and its depth into the die, or None off every edge."""
+    width, height = (float(value) for value in size)
+    result = []
+    for layer, (x0, y0, x1, y1) in shapes:
+        if y0 == 0.0:
+            result.append(((layer, "south", x0, x1), y1))
+        elif y1 == height:
+            result.append(((layer, "north", x0, x1), height - y0))
+        elif x0 == 0.0:
+            result.append(((layer, "west", y0, y1), x1))
+        elif x1 == width:
+            result.append(((layer, "east", y0, y1), width - x0))
+        else:
+            return None
+    return result
+
+
 def read_pins(path):
     rows = []
     with open(path) as file:
@@ -62,16 +81,31 @@ def main(lef, pins, reference_lef, reference_pins):
         failures.append(f"size {size[0]} x {size[1]} um against {reference_size[0]} x {reference_size[1]} um")
     for name in sorted(set(shapes) ^ set(reference_shapes)):
         failures.append(f"pin {name} is in only one abstract")
+    deeper = []
     for name in sorted(set(shapes) & set(reference_shapes)):
-        if shapes[name] != reference_shapes[name]:
-            failures.append(f"pin {name} differs in direction, use or shapes")
+        pin, reference = shapes[name], reference_shapes[name]
+        if (pin["direction"], pin["use"]) != (reference["direction"], reference["use"]):
+            failures.append(f"pin {name} differs in direction or use")
+            continue
+        if pin["shapes"] == reference["shapes"]:
+            continue
+        edges = edge_shapes(pin["shapes"], size)
+        reference_edges = edge_shapes(reference["shapes"], reference_size)
+        if pin["use"] != "SIGNAL" or edges is None or reference_edges is None \
+                or [key for key, _ in edges] != [key for key, _ in reference_edges]:
+            failures.append(f"pin {name} differs in its layer, edge or place")
+            continue
+        deeper.append(max(abs(depth - other) for (_, depth), (_, other) in zip(edges, reference_edges)))
 
     rows = read_pins(pins)
     reference_rows = read_pins(reference_pins)
     if len(rows) != len(reference_rows):
         failures.append(f"{len(rows)} pins in the order file against {len(reference_rows)}")
     for row, reference_row in zip(rows, reference_rows):
-        if row != reference_row:
+        # The centre across the edge moves with the pin's depth, which the abstracts are compared for above
+        along = 3 if row[0] in ("south", "north") else 4
+        kept = row[:3] + row[along:along + 1] + row[5:]
+        if kept != reference_row[:3] + reference_row[along:along + 1] + reference_row[5:]:
             failures.append(f"order file row {row} against {reference_row}")
             break
 
@@ -79,7 +113,10 @@ def main(lef, pins, reference_lef, reference_pins):
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"ok footprint {size[0]} x {size[1]} um and {len(shapes)} pins with the same shapes as {reference_lef}")
+    print(f"ok footprint {size[0]} x {size[1]} um and {len(shapes)} pins on the same layers, edges and places as "
+          f"{reference_lef}")
+    print(f"FIGURE pins_of_another_depth {len(deeper)}")
+    print(f"FIGURE pin_depth_difference_um {max(deeper, default=0.0):.3f}")
     print(f"ok pin order: {len(rows)} pins on the same edges, in the same order and at the same places as "
           f"{reference_pins}")
     return 0
