@@ -94,3 +94,12 @@ release-1.6,82029a5,sign-off,2.370,0,0.103,,0,353583,24385,make signoff on a cle
 ci-release-1.6,f6d8fce,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 33 passed 0 failed in 12.8 minutes (release record and README only after 82029a5)
 fl5-channels,9469781,routing,,,166 tracks,0,,,routed nets across the west channels of the final layout (make fl5-channels): 288 in level 5's gap (100 on met3) 196 above the west columns (73 on met3) 24 under level 5 84 across the step channel (52 on met2); congestion report of the last global route 79 edges none more than 3 tracks over; the same DEF as fl5-record and release-1.6
 ci-release-1.6-channels,b650462,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: 33 passed 0 failed in 13.3 minutes (adds the channel count target after f6d8fce)
+lp-breakdown,53c6ec2,sign-off,,,,,,,,revision C's power by group from the release 1.6 sign-off run (make lp-breakdown): 64.00 mW macro adder 26.61 port clocks 10.19 clock tree 6.81 in 2223 step registers; planned gates estimated at 6.91 + 1.26 + 4.90 = 13.07 mW against 9.94 needed
+lp-1,before 9ebe335,final,,,,,,,23469,first layout of the stepping: gates placed before the trunk and revision C's pin cell ahead of each port gate; 113.95 mW; insertion 3.310 ns; read race fails at level 9 port 0 (registers 0.308 and 0.265 ns ahead at ss); margin +0.012 ns at ff
+lp-2,before 9ebe335,sign-off,2.128,0,-0.007,,,,23469,power recovery at global route and the grade's read race stage as closing ECO; 113.61 mW; hold at ff -0.007 ns into a level-9 read register whose branch the stage made later
+lp-3,before 9ebe335,final,,,,,,,23469,hold repair to 0.04 ns inside the closing stage; hold buffers 0.915%; read race fails at level 7 macro B port 1 (-0.214 ns at ss)
+lp-4,before 9ebe335,final,,,,,,,23469,read buffers may take two longer delay cells and flow window -0.12 to -0.02 ns; level 7 macro B port 1 fails at -0.233 ns (the stage estimated -0.168 ns); hold buffers 1.011%
+lp-5,before 9ebe335,final,,,,,,,23469,a delay cell ahead of every read buffer: 10 read race failures (registers up to 0.065 ns behind their pin; margin -0.005 ns); taken out
+lp-6,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,closing stage touches only ports outside the window at ss or near the race at ff; every own check passes; 113.75 mW; insertion 3.414 ns; race +0.015 ns; hold buffers 0.993%; DEF rebuilt from the commit equal byte for byte
+lp-6n,9ebe335,sign-off,2.258,,0.132,,,,23461,scratch: lp-6 without the power recovery at global route; 113.80 mW (recovery gains 0.05 mW for 0.27 ns of setup)
+lp-record,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,signoff run --record on the layout of lp-6 rebuilt from the commit: SIGNOFF PASS srg_lp 29 passed; 113.75 mW; IR 0.068%; every own check and the gating checker pass

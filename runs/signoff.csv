@@ -74,6 +74,21 @@ srg_fl5,setup_slack_ns,2.37008
 srg_fl5,synth_cells,24385
 srg_fl5,timed_endpoints,34427
 srg_fl5,wire_length_um,2.41264e+06
+srg_lp,bench_latency_cycles,4
+srg_lp,bench_throughput_mrps,39.062
+srg_lp,cell_area_um2,373550
+srg_lp,core_area_um2,4.66661e+06
+srg_lp,die_area_um2,4.76115e+06
+srg_lp,excepted_endpoints,19216
+srg_lp,exceptions,10
+srg_lp,hold_slack_ns,0.130308
+srg_lp,max_delays_ns,72.8
+srg_lp,period_ns,12.8
+srg_lp,power_mw,113.754
+srg_lp,setup_slack_ns,1.98714
+srg_lp,synth_cells,23461
+srg_lp,timed_endpoints,44468
+srg_lp,wire_length_um,2.20075e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
 srg_revb,cell_area_um2,387240

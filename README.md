@@ -13,7 +13,9 @@ with spare cells for later changes and a synthesis that keeps the heap levels an
 revision M1 (`srg_compact_m1`) restarts the run index with each stream, made with the derivative's spare cells
 and metal only, so the next chip's base masks stay as taped out. The five flop levels derivative (`srg_fl5`) holds
 level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
-shorter scan test and more of the heap under parity.
+shorter scan test and more of the heap under parity. The low-power stepping (`srg_lp`) lays revision C's function
+out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
+registers, and draws 113.75 mW at ss against revision C's 129.94 mW.
 
 ## Release 1.6
 
@@ -173,6 +175,8 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 
 ![Routed layout of srg_fl5](doc/images/layout_fl5.png)
 
+![Routed layout of srg_lp](doc/images/layout_lp.png)
+
 The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
 1.0, 1.1, 1.3, 1.4, 1.5 and 1.6), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
 the grade's layout of commit 2467dda, which the release builds repeat. The third is `make compact-image` on the
@@ -181,7 +185,9 @@ fourth is `make m1-image` on M1's layout of commit 056032d, which the release ru
 and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn. The fifth is
 `make fl5-image` on the five flop levels derivative's layout of commit 9469781, which the release run repeats:
 levels 7 and 8 along the north edge, level 6 as the outer and level 5 as the inner west column, level 9 on the
-east side, and the APB block in the south-west corner.
+east side, and the APB block in the south-west corner. The sixth is `make lp-image` on the low-power stepping's
+layout of commit 9ebe335 (run lp-6), which the record run and the release run repeat: revision A's macros, pins
+and floorplan, with the port gates beside the macros' clock pins.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
@@ -406,6 +412,41 @@ Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revisio
 (3,806,094 and 4,761,150), 154.3 mW at the workload's activity (131.1 and 129.9) and 2.41 m of wire (2.21 and
 2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
 
+The low-power stepping `srg_lp`, from its sign-off record at the release bars (run lp-record, the layout of run
+lp-6, which the release run repeats), its own checks at 60 ps, `make lp-gating` and `make lp-power-groups`:
+
+| low-power stepping target (specification, Low-power stepping) | limit | measured | source |
+|---|---|---|---|
+| power at the workload's activity, ss 1.60 V 100 C, mode `func`, 8 mW per macro | 120 mW (revision C 129.94 mW) | 113.75 mW: macros 82.73 (64.00 fixed, 18.44 port clocks against 26.61), clock tree 8.03 (10.19), sequential 11.32 (14.17), combinational 11.67 (14.63), leakage 0.32 (0.33) | sign-off power; `make lp-power-groups` |
+| gated clocks | no port clocked with its chip select high, no gated register missing a load | 12 of 12 runs with 0 faults; the workload run clocks the ports on 69.6% and the phase gates on 50.6% of their cycles | `make lp-gating` (tb/srg_lp_gating.sv) |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns; at least +1.0 ns after power recovery | slack +1.987 ns (revision C +2.427 ns), TNS 0 | sign-off slack |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.395 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.535 / +0.239 / +0.130 ns (revision C +0.415 / +0.172 / +0.085 ns) | sign-off slack |
+| throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | revision C's bench as it is, sign-off goals |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.422 ns at ss (0.250 at tt, 0.182 at ff) | scripts/check_clock_slew.tcl |
+| register clock pin transition at tt | 150 ps | 122.5 ps | sign-off clocks |
+| core clock insertion delay at ss, every flop and all 16 macro clock pins behind their gates | 3.5 ns | 2.558 to 3.414 ns (level 8 macro B `clk1`; plan about 3.25 ns) | scripts/check_insertion.tcl |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.355 ns (revision C 0.220 ns) | sign-off clocks |
+| SRAM input transition at ss | 0.2 ns | 0.145 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.015 ns at ff (revision C +0.044 ns); registers 0.018 to 0.185 ns ahead | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.993% (914 buffers) | scripts/check_hold_buffers.tcl |
+| outline, footprint, pins, grid | revision A's | die 4,761,151 um2 (2,760.92 x 1,724.48 um); LEF size, 240 pin shapes and 238 pins in order and place equal to revision C's hand-off; met1 to met4, grid on met5 | scripts/compare_footprint.py, check_pin_order.py; sign-off routing, grid |
+| utilization at the floorplan | about 44.5% | 44.7%, 45.8% routed | placed-design check; sign-off placement |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.068% (1.09 mV) on VDD | sign-off ir |
+| DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
+| size | 52,800 cells planned | 23,461 synthesized (revision C 26,380), 30,585 placed; 8,190 registers; 105 clock gates (62 node, 27 phase, 16 port) | sign-off size, placement; synthesis |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.5% branches; 28 of 30, 18 of 20 | sign-off coverage, mutants |
+| equivalence with the patched RTL | equal | proved equal by `make lp-equivalence` (placed netlist); sign-off equiv passes; sign-off rtl passes (3 of 8,199 registers and 2 of 460 macro inputs on random cycles) | equivalence job; sign-off equiv, rtl |
+| scan chains, four-state | every chain; no control output unknown after reset | seven of 1,140 to 1,145 on `clk` (revision C 1,144 to 1,148), 180 on `pclk`, shift passes; four-state passes | `make lp-scan`, `lp-fourstate` |
+| power, wire length (activity of the workload) | against revision C's 129.94 mW, 2.29 m | 113.75 mW, 2.20 m | sign-off power, routing |
+| every other limit of the compact derivative | equal | equal but the cell ceiling, the die area, the power goal and its mode and corner | `make limits` (tests/check_revb_limits.py) |
+
+The stepping saves 16.2 mW against revision C: 8.2 mW at the macro ports (6.91 at port 1, 1.26 at port 0, as
+the measured breakdown estimated), 2.8 mW in the step registers, 2.2 mW in the clock tree and 3.0 mW of logic and
+repair buffers, most of it the enable logic that the phase gates replace. Power recovery in layout gave 0.05 mW
+of it (runs/lp.rst).
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
@@ -417,8 +458,9 @@ coverage and mutants on the patched copies and the early sign-off of the patched
 derivative's synthesis with kept modules, placement with the spare groups, placed-design checks, spare check, scan
 shift and early sign-off; then M1's model, its bench, coverage and mutants, and its reference synthesis with the
 module comparison. Beside those, at 4 threads, run the five flop levels derivative's model, bench, coverage and
-mutants, placement, placed-design checks, placed address paths, spare check, scan shift and early sign-off. It
-ends with a line `N passed, N failed`.
+mutants, placement, placed-design checks, placed address paths, spare check, scan shift and early sign-off, and
+the low-power stepping's model, bench, coverage and mutants, gating checker, synthesis and placement,
+placed-design checks, scan shift and early sign-off. It ends with a line `N passed, N failed`.
 
 | target | what it does |
 |---|---|
@@ -427,11 +469,11 @@ ends with a line `N passed, N failed`.
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1 and the five flop levels derivative at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1, the five flop levels derivative and the low-power stepping at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
-| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's, the compact derivative's against revision C's, M1's against the derivative's and the five flop levels derivative's against the compact derivative's |
+| `make limits` | revision B's limits against revision A's locked ones, revision C's against revision B's, the compact derivative's against revision C's, M1's against the derivative's, and the five flop levels derivative's and the low-power stepping's against the compact derivative's |
 | `make images` | layout and clock tree pictures of the final layout |
 | `make grade-TARGET` | any target above for the 100 MHz grade, in build/srg_100m (for example `grade-final`, `grade-checks`, `grade-handoff`) |
 | `make grade-signoff` | the grade's final layout, whole sign-off run at the release bars, own checks at 60 ps, equivalence, scan shift and hand-off |
@@ -460,6 +502,10 @@ ends with a line `N passed, N failed`.
 | `make fl5-outline`, `make fl5-pin-places` | the derivative's outline from its netlist (flow/srg_fl5_outline.mk), and its pin places from revision A's (flow/srg_fl5_pins.tcl) |
 | `make fl5-paths`, `fl5-channels`, `fl5-spares`, `fl5-spares-final` | the placed paths into level 5's and level 6's macro addresses, the routed nets across the west channels, and the spare check with its reach on the placement and the final layout |
 | `make fl5-handoff`, `fl5-spare-list`, `fl5-image`, `fl5-signoff` | the derivative's hand-off views (build/fl5/handoff/srg_fl5), the committed spare list, its picture (doc/images/layout_fl5.png), and its limits check, whole sign-off run and every check above |
+| `make lp-breakdown` | revision C's power by group from its sign-off run (after `make revc-signoff`) |
+| `make lp-sources`, `lp-model`, `lp-bench`, `lp-gating` | copies with revision C's and the stepping's patches applied (build/lp/src), the model's self-check, revision C's bench with coverage and mutants, and the same bench with the gating checker in the simulator |
+| `make lp`, `make lp-TARGET` | the low-power stepping's final layout in build/lp, and any target above for it (`lp-synth`, `lp-place`, `lp-placed-checks`, `lp-checks`, `lp-scan`, `lp-fourstate`, `lp-equivalence`) |
+| `make lp-handoff`, `lp-footprint`, `lp-image`, `lp-power-groups`, `lp-signoff` | the stepping's hand-off views (build/lp/handoff/srg_lp) with its footprint against revision C's, its picture (doc/images/layout_lp.png), its power by group, and its limits check, whole sign-off run and every check above |
 
 build/ is a plain folder or a link to a cache folder; nothing in it is committed.
 
