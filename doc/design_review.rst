@@ -499,6 +499,88 @@ of its cell area, and CI with the derivative's steps took 13.4 minutes (run ci-f
        layout
      - tested, passes
 
+Low-power stepping
+==================
+
+The plan for the low-power stepping (``srg_lp``: revision C's function in revision A's outline and pins, with clock
+gates at the macro ports and the step phases, at most 120 mW) was read once against the whole design, its budgets
+and its locked limits. L1 to L5 are the findings, and the 120 mW goal stood. The reading found no cycle in which the
+gated design differs from revision C, through reads, writes at the falling edge, the clear, the capture edges and
+the forward at the flop and SRAM levels, reset entry and exit, the first cycle after reset, scan shift with the gates
+opened, parity injection, stalls and the four-state start. It found no fault in the gates' enable timing, the hold
+buffers or the utilization. The figures below come from the sign-off record of the stepping (run lp-record) and the
+project's checks of the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - L1
+     - A gate ahead of the read registers breaks the insertion cap. Revision C's latest macro pin, level 7 macro B's
+       ``clk1``, is at 3.146 ns with its read registers 0.01 to 0.17 ns ahead. A step gate driving the step's read
+       branches takes 0.62 to 0.86 ns at ss, and the race rule then puts the pin at 3.36 to 3.83 ns against 3.5 ns.
+     - serious
+     - the SRAM levels' 512 read-register bits stay on revision C's per-port read buffers with their enables, off
+       the phase gates, which gives up about 1.2 mW (runs/lp_breakdown.rst)
+     - the project's insertion and clock transition checks at every corner and mode, and the read race check, on the
+       layout of run lp-record: insertion 2.558 to 3.414 ns at ss, clock transition 0.422 ns at ss, read registers
+       0.018 to 0.185 ns ahead of their macro pins
+     - tested, passes
+   * - L2
+     - A port gate can't be sized to hold the read race. At one macro pin ``sdlclkp_1``, ``_2`` and ``_4`` all give
+       0.39 to 0.40 ns at ss, where revision A's pin cells ranged from 0.31 to 0.97 ns and still needed re-picks.
+     - serious
+     - the port gate stands where revision C's pin cell stood, with revision C's pin cell ahead of it, and the flow
+       keeps revision C's search over the pair of pin cell and read buffer, with two longer delay cells for the read
+       buffer (specification, section Low-power stepping)
+     - the read race check at ss, tt and ff on the layout of run lp-record, +0.015 ns at ff where revision C has
+       +0.044 ns, and the insertion check
+     - tested, passes
+   * - L3
+     - Level 9's macro energy and the step registers' cell were wrong. The 512x32 Liberty charges 13.81 pJ an edge,
+       so the 16 ports draw 26.6 mW, and the step registers were taken as ``sedfxtp_1``.
+     - minor
+     - the plan's table corrected, and revision C's power measured by group before the RTL took its gates
+     - ``make lp-breakdown`` on revision C's release 1.6 sign-off gives 26.61 mW of port clocks and 2,223 step
+       registers, ``sdfxtp`` and ``sdfrtp`` with the enable as logic in front (runs/lp_breakdown.rst)
+     - tested, passes
+   * - L4
+     - The margin on the goal was overstated. 9.94 mW is needed, and the planned savings of 11 to 13 mW left 1.1 to
+       3.1 mW, not 2 to 4.
+     - minor
+     - about 2 mW of margin in the plan, and further gates only where the measured breakdown shows their share. The
+       breakdown's estimate of 13.07 mW kept the RTL to the planned gates
+     - sign-off's power on run lp-record, 113.75 mW against the goal of 120 mW, and by group against revision C with
+       ``make lp-power-groups`` (specification, section Low-power stepping)
+     - tested, passes
+   * - L5
+     - Two facts misquoted, and the hit registers load on the clear as well as the step, so a gate enabled by the
+       step alone would change their state.
+     - minor
+     - the facts corrected (62 node gates, and the 3.146 ns sink is level 7 macro B's ``clk1``), and every gate's
+       enable is its registers' whole load condition. The hit registers get a third gate per level, enabled by
+       ``step | clr``
+     - the locked bench in sign-off (16 of 16 items), ``make lp-gating`` (12 runs, no fault, 14,088 edges of each
+       hit gate in the workload run against 13,558 or 13,576 of the others), ``make lp-equivalence``, and sign-off's
+       equiv and rtl checks of run lp-record
+     - tested, passes
+
+Sign-off's mutants of the stepping (``make lp-bench``, and run lp-record, which draws the same) leave four survivors.
+Two are revision C's known ones in frozen logic, ``rec_in_event`` of the APB block and ``right_q`` of an order bit
+(``u_level7.u_order.g_bit[24]``), both without reset (section Mutants). The other two touch the port gates, and the
+gating checker (``make lp-gating``) decides them. Level 9 macro B's ``csb0`` pin stuck at 0 passes the bench,
+because the gate still follows the chip select at the wrapper's input and clocks the port only in the cycles of its
+accesses. The checker fails it (``GATING FAULT port level9 b clk0 missed a load``). Level 8's ``clr_in_range`` stuck
+at 1 selects port 0 during the clear above address 255, where level 8 rewrites words 0 to 255 with the zeros that
+they already hold. Its gate follows that chip select, so the checker passes it too, and only the edge count shows
+it, 25,264 port-0 edges at level 8 in the workload run against 24,752. It costs power and changes no function.
+
 Implementation changes
 ======================
 

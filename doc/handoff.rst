@@ -13,7 +13,9 @@ B's constraints and the list of its spare cells. ``make m1-handoff`` writes meta
 (``build/compact_m1``) into ``build/compact_m1/handoff/srg_compact_m1``, with revision B's constraints, its ECO note and
 the list of the spare cells that it left. ``make fl5-handoff`` writes the five flop levels derivative's from its
 final layout (``build/fl5/final``) into ``build/fl5/handoff/srg_fl5``, with revision B's constraints and the list
-of its spare cells. Each target checks its views and copies this file beside them as ``README.rst``.
+of its spare cells. ``make lp-handoff`` writes the low-power stepping's from its final layout (``build/lp/final``)
+into ``build/lp/handoff/srg_lp``, with revision B's constraints, and compares its abstract and pin order with
+revision C's. Each target checks its views and copies this file beside them as ``README.rst``.
 
 Views
 -----
@@ -47,8 +49,8 @@ Views
    * - ``srg_pins.txt``
      - every signal pin with its edge, layer and centre, in order along each edge
    * - ``srg_revb.sdc``
-     - revisions B and C, the grade, the compact derivative, M1 and the five flop levels derivative. The 60 ps
-       hold uncertainty and the 1.0 ns signal transition limit
+     - revisions B and C, the grade, the compact derivative, M1, the five flop levels derivative and the low-power
+       stepping. The 60 ps hold uncertainty and the 1.0 ns signal transition limit
    * - ``srg_spares.txt``
      - the compact derivative, M1 and the five flop levels derivative. Every spare cell with its group, cell
        type, lower-left corner and orientation, written from the final DEF by ``scripts/write_spare_list.tcl``;
@@ -89,6 +91,12 @@ The five flop levels derivative is a new layout of M1's function with ``FLOP_LEV
 outline of its own (2,984.48 x 1,865.92 um). It keeps revision A's pin edges, layers and order and revision A's
 met5 straps, pitch and offset, with its pins at other places along the south edge. Its models carry the index
 arcs, and its 115 spare cell groups are listed in ``srg_spares.txt``.
+
+The low-power stepping is a new layout of revision C's function with clock gates at the macro ports and the heap's
+step registers. It keeps revision A's outline, macro places, met5 straps and pins, each with its edge, layer, order
+and place, so its abstract and pin order file match revision C's, which ``make lp-handoff`` checks. As in the grade,
+the south pin shapes are 0.490 um long where revision C's are 0.485 um. Its models carry the index arcs as revision
+C's do. Its cells, clock tree and routing are its own, and it has no spare cells.
 
 Where each view comes from
 --------------------------
@@ -179,19 +187,20 @@ Note the following when the chip is timed with these models:
   only.
 - Bits 63 to 60 of ``s_axis_tdata`` are reserved and ``pwdata[31:5]`` is never read, so these pins have no arcs.
   ``m_axis_tdata[63:60]`` have no arcs either in revisions A and B and the grade, where they are constant. In
-  revision C they carry the run index and have clock-to-output arcs from ``clk`` like the other ``m_axis`` bits.
+  revision C and the low-power stepping they carry the run index and have clock-to-output arcs from ``clk`` like the
+  other ``m_axis`` bits.
 - Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
-- Revision B's and revision C's models are written from the functional constraints with ``srg_revb.sdc`` read
-  last, so their pin transition limits are 1.0 ns or less wherever the block's own limit binds.
+- Revision B's, revision C's and the low-power stepping's models are written from the functional constraints with
+  ``srg_revb.sdc`` read last, so their pin transition limits are 1.0 ns or less wherever the block's own limit binds.
 - The grade's models are written from its functional constraints at 10.0 ns, with ``srg_revb.sdc`` read in place,
   so their pin transition limits are 1.0 ns or less as in revision B's.
 
 Checks
 ------
 
-``make handoff``, ``make revb-handoff``, ``make revc-handoff`` and ``make grade-handoff`` fail on any view that is
-missing or empty, and on any check below that fails or prints a numbered warning (for example a SPEF net that the
-netlist lacks). Every check compares with the revision's own DEF and views.
+``make handoff``, ``make revb-handoff``, ``make revc-handoff``, ``make grade-handoff`` and ``make lp-handoff`` fail
+on any view that is missing or empty, and on any check below that fails or prints a numbered warning (for example a
+SPEF net that the netlist lacks). Every check compares with the revision's own DEF and views.
 
 - ``check_abstract.tcl``: the abstract has the die's size, every pin of the DEF (supplies included) with the same
   type, direction and shapes and no other pin, an obstruction on each of met1 to met4 and none on met5, and at
@@ -199,15 +208,20 @@ netlist lacks). Every check compares with the revision's own DEF and views.
 - ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
   as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
   the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
-  checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` sets) it also requires the
-  clock-to-output arcs of ``m_axis_tdata[63:60]``, and it fails on revision B's models checked that way. On one
-  instance of the models, every clock-to-output delay is longest at ss and shortest at ff.
+  checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` and ``make lp-handoff`` set) it
+  also requires the clock-to-output arcs of ``m_axis_tdata[63:60]``, and it fails on revision B's models checked
+  that way. On one instance of the models, every clock-to-output delay is longest at ss and shortest at ff.
 - ``check_pin_order.py``: every signal pin of the DEF is in the pin order file on the same edge, at the same index
   along it, on the same layer and with its centre within 1 nm, and no other pin is; a line that it cannot read
-  fails. For revisions B and C and the grade the file must also list the same pins on the same edges in the same
-  order as revision A's. It was seen failing on two lines swapped, a changed layer, a deleted pin, an unreadable
-  line, an empty file and a DEF with one pin moved, and on the grade's first layout, whose pin placer had
-  reordered both edges.
+  fails. For revisions B and C, the grade and the low-power stepping the file must also list the same pins on the
+  same edges in the same order as revision A's. It was seen failing on two lines swapped, a changed layer, a deleted
+  pin, an unreadable line, an empty file and a DEF with one pin moved, and on the grade's first layout, whose pin
+  placer had reordered both edges.
 - ``check_netlist.tcl``: the netlist links with the kit's cells at the three corners and the SRAMs, each SPEF
   reads onto it, and no driver is partly without parasitics. Drivers with no parasitics at all (nets without a
   wire) are counted and not failed.
+- ``compare_footprint.py`` (``make lp-footprint``, the low-power stepping only): the abstract has revision C's size
+  and the same pins with the same direction and use, the supplies with the same shapes and each signal pin on the
+  same layer, edge and span along the edge, and the pin order file lists the same pins on the same edges in the
+  same order at the same places along the edge as revision C's. How deep a signal pin reaches into the die may
+  differ, and the largest difference is reported (0.005 um on the 136 south pins). Antenna figures may differ.

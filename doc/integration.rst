@@ -547,6 +547,41 @@ the chip it differs as follows.
   hand-off.
 - Views: ``make fl5-handoff`` writes them into ``build/fl5/handoff/srg_fl5``, checked as the compact derivative's.
 
+Low-power stepping
+==================
+
+The low-power stepping ``srg_lp`` is revision C's function in a new layout with clock gates at the macro ports and
+the heap's step registers, for the controller's low-power stepping on the current chip. It is a drop-in for the slot
+of revisions A to C, with the same footprint, pins and function and less power. Ports, the run index (counted since
+the core left reset, as in revision C), clock definitions, port budgets, minimum reset lengths, test controls and
+constraints (``srg_func.sdc`` and ``srg_shift.sdc``, each followed by ``srg_revb.sdc``) are revision C's, and so are
+the derates and limits of section Derates and limits. For the chip it differs from revision C as follows.
+
+- Footprint: the abstract has revision A's size, 2,760.92 x 1,724.48 um, and the same pins on the same edges and
+  layers, in the same order and at the same places, with the same met5 straps as its supply pins. The south pin
+  shapes are 0.490 um long where revision C's are 0.485 um, as in the 100 MHz grade. ``make lp-footprint`` compares
+  the abstract and the pin order file with revision C's hand-off (``scripts/compare_footprint.py``) and fails on
+  any difference of size, pin, direction, use, layer, edge, place along the edge or order. The chip's floorplan
+  takes the stepping as it takes revision C.
+- Timing: the clock gates add no timing exception, so the chip adds nothing for them to what section Timing the
+  block at the chip gives. The models carry the run index arcs as revision C's do.
+- Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the gates included, is 2.558 to
+  3.414 ns at ss, under the chip's 3.5 ns, and the mean arrival is 2.766 ns (sign-off's clocks check of run
+  lp-record). The arrivals that the chip balances to are in the stepping's timing models.
+- Reset bounds for the timing models, made as in section Resets from the late clock arrival at the synchronizers
+  at ss (2.773 ns at ``clk``, 0.949 ns at ``pclk``, sign-off's timing of run lp-record): ``set_max_delay 10.02``
+  to ``clk`` and ``set_max_delay 19.05`` to ``pclk``. A chip that times the stepping's netlist writes the full
+  periods, 12.8 and 20.0 ns.
+- Test: ``test_mode`` opens every gate, so scan shift and capture clock every register and macro port at every edge,
+  and the scan test runs on the same ports as revision C's. The chains are stitched by the stepping's own layout:
+  seven ``clk`` chains of 1,140 to 1,145 flip-flops and the ``pclk`` chain of 180, so a scan load takes 1,145 shift
+  cycles where revision C's takes 1,148. Its patterns are generated from its own netlist.
+- Power: 113.75 mW at the workload's activity at ss, 1.60 V, 100 C in the functional mode, against revision C's
+  129.94 mW and the stepping's limit of 120 mW, with 8 mW per macro as for revision A and an estimate for the same
+  reasons. Static IR drop is 0.068% (1.09 mV) on ``VDD`` at ss. The gates change no supply pin or strap.
+- Views: ``make lp-handoff`` writes them into ``build/lp/handoff/srg_lp``, checked as revision C's, with the index
+  arcs required and the pin order compared with revision A's, and then runs ``make lp-footprint``.
+
 Measured figures
 ================
 

@@ -2204,3 +2204,413 @@ macros and the 45% rule, and it draws 23 mW more. The SRAM Liberty charges each 
 edge whether or not the macro is selected, so the fifth pair's clock energy outweighs the flip-flops that leave.
 The figures of the derivative come from the sign-off record (run fl5-record), those of revision A and M1 from the
 release 1.5 run.
+
+
+Low-power stepping
+==================
+
+The low-power stepping ``srg_lp`` is a new layout of revision C's function (the run index in ``m_axis_tdata[63:60]``)
+for a stepping of the controller that keeps the current chip's top level and asks the block for less power at the
+same throughput. It keeps revision A's outline (2,760.92 x 1,724.48 um), pins, macro places and orientations and
+power grid, so the chip takes it in the slot of revisions A to C. It meets revision B's bars (60 ps hold
+uncertainty, 1.0 ns signal transition) and every other target of revision A, and its power at the workload's
+activity, at ss 1.60 V 100 C in ``func``, must not exceed 120 mW, where revision C draws 129.94 mW in the release 1.6
+run. Its limits are the compact derivative's with a cell ceiling of 52,800, revision A's die area of at most
+4,761,152 um2, and the power goal with its mode and corner (``make limits`` holds them so). Revisions A to C, the
+grade and the derivatives stay as released.
+
+The saving comes from clock edges at which nothing loads. A macro port draws its clock energy at every edge whether or not
+it is selected, and most of the heap's step registers load once in two cycles through an enable. The stepping gates
+both. Its figures come from the sign-off record of the stepping (run lp-record) unless a row names another run.
+
+Function
+--------
+
+The RTL is revision C's patched copy with one more patch, ``eco/srg_lp_rtl.patch``, which ``make lp-sources``
+applies to copies. It adds 43 clock gates to the 62 node gates that levels 1 to 5 already have, 105 in all. Each is
+an ``srg_clock_gate`` (``sdlclkp``) with ``test_mode`` on its test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 48
+
+   * - gate
+     - count
+     - enable
+     - clocks
+   * - ``u_gate0`` in each SRAM wrapper
+     - 8
+     - ``~csb0``
+     - the macro's ``clk0``
+   * - ``u_gate1`` in each SRAM wrapper
+     - 8
+     - ``~csb1``
+     - the macro's ``clk1``
+   * - ``u_op_gate``, levels 1 to 9
+     - 9
+     - ``~step``
+     - the op from above (``act_q``, ``opv_q``, ``rec_q``, ``sib_q``), and ``read_sel_q`` in the flop levels
+   * - ``u_step_gate``, levels 1 to 9
+     - 9
+     - ``step``
+     - ``pos_r`` and the winner (``win_q``, or ``win_a_q`` and ``win_b_q``), and ``pos_hot``, ``read_l_q`` and
+       ``read_r_q`` in the flop levels
+   * - ``u_hit_gate``, levels 1 to 9
+     - 9
+     - ``step | clr``
+     - the forward hits ``hit_l_q`` and ``hit_r_q``
+   * - node gates of levels 1 to 5, as in revision C
+     - 62
+     - the node's write
+     - one node register each
+
+A phase gate's enable is the whole load condition of its registers, in place of revision C's enable on every
+flip-flop. Its clock therefore has an edge in exactly the cycles in which revision C's registers load and none in the
+cycles in which they hold, so every register takes the same value in every cycle. The hit registers also load
+during the clear, where they are set to 0, so a gate enabled by the step alone would hold them where revision C
+clears them (review finding L5). They get a third gate per level, which makes 27 phase gates where the plan gave two
+a step, 18.
+
+A macro port whose chip select is high does nothing at a clock edge, so the edge that its gate removes changes
+nothing in the macro. The gate's enable is the inverse of the chip select at the wrapper's input, the same signal
+that reaches the macro's ``csb`` pin through its pin buffer for that edge. The macro's model also drives its read
+data unknown after every edge, selected or not. The read registers never take the data of a deselected edge, so a
+held value in its place changes nothing at them. ``test_mode`` opens every gate, so scan shift and capture clock
+every register and macro port at every edge, as in revision C. The SRAM levels' read registers (512 bits, 32 at each
+of the 16 ports) stay on the free clock with revision C's enables (section Clock tree at the port gates).
+
+The bench is revision C's locked bench with revision C's locked patch, which sign-off runs unchanged. The RTL was
+frozen when it passed on the patched copies, 16 of 16 items (commit 519e57c). A port gate that opens in a cycle where
+its port is deselected changes no output, so the bench can't see it. We therefore bind a checker of our own into the
+design (``tb/srg_lp_gating.sv``, a SystemVerilog ``bind``). At every ``clk`` edge with ``test_mode`` low it compares
+each of the 43 new gated clocks with its load condition, or a port's clock with the chip select at the macro pin, and
+counts a fault for an edge without a load and for a load without an edge. Sign-off's design check fails a bench that
+reaches into the design, and its mutant runs simulate a flat netlist in which the bound checker has no target, so
+``make lp-gating`` runs the checker with the bench in the simulator, all 12 runs. Each run passes with all 43 clocks
+bound and no fault. In the workload run (27,134 cycles) the clocks run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - gated clock
+     - edges in the workload run
+     - share of the cycles
+   * - port 0 of each macro, level 6
+     - 25,796
+     - 95.1%
+   * - port 0 of each macro, level 7
+     - 25,484
+     - 93.9%
+   * - port 0 of each macro, level 8
+     - 24,752
+     - 91.2%
+   * - port 0 of each macro, level 9
+     - 22,928
+     - 84.5%
+   * - port 1 of each macro, levels 6 to 9
+     - 13,046
+     - 48.1%
+   * - each op and step gate, levels 1 to 9
+     - 13,558 or 13,576
+     - 50.0%
+   * - each hit gate, levels 1 to 9
+     - 14,088
+     - 51.9%
+   * - all 16 ports
+     - 302,288 of 434,144
+     - 69.6%
+   * - all 27 phase gates
+     - 370,998 of 732,618
+     - 50.6%
+
+Two copies made by hand show the checker at work. With the enable of level 7 macro B's ``u_gate1`` tied high the
+bench passes all 12 runs and the checker fails all 12 (``GATING FAULT port level7 b clk1 clocked without a load``).
+With level 7's step gate enable tied high both fail.
+
+Sign-off's bench covers 100% of the lines and 99.5% of the branches of the patched copies and catches 28 of 30
+mutants of its general draw and 18 of 20 control mutants, in ``make lp-bench`` and again in run lp-record, which
+draws the same. The design review discusses the four survivors (section Low-power stepping), two of which touch the
+port gates. The four-state simulation passes. Sign-off's equiv check proves the layout's netlist equal to the
+synthesized one at every point, the clocks of all 8,190 registers included, and its rtl check proves the synthesized
+netlist equal to the RTL but for 3 of 8,199 registers and 2 of 460 macro inputs, which rest on 64 random runs of
+20,000 cycles.
+
+Power by group
+--------------
+
+Before the RTL took its gates, we measured where revision C's 129.94 mW goes (``make lp-breakdown``,
+runs/lp_breakdown.rst). Sign-off adds 8 mW to each macro, 64 mW that no design change moves. Of the rest, the 16
+macro port clocks draw 26.61 mW, the clock tree 10.19 mW and the 2,223 step registers 6.81 mW. The planned gates were
+estimated from those groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - change
+     - plan (mW)
+     - estimate from revision C's groups (mW)
+   * - a gate at each ``clk1``
+     - 6.7 to 6.9
+     - 6.91, ``csb1`` high in 51.9% of cycles
+   * - a gate at each ``clk0``
+     - about 1.25
+     - 1.26, ``csb0`` high in 4.9, 6.1, 8.8 and 15.5% of cycles at levels 6 to 9
+   * - phase gates over the step registers
+     - about 4.4
+     - 4.90, up to 6.87 with the enable logic and the nets that carry ``step`` to it
+   * - total, against the 9.94 mW needed
+     - about 12
+     - 13.07
+   * - SRAM read registers left on the free clock
+     - about 0.9 given up
+     - 1.18 given up
+
+The step registers are ``sdfxtp`` and ``sdfrtp`` with the enable built as logic in front (mostly ``a22o_1``), not
+``sedfxtp`` as the plan took them, and there are 2,223 of them, not about 2,500. On these estimates the planned gates
+reach the goal with about 3 mW to spare, so the RTL takes them and no further gate. The order bits (566 registers,
+1.71 mW) would be the next group to gate.
+
+Synthesis
+---------
+
+Revision A's flat synthesis script runs on the patched copies (``make lp-synth``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - plan
+     - stepping
+     - revision C
+   * - standard cells, synthesized
+     - about 26,400, as revision C
+     - 23,461
+     - 26,380
+   * - registers
+     -
+     - 8,190
+     - 8,190
+   * - clock gates
+     - 96
+     - 105
+     - 62
+   * - placed cells with scan, tree and repair
+     -
+     - 30,585
+     - 32,500
+
+Synthesis counts 23,469 cells with the eight macros. The registers are revision C's. The gates take the enable logic
+off the step registers, 2,919 cells fewer than revision C, so the planned size is corrected to about 23,500
+synthesized cells. The locked ceiling of 52,800 stands.
+
+Floorplan, pins and grid
+------------------------
+
+The stepping runs revision A's flow settings with hooks of its own (``flow/srg_lp.mk``). The outline is revision A's
+(``flow/outline.mk``), and ``flow/macro_place.tcl`` places the eight macros at revision A's places and
+orientations. Every pin is fixed at revision A's layer and place by ``flow/srg_100m_pins.tcl``, which ``make
+pin-places`` generates from revision A's final DEF, as for the 100 MHz grade. The grid is revision A's
+(``flow/pdn.tcl``), with its met4 stripes and met5 straps at their pitch and offset. ``make lp-footprint`` compares
+the stepping's abstract and pin order file with revision C's hand-off (``scripts/compare_footprint.py``). The size,
+the 240 pins with their direction and use, the supplies' shapes and each signal pin's layer, edge and span along the
+edge are revision C's, and so is the pin order. The 136 south pins reach 0.005 um deeper into the die, 0.490 um
+against 0.485 um, as in the 100 MHz grade, whose pin places the stepping takes.
+
+The floorplan holds 44.7% of the core in cells and macros by the placed-design check, where the plan gave about
+44.5%, and CI holds it within a point of 44.5%. The routed layout fills 45.8%, against revision C's 46.1%, since
+the gated registers need no enable logic in front.
+
+Clock tree at the port gates
+----------------------------
+
+The tree is revision A's, a trunk from the south-centre clock pin to four taps with the tree builder below, and the
+macro pins and read branches are set as in revision C. Two hooks place the new gates around it.
+
+Before the tree (``flow/srg_lp_trunk.tcl``), each phase gate moves to the centre of the registers that it clocks, so
+that the tree builder grows an even branch below it. Each port gate moves beside its macro clock pin, 8 um outside
+the macro, where revision C's pin cell stands. Revision A's trunk follows, and the tree builder balances each port
+gate's clock pin with the port's read registers.
+
+After the tree (``flow/srg_lp_cts.tcl``), each port gate gets revision C's pin cell ahead of it (``clk_macro_7b1``
+for port 1 of level 7's macro B), 16 um out from the pin, and the gate, the cell and the net between them are
+dont_touch. Revision A's hook then runs revision C's search over the pair of pin cell and read buffer
+(``flow/read_skew.tcl``) and keeps the pair that puts the port's read registers ahead of its macro pin inside a
+window at every corner. The gate's delay hardly depends on its drive at one pin (0.39 to 0.40 ns at ss for
+``sdlclkp_1``, ``_2`` and ``_4``), so it can't be sized to hold the race, and the pin cell ahead of it does that as
+in revision C (review finding L2). The pin cell and the gate are both counted in the insertion to the macro pin. The
+gate adds about 0.4 ns at ss to the pin side, more than revision C's read buffers could follow, so the read buffer
+may also take two longer delay cells (``clkdlybuf4s25_2`` and ``clkdlybuf4s50_2``). As in the 100 MHz grade, the
+pairs are held to 0.7 ns of transition on both cells' nets, 0.23 ns on the read buffer's and 3.4 ns of insertion.
+The window is -0.12 to -0.02 ns on the flow's estimates, since extraction put the registers of some ports up to
+0.07 ns further ahead of their pin at ss than the global routes did in the first layouts.
+
+The gate sits on the pin side only, and its delay at ff is about a third of that at ss. On the worst ports the
+registers therefore lead their pin by about 0.14 ns more at ss than at ff, which leaves about 60 ps of room in the
+0.2 ns window, against 200 ps in revision C.
+
+The read registers stay on the free clock behind their read buffers, with revision C's enables. A step gate ahead of
+them would add 0.6 to 0.9 ns at ss and, through the race rule, move their macro pins past 3.5 ns at level 7 (review
+finding L1). That gives up about 1.2 mW.
+
+The project's read race check (``scripts/check_read_race.tcl``) stays structural. It checks every read register
+against its macro's clock pin at every edge, as in revision C, with the gate in the pin's clock path. Port 1 is gated
+off at the edge where its read registers capture, which in silicon removes that race, but the check takes no credit
+for a gated edge. The gates add no timing exception. Each enable is timed to its gate like any register input, and
+sign-off counts 10 exceptions, as for revision C.
+
+A closing stage on the routed database (``eco/srg_100m_race.tcl``, the 100 MHz grade's read race stage) times the
+layout on its extracted parasitics at all three corners and chooses the cells of a port again where its read
+registers lie near either end of the window of 0 to 0.2 ns ahead of the pin. Its estimate of a branch that it
+changes can be 65 ps off once the branch is routed again, so for the stepping it leaves alone every port that
+extraction finds inside the window at ss and takes a port again only beyond 0.195 ns ahead of its pin or within
+0.02 ns of it (runs/lp.rst, runs lp-4 and lp-6). A read branch made later takes hold margin from the scan paths
+into its registers, so the stage then repairs hold to 0.04 ns on the extracted wires before the changed cells find
+their sites.
+
+Power recovery
+--------------
+
+Repair sized cells up on paths that now have slack to spare, since the enable logic in front of the step registers
+is gone. After global routing (``flow/srg_lp_global_route.tcl``) the router's power recovery sizes them down again
+while the setup slack at ss on the global routes stays above 1.4 ns, which leaves room over the plan's floor of
+1.0 ns for extraction and the closing stage. It gains little. The first layout drew 113.95 mW (run lp-1), and with
+power recovery and the closing stage 113.61 mW (run lp-2). On the final flow, recovery gains 0.05 mW for 0.27 ns of
+setup slack (113.80 mW and +2.258 ns in a scratch run without it, runs/lp.rst), because it sizes down cells on paths
+that seldom toggle. It stays, since it costs no target. The layout of run lp-record draws 113.75 mW with +1.987 ns
+of setup slack at ss.
+
+Budgets
+-------
+
+The table sets the plan's budget rows against the stepping's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - path or figure
+     - budget
+     - plan
+     - stepping
+   * - chip select to a macro port gate's enable
+     - 12.8 ns less the gate's setup and its clock lead on the pin
+     - as ``csb`` in revision A, a few hundred ps more
+     - at least +1.987 ns of slack at ss, the worst of every path
+   * - ``phase`` to a step's phase gates
+     - 12.8 ns
+     - a fan-out of 18 gates instead of about 2,500 enables
+     - 27 gates, at least +1.987 ns of slack at ss
+   * - insertion to the latest macro pin behind its gate
+     - 3.5 ns
+     - about 3.25 ns
+     - 3.414 ns, level 8 macro B's ``clk1``
+   * - read race at ff, macro pin behind its gate, read registers ungated
+     - above 0
+     - revision C +0.044 ns, no worse
+     - +0.015 ns, at a level-7 read register of macro B's port 0
+   * - hold buffers
+     - under 8% of cell area
+     - revision C 0.564%
+     - 0.993% (914 buffers)
+   * - setup slack at ss after power recovery
+     - at least 1.0 ns
+     -
+     - +1.987 ns
+   * - power at the workload's activity, ss 1.60 V 100 C, ``func``
+     - 120 mW
+     - about 118 mW, about 12 mW under revision C
+     - 113.75 mW
+
+Against revision C
+------------------
+
+Power is sign-off's at ss with the workload run's activity and 8 mW per macro. The SRAM Liberty is typical only, so
+the macros' share is an estimate, as for every level. The port clocks and the step registers are split out as in
+runs/lp_breakdown.rst. Revision C's figures come from the release 1.6 run and its breakdown, the stepping's from run
+lp-record and ``make lp-power-groups``, which runs ``scripts/report_power_groups.py`` on its sign-off folder. The
+clock, sequential and combinational rows are sign-off's own groups, each with its cells' leakage, and the leakage row
+gives that of all cells and macros together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - revision C
+     - stepping
+   * - power at the workload's activity (mW)
+     - 129.94
+     - 113.75
+   * - macro adder, fixed
+     - 64.00
+     - 64.00
+   * - macro port clocks, ``clk0`` and ``clk1``
+     - 26.61
+     - 18.44
+   * - clock tree, the gates included
+     - 10.19
+     - 8.03
+   * - sequential
+     - 14.17
+     - 11.32
+   * - the 2,223 step registers, internal and switching
+     - 6.81
+     - 3.99
+   * - combinational
+     - 14.63
+     - 11.67
+   * - leakage
+     - 0.33
+     - 0.32
+   * - standard-cell area, routed (um2)
+     - 387,428
+     - 373,550
+   * - registers, synthesized
+     - 8,190
+     - 8,190
+   * - clock gates
+     - 62
+     - 105
+   * - step registers with their enable as logic in front
+     - 2,223
+     - none
+   * - SRAM read registers with their enables
+     - 512
+     - 512
+   * - ``clk`` insertion delay at ss
+     - 2.516 to 3.146 ns
+     - 2.558 to 3.414 ns
+   * - read data race margin at ff
+     - +0.044 ns
+     - +0.015 ns
+   * - read registers against their macro clock pin, every corner
+     - -0.174 to -0.011 ns
+     - -0.185 to -0.018 ns
+   * - setup slack at ss, ``clk`` and scan shift
+     - +2.427, +13.028 ns
+     - +1.987, +13.395 ns
+   * - hold slack at ss, tt and ff, 60 ps
+     - +0.415, +0.172, +0.085 ns
+     - +0.535, +0.239, +0.130 ns
+   * - hold buffers, share of cell area
+     - 0.564% (564 buffers)
+     - 0.993% (914 buffers)
+   * - wire length (m)
+     - 2.29
+     - 2.20
+
+The stepping draws 16.19 mW less than revision C and 6.25 mW under the goal. The port gates take 8.17 mW off the
+macro clocks, as the breakdown estimated (6.91 and 1.26 mW). The cells draw another 8.0 mW less, more than the 4.90
+to 6.87 mW estimated for the phase gates. The registers draw 2.85 mW less, almost all of it in the step registers,
+the clock tree 2.16 mW and the combinational cells 2.96 mW, since the enable logic and the nets that carried ``step``
+to it are gone. The new gates themselves draw 0.19 mW.
+
+Two figures come out worse than the plan expected, and both pass. The read race margin is +0.015 ns at ff at
+``u_level7.read_l_b_q[26]``, where the data path from the macro takes only 0.060 ns, against +0.044 ns at a register
+of the same port in revision C. It is the stepping's thinnest margin. That port's registers lead their pin by
+0.02 ns at ff and by 0.16 ns at ss, so a larger lead at ff would put them outside the window at ss (section Clock
+tree at the port gates). The insertion reaches 3.414 ns at level 8 macro B's ``clk1``, 0.16 ns later than the plan's
+estimate and 0.086 ns under the limit.
