@@ -2470,6 +2470,10 @@ extraction finds inside the window at ss and takes a port again only beyond 0.19
 into its registers, so the stage then repairs hold to 0.04 ns on the extracted wires before the changed cells find
 their sites.
 
+The stepping is timed in each mode with revision A's constraints followed by revision B's file, as revision C is
+(``signoff/srg_lp.toml``). Those files name ports and clocks only, never a register, pin or cell, so none needed
+adapting for the gated registers.
+
 Power recovery
 --------------
 

@@ -103,3 +103,4 @@ lp-5,before 9ebe335,final,,,,,,,23469,a delay cell ahead of every read buffer: 1
 lp-6,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,closing stage touches only ports outside the window at ss or near the race at ff; every own check passes; 113.75 mW; insertion 3.414 ns; race +0.015 ns; hold buffers 0.993%; DEF rebuilt from the commit equal byte for byte
 lp-6n,9ebe335,sign-off,2.258,,0.132,,,,23461,scratch: lp-6 without the power recovery at global route; 113.80 mW (recovery gains 0.05 mW for 0.27 ns of setup)
 lp-record,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,signoff run --record on the layout of lp-6 rebuilt from the commit: SIGNOFF PASS srg_lp 29 passed; 113.75 mW; IR 0.068%; every own check and the gating checker pass
+ci-lp,de0fc9f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 13.2 minutes (33 steps as at release 1.6 and the stepping's 7 beside them at 4 threads)
