@@ -17,22 +17,38 @@ shorter scan test and more of the heap under parity. The low-power stepping (`sr
 out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
 registers, and draws 113.75 mW at ss against revision C's 129.94 mW.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit 82029a5. All seven levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
+Release 1.7 is commit 579f681. All eight levels are signed off at it: revisions A, B and C (`srg`, `srg_revb`,
 `srg_revc`), the 100 MHz grade (`srg_100m`), the compact derivative (`srg_compact`), its metal revision M1
-(`srg_compact_m1`) and the five flop levels derivative (`srg_fl5`). `make signoff` on a clean clone of 82029a5,
-with build/ empty, ended in `SIGNOFF PASS srg: 29 passed`, `SIGNOFF PASS srg_revb: 31 passed`,
-`SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_compact: 30 passed`,
-`SIGNOFF PASS srg_compact_m1: 31 passed` and `SIGNOFF PASS srg_fl5: 30 passed`, all seven with `--release`. The
-project's own checks, the limits check, the scan shift and four-state simulations, the equivalence checks, the
-spare checks, M1's module comparison and mask list and the hand-off checks of all seven passed; exit 0 in 151
-minutes (runs/release_1.6_82029a5.txt, runs/release_1.6.rst). `srg` counts 29 because its lock item had no lock
-folder beside the clone when the run started; a run of that item alone in the same clone passed, and the six
-later levels compared it. Every figure in the seven tables below comes from that run unless its row names another.
-The first six levels gave the same figures and DEFs as at release 1.5 (commit f8bc681, runs/release_1.5.rst), and
-the derivative those of its record run (run fl5-record, commit 586c3b0), which sign-off's record check holds them
-to. CI on a clean clone of 82029a5 passed 33 steps in 13.4 minutes (run ci-fl5).
+(`srg_compact_m1`), the five flop levels derivative (`srg_fl5`) and the low-power stepping (`srg_lp`). `make
+signoff` on a clean clone of 579f681, with build/ empty and the lock beside the clone, ended in
+`SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`,
+`SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_lp: 30 passed`, `SIGNOFF PASS srg_compact: 30 passed`,
+`SIGNOFF PASS srg_compact_m1: 31 passed` and `SIGNOFF PASS srg_fl5: 30 passed`, all eight with `--release` and each
+lock item comparing the lock. The project's own checks, the limits check, the stepping's gating checker, the scan
+shift and four-state simulations, the equivalence checks, the spare checks, M1's module comparison and mask list,
+the stepping's footprint comparison and the hand-off checks of all eight passed; exit 0 in 118 minutes, with the
+compact derivative, M1 and the five flop levels derivative running beside revision A's line of levels
+(runs/release_1.7_579f681.txt, runs/release_1.7.rst). Every figure in the eight tables below comes from that run
+unless its row names another. The first seven levels gave the same DEFs as at release 1.6 (commit 82029a5,
+runs/release_1.6.rst), and the stepping that of its record run (run lp-record, layout of commit 9ebe335), which
+sign-off's record check holds it to. CI on a clean clone of de0fc9f passed 40 steps in 13.2 minutes (run ci-lp);
+the commits after it change documents only.
+
+The low-power stepping lays revision C's function out anew in revision A's outline, with revision A's macro places,
+pins and grid, so its abstract has revision C's size, pins and pin places (specification section Low-power
+stepping, runs/lp.rst). Revision C's power was measured by group first (runs/lp_breakdown.rst): 64 mW of the 129.94
+mW are sign-off's fixed macro adder, 26.61 mW the macro port clocks, which the SRAM Liberty charges at every edge
+whether the port is selected or not, and 6.81 mW the 2,223 step registers that load once in two cycles through
+enable logic. The stepping's one RTL patch gates each macro port's clock with the inverse of its chip select and
+puts the step registers of levels 1 to 9 on three phase gates each, whose enables are the registers' whole load
+conditions, the hit registers' clear included. Revision C's locked bench passes unchanged, and a checker of our own,
+bound into the design beside it (`make lp-gating`), counts every gated edge against its chip select or load
+condition. The stepping draws 113.75 mW at ss: 8.17 mW less in the macro port clocks and 8.0 mW less in the cells.
+The port gate adds about 0.4 ns to each macro pin's clock path, so the read buffers may take longer delay cells and
+the grade's read race stage closes the last ports on the routed database. The read race margin, +0.015 ns at ff,
+is the stepping's thinnest.
 
 The five flop levels derivative is the configuration `FLOP_LEVELS` 5 with M1's function (specification section
 Five flop levels derivative, runs/fl5.rst). Level 5's 32 nodes move into a fifth pair of 256x32 macros, so 2,001
@@ -91,6 +107,24 @@ check decides every point (runs/revc_equivalence.rst). That failure is why the c
 units as modules.
 
 Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the release:
+
+- The low-power stepping's thinnest margin is the read race, +0.015 ns at ff at a level-7 read register of macro
+  B's port 0, where revision C has +0.044 ns and the plan expected no worse. The port gate sits on the pin side
+  only and its delay changes with the corners, so on the worst ports the registers' lead over their pin differs by
+  about 0.14 ns between ss and ff, in a window of 0.2 ns. Its insertion reaches 3.414 ns at level 8 macro B's
+  `clk1` (plan about 3.25 ns), and the port registers' clock skew 0.355 ns at ss (revision C 0.220 ns). All pass.
+- The stepping has 27 phase gates where the plan named two a step, 18: the hit registers also load during the
+  clear, so each level has a third gate enabled by `step | clr`.
+- The stepping's south pins reach 0.490 um into the die where revision C's reach 0.485 um, as in the 100 MHz grade;
+  every pin's layer, edge and place along the edge is revision C's, and the footprint comparison reports the
+  difference.
+- Power recovery in the stepping's layout gains 0.05 mW for 0.27 ns of setup slack (runs/lp.rst); it is kept.
+- The gating checker runs outside sign-off (`make lp-gating`, in CI and in `make signoff`), because sign-off's
+  design check takes no bench that reaches into the design. A mutant that selects level 8's port 0 during the
+  clear above address 255 survives the bench and the checker, since its gate follows that chip select; it rewrites
+  zeros and costs power only (doc/design_review.rst).
+- The phase gates are placed at the centre of their registers before the tree; no check measures their places
+  after legalization.
 
 - The five flop levels derivative's thinnest margins are the register clock pin transition at tt, 138.7 ps
   against 150 ps at a spare flip-flop, the insertion delay, 3.414 ns against 3.5 ns at level 7's macro A, and hold
@@ -194,8 +228,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.6 (the same figures as
-releases 1.0 to 1.5):
+Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.7 (the same figures as
+releases 1.0 to 1.6):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
