@@ -446,8 +446,9 @@ Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revisio
 (3,806,094 and 4,761,150), 154.3 mW at the workload's activity (131.1 and 129.9) and 2.41 m of wire (2.21 and
 2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
 
-The low-power stepping `srg_lp`, from its sign-off record at the release bars (run lp-record, the layout of run
-lp-6, which the release run repeats), its own checks at 60 ps, `make lp-gating` and `make lp-power-groups`:
+The low-power stepping `srg_lp`, from its sign-off record (run lp-record, on the layout of run lp-6, which the
+release run repeats and signs off at the release bars), its own checks at 60 ps, `make lp-gating` and
+`make lp-power-groups`:
 
 | low-power stepping target (specification, Low-power stepping) | limit | measured | source |
 |---|---|---|---|
