@@ -19,7 +19,8 @@ runs/release_1.7_579f681.txt holds the check lines, figures and verdicts of the 
 
 ``.ci/run`` on a clean clone of commit de0fc9f with HOME empty ended ``40 passed, 0 failed`` in 13.2 minutes (run
 ci-lp), with nothing else running: the 33 steps of release 1.6 and the stepping's 7, which run beside them at 4
-threads. The commits from de0fc9f to 579f681 change documents only.
+threads. The commits from de0fc9f to 579f681 change documents only. On commit c5a9add (this record and the
+README on top of 579f681) it ended ``40 passed, 0 failed`` in 13.5 minutes (run ci-release-1.7).
 
 ==========================================  ===========================================================
 step                                        result

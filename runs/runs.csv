@@ -105,3 +105,4 @@ lp-6n,9ebe335,sign-off,2.258,,0.132,,,,23461,scratch: lp-6 without the power rec
 lp-record,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,signoff run --record on the layout of lp-6 rebuilt from the commit: SIGNOFF PASS srg_lp 29 passed; 113.75 mW; IR 0.068%; every own check and the gating checker pass
 ci-lp,de0fc9f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 13.2 minutes (33 steps as at release 1.6 and the stepping's 7 beside them at 4 threads)
 release-1.7,579f681,sign-off,1.987,0,0.130,,0,373550,23461,make signoff on a clean clone with the lock beside it: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_lp (30) srg_compact (30) srg_compact_m1 (31) srg_fl5 (30) all with --release; every own check limits gating checker scan four-state equivalence module comparison spares masks footprint and hand-off pass; DEFs of the first seven equal to release 1.6 and srg_lp equal to lp-record; exit 0 in 118 minutes with the derivatives beside revision A's line; figures of srg_lp
+ci-release-1.7,c5a9add,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 13.5 minutes (release record and README on top of 579f681)
