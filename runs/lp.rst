@@ -104,6 +104,27 @@ The race margin at ff, +0.015 ns at level 7 macro B's port 0, is less than revis
 registers lead its pin by 0.02 ns at ff and by 0.16 ns at ss, so a larger lead at ff would put it outside the
 window at ss.
 
+Revision A's hook split in two
+------------------------------
+
+The stepping's hook after the tree shares the second half of revision A's (read clocks, SRAM input buffers, timing
+repair), so that half moved from ``flow/cts.tcl`` into ``flow/cts_finish.tcl``, which ``cts.tcl`` now sources.
+``flow/read_skew.tcl`` and the grade's read race stage took settings that only the stepping sets. Revision A's, the
+grade's, the compact derivative's and the five flop levels derivative's layouts were built again from these files in
+a scratch build folder at 8 threads (run lp-split), and each final DEF had release 1.6's checksum (939ace14,
+cef00793, 8c9d8494 and 22d5fb4f). The release 1.7 run repeated that for all seven earlier levels.
+
+Footprint against revision C
+----------------------------
+
+The first hand-off of lp-6 (run lp-footprint) failed the footprint comparison on 136 pins: every south pin's
+shape reaches 0.490 um into the die, where revision C's reaches 0.485 um. Both come from revision A's pin places,
+which the stepping takes from the grade's file, and the grade's pins have the same 0.490 um. Every pin's layer,
+edge, span along the edge and place in the order file is revision C's, and the size and the supplies' shapes are
+equal. The comparison now checks those exactly and reports the depth difference (``FIGURE pin_depth_difference_um
+0.005``, 136 pins). A copy with one pin moved 0.1 um along the edge and a pin order file with two pins exchanged
+still fail it.
+
 Power recovery
 --------------
 

@@ -106,3 +106,7 @@ lp-record,9ebe335,sign-off,1.987,0,0.130,,0,373550,23461,signoff run --record on
 ci-lp,de0fc9f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 13.2 minutes (33 steps as at release 1.6 and the stepping's 7 beside them at 4 threads)
 release-1.7,579f681,sign-off,1.987,0,0.130,,0,373550,23461,make signoff on a clean clone with the lock beside it: SIGNOFF PASS srg (30) srg_revb (31) srg_100m (30) srg_revc (31) srg_lp (30) srg_compact (30) srg_compact_m1 (31) srg_fl5 (30) all with --release; every own check limits gating checker scan four-state equivalence module comparison spares masks footprint and hand-off pass; DEFs of the first seven equal to release 1.6 and srg_lp equal to lp-record; exit 0 in 118 minutes with the derivatives beside revision A's line; figures of srg_lp
 ci-release-1.7,c5a9add,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 13.5 minutes (release record and README on top of 579f681)
+lp-freeze,519e57c,bench,,,,,,,,revision C's locked bench with its locked patch on the stepping's patched RTL: 16 of 16 items; RTL frozen; four-state passes
+lp-gating,aa36aaa,bench,,,,,,,,gating checker bound beside the bench in the simulator (make lp-gating): 12 of 12 runs 0 faults; ports clocked on 69.6% and phase gates on 50.6% of cycles; copy with level 7 macro B port-1 gate enable tied high passes the bench and fails the checker in all 12; sign-off's design check refuses the checker inside the bench (bind); mutants 28 of 30 and 18 of 20
+lp-split,9ebe335,final,,,,,,,,scratch: revision A's grade's compact derivative's and five flop levels derivative's layouts built again with the split post-tree hook at 8 threads; each final DEF equal to release 1.6's
+lp-footprint,9ebe335,handoff,,,,,,,,first hand-off of lp-6: footprint comparison fails on 136 south pins 0.490 um deep against revision C's 0.485 um; layers edges places order size and supplies equal; the comparison reports the depth since then (commit 8e2079b)

@@ -15,7 +15,7 @@ and metal only, so the next chip's base masks stay as taped out. The five flop l
 level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
 shorter scan test and more of the heap under parity. The low-power stepping (`srg_lp`) lays revision C's function
 out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
-registers, and draws 113.75 mW at ss against revision C's 129.94 mW.
+registers, and draws 113.75 mW at ss against revision C's 129.94 mW (run lp-record, layout of commit 9ebe335).
 
 ## Release 1.7
 
@@ -45,7 +45,7 @@ enable logic. The stepping's one RTL patch gates each macro port's clock with th
 puts the step registers of levels 1 to 9 on three phase gates each, whose enables are the registers' whole load
 conditions, the hit registers' clear included. Revision C's locked bench passes unchanged, and a checker of our own,
 bound into the design beside it (`make lp-gating`), counts every gated edge against its chip select or load
-condition. The stepping draws 113.75 mW at ss: 8.17 mW less in the macro port clocks and 8.0 mW less in the cells.
+condition. The stepping draws 113.75 mW at ss (run lp-record): 8.17 mW less in the macro port clocks and 8.0 mW less in the cells.
 The port gate adds about 0.4 ns to each macro pin's clock path, so the read buffers may take longer delay cells and
 the grade's read race stage closes the last ports on the routed database. The read race margin, +0.015 ns at ff,
 is the stepping's thinnest.
