@@ -193,6 +193,12 @@ $(HANDOFF_DIR)/srg_pins.txt: $(HANDOFF_LAYOUT)/srg.def scripts/write_pin_order.t
 	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/pin_order.log; exit 1; }
 
 HANDOFF_CHECKS := abstract:openroad timing_models:sta netlist:sta
+
+# Timing models: the clock pins' stated transition is the clock path limit, and the pending list names a level's
+# listed misses by the level's name
+CLOCK_MAX_TRANSITION := 0.75
+MODEL_LEVEL = $(notdir $(HANDOFF_DIR))
+export CLOCK_MAX_TRANSITION
 # RUN_INDEX=1 makes the model check require the arcs of m_axis_tdata[63:60], which only revision C drives
 RUN_INDEX := 0
 
@@ -217,8 +223,47 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),scri
 	    $(if $(PIN_ORDER_REFERENCE),--same-order-as $(PIN_ORDER_REFERENCE)) > $$log 2>&1; \
 	then echo "pass pin_order"; else echo "FAIL pin_order, log in $$log"; failed=$$((failed + 1)); fi; \
 	grep -h "^ok\|^FIGURE\|^FAIL" $$log | head -20; \
+	for corner in $(VIEW_CORNERS); do \
+	    if $(MAKE) --no-print-directory $(HANDOFF_WORK)/model_correlation_$$corner.txt > /dev/null; \
+	    then echo "pass correlation $$corner"; grep -h "| all |\|compared" $(HANDOFF_WORK)/model_correlation_$$corner.txt; \
+	    else echo "FAIL correlation $$corner, log in $(HANDOFF_WORK)/model_correlation_$$corner.txt.log"; \
+	        failed=$$((failed + 1)); fi; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory $(HANDOFF_WORK)/model_read_$$corner.txt > /dev/null \
+	        && cat $(HANDOFF_WORK)/model_read_$$corner.txt || { echo "FAIL srg_$$corner.lib reads with a warning"; \
+	        failed=$$((failed + 1)); }; \
+	done; \
+	$(MAKE) --no-print-directory correlation-faults || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 	touch $@
+
+# The correlation harness must fail on the writer's own models, which release 1.7 delivered, at every corner, and at
+# ss on a model without the setup arc of s_axis_tdata[0] and with the reference pin's arrivals left out
+.PHONY: correlation-faults
+correlation-faults: $(HANDOFF_DIR)/srg_ss_100C_1v60.lib scripts/drop_timing_arc.tcl
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    if $(MAKE) --no-print-directory $(HANDOFF_WORK)/writer_correlation_$$corner.txt CORRELATION_TAG=writer \
+	        CORRELATION_MODEL=$(HANDOFF_WORK)/writer_%.lib > /dev/null 2>&1; \
+	    then echo "FAIL the harness passes the writer's model at $$corner"; failed=$$((failed + 1)); \
+	    else echo "pass the harness fails the writer's model at $$corner:" \
+	        "$$(grep -c '^MISS' $(HANDOFF_WORK)/writer_correlation_$$corner.txt.log) misses"; fi; \
+	done; \
+	tclsh scripts/drop_timing_arc.tcl $(HANDOFF_DIR)/srg_ss_100C_1v60.lib 's_axis_tdata[0]' setup_rising \
+	    $(HANDOFF_WORK)/dropped_ss_100C_1v60.lib > /dev/null || failed=$$((failed + 1)); \
+	if ! $(MAKE) --no-print-directory $(HANDOFF_WORK)/dropped_correlation_ss_100C_1v60.txt CORRELATION_TAG=dropped \
+	        CORRELATION_MODEL=$(HANDOFF_WORK)/dropped_%.lib > /dev/null 2>&1 \
+	    && grep -q 's_axis_tdata\[0\] setup_.* is timed flat only' $(HANDOFF_WORK)/dropped_correlation_ss_100C_1v60.txt.log; \
+	then echo "pass the harness fails a model without the setup arc of s_axis_tdata[0]"; \
+	else echo "FAIL the harness passes a model without the setup arc of s_axis_tdata[0]"; failed=$$((failed + 1)); fi; \
+	if ! $(MAKE) --no-print-directory $(HANDOFF_WORK)/unreferenced_correlation_ss_100C_1v60.txt \
+	        CORRELATION_TAG=unreferenced CORRELATION_REFERENCE=none > /dev/null 2>&1 \
+	    && grep -q '^MISS' $(HANDOFF_WORK)/unreferenced_correlation_ss_100C_1v60.txt.log; \
+	then echo "pass the harness fails without the reference pin's arrivals:" \
+	    "$$(grep -c '^MISS' $(HANDOFF_WORK)/unreferenced_correlation_ss_100C_1v60.txt.log) misses"; \
+	else echo "FAIL the harness passes without the reference pin's arrivals"; failed=$$((failed + 1)); fi; \
+	test $$failed -eq 0
 
 equivalence: $(EQ_DIR)/pass
 

@@ -28,7 +28,8 @@ if {![llength $layout_pins]} {
   fail "$pin_order lists no pins"
 }
 
-# What each pin needs: the clock of its arcs and their roles. Bits 63 to 60 of both streams are reserved and
+# What each pin needs: the clock of its arcs and their roles. Each reset has a recovery arc against its own clock
+# and no setup arc, and clears at least one output. Bits 63 to 60 of both streams are reserved and
 # pwdata[31:5] is never read, so these have no arcs. In revision C (RUN_INDEX set to 1) m_axis_tdata[63:60] carries
 # the run index from flip-flops and needs its clock-to-output arcs like the other bits.
 set ::run_index [expr {[info exists ::env(RUN_INDEX)] && $::env(RUN_INDEX)}]
@@ -40,6 +41,12 @@ proc needed_arcs {name} {
   switch -regexp -- $name {
     {^(clk|pclk)$} {
       return [list "- min clock tree path" "- max clock tree path"]
+    }
+    {^rst_n$} {
+      return [list "clk recovery"]
+    }
+    {^presetn$} {
+      return [list "pclk recovery"]
     }
     {^(s_axis_tvalid|s_axis_tlast|s_axis_tdata\[.*\]|m_axis_tready)$} {
       return [list "clk setup" "clk hold"]
@@ -72,6 +79,40 @@ foreach corner $corners {
   }
   set missing 0
   set checked 0
+  foreach reset {rst_n presetn} {
+    incr checked
+    if {[dict exists $arcs $reset] && [lsearch -glob [dict get $arcs $reset] "* setup"] >= 0} {
+      fail "srg_$corner.lib has a setup arc at $reset, which the chip would time against the clock's latency"
+      incr missing
+    }
+    set clears 0
+    dict for {pin found} $arcs {
+      foreach arc $found {
+        if {$arc eq "$reset Reg Set/Clr"} {
+          incr clears
+        }
+      }
+    }
+    if {!$clears} {
+      fail "srg_$corner.lib has no clear arc from $reset"
+      incr missing
+    }
+  }
+  set handle [open [file join $::env(HANDOFF) srg_$corner.lib] r]
+  set text [read $handle]
+  close $handle
+  foreach clock {clk pclk} {
+    incr checked
+    set limit ""
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start >= 0} {
+      regexp -start $start {max_transition : ([0-9.]+);} $text -> limit
+    }
+    if {$limit eq "" || abs($limit - $::env(CLOCK_MAX_TRANSITION)) > 1e-4} {
+      fail "srg_$corner.lib states $limit ns at $clock, not $::env(CLOCK_MAX_TRANSITION) ns"
+      incr missing
+    }
+  }
   foreach name $layout_pins {
     if {[$cell find_liberty_port $name] eq "NULL"} {
       fail "srg_$corner.lib has no port $name"
