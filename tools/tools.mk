@@ -132,13 +132,71 @@ $(HANDOFF_DIR)/srg.lef $(HANDOFF_DIR)/srg.v &: $(HANDOFF_LAYOUT)/srg.def scripts
 	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/write_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/srg.lef $(HANDOFF_DIR)/srg.v; tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/srg_%.lib: $(HANDOFF_LAYOUT)/srg.def $(HANDOFF_LAYOUT)/srg_%.spef $(MODEL_SDC) scripts/write_timing_model.tcl \
-    scripts/final_layout.tcl
+$(HANDOFF_WORK)/writer_%.lib: $(HANDOFF_LAYOUT)/srg.def $(HANDOFF_LAYOUT)/srg_%.spef $(MODEL_SDC) \
+    scripts/write_timing_model.tcl scripts/final_layout.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(HANDOFF_LAYOUT)/srg.def FINAL_SPEF_DIR=$(HANDOFF_LAYOUT) CORNER=$* MODEL_SDC=$(MODEL_SDC) \
 	    LIBERTY=$@ SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit \
 	    scripts/write_timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	    || { rm -f $@; tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# The model's arcs from the flat timing of the hand-off netlist and SPEF: the budget drive's transitions and slacks,
+# the tables, then each input's capacitance fitted to the budget drive
+MODEL_TIMING_ENV = NETLIST=$(HANDOFF_DIR)/srg.v SPEF=$(HANDOFF_LAYOUT)/srg_$*.spef SDC=$(MODEL_SDC) CORNER=$* \
+    WORK=$(HANDOFF_WORK) SIGNOFF_HOME=$(SIGNOFF_HOME)
+MODEL_ARCS_ENV = $(MODEL_TIMING_ENV) WRITER_LIBERTY=$(HANDOFF_WORK)/writer_$*.lib CLOCK_MAX_TRANSITION=$(CLOCK_MAX_TRANSITION) \
+    BUDGET_SLEWS=$(HANDOFF_WORK)/budget_$*.txt
+
+$(HANDOFF_WORK)/budget_%.txt: $(HANDOFF_DIR)/srg.v $(HANDOFF_LAYOUT)/srg_%.spef $(MODEL_SDC) $(HANDOFF_WORK)/writer_%.lib \
+    scripts/write_timing_arcs.tcl scripts/model_timing.tcl
+	$(MODEL_ARCS_ENV) STEP=slews $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/write_timing_arcs.tcl \
+	    > $(HANDOFF_WORK)/budget_$*.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_WORK)/budget_$*.log; exit 1; }
+
+$(HANDOFF_WORK)/arcs_%.lib: $(HANDOFF_WORK)/budget_%.txt
+	$(MODEL_ARCS_ENV) STEP=arcs LIBERTY=$@ $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/write_timing_arcs.tcl \
+	    > $(HANDOFF_WORK)/arcs_$*.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_WORK)/arcs_$*.log; exit 1; }
+	grep -h "^arcs" $(HANDOFF_WORK)/arcs_$*.log
+
+$(HANDOFF_DIR)/srg_%.lib: $(HANDOFF_WORK)/arcs_%.lib scripts/fit_pin_loads.tcl
+	$(MODEL_TIMING_ENV) LIBERTY=$< BUDGET_SLEWS=$(HANDOFF_WORK)/budget_$*.txt PIN_LOADS=$(HANDOFF_WORK)/pin_loads_$*.txt \
+	    FINAL_LIBERTY=$@ $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/fit_pin_loads.tcl \
+	    > $(HANDOFF_WORK)/pin_loads_$*.log 2>&1 || { rm -f $@; tail -5 $(HANDOFF_WORK)/pin_loads_$*.log; exit 1; }
+
+.PRECIOUS: $(HANDOFF_WORK)/writer_%.lib $(HANDOFF_WORK)/budget_%.txt $(HANDOFF_WORK)/arcs_%.lib
+
+# Each model reads without a warning in synthesis, with the kit's cells of its corner, and in both timers, in the
+# top of one instance that the harness writes
+$(HANDOFF_WORK)/model_read_%.txt: $(HANDOFF_DIR)/srg_%.lib $(HANDOFF_WORK)/model_correlation_%.txt
+	rm -f $@
+	cd $(HANDOFF_WORK) && gatesyn --top srg_model_top --lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib \
+	    --lib $(abspath $<) --threads $(THREADS) -o read_$*.v model_top.v > read_synthesis_$*.log 2>&1
+	echo "read_liberty $(abspath $<)" > $(HANDOFF_WORK)/read_$*.tcl
+	$(PNR_EXE) -no_splash -exit $(HANDOFF_WORK)/read_$*.tcl > $(HANDOFF_WORK)/read_layout_$*.log 2>&1
+	sta -no_splash -exit $(HANDOFF_WORK)/read_$*.tcl > $(HANDOFF_WORK)/read_timing_$*.log 2>&1
+	! grep -i -H "warn" $(HANDOFF_WORK)/read_synthesis_$*.log $(HANDOFF_WORK)/read_layout_$*.log \
+	    $(HANDOFF_WORK)/read_timing_$*.log
+	echo "srg_$*.lib read without a warning in synthesis and both timers" > $@
+
+# Correlation of a model with the flat timing at one corner: the flat side, the model side at the flat run's
+# reference arrivals, and the comparison. CORRELATION_MODEL names another model (% for the corner), such as the
+# writer's, under another CORRELATION_TAG, and CORRELATION_REFERENCE=none leaves the reference arrivals out.
+CORRELATION_MODEL := $(HANDOFF_DIR)/srg_%.lib
+CORRELATION_REFERENCE := yes
+CORRELATION_TAG := model
+$(HANDOFF_WORK)/$(CORRELATION_TAG)_correlation_%.txt: $(CORRELATION_MODEL) $(HANDOFF_DIR)/srg.v $(HANDOFF_LAYOUT)/srg_%.spef \
+    $(MODEL_SDC) scripts/correlate_timing.tcl scripts/compare_timing.tcl scripts/model_timing.tcl $(wildcard signoff/pending)
+	rm -f $@
+	$(MODEL_TIMING_ENV) SIDE=flat MODEL=$(subst %,$*,$(CORRELATION_MODEL)) FIGURES=$(HANDOFF_WORK)/$(CORRELATION_TAG)_flat_$*.txt \
+	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/correlate_timing.tcl \
+	    > $(HANDOFF_WORK)/$(CORRELATION_TAG)_flat_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(CORRELATION_TAG)_flat_$*.log; exit 1; }
+	$(MODEL_TIMING_ENV) SIDE=model MODEL=$(subst %,$*,$(CORRELATION_MODEL)) REFERENCE=$(CORRELATION_REFERENCE) \
+	    FLAT_FIGURES=$(HANDOFF_WORK)/$(CORRELATION_TAG)_flat_$*.txt FIGURES=$(HANDOFF_WORK)/$(CORRELATION_TAG)_model_$*.txt \
+	    $(PNR_EXE) -no_splash -threads $(THREADS) -exit scripts/correlate_timing.tcl \
+	    > $(HANDOFF_WORK)/$(CORRELATION_TAG)_model_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(CORRELATION_TAG)_model_$*.log; exit 1; }
+	tclsh scripts/compare_timing.tcl $(MODEL_LEVEL) $* $(HANDOFF_WORK)/$(CORRELATION_TAG)_flat_$*.txt \
+	    $(HANDOFF_WORK)/$(CORRELATION_TAG)_model_$*.txt $@.table signoff/pending > $@.log 2>&1; status=$$?; \
+	    grep -h "^FIGURE\|^FAIL\|comparisons" $@.log; grep -c "^MISS" $@.log | sed 's/^/misses: /'; \
+	    test $$status -eq 0 && cp $@.table $@
 
 # Revision B: the ECO script on revision A's routed database and parasitics, in a flow variant of its own, and the
 # merged GDS of its result by the stock flow's stream step
