@@ -700,3 +700,84 @@ revision M1 above), and keep the twelve runs.
    * - ``reset_sweep``
      - resets at their minimum length, the core's over 14 ``clk`` cycles of a pending
        request and the APB side's over 10 ``pclk`` cycles
+
+Timing models for the chip
+==========================
+
+The plan for the timing models of release 1.8 (every level's ss, tt and ff Liberty carrying the block's derates,
+transition ranges and reset bound, correlated port by port with the level's own flat timing) was read once against
+the whole design, its constraints and its budgets. T1 to T4 were serious and T5 to T7 minor, and the correlation
+bars stood. The runs are in runs/timing_models.rst; tm-record made the 24 models at commit 8f39021 on release 1.7's
+layouts and release-1.8 repeated it in ``make signoff``.
+
+The baseline measured the writer's models before any fix, and it showed the plan's estimates for the inputs to be
+too high: the writer's setup and hold tables already carry the derates and index both transitions. The resets, the
+clock-to-output arcs and the clock tree path were as kind as feared or worse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - T1
+     - One value per setup and hold arc cannot meet both bars: an input buffer behind ``s_axis_tdata`` takes 0.16 to
+       0.62 ns at ss between an ideal edge and 1.0 ns.
+     - serious
+     - setup and hold as tables of six points over each edge's input transition, the budget's transition and half
+       and all of the stated range among them, from the flat timing
+     - the harness at the budget point, zero, half and all of the range at every corner. Baseline on the writer's
+       models (tm-baseline): its 7 by 7 tables are within 0.5 ps at the stream and APB inputs; the lumped
+       ``scan_in`` nets are 25 ps kind at ss. tm-record: every input within 0.2 ps
+     - tested, passes
+   * - T2
+     - No arc follows the clock pin's transition, about 30 ps at ``buf_4``'s edge and 0.3 ns at the 0.75 ns limit.
+     - serious
+     - every setup, hold, clock-to-output and clock tree path table is indexed by the clock pin's transition, up to
+       a stated 0.75 ns at both clock pins
+     - the harness with ``clk`` and ``pclk`` at ``buf_4``, zero, half and 0.75 ns. Baseline: clock tree path 115 ps
+       kind at the budget point and 192 ps at the range end (revision A, ss); tm-record: within 3.5 ps
+     - tested, passes
+   * - T3
+     - The reset bound cannot be an arc against the clock pin, and one chip figure cannot serve three corners.
+     - serious
+     - a recovery arc at each reset, the late path to the synchronizers plus recovery with no insertion taken off;
+       clear and preset arcs to the outputs; the integration notes give one ``set_max_delay`` of the period with
+       ``-ignore_clock_latency`` to each reset pin and no hold check
+     - the harness's reset top with 1.5 ns of chip latency and unclocked resets at every corner. Baseline: release
+       2.31 ns kind at ss in revision A; tm-record: within 1.6 ps at every level, the clear paths 0 to 3.4 ps
+       pessimistic
+     - tested, passes
+   * - T4
+     - The model's top has no reference for the port budgets.
+     - serious
+     - the harness gives the outside clocks the flat run's reference register arrivals at the same point, late in
+       setup and early in hold checks, and fails where the flat run found none
+     - tm-faults: with the arrivals left out, 2,758 misses in revision A at ss; with them, none unlisted. The flat
+       run's output checks also take back the reconvergence pessimism shared with the reference register, 65 to
+       212 ps, which no model can carry within the 10 ps bar; listed per level in signoff/pending
+     - tested, listed
+   * - T5
+     - ``scan_out`` was listed as untimed in ``func``.
+     - minor
+     - the untimed ports are taken by name from the flat run
+     - each table's list: 37 ports in revisions A and B and the grade, 33 in the others; ``scan_in`` and
+       ``scan_out`` are timed on both sides
+     - tested, passes
+   * - T6
+     - The clock tree path's target was unclear.
+     - minor
+     - the arc is the insertion from the clock pin, minimum early and maximum late; the integration notes say that
+       the chip balances to the mean arrival, which is underated
+     - the harness's clock tree path comparison, within 3.5 ps at every level and corner (tm-record)
+     - tested, passes
+   * - T7
+     - "No port better" and a 10 ps allowance contradict each other.
+     - minor
+     - the plan says no port more than 10 ps better
+     - none needed
+     - closed

@@ -132,10 +132,12 @@ Parasitics, abstract, netlist, models and pin order are written from the revisio
      - the same
      - ``scripts/check_netlist.tcl`` (OpenSTA)
    * - Liberty, ss, tt and ff
-     - ``scripts/write_timing_model.tcl``, run by the router in one session per corner with that corner's SPEF
-       and ``build/handoff/work/srg_func_model.sdc``
+     - ``scripts/write_timing_model.tcl``, ``scripts/write_timing_arcs.tcl`` and ``scripts/fit_pin_loads.tcl``,
+       run by the router in one session per corner and step with that corner's SPEF and
+       ``build/handoff/work/srg_func_model.sdc``
      - the same, with ``eco/srg_revb.sdc`` appended to the model constraints in ``build/handoff/work_revb``
-     - ``scripts/check_timing_models.tcl`` (OpenSTA)
+     - ``scripts/check_timing_models.tcl`` (OpenSTA), ``scripts/correlate_timing.tcl`` and
+       ``scripts/compare_timing.tcl`` (the router's timer), and a read in synthesis and both timers
    * - SPEF, ss, tt and ff
      - copy of ``build/final/srg_<corner>.spef``, written by ``scripts/extract.tcl`` (OpenROAD)
      - copy of ``build/revb/srg_<corner>.spef``, by the same script
@@ -166,34 +168,113 @@ Parasitics, abstract, netlist, models and pin order are written from the revisio
 Timing models
 -------------
 
-Each model is written in a session that holds only its own corner, since with several corners loaded every model
-gets the slow corner's clock-to-output. The session reads the revision's DEF and that corner's SPEF, propagates the
-clocks through the routed tree and reads the functional constraints with ``srg_common.sdc`` in place and without
-the ``set_driving_cell`` line. A driving cell on the clock port would otherwise be counted into every arc, and the
-chip applies its own.
+Every arc of a model comes from the flat timing of the level's routed layout, so that the chip, timing the model as
+the integration notes say, sees each port as the block's own sign-off sees it. The models are made in four steps, in
+the router's timer with one corner loaded in each session (with several corners loaded, every model gets the slow
+corner's clock-to-output).
 
-A model gives setup and hold at each clocked input, the clock-to-output delay of each clocked output, the
-minimum and maximum clock tree path at ``clk`` and ``pclk``, pin capacitances and limits. The delays carry none
-of the block's derates, and its clock uncertainty appears only in the minimum period, so the chip applies its own.
-What the chip has to add is listed in the integration notes, section "Timing the block at the chip".
+1. ``scripts/write_timing_model.tcl`` writes the timer's own model of the layout (the writer's model). Only its
+   pins, their directions, capacitances and limits, and the clock pins' pulse width and period checks are kept.
+2. ``scripts/write_timing_arcs.tcl`` (step ``slews``) times the hand-off netlist with that corner's SPEF and the
+   level's functional constraints, each input driven by ``sky130_fd_sc_hd__buf_4``, and records each input's
+   transition of each edge and its setup slack.
+3. The same script (step ``arcs``) sets every budget to the clock's ideal edge at the pin, takes the uncertainty off
+   and times the layout again at 36 points: each clock pin at six transitions by each input at six transitions,
+   each output at six loads with it. The points of each edge are zero, that edge's transition behind the budget's
+   drive cell, and a quarter, half, three quarters and all of the pin's stated range. It writes the arcs below
+   into the writer's model.
+4. ``scripts/fit_pin_loads.tcl`` sets each input's capacitance. Behind a long input net the drive cell is faster
+   into the routed net than into a lumped load of the same size, so each edge's capacitance is the lumped load at
+   which the model, driven by ``buf_4``, gives the flat run's setup slack.
 
-Note the following when the chip is timed with these models:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-- The SRAMs have a typical view only, which stands in at every corner, so the models' paths through the SRAMs
-  are estimates at ss and ff.
-- The writer leaves out path exceptions with ``-to`` or ``-through``. At the ports this affects only the resets,
-  which get a plain setup check against their own clock in place of the block's bound without clock latency.
+   * - arc
+     - content
+   * - setup and hold at each clocked input
+     - tables by the clock pin's and the input's transition; setup is the late data path less the early clock path
+       plus the register's setup time, hold the late clock path less the early data path plus its hold time
+   * - clock-to-output at each clocked output
+     - two arcs, late (in the group without ``sdf_cond``) and early (``sdf_cond`` set), each by the clock pin's
+       transition and the load, the output pin's own capacitance counted in the load index as the timer counts it
+   * - clock tree path at ``clk`` and ``pclk``
+     - the insertion from the clock pin to every register and macro clock pin, the minimum early and the maximum
+       late, by the clock pin's transition
+   * - recovery at ``rst_n`` and ``presetn``
+     - the late path from the pin to the reset synchronizers plus their recovery time, with no clock insertion taken
+       off, by both transitions
+   * - clear and preset from ``rst_n`` and ``presetn``
+     - the late and early path from the falling reset to each output that it clears or sets, by the reset's
+       transition and the load
+   * - pulse width and period at ``clk`` and ``pclk``
+     - the writer's
+
+Every arc therefore holds the block's derates: 5% on cells and nets and 10% on the SRAMs. The clock pins' stated
+range is the block's clock path limit, 0.75 ns. Each input keeps the writer's limit, the block's signal limit less
+what its own net adds (1.43 to 1.50 ns in revision A, 0.92 to 1.00 ns in the levels that read ``srg_revb.sdc``), and
+each output the writer's load limit. Constant outputs (``m_axis_tdata[63:60]`` in revisions A and B, the grade and
+the two derivatives) get their function, 0, so that readers don't warn about a pin without arcs. What the chip adds
+is in the integration notes, section "Timing the block at the chip".
+
+Correlation
+~~~~~~~~~~~
+
+``scripts/correlate_timing.tcl`` times each level at each corner twice: flat, from the hand-off netlist and SPEF with
+the level's functional constraints (derates, uncertainty, ``buf_4`` on every input, 20 fF on every output), and as
+one instance of its model in a top with the same constraints and no derate on the model's cell. The block's budgets
+count from a reference register, and the model's top has none, so its outside clocks take that register's early and
+late arrival from the flat run at the same point, and the harness fails where the flat run found no reference
+register. ``scripts/compare_timing.tcl`` then compares, port by port, the setup and hold slack of each edge at every
+input and output, the maximum and minimum clock-to-output of each edge at every output and the clock tree path at
+both clock pins. The points are the budget point, zero, half and all of every stated range, and all inputs at the
+top of their range with the clocks at zero and the other way round. A top with 1.5 ns of chip clock latency ahead of
+both clock pins and the resets driven from unclocked ports compares the resets' release slack and their clear
+paths to the outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - bar, every level, corner, port and check
+     - value
+   * - model kinder than flat, at every point
+     - at most 10 ps
+   * - model more pessimistic than flat, at the budget point and in the reset top
+     - at most 50 ps
+   * - a port timed on one side only
+     - fails
+
+The ports untimed on both sides are listed by name in each table: bits 63 to 60 of both streams where they are
+reserved or constant, ``pwdata[31:5]``, ``scan_en`` and ``test_mode``. The scan ports are timed in the functional mode
+on both sides, since each chain's first and last registers run in it.
+
+At the outputs the models miss the pessimism bar at ss and tt (and at ff in the grade and the five flop levels
+derivative): their output slack at the budget point is up to 94 to 217 ps below the flat run's, by level. The flat
+run's output checks count from the reference register, whose clock path shares its first stages with the launching
+register's, and take the clock reconvergence pessimism of that shared path back (65 ps at ``m_axis_tdata[5]`` of
+revision A at ss, 212 ps in the low-power stepping, whose reference register stands in the egress). A chip register
+shares none of the block's tree, so the model's figure is the one that the chip will see. A model could match the
+flat slack only with clock-to-output arcs kinder than the flat timing by the same amount, which the 10 ps bar
+forbids. Each level's figures stand in ``signoff/pending`` under ``timing_model_crpr_LEVEL``, and the comparison
+passes such a miss only where it names the level and the flat run's credit on that port accounts for all but
+50 ps of it.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs have a typical view only, which stands in at every corner, so the models' paths through the SRAMs are
+  estimates at ss and ff. No port path passes an SRAM.
 - ``test_mode`` and ``scan_en`` are held at 0 by the functional constraints, so the models describe mission mode
-  only.
+  only. Scan shift has no model and is timed with the netlist, the SPEF and ``srg_shift.sdc``.
+- Paths inside the block are not in the models; the block's own sign-off covers them.
 - Bits 63 to 60 of ``s_axis_tdata`` are reserved and ``pwdata[31:5]`` is never read, so these pins have no arcs.
-  ``m_axis_tdata[63:60]`` have no arcs either in revisions A and B and the grade, where they are constant. In
-  revision C and the low-power stepping they carry the run index and have clock-to-output arcs from ``clk`` like the
-  other ``m_axis`` bits.
-- Only the functional mode has a model. Scan shift can be timed with the netlist, the SPEF and ``srg_shift.sdc``.
-- Revision B's, revision C's and the low-power stepping's models are written from the functional constraints with
-  ``srg_revb.sdc`` read last, so their pin transition limits are 1.0 ns or less wherever the block's own limit binds.
-- The grade's models are written from its functional constraints at 10.0 ns, with ``srg_revb.sdc`` read in place,
-  so their pin transition limits are 1.0 ns or less as in revision B's.
+  ``m_axis_tdata[63:60]`` have no arcs either in revisions A and B, the grade and the two derivatives, where they
+  are constant. In revision C and the low-power stepping they carry the run index and have clock-to-output arcs from
+  ``clk`` like the other ``m_axis`` bits.
+- Revision B's, revision C's, the derivatives' and the low-power stepping's models are made with ``srg_revb.sdc``
+  read last, the grade's with its own functional constraints at 10.0 ns and ``srg_revb.sdc`` read in place.
 
 Checks
 ------
@@ -207,10 +288,20 @@ SPEF net that the netlist lacks). Every check compares with the revision's own D
   least one met5 strap of ``VDD`` and of ``VSS`` across the whole width.
 - ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
   as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
-  the clock tree paths at both clocks are present. The resets, the test and scan pins and the reserved bits are
-  checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` and ``make lp-handoff`` set) it
+  the clock tree paths at both clocks are present. Each reset has a recovery arc against its own clock, no setup
+  arc and a clear arc to at least one output, and both clock pins state 0.75 ns as their maximum transition. The
+  test and scan pins and the reserved bits are checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` and ``make lp-handoff`` set) it
   also requires the clock-to-output arcs of ``m_axis_tdata[63:60]``, and it fails on revision B's models checked
   that way. On one instance of the models, every clock-to-output delay is longest at ss and shortest at ff.
+- Correlation (``build/handoff/work/model_correlation_CORNER.txt`` and its ``.log``): the harness of section
+  Correlation at each corner, whose table gives the worst optimism and pessimism of each kind of check with its
+  port, the ports untimed on both sides and the listed misses. The same target then runs it where it must fail: on
+  the writer's own models, the models of release 1.7, at every corner (over 5,000 misses each in revision A), on a
+  copy of the ss model without the setup arc of ``s_axis_tdata[0]`` (a port timed flat only) and with the reference
+  register's arrivals left off the outside clocks (2,758 misses in revision A at ss).
+- Reading: each model is read in synthesis, with the kit's cells of its corner, in the router's timer and in
+  OpenSTA, and no warning may be printed. Revision A's writer models fail it in the router's timer, which warns about the
+  constant pins without arcs.
 - ``check_pin_order.py``: every signal pin of the DEF is in the pin order file on the same edge, at the same index
   along it, on the same layer and with its centre within 1 nm, and no other pin is; a line that it cannot read
   fails. For revisions B and C, the grade and the low-power stepping the file must also list the same pins on the

@@ -109,90 +109,97 @@ arrivals that the chip balances to are in the next section.
 Timing the block at the chip
 ============================
 
-The chip times the block with the timing models of the hand-off, or with its netlist and
-SPEF. Neither carries the block's margins and exceptions, which live in its SDC. The
-chip's timing run therefore adds what follows for the ``srg`` instance, so that the ports
-are timed as the block was signed off.
+The chip times the block with the timing models of the hand-off, one Liberty file for
+each corner, or with its netlist and SPEF. Since release 1.8 every arc of a model is taken
+from the block's own flat timing with its derates, and each model was compared with that
+timing port by port (the hand-off notes, section "Timing models"). The chip therefore takes
+the arcs as they are and adds only what follows for the ``srg`` instance.
 
-Derates and limits
-------------------
+Derates and uncertainty
+-----------------------
+
+The models already hold the block's on-chip variation: 5% on cells and nets, and 10% on
+the SRAM macros, which have a typical view only. Every arc is late where a late value is
+pessimistic and early where an early one is (the setup arc is the late data path less the
+early clock path, the hold arc the late clock path less the early data path, and each
+output has a late and an early clock-to-output arc). A derate that the chip put on the
+instance would count the variation twice in some arcs and take it back in others, so the
+chip sets none on the block's cell and its own on its own cells and nets.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - setting
+   * - setting at the instance
      - revision A
-     - revision B
-   * - timing derate on cells and nets, early and late
-     - 0.95, 1.05
-     - 0.95, 1.05
-   * - cell delay derate on the SRAM macros, early and late
-     - 0.90, 1.10
-     - 0.90, 1.10
-   * - clock uncertainty, setup
+     - other levels
+   * - timing derate on the ``srg`` cell
+     - none (1.0)
+     - none (1.0)
+   * - clock uncertainty at the block's ports, setup, at least
      - 0.4 ns
      - 0.4 ns
-   * - clock uncertainty, hold
+   * - clock uncertainty at the block's ports, hold, at least
      - 0.04 ns
      - 0.06 ns
-   * - maximum transition, signal nets
-     - 1.5 ns
-     - 1.0 ns
-   * - maximum transition, clock paths
-     - 0.75 ns
-     - 0.75 ns
 
-The block is signed off with 5% on-chip variation on cells and nets. The SRAM macros get
-10% because they have a typical view only. The Liberty models carry no derate, so the
-chip applies these derates, or its own where they are no smaller, to the block's arcs.
-When it times the netlist, the 10% goes on the ``sky130_sram_*`` cells as in the block.
-The uncertainties apply to every path to and from the block's ports. Revision B's models
-carry 1.0 ns or less as the transition limit of their pins, and the chip's nets at the
-ports must meet it.
+The models carry no uncertainty. The chip's own uncertainty on the paths to and from the
+block's ports must be at least the block's, as in the table. When the chip times the
+netlist and SPEF instead, it puts the block's derates on the block's cells (0.95 and 1.05
+on cells and nets, 0.90 and 1.10 on the ``sky130_sram_*`` cells) and writes the reset
+bounds below against the synchronizers' pins.
+
+Transitions and loads
+---------------------
+
+Each model states the range over which its tables were written. A pin outside its range
+is timed by extrapolation and was not compared with the block's timing, so the chip must
+stay inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pins
+     - revision A
+     - other levels
+   * - inputs, ``max_transition``
+     - 1.43 to 1.50 ns
+     - 0.92 to 1.00 ns
+   * - ``clk`` and ``pclk``, ``max_transition``
+     - 0.75 ns
+     - 0.75 ns
+   * - outputs, ``max_capacitance``
+     - 81 fF and up
+     - 81 fF and up
+
+Each input's limit is the block's signal limit less what its own net adds behind the pin.
+The clock pins' limit is the block's clock path limit. The budget's drive cell,
+``sky130_fd_sc_hd__buf_4``, gives 0.04 to 0.28 ns at the stream and APB inputs and 0.20 ns
+at ``clk`` at ss, well inside the ranges, and up to 0.96 ns on the long ``scan_in`` nets.
+The input pin capacitance is, for each edge, the lumped load at which that cell has the
+delay that it has into the routed net. It is up to 23 fF below the whole net on the
+``scan_in`` nets, so a chip that checks its own driver's load there adds up to 23 fF.
 
 Resets
 ------
 
 ``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asserted asynchronously
-and released through two-flop synchronizers inside the block. The block bounds every path
-from them by one period of the capturing clock (12.8 ns for ``clk``, 20 ns for ``pclk``)
-without clock latency, and has no hold check from them. The timing models drop these
-bounds, because the model writer leaves out exceptions with ``-to`` or ``-through``, and
-give a plain setup check against the reset's own clock in their place.
+and released through two-flop synchronizers inside the block. The block bounds the path
+from each to its synchronizers by one period of the capturing clock without clock
+latency, and has no hold check from them. Each model gives this as a recovery arc of the
+reset against its clock: the block's late path from the pin to the synchronizers plus
+their recovery time, with no clock insertion taken off. The chip writes one
+``set_max_delay`` of the period with ``-ignore_clock_latency`` to each reset pin of the
+instance and no hold check. The bound then holds whatever latency the chip's tree puts
+ahead of ``clk`` and ``pclk``, and is the same at every corner.
 
-The chip writes the bound again for its own instance. The instance path and the clock
-names below are placeholders:
-
-.. code-block:: tcl
-
-   set srg chip_core/u_srg
-   set srg_clk [get_clocks core_clk]
-   set srg_pclk [get_clocks apb_clk]
-
-   # Mission mode
-   set_case_analysis 0 [get_pins $srg/test_mode]
-   set_case_analysis 0 [get_pins $srg/scan_en]
-
-   # Reset release into the synchronizers
-   set srg_resets [get_pins [list $srg/rst_n $srg/presetn]]
-   set_max_delay 10.09 -ignore_clock_latency -through $srg_resets -to $srg_clk
-   set_max_delay 19.19 -ignore_clock_latency -through $srg_resets -to $srg_pclk
-   set_false_path -hold -through $srg_resets
-
-With the models the path ends at the block's pin, and the model's setup value there is
-the block's own path to the synchronizers less their clock insertion (the ss model of
-release 1.0 gives about -1.70 ns at ``rst_n`` for a sharp input). The bounds above are
-therefore the periods less the late clock arrival at the synchronizers at ss, 2.710 ns
-for ``clk`` and 0.805 ns for ``pclk``, read with the timer from the final layout of
-release 1.0 (the same in both revisions). They are then no looser than the block's own
-bound, whether the model takes off the early or the late insertion, and tighter at tt and
-ff. When the chip times the netlist, it writes the
-full periods, 12.8 and 20.0 ns. A reset that
-comes from a chip port or another unclocked source needs an input delay of 0 against the
-capturing clock to be timed at all, as the block gives its own reset ports. A clock group
-or false path that the chip sets between the reset's source and ``clk`` or ``pclk`` must
-not cover these paths.
+A falling reset also clears registers that drive outputs (``m_axis_tvalid``,
+``s_axis_tready``, ``pready``, ``prdata``, ``pslverr``, ``irq`` and others). The models give
+these paths as clear and preset arcs from the reset pin, late and early. A timer follows
+them only with its preset and clear arcs enabled (``sta_preset_clear_arcs_enabled`` in
+OpenSTA). The chip's own constraint on its reset source then bounds them, and the bound
+at the synchronizers does not, because it ends at the reset pin.
 
 Test controls
 -------------
@@ -200,26 +207,28 @@ Test controls
 ``test_mode`` is static and ``scan_en`` changes only in scan shift. The functional
 constraints hold both at 0 by case analysis, and the models are written with them, so the
 chip holds both low in functional use and sets the same case analysis on the instance
-pins, as above. In scan shift the block's constraints set ``test_mode`` to 1, which opens
-every clock gate and bypasses both reset synchronizers. They time ``scan_en`` against
-both clocks and each scan port against the clock of its chain, with half of the 40 ns
-shift period each way. Scan shift has no
-model and is timed with the netlist, the SPEF and the shift constraints.
+pins. In scan shift the block's constraints set ``test_mode`` to 1, which opens every
+clock gate and bypasses both reset synchronizers. They time ``scan_en`` against both
+clocks and each scan port against the clock of its chain, with half of the 40 ns shift
+period each way. Scan shift has no model and is timed with the netlist, the SPEF and the
+shift constraints.
 
 Clock insertion
 ---------------
 
 Because the port budgets count from the mean clock arrival at the block's registers, the
-chip's clock tree must balance its own sinks to the arrivals below at the block's ``clk``
-and ``pclk`` pins. A chip flip-flop that talks to the block's ports should get its clock
-at the same time as the block's registers, for example 2.620 ns after the edge at the
-block's ``clk`` pin at ss. The Liberty models carry the minimum and maximum clock tree
-path at ``clk`` and ``pclk`` for a clock tree tool that reads them.
+chip's clock tree must balance its own sinks to that arrival at the block's ``clk`` and
+``pclk`` pins. A chip flip-flop that talks to the block's ports should get its clock at
+the same time as the block's registers, for example 2.620 ns after the edge at the block's
+``clk`` pin at ss. The figures below are underated, so the chip's tree builder takes them
+with the chip's own derate. Each model's clock tree path arcs give the insertion from the
+pin to every register and macro clock pin, the minimum early and the maximum late, by the
+clock pin's transition. They frame the mean and are not a target.
 
 The figures come from sign-off's clocks check in the sign-off run of ``srg`` in ``make
 signoff`` of release 1.0 (commit b8caf1e). Sign-off's frozen check found revision B's clock
 tree unchanged, and its run in the same ``make signoff`` gives the same arrivals within
-1 ps.
+1 ps. The other levels' mean arrivals are in their sections below.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +266,42 @@ tree unchanged, and its run in the same ``make signoff`` gives the same arrivals
 
 In shift mode every flip-flop is a port register, because ``scan_en`` reaches them all,
 and they lie within 0.221 ns of the mean at ss.
+
+Constraints at the chip
+-----------------------
+
+The lines below are what the chip adds for one instance of revision A. The instance path
+and the clock names are placeholders. The grade writes 10.0 in place of 12.8 and its own
+hold uncertainty.
+
+.. code-block:: tcl
+
+   set srg chip_core/u_srg
+   set srg_clk [get_clocks core_clk]
+   set srg_pclk [get_clocks apb_clk]
+
+   # No derate on the block's cell, whose arcs hold its own
+   set_timing_derate -cell_delay -early 1.0 [get_cells $srg]
+   set_timing_derate -cell_delay -late 1.0 [get_cells $srg]
+
+   # Uncertainty at the block's ports, at least the block's
+   set_clock_uncertainty -setup 0.4 [list $srg_clk $srg_pclk]
+   set_clock_uncertainty -hold 0.04 [list $srg_clk $srg_pclk]
+
+   # Mission mode
+   set_case_analysis 0 [get_pins $srg/test_mode]
+   set_case_analysis 0 [get_pins $srg/scan_en]
+
+   # Reset release into the synchronizers, one period without clock latency
+   set_max_delay 12.8 -ignore_clock_latency -to [get_pins $srg/rst_n]
+   set_max_delay 20.0 -ignore_clock_latency -to [get_pins $srg/presetn]
+   set_false_path -hold -to [get_pins [list $srg/rst_n $srg/presetn]]
+
+   # Clear paths through the block
+   set sta_preset_clear_arcs_enabled 1
+
+A clock group or false path that the chip sets between the reset's source and ``clk`` or
+``pclk`` must not cover the reset bounds.
 
 SRAM views
 ----------
@@ -304,7 +349,8 @@ In short, a set holds the GDS with the SRAMs merged, the abstract LEF,
 timing models at ss, tt and ff, the routed netlist, SPEF at the three corners, the
 constraints of both modes and the pin order. Revision B's set also holds its constraints
 (``srg_revb.sdc``) and the ECO's note (``eco_note.txt``), which counts the instances that
-the ECO added, resized and moved.
+the ECO added, resized and moved. Every hand-off target also times each model against its
+layout's flat timing at the three corners and fails on a port where the model is kinder.
 
 ``make signoff`` builds everything from a clean checkout, runs the whole sign-off, the
 project's own checks and the scan shift and four-state simulations, and writes revision A's
@@ -398,14 +444,12 @@ holds as for revision A.
   transition limit). The neighbours' stream budgets scale with the period: 4.0 ns input
   delay on ``s_axis_*`` and 5.0 ns output delay on ``m_axis_*``, counted from the mean
   ``clk`` arrival as in revision A. APB, ``pclk`` and the 40 ns scan shift are unchanged.
-- Reset bounds for the timing models, made as in section Resets from the grade's own late
-  clock arrival at the synchronizers at ss (2.618 ns at ``clk``, 0.875 ns at ``pclk``, read
-  with the timer from the grade's final layout of commit 7a92788):
-  ``set_max_delay 7.38`` to ``clk`` and ``set_max_delay 19.12`` to ``pclk``. A chip that
-  times the grade's netlist writes the full periods, 10.0 and 20.0 ns.
+- Resets: as in section Resets, with the grade's period, ``set_max_delay 10.0`` to
+  ``rst_n`` and ``set_max_delay 20.0`` to ``presetn``, both without clock latency.
 - Clock insertion: the chip's tree still balances to 3.5 ns at the ``clk`` pin; the
   grade's own insertion is given below. Its mean arrival, from which the port budgets
-  count, is its own and is in its timing models.
+  count, is its own, about 2.515 ns at ss (midway between the reference register's early
+  and late arrival in the correlation harness's flat run of release 1.8).
 - Power: each macro draws 10.24 mW at 100 MHz (8 mW at 78.125 MHz scaled), 6.4 mA at
   1.60 V, and the IR figure below rests on that.
 - Layout: same outline, power straps, macro places, pin edges, pin order and pin places as
@@ -457,13 +501,9 @@ each followed by ``srg_revb.sdc``). For the chip it differs from revision C as f
   across the block at the same pitch and offset from the block's south-west corner, as for revision A. Static IR
   drop is 0.078% (1.25 mV) on ``VDD`` at ss with 8 mW per macro, an estimate as for revision A.
 - Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the 96 spare flip-flops included,
-  is 2.606 to 3.196 ns at ss, under the chip's 3.5 ns. The arrivals that the chip balances to are in the
-  derivative's timing models, and the mean ``clk`` arrival at ss is 2.660 ns (sign-off's clocks check of the
-  record run).
-- Reset bounds for the timing models, made as in section Resets from the derivative's own late clock arrival at
-  the synchronizers at ss (2.793 ns at ``clk``, 0.697 ns at ``pclk``, read with the timer from the derivative's
-  final layout of commit 1e67a53): ``set_max_delay 10.00`` to ``clk`` and ``set_max_delay 19.30`` to ``pclk``. A
-  chip that times the derivative's netlist writes the full periods, 12.8 and 20.0 ns.
+  is 2.606 to 3.196 ns at ss, under the chip's 3.5 ns. The mean ``clk`` arrival that the chip balances to is
+  2.660 ns at ss (sign-off's clocks check of the record run).
+- Resets: as in section Resets, ``set_max_delay 12.8`` to ``rst_n`` and ``set_max_delay 20.0`` to ``presetn``.
 - Spare cells: 48 groups of 16 cells (two ``sdfrtp_1``, the netlist's twelve most used gates and buffers, two
   tie cells) stand fixed over the core and the macro channels for later metal changes. Their inputs are tied and
   their outputs open, and each spare flip-flop is clocked from its nearest ``clk`` leaf buffer and left off the
@@ -538,9 +578,7 @@ the chip it differs as follows.
 - Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the 230 spare flip-flops included,
   is 2.525 to 3.414 ns at ss, under the chip's 3.5 ns, and the mean arrival is 2.794 ns (sign-off's clocks check of
   run fl5-record).
-- Reset bounds for the timing models, made as in section Resets from the late clock arrival at the synchronizers
-  at ss (2.782 ns at ``clk``, 1.037 ns at ``pclk``, sign-off's timing of run fl5-record): ``set_max_delay 10.01``
-  to ``clk`` and ``set_max_delay 18.96`` to ``pclk``.
+- Resets: as in section Resets, ``set_max_delay 12.8`` to ``rst_n`` and ``set_max_delay 20.0`` to ``presetn``.
 - Spare cells: 115 groups of the compact derivative's 16 cells stand fixed over the core and the macro channels,
   no standard cell more than 227 um from the nearest group. Each spare flip-flop is clocked from its nearest ``clk``
   leaf buffer and left off the scan chains. The list is doc/srg_fl5_spares.txt and ``srg_spares.txt`` of the
@@ -555,7 +593,8 @@ the heap's step registers, for the controller's low-power stepping on the curren
 of revisions A to C, with the same footprint, pins and function and less power. Ports, the run index (counted since
 the core left reset, as in revision C), clock definitions, port budgets, minimum reset lengths, test controls and
 constraints (``srg_func.sdc`` and ``srg_shift.sdc``, each followed by ``srg_revb.sdc``) are revision C's, and so are
-the derates and limits of section Derates and limits. For the chip it differs from revision C as follows.
+the uncertainty and ranges of section Timing the block at the chip. For the chip it differs from revision C as
+follows.
 
 - Footprint: the abstract has revision A's size, 2,760.92 x 1,724.48 um, and the same pins on the same edges and
   layers, in the same order and at the same places, with the same met5 straps as its supply pins. The south pin
@@ -567,11 +606,8 @@ the derates and limits of section Derates and limits. For the chip it differs fr
   block at the chip gives. The models carry the run index arcs as revision C's do.
 - Clock: the insertion delay of ``clk`` to every flip-flop and macro clock pin, the gates included, is 2.558 to
   3.414 ns at ss, under the chip's 3.5 ns, and the mean arrival is 2.766 ns (sign-off's clocks check of run
-  lp-record). The arrivals that the chip balances to are in the stepping's timing models.
-- Reset bounds for the timing models, made as in section Resets from the late clock arrival at the synchronizers
-  at ss (2.773 ns at ``clk``, 0.949 ns at ``pclk``, sign-off's timing of run lp-record): ``set_max_delay 10.02``
-  to ``clk`` and ``set_max_delay 19.05`` to ``pclk``. A chip that times the stepping's netlist writes the full
-  periods, 12.8 and 20.0 ns.
+  lp-record). The chip balances its tree to that mean.
+- Resets: as in section Resets, ``set_max_delay 12.8`` to ``rst_n`` and ``set_max_delay 20.0`` to ``presetn``.
 - Test: ``test_mode`` opens every gate, so scan shift and capture clock every register and macro port at every edge,
   and the scan test runs on the same ports as revision C's. The chains are stitched by the stepping's own layout:
   seven ``clk`` chains of 1,140 to 1,145 flip-flops and the ``pclk`` chain of 180, so a scan load takes 1,145 shift

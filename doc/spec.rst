@@ -2618,3 +2618,95 @@ of the same port in revision C. It is the stepping's thinnest margin. That port'
 0.02 ns at ff and by 0.16 ns at ss, so a larger lead at ff would put them outside the window at ss (section Clock
 tree at the port gates). The insertion reaches 3.414 ns at level 8 macro B's ``clk1``, 0.16 ns later than the plan's
 estimate and 0.086 ns under the limit.
+
+Timing models for the chip
+==========================
+
+The chip times every instance of the block by the Liberty models of its hand-off, so a model that is kinder than
+the block's own timing moves a failure out of the block into the chip, where nothing looks for it. From release 1.8
+each model's arcs come from the level's flat timing with its own constraints and derates, and every model is
+compared with that timing port by port before it is handed off. How the models are made and compared is in the
+hand-off notes, section "Timing models", and what the chip adds is in the integration notes, section "Timing the
+block at the chip".
+
+Content
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - model
+   * - derates
+     - the block's, inside every arc: 5% on cells and nets, 10% on the SRAMs, late or early as each arc needs; the
+       chip sets no derate on the block's cell
+   * - input setup and hold
+     - tables over the clock pin's and the input's transition, six points each, the budget's transition of each edge
+       among them
+   * - clock pin transition
+     - indexes every setup, hold, clock-to-output and clock tree path table, up to a stated 0.75 ns at ``clk`` and
+       ``pclk``, the block's clock path limit
+   * - clock-to-output
+     - a late and an early arc by the clock pin's transition and the load
+   * - clock tree path
+     - the insertion from the clock pin, minimum early and maximum late; the chip balances to the mean arrival
+   * - resets
+     - a recovery arc, the late path to the synchronizers plus recovery with no insertion taken off, and clear and
+       preset arcs to the outputs
+   * - uncertainty
+     - none in the arcs; the chip's own, at least the block's, at the ports
+
+Bars
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - bar, every level, corner, port and check
+     - value
+   * - model kinder than the flat timing, at any point of the stated ranges
+     - at most 10 ps
+   * - model more pessimistic than the flat timing, at the budget point
+     - at most 50 ps
+   * - a port timed on one side only
+     - fails
+
+The 10 ps allowance is a quarter of the smallest hold uncertainty at the ports (40 ps in revision A), so a chip path
+that passes hold at the block's port by its own margin keeps most of it. The points are those that the chip will use
+most: the budget point (``buf_4`` on every input and clock pin, 20 fF on every output), zero, half and all of each
+pin's stated range, and all inputs at the top of their range against the clocks at zero and the other way round.
+Between table points the model interpolates, and the test points are table points. The 50 ps on the pessimistic
+side keeps a model from hiding the block's margin, and is checked only at the budget point, where the chip's ports
+are designed to sit.
+
+The flat run counts the port budgets from a reference register, the register whose clock arrives closest to the
+mean. Its output checks take back the clock reconvergence pessimism of the clock path that the reference register
+shares with the launching register, 65 ps at ss in revision A and up to 212 ps in the low-power stepping, whose
+reference register stands in the egress. A chip register shares none of that path, so the models keep the
+pessimism, and their output slack at the budget point is up to 94 to 217 ps below the flat run's, by level, at ss.
+Each level's figures stand in signoff/pending, and the comparison passes such a miss only where the flat run's
+credit on that port accounts for all but 50 ps of it.
+
+Results
+-------
+
+The figures are the largest amounts by which a model is kinder (at any point) or more pessimistic (at the budget
+point) than the flat timing, over every port and check of the level, from the harness in the hand-off targets of
+run tm-record on release 1.7's layouts.
+
+============== ============== ============== ============== =========== ========== ==========
+level          kind ss        kind tt        kind ff        pess. ss    pess. tt   pess. ff
+============== ============== ============== ============== =========== ========== ==========
+srg            3.5 ps         2.0 ps         1.3 ps         94.1 ps     54.4 ps    37.8 ps
+srg_revb       3.5            2.0            1.3            94.1        70.2       48.9
+srg_100m       4.0            2.3            1.5            136.7       90.1       54.2
+srg_revc       3.5            2.0            1.3            121.6       54.4       37.7
+srg_compact    3.4            1.9            1.3            119.6       67.4       46.6
+srg_compact_m1 3.4            1.9            1.3            119.6       67.4       46.6
+srg_fl5        4.1            2.4            1.7            106.7       159.0      74.4
+srg_lp         3.9            2.3            1.5            216.5       104.5      47.5
+============== ============== ============== ============== =========== ========== ==========
+
+Every pessimism above 50 ps is at an output and is the flat run's reconvergence credit but for at most 50 ps.
