@@ -7,15 +7,16 @@ the current grade, revision B, a timing ECO of the same layout, for the
 extended-temperature stepping, and revision C, a functional ECO of revision B that adds the
 run index to ``m_axis_tdata[63:60]``, for the next stepping. The ECOs keep the outline,
 pins, power pins and clock tree, so the chip can take any of them without a change to its
-floorplan. The ports and their behavior are in the interface description. Two further
-layouts have sections of their own: the 100 MHz grade and the compact derivative, revision
-C's function in the next chip's smaller slot.
+floorplan. The ports and their behavior are in the interface description. Five further
+layouts have sections of their own: the 100 MHz grade, the compact derivative (revision
+C's function in the next chip's smaller slot), its metal revision M1, the five flop levels
+derivative and the low-power stepping.
 
-All five sign off at release 1.4 (commit b9ae211). In ``make signoff`` on a clean clone of
-that commit every level passed its whole sign-off run at the release bars, and the
-project's own checks passed on each layout with its own hold uncertainty (40 ps in
-revision A, 60 ps in the others). Pins, clocks and power below apply to revisions A, B and
-C; the grade's and the derivative's sections say what differs for them.
+All eight levels sign off at release 1.8 (commit 8f39021), whose layouts are release 1.7's. In ``make signoff`` on a
+clean clone of that commit every level passed its whole sign-off run at the release bars, the project's own checks
+passed on each layout with its own hold uncertainty (40 ps in revision A, 60 ps in the others), and every timing
+model passed its comparison with the layout's flat timing. Pins, clocks and power below apply to revisions A, B and
+C; the sections of the other levels say what differs for them.
 
 Pins
 ====

@@ -110,10 +110,12 @@ lp-freeze,519e57c,bench,,,,,,,,revision C's locked bench with its locked patch o
 lp-gating,aa36aaa,bench,,,,,,,,gating checker bound beside the bench in the simulator (make lp-gating): 12 of 12 runs 0 faults; ports clocked on 69.6% and phase gates on 50.6% of cycles; copy with level 7 macro B port-1 gate enable tied high passes the bench and fails the checker in all 12; sign-off's design check refuses the checker inside the bench (bind); mutants 28 of 30 and 18 of 20
 lp-split,9ebe335,final,,,,,,,,scratch: revision A's grade's compact derivative's and five flop levels derivative's layouts built again with the split post-tree hook at 8 threads; each final DEF equal to release 1.6's
 lp-footprint,9ebe335,handoff,,,,,,,,first hand-off of lp-6: footprint comparison fails on 136 south pins 0.490 um deep against revision C's 0.485 um; layers edges places order size and supplies equal; the comparison reports the depth since then (commit 8e2079b)
-tm-baseline,8f39021,handoff,,,,,,,,correlation harness on the writer's models (release 1.7's) of all eight levels at ss tt ff on release 1.7's layouts: 5010 to 5369 misses each; reset release 2.31 ns kind at ss (revision A); clock-to-output up to 358 ps kind (786.7 in the five flop levels derivative); inputs within 0.5 ps but scan_in up to 43 ps
+tm-baseline,8f39021,handoff,,,,,,,,correlation harness on the writer's models (release 1.7's) of all eight levels at ss tt ff on release 1.7's layouts: 4210 to 5369 misses each; reset release 2.31 ns kind at ss (revision A); clock-to-output up to 358 ps kind (786.7 in the five flop levels derivative); inputs within 0.5 ps but scan_in up to 43 ps
 tm-1,before cd49abf,handoff,,,,,,,,scratch: revision A ss model with every arc from the flat timing: 549.7 ps kind (load index without the output pin's capacitance; bus capacitance read into m_axis_tdata[0]); clear paths timed flat only
 tm-2,before cd49abf,handoff,,,,,,,,scratch: output pin capacitance in the load index; outside clocks at the reference register's per-check arrival: 26.2 ps kind (scan_in[3] hold) and 94.1 ps pessimistic at outputs
 tm-3,before cd49abf,handoff,,,,,,,,scratch: table points at each edge's own budget transition: 30.5 ps kind at scan_in; cause is buf_4 0.344 ns into the lumped 195 fF against 0.305 ns into the routed net
 tm-4,before cd49abf,handoff,,,,,,,,scratch: input capacitance fitted per edge to the flat setup slack: 3.5 ps kind; output pessimism 94.1 ps traced to the flat run's reconvergence credit (65 ps at m_axis_tdata[5])
 tm-record,8f39021,handoff,,,,,,,,hand-off targets of all eight levels on release 1.7's layouts: 24 models pass the harness with no unlisted miss; kind 1.3 to 4.1 ps; output pessimism 37.7 to 216.5 ps listed per level; all read without a warning in synthesis and both timers
 tm-faults,8f39021,handoff,,,,,,,,harness fails on the writer's models at every level and corner, on a model without the setup arc of s_axis_tdata[0] (timed flat only) and without the reference arrivals (2758 misses, revision A ss)
+release-1.8,8f39021,signoff,,,,,,,,make signoff on a clean clone: SIGNOFF PASS at all eight levels with --release; 24 timing models pass the correlation harness (kind 1.3 to 4.1 ps; output pessimism up to 216.5 ps listed per level); eight DEFs equal release 1.7's; GDS equal but for their write times; exit 0 in 151 minutes
+ci-release-1.8,0e45dc7,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and the release run's last levels beside it: 40 passed 0 failed in 17.4 minutes

@@ -28,6 +28,7 @@ srg_revc       ss     25.2       348.4           285.3        181.7      2,313  
 srg_compact    ss     32.5       343.6           251.1        178.4      2,388         5,362
 srg_compact_m1 ss     32.5       343.6           251.1        178.4      2,389         5,362
 srg_fl5        ss     7.0        786.7           722.4        184.3      2,499         5,325
+srg_fl5        tt     4.3        503.1           431.5        110.5      1,419         4,210
 srg_lp         ss     43.4       694.6           636.1        179.8      2,491         5,304
 srg_lp         ff     17.9       321.6           299.3        75.3       949           5,340
 ============== ====== ========== =============== ============ ========== ============= =======
@@ -141,7 +142,7 @@ passed on their pending row.
 Faults (run tm-faults)
 ----------------------
 
-The same targets ran the harness where it must fail, at every level: on the writer's models at each corner (5,010 to
+The same targets ran the harness where it must fail, at every level: on the writer's models at each corner (4,210 to
 5,369 misses), on revision A's ss model without the setup arc of ``s_axis_tdata[0]`` (``s_axis_tdata[0] setup_rise
 (budget) is timed flat only``) and with the reference register's arrivals left off the outside clocks (2,758
 misses). The model check (``check_timing_models.tcl``) fails on the writer's models, which have a setup arc at each

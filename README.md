@@ -15,7 +15,76 @@ and metal only, so the next chip's base masks stay as taped out. The five flop l
 level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
 shorter scan test and more of the heap under parity. The low-power stepping (`srg_lp`) lays revision C's function
 out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
-registers, and draws 113.75 mW at ss against revision C's 129.94 mW (run lp-record, layout of commit 9ebe335).
+registers, and draws 113.75 mW at ss against revision C's 129.94 mW (run lp-record, layout of commit 9ebe335). Every
+level's hand-off carries Liberty models at ss, tt and ff whose arcs come from the layout's own flat timing with its
+derates, each compared with that timing port by port (release 1.8).
+
+## Release 1.8
+
+Release 1.8 is commit 8f39021. It makes the hand-off's timing models of all eight levels again from release 1.7's
+layouts, which do not change, and compares each with the level's own flat timing. The models of release 1.7 were
+the router's timer's own (the writer's). A correlation harness of ours (scripts/correlate_timing.tcl,
+scripts/compare_timing.tcl) times each level flat, from the hand-off netlist and SPEF with its own constraints, and
+through its model in a top of one instance, at the budget point (`buf_4` on every input, 20 fF on every output),
+at zero, half and all of every pin's stated range, and in a top with 1.5 ns of chip clock latency and unclocked
+resets. On the writer's models it finds 4,210 to 5,369 misses at each level and corner (run tm-baseline): the
+resets' release 2.3 to 2.5 ns kind at ss, because the writer turns the bound into a setup check that takes the
+insertion off, and the clock-to-output arcs 160 to 787 ps kind. Their input setup and hold tables already held the
+derates, against the plan's estimate. The models of release 1.8 take every arc from the flat timing with the
+block's derates (scripts/write_timing_arcs.tcl): tables over each edge's transition with the budget point among
+them, clock pins stated at 0.75 ns, late and early clock-to-output, the clock tree path from the pin, a recovery
+arc at each reset with no insertion taken off, and clear arcs from the resets. Each input's capacitance is fitted so
+that the budget's drive cell sees the routed net's delay (scripts/fit_pin_loads.tcl). The integration notes,
+section "Timing the block at the chip", give what the chip adds, the hand-off notes how each model is made, and
+runs/timing_models.rst the runs.
+
+`make signoff` on a clean clone of 8f39021, with build/ empty and the lock beside the clone, built every level
+again, ran the harness on all 24 models inside each level's hand-off target, and ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_lp: 30 passed`, `SIGNOFF PASS srg_compact: 30 passed`, `SIGNOFF PASS srg_compact_m1: 31 passed` and `SIGNOFF PASS srg_fl5: 30 passed`, all eight
+with `--release` and each lock item comparing the lock; exit 0 in 151 minutes (runs/release_1.8.rst,
+runs/release_1.8_8f39021.txt). The eight final DEFs equal release 1.7's byte for byte, and the eight GDS files
+equal them but for the write times in their headers (scripts/gds_digest.py). No sign-off configuration or locked
+limit changed. The harness needs routed layouts, so it runs in `make signoff`, not in CI. CI on a clean clone of
+0e45dc7 (the release commit with documents and the GDS digest script on top) passed 40 steps in 17.4 minutes
+(run ci-release-1.8). The layouts are release 1.7's, so the eight tables under "Targets and results" keep the
+figures of its run.
+
+Correlation of the models with the flat timing, run release-1.8: the largest amount by which a model is kinder than
+the flat timing at any point of its ranges (bar 10 ps), and more pessimistic at the budget point (bar 50 ps), over
+every port and check. Every figure over 50 ps is at an output and is listed (below).
+
+| level | kinder, ss | tt | ff | more pessimistic, ss | tt | ff |
+|---|---|---|---|---|---|---|
+| `srg` | 3.5 ps | 2.0 ps | 1.3 ps | 94.1 ps | 54.4 ps | 37.8 ps |
+| `srg_revb` | 3.5 ps | 2.0 ps | 1.3 ps | 94.1 ps | 70.2 ps | 48.9 ps |
+| `srg_100m` | 4.0 ps | 2.3 ps | 1.5 ps | 136.7 ps | 90.1 ps | 54.2 ps |
+| `srg_revc` | 3.5 ps | 2.0 ps | 1.3 ps | 121.6 ps | 54.4 ps | 37.7 ps |
+| `srg_compact` | 3.4 ps | 1.9 ps | 1.3 ps | 119.6 ps | 67.4 ps | 46.6 ps |
+| `srg_compact_m1` | 3.4 ps | 1.9 ps | 1.3 ps | 119.6 ps | 67.4 ps | 46.6 ps |
+| `srg_fl5` | 4.1 ps | 2.4 ps | 1.7 ps | 106.7 ps | 159.0 ps | 74.4 ps |
+| `srg_lp` | 3.9 ps | 2.3 ps | 1.5 ps | 216.5 ps | 104.5 ps | 47.5 ps |
+
+Open at the release:
+
+- The models' output slack at the budget point is up to 94 ps (revision A) to 217 ps (low-power stepping) below the
+  flat run's at ss, over the 50 ps bar at ss and tt of every level and at ff of the grade and the five flop levels
+  derivative. The flat run counts output budgets from a reference register inside the block and takes back the
+  reconvergence pessimism of the clock path that it shares with the launching register (65 ps at `m_axis_tdata[5]`
+  of revision A at ss, 212 ps in the stepping, whose reference register stands in the egress). A chip register
+  shares none of it, so the model's figure is what the chip will see, and a model could match the flat slack only
+  with clock-to-output arcs kinder than the flat timing, which the 10 ps bar forbids. Three attempts did not close
+  it (runs/timing_models.rst). Each level's figures stand in signoff/pending under `timing_model_crpr_LEVEL`, and
+  the harness passes such a miss only where the flat run's credit on that port accounts for all but 50 ps of it.
+  Sign-off's own items are not affected, and every level signs off.
+- The models are checked at the budget point and at zero, half and all of each range, which are table points;
+  between them the timer interpolates, and no other transition was compared.
+- The input pin capacitance is the budget drive's effective load, up to 23 fF below the whole net on the long
+  `scan_in` nets; a chip that checks its own driver's load there adds it (integration notes).
+- The clear arcs from the resets are timed only with the timer's preset and clear arcs enabled, which the
+  integration notes ask of the chip.
+- The models describe the functional mode only; scan shift, `test_mode` and paths inside the block are left out,
+  and the SRAM paths are estimates at ss and ff.
+- Carried over from release 1.7 (its list below), but for its line on the timing models, which this release
+  replaces.
 
 ## Release 1.7
 
@@ -155,8 +224,7 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
   `backpressure` (bench of the patches at commit 070e821, run revc-bench-2, runs/own_checks.rst). Release 1.2's
   record gave four runs, which could not be reproduced.
 - The SRAM views are typical only, so SRAM paths, macro power and the IR figures are estimates.
-- The timing models carry no derate and drop the reset bounds. doc/integration.rst gives what the chip adds, for
-  the grade, revision C and the compact derivative too.
+- The timing models carry no derate and drop the reset bounds (release 1.7; release 1.8 replaces the models).
 - The densest 27.2 um square of flops in revision A's placement holds 68% cells (the placed-design check of CI at
   commit bc1809e; 67% when first measured at commit 97ae5c6), against the 65% aimed at for the ECO's room.
 - The grade's thinnest margins are hold at ff, +0.020 ns with 60 ps on a scan path between two level-8 read
@@ -503,8 +571,9 @@ placed-design checks, scan shift and early sign-off. It ends with a line `N pass
 | `make place` | floorplan, grid, scan and placement into build/pnr and build/place |
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
-| `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg |
-| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1, the five flop levels derivative and the low-power stepping at the release bars (a level with rows in signoff/pending without them), own checks and hand-off views |
+| `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg, with the checks of the views, the correlation harness on each Liberty model and its read in synthesis and both timers; every level's hand-off target does the same |
+| `make correlation-faults` | the harness where it must fail: on the writer's models at each corner, on the ss model without one arc and without the reference register's arrivals |
+| `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1, the five flop levels derivative and the low-power stepping at the release bars (a level with sign-off's rows in signoff/pending without them), own checks and hand-off views with the timing models' correlation; the harness needs routed layouts, so CI doesn't run it |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
 | `make revb-checks`, `make revb-handoff` | the own checks at 60 ps and the hand-off views (build/handoff/srg_revb) of revision B |
 | `make revb-signoff` | revision B's limits check, whole sign-off run, own checks and hand-off |
