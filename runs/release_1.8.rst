@@ -80,7 +80,8 @@ CI
 
 ``.ci/run`` on a clean clone of commit 0e45dc7 (the release commit with the documents and the GDS digest script on
 top) with HOME empty ended ``40 passed, 0 failed`` in 17.4 minutes (run ci-release-1.8), with the release run's
-last levels beside it. The harness needs routed layouts, so it runs in ``make signoff`` and not in CI.
+last levels beside it. On commit 6b6c4d6 (this record and the README on top) it ended ``40 passed, 0 failed`` in
+15.0 minutes with nothing beside it (run ci-record-1.8). The harness needs routed layouts, so it runs in ``make signoff`` and not in CI.
 
 Not checked
 -----------

@@ -45,7 +45,8 @@ runs/release_1.8_8f39021.txt). The eight final DEFs equal release 1.7's byte for
 equal them but for the write times in their headers (scripts/gds_digest.py). No sign-off configuration or locked
 limit changed. The harness needs routed layouts, so it runs in `make signoff`, not in CI. CI on a clean clone of
 0e45dc7 (the release commit with documents and the GDS digest script on top) passed 40 steps in 17.4 minutes
-(run ci-release-1.8). The layouts are release 1.7's, so the eight tables under "Targets and results" keep the
+(run ci-release-1.8), and on commit 6b6c4d6 (this record on top) in 15.0 minutes with nothing beside it (run
+ci-record-1.8). The layouts are release 1.7's, so the eight tables under "Targets and results" keep the
 figures of its run.
 
 Correlation of the models with the flat timing, run release-1.8: the largest amount by which a model is kinder than
