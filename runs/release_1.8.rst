@@ -14,7 +14,9 @@ models, the read of each in synthesis and both timers, and the harness's own fau
 
 The layouts did not change. The eight final DEFs have release 1.7's checksums. The eight GDS files differ from
 release 1.7's only in the write times of their library and structure headers (3,036 to 4,168 bytes each); with
-those set to zero (``scripts/gds_digest.py``) each has release 1.7's digest.
+those set to zero (``scripts/gds_digest.py``) each has release 1.7's digest. The aim of equal bytes is therefore
+missed for the GDS files, and signoff/pending lists it as ``release_gds_bytes``; that row was added after the run,
+and the comparison reads only the ``timing_model_crpr`` rows, so it changes no result of the run.
 
 ============================  ==================================  ==================================
 level                         final DEF (MD5)                     GDS without write times (MD5)

@@ -120,3 +120,4 @@ tm-faults,8f39021,handoff,,,,,,,,harness fails on the writer's models at every l
 release-1.8,8f39021,signoff,,,,,,,,make signoff on a clean clone: SIGNOFF PASS at all eight levels with --release; 24 timing models pass the correlation harness (kind 1.3 to 4.1 ps; output pessimism up to 216.5 ps listed per level); eight DEFs equal release 1.7's; GDS equal but for their write times; exit 0 in 151 minutes
 ci-release-1.8,0e45dc7,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and the release run's last levels beside it: 40 passed 0 failed in 17.4 minutes
 ci-record-1.8,6b6c4d6,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 15.0 minutes (release record and README on top of 8f39021)
+pending-probe,before cd49abf,signoff,,,,,,,,scratch clone of 9f792b0 with one project row (timing_model_crpr_srg_compact) in signoff/pending: sign-off of srg_compact with --release on release 1.7's build ends SIGNOFF PASS 30 passed; project rows leave the release bars alone

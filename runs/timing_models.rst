@@ -113,6 +113,15 @@ block's tree, so the model's figure is the one the chip will see. Each level's f
 miss is no larger than the row's figure for the corner, and the flat run's credit on that port accounts for all but
 50 ps of it.
 
+Pending rows and the release bars (run pending-probe)
+-----------------------------------------------------
+
+Before the listed misses went into signoff/pending, a scratch clone of commit 9f792b0 with one row
+``timing_model_crpr_srg_compact`` in its pending list ran sign-off of the compact derivative with ``--release`` on
+release 1.7's build. It ended ``SIGNOFF PASS srg_compact: 30 passed``, so rows under the project's own keys leave
+sign-off's release bars alone, and the Makefile's own test of a level's rows looks only at keys that start with the
+level's name and a colon.
+
 Record (run tm-record)
 ----------------------
 

@@ -42,7 +42,8 @@ runs/timing_models.rst the runs.
 again, ran the harness on all 24 models inside each level's hand-off target, and ended in `SIGNOFF PASS srg: 30 passed`, `SIGNOFF PASS srg_revb: 31 passed`, `SIGNOFF PASS srg_100m: 30 passed`, `SIGNOFF PASS srg_revc: 31 passed`, `SIGNOFF PASS srg_lp: 30 passed`, `SIGNOFF PASS srg_compact: 30 passed`, `SIGNOFF PASS srg_compact_m1: 31 passed` and `SIGNOFF PASS srg_fl5: 30 passed`, all eight
 with `--release` and each lock item comparing the lock; exit 0 in 151 minutes (runs/release_1.8.rst,
 runs/release_1.8_8f39021.txt). The eight final DEFs equal release 1.7's byte for byte, and the eight GDS files
-equal them but for the write times in their headers (scripts/gds_digest.py). No sign-off configuration or locked
+equal them but for the write times in their headers (scripts/gds_digest.py), a miss of the byte-for-byte aim that
+stands in signoff/pending as `release_gds_bytes`. No sign-off configuration or locked
 limit changed. The harness needs routed layouts, so it runs in `make signoff`, not in CI. CI on a clean clone of
 0e45dc7 (the release commit with documents and the GDS digest script on top) passed 40 steps in 17.4 minutes
 (run ci-release-1.8), and on commit 6b6c4d6 (this record on top) in 15.0 minutes with nothing beside it (run
@@ -67,10 +68,10 @@ every port and check. Every figure over 50 ps is at an output and is listed (bel
 Open at the release:
 
 - The models' output slack at the budget point is up to 94 ps (revision A) to 217 ps (low-power stepping) below the
-  flat run's at ss, over the 50 ps bar at ss and tt of every level and at ff of the grade and the five flop levels
+  flat run's at ss (run release-1.8, table above), over the 50 ps bar at ss and tt of every level and at ff of the grade and the five flop levels
   derivative. The flat run counts output budgets from a reference register inside the block and takes back the
   reconvergence pessimism of the clock path that it shares with the launching register (65 ps at `m_axis_tdata[5]`
-  of revision A at ss, 212 ps in the stepping, whose reference register stands in the egress). A chip register
+  of revision A at ss in run tm-4, 212 ps in the stepping in run tm-record, whose reference register stands in the egress). A chip register
   shares none of it, so the model's figure is what the chip will see, and a model could match the flat slack only
   with clock-to-output arcs kinder than the flat timing, which the 10 ps bar forbids. Three attempts did not close
   it (runs/timing_models.rst). Each level's figures stand in signoff/pending under `timing_model_crpr_LEVEL`, and
@@ -78,7 +79,8 @@ Open at the release:
   Sign-off's own items are not affected, and every level signs off.
 - The models are checked at the budget point and at zero, half and all of each range, which are table points;
   between them the timer interpolates, and no other transition was compared.
-- The input pin capacitance is the budget drive's effective load, up to 23 fF below the whole net on the long
+- The input pin capacitance is the budget drive's effective load, up to 23 fF below the whole net (run tm-record,
+  the stepping's `scan_in[4]`) on the long
   `scan_in` nets; a chip that checks its own driver's load there adds it (integration notes).
 - The clear arcs from the resets are timed only with the timer's preset and clear arcs enabled, which the
   integration notes ask of the chip.
