@@ -34,6 +34,7 @@ module srg #(
 
   // Resets
   logic core_rst_n;
+  logic core_rst_pclk_n;
   logic apb_rst_n;
 
   srg_reset_sync u_rst_sync_core (
@@ -41,6 +42,14 @@ module srg #(
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
+  );
+
+  // The core reset in pclk: asserted with rst_n, released by pclk, for the register port's view of the core
+  srg_reset_sync u_rst_sync_core_pclk (
+    .clk       (pclk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_pclk_n)
   );
 
   srg_reset_sync u_rst_sync_apb (
@@ -527,6 +536,7 @@ module srg #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .pclk       (pclk),
+    .core_rst_pclk_n (core_rst_pclk_n),
     .presetn    (apb_rst_n),
     .psel       (psel),
     .penable    (penable),

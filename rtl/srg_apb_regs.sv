@@ -1,13 +1,16 @@
 // APB registers with the event counters and parity status behind them. The counters and the parity status are
 // kept in clk and posted to pclk as one snapshot through a toggle handshake, again as soon as the previous one
 // has been taken, and reads return the pclk copy. A parity injection request crosses the other way as a level
-// number in a held register, and the core arms that level when it sees the request.
+// number in a held register, and the core arms that level when it sees the request. The pclk side accepts a
+// request only while it sees the core out of reset and past its start cycles, so every accepted request is armed
+// unless a later core reset cancels it.
 module srg_apb_regs #(
   parameter int FLOP_LEVELS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
+  input  logic        core_rst_pclk_n,
   input  logic        presetn,
   input  logic        psel,
   input  logic        penable,
@@ -68,6 +71,7 @@ module srg_apb_regs #(
 
   // pclk side
   logic ready;
+  logic core_ready;
   logic snapshot_valid;
   logic [SNAPSHOT_WIDTH-1:0] snapshot;
   logic shadow_fresh;
@@ -183,6 +187,16 @@ module srg_apb_regs #(
 
   assign started = start_count == START_CYCLES;
 
+  // The core's start state in pclk. start_count stops at START_CYCLES = 4, so its bit 2 is `started` straight from
+  // a register. The core reset clears both stages as it is asserted, and releases them by pclk while bit 2 is
+  // still 0, so core_ready is 0 from the fall of rst_n until two pclk edges after the core has started.
+  srg_sync u_core_ready_sync (
+    .clk   (pclk),
+    .rst_n (core_rst_pclk_n),
+    .d     (start_count[2]),
+    .q     (core_ready)
+  );
+
   // snapshot to pclk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,7 +306,8 @@ module srg_apb_regs #(
   assign index = paddr[4:2];
   assign address_ok = (paddr[11:5] == 7'd0) && (paddr[1:0] == 2'd0);
   assign level_ok = (pwdata[4:1] >= 4'(FLOP_LEVELS)) && (pwdata[4:1] <= 4'd9);
-  assign bus_error = !address_ok || (pwrite && (index == INJECT) && pwdata[0] && (inject_pending || !level_ok));
+  assign bus_error = !address_ok ||
+                     (pwrite && (index == INJECT) && pwdata[0] && (inject_pending || !core_ready || !level_ok));
 
   // Read data and the error response are taken at the end of the setup phase and held through the access
   // phase, so no APB input reaches an APB output in the same cycle.

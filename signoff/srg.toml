@@ -41,9 +41,9 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync_core.stage"]
+to = ["u_rst_sync_core.stage", "u_rst_sync_core_pclk.stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer"
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each clock"
 
 [[crossing]]
 scheme = "reset"
@@ -63,6 +63,11 @@ reason = "test_mode bypasses both reset synchronizers, and the tester holds both
 scheme = "synchroniser"
 from = ["u_apb_regs.u_snapshot.request", "u_apb_regs.u_snapshot.acknowledge", "u_apb_regs.u_inject.request", "u_apb_regs.u_inject.acknowledge"]
 reason = "request and acknowledge toggles of the snapshot and injection handshakes, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.start_count"]
+reason = "the core's start state, bit 2 of its start counter, into pclk through two flops that the core reset clears, which refuse injection requests that the core can't take"
 
 [[crossing]]
 scheme = "qualified"
