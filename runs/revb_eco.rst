@@ -116,3 +116,15 @@ which wants a row for srg_revb. ``make revb-checks`` passes on the same layout w
 
 SRAM paths rest on the macros' typical view with 10% derate, so their slack is an estimate. DRC leaves the
 density rules out, as for revision A.
+
+The ECO goals' bounds
+---------------------
+
+Before the change recorded here, tests/check_revb_limits.py took the ``cells_added`` and ``cells_moved`` goals out of
+revision B's and revision C's files and checked only that each appeared once, so a copy of revision B's file with
+both bounds raised to 32,492 passed ``make limits``. It now compares each bound with the figure it stands for:
+3% and 2% of revision A's 32,492 instances rounded down (974 and 649) for revision B, and the specification's
+325 and 162 for revision C. On copies with both of revision B's bounds at 32,492, with its ``cells_added`` at 975,
+and with revision C's ``cells_added`` at 326, it fails (exit 1) and names each goal with the bound it should have;
+on the files as committed it passes. signoff/srg_revb.limits.toml is also a locked file now, so sign-off's lock
+check compares it as well.

@@ -12,6 +12,11 @@ cell added, removed, resized or moved. The five flop levels derivative keeps the
 its own cell ceiling and die area. The low-power stepping keeps them with revision A's outline as its die area,
 its own cell ceiling, a power goal, and the functional mode and slow corner for power. This compares the files and
 fails on any other difference.
+
+The ECO goals' bounds are compared with the figures they stand for: revision B's with 3% and 2% of revision A's
+32,492 instances, rounded down (the requirements' Revision B and the specification's section Revision B), and
+revision C's with the 325 added and 162 moved that the specification's section Revision C gives for 1% and 0.5% of
+revision B's 32,496 instances. A bound that differs from its figure, looser or tighter, fails.
 """
 
 import copy
@@ -29,6 +34,11 @@ LOW_POWER = "signoff/srg_lp.limits.toml"
 HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
 ECO_GOALS = {"cells_added", "cells_moved"}
+# Revision B: up to 3% of revision A's instances added and 2% moved, rounded down
+REVISION_A_INSTANCES = 32492
+REVISION_B_BOUNDS = {"cells_added": REVISION_A_INSTANCES * 3 // 100, "cells_moved": REVISION_A_INSTANCES * 2 // 100}
+# Revision C: the specification's bounds, 1% and 0.5% of revision B's 32,496 instances
+REVISION_C_BOUNDS = {"cells_added": 325, "cells_moved": 162}
 METAL_GOALS = {"cells_added", "cells_removed", "cells_resized", "cells_moved"}
 # The next chip's slot, 2,468 x 1,542.5 um
 SLOT_AREA_UM2 = 3806890
@@ -56,13 +66,17 @@ def expected_from(revision_a):
     return expected
 
 
-def split_goals(limits, path, failures):
-    """Takes the ECO goals out of a limits file, which must give each once."""
+def split_goals(limits, path, bounds, failures):
+    """Takes the ECO goals out of a limits file, which must give each once, with the bound that bounds names."""
     goals = limits.get("goal", [])
     eco_goals = [goal for goal in goals if goal.get("figure") in ECO_GOALS]
     limits["goal"] = [goal for goal in goals if goal.get("figure") not in ECO_GOALS]
     if sorted(goal["figure"] for goal in eco_goals) != sorted(ECO_GOALS):
         failures.append(f"{path}: the ECO goals {sorted(ECO_GOALS)} must each appear once")
+    for goal in eco_goals:
+        expected = {"figure": goal["figure"], "max": bounds[goal["figure"]]}
+        if goal != expected:
+            failures.append(f"{path}: goal {goal!r}, expected at most {expected['max']}")
 
 
 def split_die_area(limits, path, failures):
@@ -89,8 +103,8 @@ def main():
     failures = []
 
     # The ECO goals of each revision come on top of the limits that it carries
-    split_goals(revision_b, paths[1], failures)
-    split_goals(revision_c, paths[2], failures)
+    split_goals(revision_b, paths[1], REVISION_B_BOUNDS, failures)
+    split_goals(revision_c, paths[2], REVISION_C_BOUNDS, failures)
     compare(expected_from(revision_a), revision_b, "revision B", failures)
     compare(revision_b, revision_c, "revision C", failures)
 
@@ -152,8 +166,10 @@ def main():
     if failures:
         return 1
     print(f"ok revision B's limits equal revision A's, with hold uncertainty {HOLD_UNCERTAINTY_NS} ns, "
-          f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))}, and revision C's "
-          f"equal revision B's with goals of their own, and the compact derivative's equal revision C's with the "
+          f"transition limit {MAX_SLEW_NS} ns and the goals {', '.join(sorted(ECO_GOALS))} at most "
+          f"{', '.join(str(REVISION_B_BOUNDS[goal]) for goal in sorted(ECO_GOALS))}, and revision C's "
+          f"equal revision B's with those goals at most "
+          f"{', '.join(str(REVISION_C_BOUNDS[goal]) for goal in sorted(ECO_GOALS))}, and the compact derivative's equal revision C's with the "
           f"slot's die area, at most {SLOT_AREA_UM2} um2, and no ECO goals, and metal revision M1's equal the "
           f"compact derivative's with at most 0 of {', '.join(sorted(METAL_GOALS))}, and the five flop levels "
           f"derivative's equal the compact derivative's with at most {FL5_CELLS} cells and {FL5_AREA_UM2} um2, and the "
