@@ -33,7 +33,8 @@ Ports
      - 1
      - in
      -
-     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+     - APB clock, 50 MHz (20 ns), asynchronous to ``clk``. ``clk`` and ``pclk`` may have
+       any ratio and phase, each at most at its rated frequency
    * - ``presetn``
      - 1
      - in
@@ -172,7 +173,8 @@ There are no ``tkeep``, ``tstrb``, ``tid``, ``tdest`` or ``tuser`` signals.
    * - ``[63:60]``
      - reserved, run index
      - ignored on ``s_axis``. On ``m_axis`` driven 0 in revisions A and B and the 100 MHz
-       grade, and the run index in revision C, the compact derivative and M1 (see Run
+       grade, and the run index in revision C, the compact derivative, the low-power
+       stepping ``srg_lp``, M1 and the five flop levels derivative ``srg_fl5`` (see Run
        index below)
 
 Runs and TLAST
@@ -194,24 +196,25 @@ During fill (the first 1,023 records of a stream) nothing leaves. After that, ea
 accepted record releases one record. After TLAST the block flushes all stored records,
 clears the heap and accepts the next stream.
 
-Run index (revision C and M1)
------------------------------
+Run index (revision C, the compact derivative, the low-power stepping, M1 and srg_fl5)
+--------------------------------------------------------------------------------------
 
-In revision C and in the compact derivative, ``m_axis_tdata[63:60]`` carries the run index
-of each record: the number of ``m_axis`` transfers with ``m_axis_tlast`` high since the
-core left reset, modulo 16, counted before the record's own transfer. Every record of a
-run carries the same index, the record with TLAST included, and the first record of the
-next run carries the index plus one. The end of a stream, the flush and the clear do not
-restart the count, so it runs on across streams and wraps from 15 to 0. The first run
-after a core reset has index 0.
+In revision C, the compact derivative and the low-power stepping ``srg_lp``,
+``m_axis_tdata[63:60]`` carries the run index of each record: the number of ``m_axis``
+transfers with ``m_axis_tlast`` high since the core left reset, modulo 16, counted before
+the record's own transfer. Every record of a run carries the same index, the record with
+TLAST included, and the first record of the next run carries the index plus one. The end
+of a stream, the flush and the clear do not restart the count, so it runs on across
+streams and wraps from 15 to 0. The first run after a core reset has index 0.
 
-In metal revision M1 of the compact derivative (``srg_compact_m1``), and in no other
-revision, the index counts only the transfers of the record's own stream, so it restarts
-with each stream. The first record of every stream's output carries 0, within the stream
-the index steps and wraps as in revision C, and a core reset starts it at 0. The restart
-does not depend on when the old stream's last records leave. They may leave before the
-clear, during it, or thousands of cycles later with the next stream's first records right
-behind them in the output FIFO, and in each case the next stream's first record carries 0.
+In metal revision M1 of the compact derivative (``srg_compact_m1``) and in the five flop
+levels derivative ``srg_fl5``, and in no other level, the index counts only the transfers
+of the record's own stream, so it restarts with each stream. The first record of every
+stream's output carries 0, within the stream the index steps and wraps as in revision C,
+and a core reset starts it at 0. The restart does not depend on when the old stream's last
+records leave. They may leave before the clear, during it, or thousands of cycles later
+with the next stream's first records right behind them in the output FIFO, and in each
+case the next stream's first record carries 0.
 
 In the table, the old stream's last run has index 5 in both revisions.
 
@@ -276,10 +279,10 @@ Backpressure
 
 ``s_axis_tready`` is low while the core is in reset and from the handshake of the record
 with TLAST on, each time until one cycle after the clear that follows has ended. It is
-also low while the input buffer holds two records. The heap never stalls for
-``m_axis_tready``. Input stops at ``s_axis_tready`` instead, when the four-entry output
-FIFO has no room left for the records still in flight. ``m_axis_tready`` may be held low
-for any time, and no record is lost or reordered.
+also low while the input buffer holds two records, and high at every other time. The heap
+never stalls for ``m_axis_tready``. Input stops at ``s_axis_tready`` instead, when the
+four-entry output FIFO has no room left for the records still in flight. ``m_axis_tready``
+may be held low for any time, and no record is lost or reordered.
 
 Throughput and latency
 ----------------------
@@ -287,7 +290,8 @@ Throughput and latency
 The block sustains one record in and one out every two ``clk`` cycles, 39.06 M records/s
 at 78.125 MHz, while neither stream is held up. Between streams it flushes, drains and
 clears the heap, so the first handshake of the next stream comes at least 2,571 ``clk``
-cycles after the handshake of the record with TLAST.
+cycles after the handshake of the record with TLAST, and, while ``m_axis_tready`` stays
+high, ``s_axis_tready`` is high again by the 2,573rd.
 
 Once the heap is full (from the 1,024th record of a stream on), ``m_axis_tvalid`` for the
 record that an accepted record releases rises at most five ``clk`` cycles after the
@@ -543,11 +547,12 @@ specification, ties included.
 An accepted injection request arms its level one ``clk`` cycle after the core takes it.
 The next write of an op at that level (never a write of the clear) stores the word with
 macro A's parity bit inverted. The request stops being pending once the core has taken it,
-by which time the level is armed, and this may be before that write happens. The bad word
-is reported when a later op reads it, which happens before any op overwrites it. A word
-written by one of the last flush ops may be cleared before it is read, so an injection
-that lands there may never be reported. A test should request its injections while a
-stream is still being accepted.
+within 4 ``pclk`` plus 4 ``clk`` cycles of the edge that ends the write (outside the reset
+cases, which section Resets gives), by which time the level is armed, and this may be
+before that write happens. The bad word is reported when a later op reads it, which
+happens before any op overwrites it. A word written by one of the last flush ops may be
+cleared before it is read, so an injection that lands there may never be reported. A test
+should request its injections while a stream is still being accepted.
 
 Resets
 ======
@@ -570,10 +575,11 @@ record accepted starts a new stream.
 
 The APB side keeps running and keeps ``CTRL``, ``ERR`` and the injection level. The core
 posts no snapshot in its first 4 cycles out of reset. The snapshot registers keep their
-last values until the first snapshot after the reset arrives, which carries zero
-counters, count, level and address, ``PHASE = 0``, and never sets ``ERR``. A parity error
-checked in a cycle that ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n``
-falls may not reach the APB side (the check comes one cycle after the read).
+last values until the first snapshot after the reset arrives, within 8 ``clk`` plus 4
+``pclk`` cycles of ``rst_n`` rising, which carries zero counters, count, level and
+address, ``PHASE = 0``, and never sets ``ERR``. A parity error checked in a cycle that
+ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n`` falls may not reach the
+APB side (the check comes one cycle after the read).
 
 An injection that is pending or armed at a core reset is acknowledged and dropped. A
 request written while ``rst_n`` is low is dropped as well, and one written 8 or more
@@ -589,11 +595,13 @@ APB reset alone
 ``irq``, and ``INJECT[4:1]`` reads 0 until the next accepted request. ``pready`` is low
 during the reset and rises one ``pclk`` edge after the APB side leaves it, which is the
 third or fourth ``pclk`` edge after ``presetn`` rises. A transfer that starts during the
-reset waits. The core keeps sorting, its counters keep counting, and in revision C the
-run index and ``m_axis`` go on unchanged, so an ``m_axis`` transfer can take place in the
-first cycle after the APB side leaves reset. The first snapshot
-after the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets ``ERR``.
-Until then the snapshot registers read 0.
+reset, or is under way when ``presetn`` is asserted, waits with ``pready`` low. Its read
+data and ``pslverr`` are taken at the ``pclk`` edge at which ``pready`` rises, and a write
+acts at the edge after it. The core keeps sorting, its counters keep counting, and in
+revision C the run index and ``m_axis`` go on unchanged, so an ``m_axis`` transfer can
+take place in the first cycle after the APB side leaves reset. The first snapshot after
+the reset is loaded within 4 ``pclk`` plus 4 ``clk`` cycles and never sets ``ERR``. Until
+then the snapshot registers read 0.
 
 A request that is pending when ``presetn`` is asserted is either injected at its level or
 dropped, and never injected at another level. For up to 3 ``pclk`` plus 4 ``clk`` cycles
@@ -679,8 +687,9 @@ Where requests meet
      - injected at its level or dropped
    * - ``s_axis`` record offered during core reset, flush, drain or clear
      - not accepted, ``s_axis_tready`` low
-   * - APB transfer during the APB reset
-     - waits with ``pready`` low, then completes normally
+   * - APB transfer during the APB reset, or under way when ``presetn`` is asserted
+     - waits with ``pready`` low. Its read data and ``pslverr`` are taken at the edge at
+       which ``pready`` rises, and a write acts at the edge after it
    * - first APB access after ``presetn``
      - completes normally. Snapshot registers may still read 0
    * - first ``s_axis`` record after ``rst_n``
