@@ -281,6 +281,28 @@ early: $(PLACE_DIR)/srg.def
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
+# INJECT writes swept across the release of a core reset, at the nominal clocks, with a slow pclk and with a slow clk:
+# each refused inside the window of the interface description's section Core reset alone, and each accepted one armed
+INJECT_WINDOW := $(BUILD)/inject_window
+INJECT_WINDOW_CLOCKS := nominal: slow_pclk:+pclk_ns=100 slow_clk:+clk_ns=40,+pclk_ns=20,+phase_ns=3
+.PHONY: inject-window
+inject-window:
+	rm -rf $(INJECT_WINDOW)
+	mkdir -p $(INJECT_WINDOW)
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	    sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(KIT)/sky130_sram_macros/verilog/$$macro.v \
+	        > $(INJECT_WINDOW)/$$macro.v || exit 1; \
+	done
+	failed=0; for run in $(INJECT_WINDOW_CLOCKS); do \
+	    name=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); log=$(abspath $(INJECT_WINDOW))/$$name.log; \
+	    $(call simulate_bench,.,$(INJECT_WINDOW)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	        $(INJECT_WINDOW)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(RTL_FILES) tb/srg_inject_window_tb.sv, \
+	        srg_inject_window_tb,$$plusargs,$$log); status=$$?; \
+	    grep -h "^run \|writes refused\|^ERROR" $$log; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "$$name: pass"; \
+	    else echo "$$name: FAIL, log in $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
+
 # Revision B's limits against revision A's locked ones
 limits:
 	python3 tests/check_revb_limits.py
@@ -294,7 +316,7 @@ scan: $(SCAN_DIR)/pass
 # check its own netlist and placement. Revision C's run its model, its bench on the patched copies and the early
 # sign-off of the patched RTL's netlist, and M1's its model, its bench and its reference synthesis with the module
 # comparison.
-CI_STEPS := bench limits fourstate place placed-checks scan equivalence early \
+CI_STEPS := bench inject-window limits fourstate place placed-checks scan equivalence early \
     grade-bench grade-place grade-placed-checks grade-scan grade-equivalence grade-early \
     revc-model revc-bench revc-early compact-place compact-placed-checks compact-spares compact-scan compact-early \
     m1-model m1-bench m1-compare

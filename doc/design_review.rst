@@ -148,9 +148,13 @@ of release 1.0 (commit b8caf1e).
        history.
      - moderate
      - for 4 cycles after reset the core copies the synchronized request toggle without
-       arming
+       arming, and the APB side refuses a request (``pslverr = 1``) from the fall of
+       ``rst_n`` until it sees the core started through a synchronizer that the core reset
+       clears, so a request that gets OKAY is never dropped by those cycles
      - ``reset_sweep`` (a core reset at each of 14 cycles after a request, toggle at both
-       values), ``core_reset`` (request during the reset)
+       values), ``core_reset`` (a request written during the reset with one pending and
+       with none, ``pslverr = 1`` required), ``make inject-window`` (a write swept across
+       the release of the reset at three clock ratios, every OKAY request armed)
      - tested, passes
    * - C4
      - IR drop was to be checked at 1.80 V while every target holds at 1.60 V.

@@ -508,7 +508,8 @@ INJECT (0x01C)
        0 from ``presetn`` until the next accepted request
 
 A write with ``[0] = 1`` and a level outside ``FLOP_LEVELS`` to 9, or any write with
-``[0] = 1`` while a request is pending, changes nothing and gets ``pslverr = 1``. Both are
+``[0] = 1`` while a request is pending or while the core can't take it because of its
+reset (section Core reset alone), changes nothing and gets ``pslverr = 1``. All three are
 judged at the edge that ends the setup phase. A write with ``[0] = 0`` changes nothing and
 gets no error.
 
@@ -581,12 +582,16 @@ address, ``PHASE = 0``, and never sets ``ERR``. A parity error checked in a cycl
 ends less than 8 ``pclk`` plus 6 ``clk`` cycles before ``rst_n`` falls may not reach the
 APB side (the check comes one cycle after the read).
 
-An injection that is pending or armed at a core reset is acknowledged and dropped. A
-request written while ``rst_n`` is low is dropped as well, and one written 8 or more
-``clk`` cycles after ``rst_n`` rises is handled normally. Between the two it is either
-dropped or injected. While the core is in reset, and for up to 4 ``clk`` plus 3 ``pclk``
-cycles after it leaves reset, ``INJ_PENDING`` may read 1 without a new request, and an
-``INJECT`` write in that time gets ``pslverr = 1``.
+An injection that is pending or armed at a core reset is acknowledged and dropped. The APB
+side refuses every request that the core can't take because of its reset: an ``INJECT``
+write with ``[0] = 1`` whose setup phase ends while ``rst_n`` is low, or before ``pclk``
+has seen the core through its start cycles after ``rst_n`` rises, changes nothing and gets
+``pslverr = 1``, whether a request is pending or not. That window closes 7 ``clk`` plus 4
+``pclk`` cycles after ``rst_n`` rises at the latest, or 6 ``pclk`` cycles if that is
+later, and never sooner than 5 ``clk`` plus 1 ``pclk`` cycles after it. Every request that
+gets OKAY is armed at its level, unless ``rst_n`` falls before the core has taken it.
+While the core is in reset, and for up to 4 ``clk`` plus 3 ``pclk`` cycles after it leaves
+reset, ``INJ_PENDING`` may read 1 without a new request.
 
 APB reset alone
 ---------------
@@ -683,6 +688,9 @@ Where requests meet
        its reset
    * - core reset with an injection pending or armed
      - acknowledged, nothing injected
+   * - ``INJECT`` request written while ``rst_n`` is low or in the core's start cycles
+       after it (section Core reset alone)
+     - ignored, ``pslverr = 1``, whether a request is pending or not
    * - APB reset with an injection pending
      - injected at its level or dropped
    * - ``s_axis`` record offered during core reset, flush, drain or clear

@@ -610,7 +610,9 @@ asynchronous. There are no negative-edge flip-flops.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 ``srg_reset_sync`` (two flip-flops) in their own domains, ``u_rst_sync_core`` and
-``u_rst_sync_apb``. The effect of each reset alone, the minimum lengths and their reasons
+``u_rst_sync_apb``. ``rst_n`` has a second synchronizer in ``pclk``,
+``u_rst_sync_core_pclk``, whose reset clears the two flip-flops that bring the core's start
+state to the APB side (section Crossings). The effect of each reset alone, the minimum lengths and their reasons
 are part of the interface description. The SRAM contents are not reset. The clear that
 follows every core reset writes them.
 
@@ -625,7 +627,7 @@ the flip-flops through a tree of its own, at most 16 loads on a net. The layout 
 97ae5c6 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on chain 6 and 180 on
 chain 7.
 
-With ``test_mode = 1`` every clock gate is open and both reset synchronizers are bypassed,
+With ``test_mode = 1`` every clock gate is open and the three reset synchronizers are bypassed,
 so the reset pins reach the flip-flops directly. In shift mode both clock ports carry the
 40 ns shift clock and ``scan_en`` is a timed input.
 
@@ -650,9 +652,13 @@ qualifies it.
    * - injection level, and the enable flag beside it
      - pclk to clk
      - held register with a request toggle, acknowledged by a toggle back
+   * - the core's start state (bit 2 of ``start_count``)
+     - clk to pclk
+     - ``srg_sync`` (``u_apb_regs.u_core_ready_sync``), cleared by ``rst_n`` through
+       ``u_rst_sync_core_pclk``
    * - ``rst_n``, ``presetn`` release
      - into own domain
-     - ``srg_reset_sync``
+     - ``srg_reset_sync``; ``rst_n`` also into ``pclk``
 
 Snapshot
 --------
@@ -698,6 +704,16 @@ injection. For four cycles after a core reset
 the core copies the synchronized request toggle into its acknowledge without arming, so a
 request pending at the reset is acknowledged and dropped whatever the toggle values were.
 Core reset also clears every arm.
+
+The pclk side accepts a request only while it sees the core started: bit 2 of the core's
+start counter, which stops at 4 and so equals ``started``, crosses through
+``u_core_ready_sync``, whose two flip-flops ``rst_n`` clears at once through
+``u_rst_sync_core_pclk`` and which that synchronizer releases by ``pclk`` while the bit is
+still 0. From the fall of ``rst_n`` until two ``pclk`` edges after the core has started, an
+``INJECT`` request gets ``pslverr = 1``, so the flush of the first cycles can't meet a new
+request, and every request that gets OKAY is armed unless a later core reset cancels it.
+``make inject-window`` sweeps a write across the release of the reset at three clock
+ratios and checks both (tb/srg_inject_window_tb.sv).
 
 Sizes and margins
 =================

@@ -556,7 +556,7 @@ of it (runs/lp.rst).
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the bench, coverage and mutants through sign-off, the
-four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
+`INJECT` writes swept across a core reset's release, the four-state simulation, synthesis and placement, the placed-design and floorplan checks, the scan shift
 simulation, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the
 comparison of revision B's and C's limits with revision A's; then the grade's bench at 10.0 ns, synthesis,
 placement, placed-design checks, scan shift, equivalence and early sign-off; then revision C's model, its bench,
@@ -575,6 +575,7 @@ placed-design checks, scan shift and early sign-off. It ends with a line `N pass
 | `make final` | clock tree, routing and GDS: build/final/srg.def and srg.gds |
 | `make checks` | the project's own checks of the final layout |
 | `make handoff` | GDS, abstract LEF, ss/tt/ff Liberty, netlist, SPEF, SDC and pin order into build/handoff/srg, with the checks of the views, the correlation harness on each Liberty model and its read in synthesis and both timers; every level's hand-off target does the same |
+| `make inject-window` | `INJECT` writes swept across the release of a core reset at three clock ratios (tb/srg_inject_window_tb.sv): each refused inside the window of the interface description's section Core reset alone, each accepted request armed |
 | `make correlation-faults` | the harness where it must fail: on the writer's models at each corner, on the ss model without one arc and without the reference register's arrivals |
 | `make signoff` | everything from a clean checkout: the whole sign-off runs of revisions A, B and C, the grade, the compact derivative, M1, the five flop levels derivative and the low-power stepping at the release bars (a level with sign-off's rows in signoff/pending without them), own checks and hand-off views with the timing models' correlation; the harness needs routed layouts, so CI doesn't run it |
 | `make revb` | revision B's ECO on revision A's routed database into build/revb, with the note of its changes |
