@@ -28,8 +28,8 @@ if {![llength $layout_pins]} {
   fail "$pin_order lists no pins"
 }
 
-# What each pin needs: the clock of its arcs and their roles. Each reset has a recovery arc against its own clock
-# and no setup arc, and clears at least one output. Bits 63 to 60 of both streams are reserved and
+# What each pin needs: the clock of its arcs and their roles. Each reset has a recovery arc against each clock whose
+# synchronizers it reaches (rst_n: clk and pclk; presetn: pclk) and no setup arc, and clears at least one output. Bits 63 to 60 of both streams are reserved and
 # pwdata[31:5] is never read, so these have no arcs. In revision C (RUN_INDEX set to 1) m_axis_tdata[63:60] carries
 # the run index from flip-flops and needs its clock-to-output arcs like the other bits.
 set ::run_index [expr {[info exists ::env(RUN_INDEX)] && $::env(RUN_INDEX)}]
@@ -43,7 +43,7 @@ proc needed_arcs {name} {
       return [list "- min clock tree path" "- max clock tree path"]
     }
     {^rst_n$} {
-      return [list "clk recovery"]
+      return [list "clk recovery" "pclk recovery"]
     }
     {^presetn$} {
       return [list "pclk recovery"]

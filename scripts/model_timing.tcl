@@ -64,8 +64,9 @@ proc period {clock} {
   return [expr {[get_property [get_clocks $clock] period]}]
 }
 
-# Liberty attributes of the model's pins: {pin {max_transition T max_capacitance C related CLOCK kind KIND}}, where
-# KIND is clock, constrained, output, reset or free by the arcs that the pin has
+# Liberty attributes of the model's pins: {pin {max_transition T max_capacitance C related CLOCK clocks CLOCKS kind
+# KIND}}, where KIND is clock, constrained, output, reset or free by the arcs that the pin has, RELATED the clock of its
+# last arc and CLOCKS those of all its arcs (a reset that reaches synchronizers in both clocks has two)
 proc model_pins {liberty} {
   need $liberty
   set handle [open $liberty r]
@@ -87,6 +88,10 @@ proc model_pins {liberty} {
       dict set pins $name kind clock
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
       dict set pins $name related $related
+      set clocks [expr {[dict exists $pins $name clocks] ? [dict get $pins $name clocks] : {}}]
+      if {$related ni $clocks} {
+        dict set pins $name clocks [linsert $clocks end $related]
+      }
     } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
       set kind [dict get $pins $name kind]
       switch -glob -- $type {

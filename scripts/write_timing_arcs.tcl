@@ -133,6 +133,19 @@ for {set row 0} {$row < $count} {incr row} {
     }
     foreach name $data_pins {
       set port [get_ports $name]
+      if {[dict get $pins $name kind] eq "reset"} {
+        # Release against each clock whose synchronizers the reset reaches, bounded by one period of that clock
+        foreach clock [dict get $pins $name clocks] {
+          set late $infinite
+          foreach path_end [find_timing_paths -rise_from $port -to [get_clocks $clock] -path_delay max \
+                                -group_path_count 1 -endpoint_path_count 1] {
+            set late [expr {min($late, [$path_end slack] * 1e9)}]
+          }
+          dict set arcs $name recovery_$clock $row $column \
+              [figure [expr {$late >= $infinite ? $infinite : [period $clock] - $late}]]
+        }
+        continue
+      }
       set cycle [period [dict get $pins $name related]]
       foreach edge {rise fall} {
         set late [slack $port slack_max_$edge]
@@ -314,15 +327,19 @@ proc arcs_of {name} {
       }
     }
   } elseif {$kind eq "reset"} {
-    set values [dict get $::arcs $name setup_rise]
-    if {![complete $values]} {
-      puts "FAIL $name has no timed path to its synchronizers"
-      exit 1
+    # One recovery arc for each clock whose synchronizers the reset reaches
+    foreach clock [dict get $attributes clocks] {
+      set values [dict get $::arcs $name recovery_$clock]
+      if {![complete $values]} {
+        puts "FAIL $name has no timed path to its synchronizers in $clock"
+        exit 1
+      }
+      append text "      timing() \{\n        related_pin : \"$clock\";\n        timing_type : recovery_rising;\n"
+      append text [table rise_constraint $::constraint_variables [dict get $::points $clock rise] \
+                       [dict get $::points $name rise] $values]
+      append text "      \}\n"
+      dict incr ::counts recovery
     }
-    append text "      timing() \{\n        related_pin : \"$related\";\n        timing_type : recovery_rising;\n"
-    append text [table rise_constraint $::constraint_variables $clock_points [dict get $::points $name rise] $values]
-    append text "      \}\n"
-    dict incr ::counts recovery
   } elseif {$kind eq "output"} {
     foreach bound {early late} {
       set groups ""
