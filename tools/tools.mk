@@ -198,7 +198,7 @@ $(HANDOFF_WORK)/$(CORRELATION_TAG)_correlation_%.txt: $(CORRELATION_MODEL) $(HAN
 	    grep -h "^FIGURE\|^FAIL\|comparisons" $@.log; grep -c "^MISS" $@.log | sed 's/^/misses: /'; \
 	    test $$status -eq 0 && cp $@.table $@
 
-# Revision B: the ECO script on revision A's routed database and parasitics, in a flow variant of its own, and the
+# Revision B: the ECO script on revision A's final database and parasitics, in a flow variant of its own, and the
 # merged GDS of its result by the stock flow's stream step
 REVB_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/revb
 REVB_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/revb
@@ -209,7 +209,7 @@ $(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/eco_note.txt &: $(FINAL_DIR)/srg.def
     eco/srg_revb.sdc $(SDC_FILES) flow/global_route.tcl flow/padding.tcl
 	rm -rf $(REVB_RESULTS) $(REVB_LOGS)
 	mkdir -p $(REVB_RESULTS) $(REVB_LOGS)
-	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF_DIR=$(FINAL_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
+	START_ODB=$(FINAL_RESULTS)/6_final.odb START_SPEF_DIR=$(FINAL_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
 	    ECO_SDC="$(REVB_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	    RESULT_ODB=$(REVB_RESULTS)/6_final.odb RESULT_DEF=$(REVB_RESULTS)/6_final.def ECO_NOTE=$(REVB_RESULTS)/eco_note.txt \
 	    SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit eco/revb.tcl \
