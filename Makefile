@@ -58,8 +58,11 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg.gds
 
 # Final layout: the DEF as written by the flow, or by the ECO stage that FINAL_ECO names, and its GDS with every pin
-# shape drawn on the metal as well, so that the chip's wires reach them
-FINAL_ECO :=
+# shape drawn on the metal as well, so that the chip's wires reach them. Revision A closes its read race by the
+# grade's ECO stage; every other level that lays out anew names its own stage.
+FINAL_ECO := eco/srg_100m_race.tcl
+ECO_TITLE ?= Read race ECO of revision A on its routed database
+export ECO_TITLE
 FINAL_RESULTS = $(if $(FINAL_ECO),$(ECO_RESULTS),$(FLOW_RESULTS))
 $(FINAL_DIR)/srg.def: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
@@ -421,6 +424,7 @@ revb-handoff: revb
 revb-signoff: revb
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
+	python3 scripts/check_eco_share.py $(REVB_DIR)/eco_note.txt 3 2 || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -D build=$(BUILD) $(call release_bars,srg_revb) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
@@ -535,6 +539,7 @@ revc-early: revc-synth
 revc-signoff: revc-sources revc
 	status=0; \
 	$(MAKE) --no-print-directory limits || status=1; \
+	python3 scripts/check_eco_share.py $(REVC_DIR)/eco_note.txt 1 0.5 || status=1; \
 	signoff run $(REVC_SIGNOFF_CONFIG) -D build=$(BUILD) $(call release_bars,srg_revc) || status=1; \
 	$(MAKE) --no-print-directory revc-checks || status=1; \
 	$(MAKE) --no-print-directory revc-paths || status=1; \
@@ -557,7 +562,7 @@ GRADE_BUILD := $(BUILD)/srg_100m
 GRADE_SIGNOFF_CONFIG := signoff/srg_100m.toml
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/srg_100m.mk FLOW_SDC=constraints/srg_100m_flow.sdc \
     SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 FINAL_ECO=eco/srg_100m_race.tcl \
-    SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    ECO_TITLE="Read race ECO of the 100 MHz grade on its routed database" SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
     SDC_PREFIX=srg_100m HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(GRADE_BUILD)/handoff/srg_100m \
     HANDOFF_SDCS="srg_100m_func.sdc srg_100m_shift.sdc srg_common.sdc srg_shift.sdc srg_revb.sdc" \
     PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt
@@ -1066,7 +1071,7 @@ LP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LP_SETTINGS := BUILD=$(LP_BUILD) FLOW_CONFIG=flow/srg_lp.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
     RTL_FILES="$(LP_RTL_FILES)" FOURSTATE_RTL=$(LP_SRC)/rtl FINAL_ECO=eco/srg_100m_race.tcl ECO_HOLD_MARGIN=0.04 \
-    ECO_TRIGGER_WINDOW="-0.195 -0.02" \
+    ECO_TRIGGER_WINDOW="-0.195 -0.04" \
     ECO_TITLE="Read race and hold ECO of the low-power stepping on its routed database" \
     SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(LP_BUILD)/handoff/srg_lp \
     HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc" \

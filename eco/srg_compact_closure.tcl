@@ -202,8 +202,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Routing: the wires of every net on a changed cell are taken out and routed again
+# Spare clocks: each spare flop on the clk leaf nearest it where the cells now stand. The flow connects them after
+# the tree, and the cells that stage places later can leave a flop a few um nearer another leaf.
+source flow/srg_compact_spares.tcl
+set clock_nets [connect_spare_clocks]
+utl::info FLW 936 "[llength $clock_nets] clock nets with a spare flop pin changed."
+
+# Routing: the wires of every net on a changed cell, and of every clock net that a spare flop left or joined, are
+# taken out and routed again
 set touched {}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

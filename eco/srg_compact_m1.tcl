@@ -93,28 +93,70 @@ foreach iterm [[[$block findBTerm m_axis_tready] getNet] getITerms] {
 set pop_bar NULL
 foreach iterm [$ready_net getITerms] {
   set inst [$iterm getInst]
-  if {[master_of $inst] eq "nand2_2" && [lsearch [list [pin_net $inst A] [pin_net $inst B]] [lindex $valid 0]] >= 0} {
+  if {[regexp {^nand2_[0-9]+$} [master_of $inst]] && [lsearch [list [pin_net $inst A] [pin_net $inst B]] [lindex $valid 0]] >= 0} {
     set pop_bar [pin_net $inst Y]
   }
 }
 if {$pop_bar eq "NULL"} {
   fail "no nand of m_axis_tready and the head's valid register"
 }
-set pop [pin_net [[lindex [$pop_bar getITerms] [lsearch -exact [lmap iterm [$pop_bar getITerms] {$iterm isInputSignal}] 1]] getInst] Y]
+# pop is the nearest inversion of its complement, behind as few of the repair's buffers as there are
+set pop NULL
+set level [list $pop_bar]
+while {$pop eq "NULL" && [llength $level]} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(clk)?inv_[0-9]+$} [master_of $inst]]} {
+        set pop [pin_net $inst Y]
+        break
+      } elseif {[regexp {^(clk)?buf_[0-9]+$} [master_of $inst]]} {
+        lappend next [pin_net $inst X]
+      }
+    }
+    if {$pop ne "NULL"} {
+      break
+    }
+  }
+  set level $next
+}
+if {$pop eq "NULL"} {
+  fail "no inverter of pop's complement [$pop_bar getName]"
+}
 puts "pop [$pop getName], its complement [$pop_bar getName]"
 
-# A buffered copy of pop, off the path from m_axis_tready to the run index counter: the buffer on pop with the most
-# loads
+# A buffered copy of pop, off the path from m_axis_tready to the run index counter: of the nets that carry pop through
+# the repair's buffers and inverters below its complement, the one with the most loads that a buffer drives
+proc pop_copies {net polarity} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(clk)?buf_[0-9]+$} [master_of $inst]]} {
+      set output [pin_net $inst X]
+      if {$polarity} {
+        lappend found $output
+      }
+      lappend found {*}[pop_copies $output $polarity]
+    } elseif {[regexp {^(clk)?inv_[0-9]+$} [master_of $inst]]} {
+      lappend found {*}[pop_copies [pin_net $inst Y] [expr {!$polarity}]]
+    }
+  }
+  return $found
+}
 set pop_copy NULL
 set most 0
-foreach iterm [$pop getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [regexp {^buf_[0-9]+$} [master_of $inst]]} {
-    set loads [llength [[pin_net $inst X] getITerms]]
-    if {$loads > $most} {
-      set most $loads
-      set pop_copy [pin_net $inst X]
-    }
+foreach net [pop_copies $pop_bar 0] {
+  set loads [llength [$net getITerms]]
+  if {$loads > $most} {
+    set most $loads
+    set pop_copy $net
   }
 }
 if {$pop_copy eq "NULL"} {
@@ -182,8 +224,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
   lappend index_next $net
   set next_cell($bit) [[driver_of $net] getInst]
 }
-foreach {bit expected} {0 o21a_1 1 a21oi_1 2 o21a_1 3 xnor2_1} {
-  if {[master_of $next_cell($bit)] ne $expected} {
+# The functions are the synthesis's; the drive strengths are the layout's repair's
+foreach {bit expected} {0 o21a 1 a21oi 2 o21a 3 xnor2} {
+  if {[regsub {_[0-9]+$} [master_of $next_cell($bit)] ""] ne $expected} {
     fail "index bit $bit is computed by [master_of $next_cell($bit)], not $expected"
   }
 }

@@ -6,4 +6,6 @@
 
 source [file join [file dirname [info script]] srg_compact_spares.tcl]
 
-place_spare_groups
+# The kinds are the twelve gates and buffers that the derivative's first netlist used most, named here so that a
+# later netlist, whose counts differ, keeps the groups that its metal revisions are drawn on
+place_spare_groups 8 6 {a21oi_1 a221oi_1 a22o_1 a22oi_1 buf_2 inv_1 inv_2 nand2_1 nor2_1 o21ai_0 o22ai_1 xor2_1}

@@ -530,7 +530,8 @@ proc build_spare_trees {reach} {
 # After the tree: each spare flop's clock from the nearest leaf of clk's tree, a buffer or inverter that drives
 # flop clock pins, behind which only buffers and inverters stand and no SRAM read branch. Tree buffers left
 # without loads come out. A layout may give a reach (um) beyond which the leaf, if the tree builder gave it a
-# first or second drive for its own sinks, takes the fourth drive of its kind for the longer wire.
+# first or second drive for its own sinks, takes the fourth drive of its kind for the longer wire. Returns the names
+# of the nets that lost or gained a pin, for a stage that routes them again.
 proc connect_spare_clocks {{far_reach 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -560,6 +561,7 @@ proc connect_spare_clocks {{far_reach 0}} {
   }
 
   set moved 0
+  set changed_nets {}
   set far_leaves [dict create]
   set reach_max 0.0
   set reach_sum 0.0
@@ -590,6 +592,10 @@ proc connect_spare_clocks {{far_reach 0}} {
     if {$leaf_net eq $old_net} {
       utl::info FLW 889 "[$flop getName]: CLK stays on $to."
     } else {
+      lappend changed_nets [$leaf_net getName]
+      if {$old_net ne "NULL"} {
+        lappend changed_nets [$old_net getName]
+      }
       set kept [$leaf_net isDoNotTouch]
       $leaf_net setDoNotTouch 0
       $flop setDoNotTouch 0
@@ -644,6 +650,9 @@ proc connect_spare_clocks {{far_reach 0}} {
     if {$output ne "NULL"} {
       odb::dbNet_destroy $output
     }
+    if {$input ne "NULL"} {
+      lappend changed_nets [$input getName]
+    }
     incr removed
     if {$input ne "NULL" && [spare_driver $input] ne "NULL"} {
       lappend pending [[[spare_driver $input] getInst] getName]
@@ -652,4 +661,5 @@ proc connect_spare_clocks {{far_reach 0}} {
   utl::info FLW 890 [format "%d spare flops on clk leaf buffers, %d moved, %.1f um from their leaf on average and\
     %.1f um at most; %d tree buffers without loads removed." [llength $spare_flops] $moved \
     [expr {$reach_sum / [llength $spare_flops]}] $reach_max $removed]
+  return [lsort -unique $changed_nets]
 }

@@ -19,8 +19,8 @@ start = "$build/revb/srg.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5"]
 except = ["u_egress.u_run_index.index[0]$_DFFE_PN0P_", "u_egress.u_run_index.index[1]$_DFFE_PN0P_",
-    "u_egress.u_run_index.index[2]$_DFFE_PN0P_", "u_egress.u_run_index.index[3]$_DFFE_PN0P_", "_36586__1", "_36587__2",
-    "_36588__3", "_36589__4"]
+    "u_egress.u_run_index.index[2]$_DFFE_PN0P_", "u_egress.u_run_index.index[3]$_DFFE_PN0P_", "_35684__1", "_35685__2",
+    "_35686__3", "_35687__4"]
 reason = "the four run index registers are new sinks of the clock net that drives the m_axis head registers, and the four tie cells that drove m_axis_tdata[63:60] low are removed, since those ports now come from the index registers"
 
 # Modes, each with revision B's uncertainty and transition limit read after revision A's constraints
