@@ -727,8 +727,8 @@ every clock gate and passes ``rst_n`` and ``presetn`` straight to the flip-flops
 clock ports carry the 25 MHz shift clock. With ``scan_en = 1`` each rising edge shifts
 every chain by one bit from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the
 ``clk`` flip-flops and chain 7 the ``pclk`` ones. The layout flow stitches them, so their
-lengths follow the netlist. In the layout of commit 97ae5c6, and in revision B, chains 0
-to 5 hold 1,144 flip-flops each, chain 6 holds 1,142 and chain 7 holds 180. Revision C
-adds its four run index flip-flops to chain 0, between ``u_egress.entry_record[0][4]``
-and ``u_egress.entry_record[0][36]``. In revision C chain 0 therefore holds 1,148
-flip-flops, and the other chains are unchanged. The SRAM contents are not on any chain.
+lengths follow the netlist. In revision A's layout, and in revision B, chains 0 to 5 hold
+1,144 flip-flops each, chain 6 holds 1,142 and chain 7 holds 184. Revision C adds its four
+run index flip-flops to chain 0, between ``u_egress.entry_record[0][20]`` and
+``u_egress.entry_record[0][40]``. In revision C chain 0 therefore holds 1,148 flip-flops,
+and the other chains are unchanged. The SRAM contents are not on any chain.

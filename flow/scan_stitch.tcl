@@ -211,8 +211,19 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
     set chain [concat [lreplace $chain $k $k] [list $last]]
   }
 
-  # Scan input to the first flop, each flop's Q to the next one's SCD
+  # Scan input to the first flop, each flop's Q to the next one's SCD. A scan input that the placer left without a
+  # port buffer, since the RTL reads none, gets one beside its pin, as every other port has.
+  set scan_port [$block findBTerm "scan_in\[$i\]"]
   set previous [port_net "scan_in\[$i\]"]
+  if {$previous eq [$scan_port getNet]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_${i}_buffer"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_${i}_buffered"]
+    [$buffer findITerm X] connect $previous
+    set box [$scan_port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
   foreach flop $chain {
     set scan_data [$flop findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} {
