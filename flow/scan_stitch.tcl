@@ -211,19 +211,8 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
     set chain [concat [lreplace $chain $k $k] [list $last]]
   }
 
-  # Scan input to the first flop, each flop's Q to the next one's SCD. A scan input that the placer left without a
-  # port buffer, since the RTL reads none, gets one beside its pin, as every other port has.
-  set scan_port [$block findBTerm "scan_in\[$i\]"]
+  # Scan input to the first flop, each flop's Q to the next one's SCD
   set previous [port_net "scan_in\[$i\]"]
-  if {$previous eq [$scan_port getNet]} {
-    set buffer [odb::dbInst_create $block $buffer_master "scan_in_${i}_buffer"]
-    [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block "scan_in_${i}_buffered"]
-    [$buffer findITerm X] connect $previous
-    set box [$scan_port getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-  }
   foreach flop $chain {
     set scan_data [$flop findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} {
@@ -377,6 +366,34 @@ while {[llength $sinks] > $fanout} {
   incr level
 }
 utl::info FLW 832 "scan_en drives [llength $enables] enables, [dict size $old_buffers] placement buffers removed."
+
+# Scan inputs
+# Stitching joins each scan_in port straight to its chain's first flop, since the RTL reads no scan input and the
+# placer buffers none. Sign-off wants a buffer at every port that switches, and hold repair puts one on only some of
+# them, so each gets its own buffer at the port, which detailed placement then legalizes.
+set core [$block getCoreArea]
+for {set i 0} {$i < 8} {incr i} {
+  set port [$block findBTerm "scan_in\[$i\]"]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  if {![llength $loads]} {
+    utl::error FLW 865 "scan_in\[$i\] drives nothing after stitching."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${i}_buffer"]
+  set buffered [odb::dbNet_create $block "scan_in_${i}_buffered"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+  set box [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 866 "Each of the 8 scan inputs has a buffer at its port."
 
 # New buffers on the supplies
 global_connect
