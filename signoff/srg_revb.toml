@@ -17,8 +17,8 @@ gds = "$build/revb/srg.gds"
 [frozen]
 start = "$build/final/srg.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer874", "rebuffer894", "rebuffer903", "rebuffer905", "rebuffer914"]
-reason = "the ECO makes these five inverters larger, and each moves by one row, by up to six sites, or both, to find room"
+except = ["rebuffer874", "rebuffer914", "rebuffer916", "rebuffer918", "rebuffer3269"]
+reason = "the ECO makes these five inverters larger, and each moves by one row or by one or two sites to find room"
 
 # Modes, each with revision B's uncertainty and transition limit read after revision A's constraints
 [[mode]]

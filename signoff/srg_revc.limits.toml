@@ -89,11 +89,11 @@ min = 39.0
 figure = "die_area_um2"
 max = 4761152
 
-# At most 1% of revision B's 32,135 instances added and 0.5% moved, rounded down, fill and tap cells aside
+# At most 1% of revision B's 31,673 instances added and 0.5% moved, rounded down, fill and tap cells aside
 [[goal]]
 figure = "cells_added"
-max = 321
+max = 316
 
 [[goal]]
 figure = "cells_moved"
-max = 160
+max = 158

@@ -15,7 +15,7 @@ fails on any other difference.
 
 The ECO goals' bounds are compared with the figures they stand for: revision B's with 3% and 2% of revision A's
 32,492 instances, rounded down (the requirements' Revision B), the count from which the locked file's bounds were
-set, and revision C's with 1% and 0.5% of revision B's 32,135 instances, rounded down (the specification's section
+set, and revision C's with 1% and 0.5% of revision B's 31,673 instances, rounded down (the specification's section
 Revision C). A bound that differs from its figure, looser or tighter, fails. The present layout of revision A has
 fewer instances than 32,492, so make revb-signoff also holds the ECO's own counts to 3% and 2% of it
 (scripts/check_eco_share.py).
@@ -40,7 +40,7 @@ ECO_GOALS = {"cells_added", "cells_moved"}
 REVISION_A_INSTANCES = 32492
 REVISION_B_BOUNDS = {"cells_added": REVISION_A_INSTANCES * 3 // 100, "cells_moved": REVISION_A_INSTANCES * 2 // 100}
 # Revision C: up to 1% of revision B's instances added and 0.5% moved, rounded down, as its specification gives them
-REVISION_B_INSTANCES = 32135
+REVISION_B_INSTANCES = 31673
 REVISION_C_BOUNDS = {"cells_added": REVISION_B_INSTANCES // 100, "cells_moved": REVISION_B_INSTANCES // 200}
 METAL_GOALS = {"cells_added", "cells_removed", "cells_resized", "cells_moved"}
 # The next chip's slot, 2,468 x 1,542.5 um
