@@ -38,10 +38,12 @@ proc synthesize {args} {
     if {!$::write_borders} {
         synthesize_design {*}$args -content_names -borders $::borders
         # COMPACT_REPORT_BORDERS writes the times of this run, the file's and those that new ports got, to another
-        # file, for a revision whose kept modules gained a port
+        # file, for a revision whose kept modules gained a port; COMPACT_REPORT_TITLE heads it
         if {[info exists ::env(COMPACT_REPORT_BORDERS)] && $::env(COMPACT_REPORT_BORDERS) ne ""} {
+            set title [expr {[info exists ::env(COMPACT_REPORT_TITLE)] ? $::env(COMPACT_REPORT_TITLE)
+                : "metal revision M1's border times, written by make m1-borders from a run against the compact derivative's file"}]
             set handle [open $::env(COMPACT_REPORT_BORDERS) w]
-            puts $handle "# metal revision M1's border times, written by make m1-borders from a run against the compact derivative's file"
+            puts $handle "# $title"
             close $handle
             report_borders >> $::env(COMPACT_REPORT_BORDERS)
         }
