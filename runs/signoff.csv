@@ -56,7 +56,7 @@ srg_compact_m1,max_delays_ns,72.8
 srg_compact_m1,period_ns,12.8
 srg_compact_m1,power_mw,129.823
 srg_compact_m1,setup_slack_ns,0.385159
-srg_compact_m1,synth_cells,27762
+srg_compact_m1,synth_cells,27769
 srg_compact_m1,timed_endpoints,44438
 srg_compact_m1,wire_length_um,2.19335e+06
 srg_fl5,bench_latency_cycles,4
