@@ -31,34 +31,34 @@ srg_100m,timed_endpoints,44374
 srg_100m,wire_length_um,2.40348e+06
 srg_compact,bench_latency_cycles,4
 srg_compact,bench_throughput_mrps,39.062
-srg_compact,cell_area_um2,410775
+srg_compact,cell_area_um2,410352
 srg_compact,core_area_um2,3.72162e+06
 srg_compact,die_area_um2,3.80609e+06
 srg_compact,excepted_endpoints,19252
 srg_compact,exceptions,10
-srg_compact,hold_slack_ns,0.068849
+srg_compact,hold_slack_ns,0.073393
 srg_compact,max_delays_ns,72.8
 srg_compact,period_ns,12.8
-srg_compact,power_mw,129.796
-srg_compact,setup_slack_ns,2.12005
+srg_compact,power_mw,129.793
+srg_compact,setup_slack_ns,2.11911
 srg_compact,synth_cells,27744
 srg_compact,timed_endpoints,44410
-srg_compact,wire_length_um,2.18741e+06
+srg_compact,wire_length_um,2.18653e+06
 srg_compact_m1,bench_latency_cycles,4
 srg_compact_m1,bench_throughput_mrps,39.062
-srg_compact_m1,cell_area_um2,410775
+srg_compact_m1,cell_area_um2,410352
 srg_compact_m1,core_area_um2,3.72162e+06
 srg_compact_m1,die_area_um2,3.80609e+06
 srg_compact_m1,excepted_endpoints,19268
 srg_compact_m1,exceptions,10
-srg_compact_m1,hold_slack_ns,0.068849
+srg_compact_m1,hold_slack_ns,0.073393
 srg_compact_m1,max_delays_ns,72.8
 srg_compact_m1,period_ns,12.8
-srg_compact_m1,power_mw,129.823
-srg_compact_m1,setup_slack_ns,0.385159
+srg_compact_m1,power_mw,129.819
+srg_compact_m1,setup_slack_ns,0.421992
 srg_compact_m1,synth_cells,27769
 srg_compact_m1,timed_endpoints,44438
-srg_compact_m1,wire_length_um,2.19335e+06
+srg_compact_m1,wire_length_um,2.19247e+06
 srg_fl5,bench_latency_cycles,4
 srg_fl5,bench_throughput_mrps,39.062
 srg_fl5,cell_area_um2,353798
