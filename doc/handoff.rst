@@ -203,8 +203,9 @@ corner's clock-to-output).
      - the insertion from the clock pin to every register and macro clock pin, the minimum early and the maximum
        late, by the clock pin's transition
    * - recovery at ``rst_n`` and ``presetn``
-     - the late path from the pin to the reset synchronizers plus their recovery time, with no clock insertion taken
-       off, by both transitions
+     - one arc for each clock whose synchronizers the reset reaches (``rst_n``: ``clk`` and ``pclk``;
+       ``presetn``: ``pclk``), the late path from the pin to those synchronizers plus their recovery time, with no
+       clock insertion taken off, by both transitions
    * - clear and preset from ``rst_n`` and ``presetn``
      - the late and early path from the falling reset to each output that it clears or sets, by the reset's
        transition and the load
@@ -288,7 +289,8 @@ SPEF net that the netlist lacks). Every check compares with the revision's own D
   least one met5 strap of ``VDD`` and of ``VSS`` across the whole width.
 - ``check_timing_models.tcl``: all three models read, each has the cell ``srg`` and every pin of the pin order
   as a port, and the arcs of the stream ports against ``clk``, of the APB ports and ``irq`` against ``pclk`` and
-  the clock tree paths at both clocks are present. Each reset has a recovery arc against its own clock, no setup
+  the clock tree paths at both clocks are present. Each reset has a recovery arc against each clock whose
+  synchronizers it reaches (``rst_n`` against ``clk`` and ``pclk``, ``presetn`` against ``pclk``), no setup
   arc and a clear arc to at least one output, and both clock pins state 0.75 ns as their maximum transition. The
   test and scan pins and the reserved bits are checked as ports only. In revision C (``RUN_INDEX=1``, which ``make revc-handoff`` and ``make lp-handoff`` set) it
   also requires the clock-to-output arcs of ``m_axis_tdata[63:60]``, and it fails on revision B's models checked

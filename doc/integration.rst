@@ -12,10 +12,11 @@ layouts have sections of their own: the 100 MHz grade, the compact derivative (r
 C's function in the next chip's smaller slot), its metal revision M1, the five flop levels
 derivative and the low-power stepping.
 
-All eight levels sign off at release 1.8 (commit 8f39021), whose layouts are release 1.7's. In ``make signoff`` on a
-clean clone of that commit every level passed its whole sign-off run at the release bars, the project's own checks
-passed on each layout with its own hold uncertainty (40 ps in revision A, 60 ps in the others), and every timing
-model passed its comparison with the layout's flat timing. Pins, clocks and power below apply to revisions A, B and
+All eight levels sign off at release 1.9, whose layouts are new for the register port's INJECT refusal. In the
+release run every level passed its whole sign-off run at the release bars, the project's own checks passed on each
+layout with its own hold uncertainty (40 ps in revision A, 60 ps in the others), and every timing model passed its
+comparison with the layout's flat timing (runs/release_1.9.rst). Figures below that name an earlier commit or run
+are of that layout and were not measured again. Pins, clocks and power below apply to revisions A, B and
 C; the sections of the other levels say what differs for them.
 
 Pins
@@ -186,13 +187,15 @@ Resets
 ------
 
 ``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asserted asynchronously
-and released through two-flop synchronizers inside the block. The block bounds the path
-from each to its synchronizers by one period of the capturing clock without clock
-latency, and has no hold check from them. Each model gives this as a recovery arc of the
-reset against its clock: the block's late path from the pin to the synchronizers plus
-their recovery time, with no clock insertion taken off. The chip writes one
-``set_max_delay`` of the period with ``-ignore_clock_latency`` to each reset pin of the
-instance and no hold check. The bound then holds whatever latency the chip's tree puts
+and released through two-flop synchronizers inside the block; ``rst_n`` also has one in
+``pclk``, for the register port's view of the core. The block bounds the path from each
+reset to its synchronizers by one period of the capturing clock without clock latency, and
+has no hold check from them. Each model gives this as a recovery arc of the reset against
+each clock that it reaches (``rst_n`` against ``clk`` and ``pclk``, ``presetn`` against
+``pclk``): the block's late path from the pin to the synchronizers plus their recovery
+time, with no clock insertion taken off. The chip writes one ``set_max_delay`` of the
+capturing clock's period with ``-ignore_clock_latency`` from each reset pin of the
+instance to each of those clocks, and no hold check. The bound then holds whatever latency the chip's tree puts
 ahead of ``clk`` and ``pclk``, and is the same at every corner.
 
 A falling reset also clears registers that drive outputs (``m_axis_tvalid``,
@@ -293,7 +296,8 @@ hold uncertainty.
    set_case_analysis 0 [get_pins $srg/test_mode]
    set_case_analysis 0 [get_pins $srg/scan_en]
 
-   # Reset release into the synchronizers, one period without clock latency
+   # Reset release into the synchronizers, one period without clock latency (for rst_n the clk period, the
+   # shorter, also bounds its pclk synchronizer)
    set_max_delay 12.8 -ignore_clock_latency -to [get_pins $srg/rst_n]
    set_max_delay 20.0 -ignore_clock_latency -to [get_pins $srg/presetn]
    set_false_path -hold -to [get_pins [list $srg/rst_n $srg/presetn]]
@@ -546,7 +550,7 @@ the chip it differs as follows.
 - Parity injection: ``INJECT`` accepts levels 5 to 9 and refuses 0 to 4 and 10 to 15 with ``pslverr``. ``LEVEL``
   reports 5 to 9 and ``ADDRESS`` the word within the level (0 to 31 at level 5; the interface description, section
   INJECT).
-- Scan: seven ``clk`` chains of 855 to 859 flip-flops and the ``pclk`` chain of 180, on the same ports; a scan
+- Scan: seven ``clk`` chains of 855 to 859 flip-flops and the ``pclk`` chain of 184, on the same ports; a scan
   test shifts 859 cycles a pattern instead of 1,144.
 - Outline: the die is 2,984.48 x 1,865.92 um (1.600:1), 5,568,801 um2, with its long edges north and south.
 - Pins: the same ports on the same edges and layers in revision A's order. Measured from the die's south-west
@@ -611,7 +615,7 @@ follows.
 - Resets: as in section Resets, ``set_max_delay 12.8`` to ``rst_n`` and ``set_max_delay 20.0`` to ``presetn``.
 - Test: ``test_mode`` opens every gate, so scan shift and capture clock every register and macro port at every edge,
   and the scan test runs on the same ports as revision C's. The chains are stitched by the stepping's own layout:
-  seven ``clk`` chains of 1,140 to 1,145 flip-flops and the ``pclk`` chain of 180, so a scan load takes 1,145 shift
+  seven ``clk`` chains of 1,140 to 1,145 flip-flops and the ``pclk`` chain of 184, so a scan load takes 1,145 shift
   cycles where revision C's takes 1,148. Its patterns are generated from its own netlist.
 - Power: 113.75 mW at the workload's activity at ss, 1.60 V, 100 C in the functional mode, against revision C's
   129.94 mW and the stepping's limit of 120 mW, with 8 mW per macro as for revision A and an estimate for the same
@@ -626,6 +630,8 @@ The compact derivative's figures are in its section above, in the specification'
 in the README's fifth table, and M1's in the specification's section Metal revision M1 and the README's sixth
 table.
 
+The table gives the figures of the layouts of releases 1.0 to 1.8, which release 1.9 replaces; the README's tables
+give release 1.9's (run release-1.9), and its chain lengths are release 1.9's.
 Revisions A and B's figures come from the whole sign-off runs and the project's checks in
 ``make signoff`` of release 1.0 (commit b8caf1e), which releases 1.1 and 1.2 repeated,
 except the signal transitions, which come from revision B's ECO script's own timing.
@@ -742,7 +748,7 @@ in B and C.
      - sign-off power
    * - scan chain lengths, chains 0 to 5, 6 and 7
      -
-     - 1,144 each, 1,142, 180
+     - 1,144 each, 1,142, 184
      - unchanged
      - chain 0 1,148, others unchanged
      - layout flow

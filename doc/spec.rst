@@ -623,9 +623,10 @@ global placement (``flow/scan_stitch.tcl``). The ``clk`` flip-flops are cut into
 bands of equal count from south to north, chains 0 to 6, each threaded through 40 um
 columns from west to east. Chain 7 holds the ``pclk`` flip-flops. No chain ends on the
 first stage of a synchronizer, whose output would then reach a port. ``scan_en`` reaches
-the flip-flops through a tree of its own, at most 16 loads on a net. The layout of commit
-97ae5c6 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on chain 6 and 180 on
-chain 7.
+the flip-flops through a tree of its own, at most 16 loads on a net. Each scan input
+gets a buffer beside its pin, since the RTL reads none and sign-off wants one at every
+port. The layout of release 1.9 has 1,144 flip-flops on each of chains 0 to 5, 1,142 on
+chain 6 and 184 on chain 7.
 
 With ``test_mode = 1`` every clock gate is open and the three reset synchronizers are bypassed,
 so the reset pins reach the flip-flops directly. In shift mode both clock ports carry the
@@ -771,8 +772,9 @@ Synthesis, run with 3.4 ns of extra ``clk`` setup margin, gave 26,474 cells and 
 registers at ``FLOP_LEVELS = 6``, and 23,190 cells and 6,181 registers at 5. We keep
 ``FLOP_LEVELS`` at 6. It needs no fifth macro pair, and it comes nearer the planned 36,000
 cells once scan, the clock tree and repair are added. The frozen RTL of commit 97ae5c6
-synthesizes to 26,466 cells and 8,186 registers, and its routed layout holds 32,484 cells
-besides taps and fill.
+synthesized to 26,466 cells and 8,186 registers. The RTL of release 1.9, with the INJECT
+refusal of commit 1c268bc, synthesizes to 26,019 cells and 8,190 registers, and its routed
+layout holds 31,663 cells besides taps and fill.
 
 Timing budgets
 --------------
@@ -837,10 +839,12 @@ Timing exceptions
 
 The constraints hold seven path exceptions, all in ``constraints/srg_common.sdc`` and so
 read in both modes, and ``scan_en`` is timed in shift mode only. Sign-off counts 10
-exceptions over the two modes and 19,200 excepted endpoints. That count adds up the
-endpoints that each exception reaches in each mode, so an endpoint under a bound and
-under the matching hold cut counts twice. The table gives the figures of sign-off's
-exception audit in the whole run of commit 57d2592, which are the same in revision B.
+exceptions over the two modes and 19,236 excepted endpoints in the layouts of release 1.9.
+That count adds up the endpoints that each exception reaches in each mode, so an endpoint
+under a bound and under the matching hold cut counts twice. The table gives the figures of
+sign-off's exception audit in the whole run of commit 57d2592, which counted 19,200; the 36
+more of release 1.9 come from the four ``pclk`` registers that bring the core reset and the
+core's start state into ``pclk`` (section Crossings), and were not split by exception.
 
 .. list-table::
    :header-rows: 1
@@ -875,7 +879,7 @@ exception audit in the whole run of commit 57d2592, which are the same in revisi
      - Every crossing path ends at a two-flop synchronizer or at a holding register that
        a synchronized toggle enables (section Crossings), and sign-off's crossing check
        proves that structure. In shift mode the bound also covers ``scan_en``'s ``clk``
-       budget at the 180 ``pclk`` flip-flops, each of which keeps a normal setup and hold
+       budget at the 180 ``pclk`` flip-flops (184 since release 1.9), each of which keeps a normal setup and hold
        check against its own ``pclk`` budget.
    * - the same from ``pclk`` to ``clk``, one ``clk`` period
      - 7
@@ -892,8 +896,8 @@ exception audit in the whole run of commit 57d2592, which are the same in revisi
      - 8,013
      - As above.
 
-Without the double count the exceptions reach 133 endpoints in functional mode and 9,467
-in shift mode. 18,934 of the 19,200 lie in shift mode, and 16,372 of those come from
+In the run of commit 57d2592, without the double count the exceptions reach 133 endpoints in
+functional mode and 9,467 in shift mode. 18,934 of the 19,200 lie in shift mode, and 16,372 of those come from
 ``scan_en``'s budget against the other clock. The flow constraints time ``scan_en`` with a
 false path from each clock's budget to the other clock's flip-flops instead. The same two
 false paths in the shift constraints failed sign-off: its constraint check wants every
@@ -1093,11 +1097,14 @@ the lower level-6 macro. At ``FLOP_LEVELS = 5`` the floorplan would be redone wi
 The streams' pins sit on the south edge on met2, the input in the west half and the output
 in the east half, with ``clk`` and ``rst_n`` within 15 um of the middle. APB, ``pclk``,
 ``presetn``, ``irq`` and the scan ports sit on met3 on the south half of the west edge.
-``flow/io.tcl`` gives those regions, and the pin placer puts each pin inside its region
-near the logic that it serves. In the layout of commit 97ae5c6 the input stream spreads
-across the west half, about 20 um apart, while the output stream gathers at x = 1,410 to
-1,483 um, next to the egress. The 102 west-edge pins are about 8 um apart, and there are 238
-in all. The integration notes list them.
+``flow/io.tcl`` gave those regions to the first layouts, and the pin placer put each pin
+inside its region near the logic that it serves: the input stream spreads across the west
+half, about 20 um apart, while the output stream gathers at x = 1,410 to 1,483 um, next to
+the egress. ``make pin-places`` wrote those places into ``flow/srg_100m_pins.tcl``, which
+fixes every pin of every later layout of revision A, of revisions B and C and of the grade
+and the stepping, so a new run keeps the block's footprint; no layout reads
+``flow/io.tcl`` since the layouts of release 1.9. The 102 west-edge pins are about 8 um
+apart, and there are 238 in all. The integration notes list them.
 
 Revision B
 ==========
@@ -1113,17 +1120,18 @@ own targets. We keep cell density near the register clusters under about 65% in 
 A, so that the ECO's buffers find room. The read-data rule above is checked again on the
 revision-B layout, because hold buffers change ``d_min``.
 
-Revision A's layout, timed with revision B's constraints, already met hold with 60 ps at
-every corner (+0.413, +0.173 and +0.086 ns at ss, tt and ff). The new transition limit did
-not hold. At ss, 29 pins on 8 signal nets were over 1.0 ns, the worst at 1.068 ns, all on
-long single-driver wires of the earlier timing repair. The ECO (``eco/revb.tcl``, run by
-``make revb``) therefore repairs transitions and only reports hold. It reads revision A's
-routed database with its parasitics and removes the fill. It then repairs every net to 10%
-under the limit at all three corners, so that a net just under 1.0 ns stays under once it
-is routed and extracted again. The new and resized cells are placed with every other cell
-locked, the wires of each net whose pins changed are routed again, and the rows are filled.
-The ECO writes a note that counts its changes against revision A's 32,492 instances other
-than fill and tap cells.
+On release 1.0's layout of revision A (commit 77eba69), timed with revision B's
+constraints, hold already met 60 ps at every corner, and the new transition limit did not
+hold: at ss 29 pins on 8 signal nets were over 1.0 ns, the worst at 1.068 ns, all on long
+single-driver wires of the timing repair. The ECO (``eco/revb.tcl``, run by ``make revb``)
+therefore repairs transitions and only reports hold. It reads revision A's final database
+with its parasitics and removes the fill. It then repairs every net to 10% under the limit
+at all three corners, so that a net just under 1.0 ns stays under once it is routed and
+extracted again. The new and resized cells are placed with every other cell locked, the
+wires of each net whose pins changed are routed again, and the rows are filled. The ECO
+writes a note that counts its changes against the instances of revision A's layout other
+than fill and tap cells, 31,671 in the layout of release 1.9. On that layout the repair
+found 15 transitions over 0.9 ns, and hold with 60 ps was +0.044 ns at its worst.
 
 .. list-table::
    :header-rows: 1
@@ -1135,33 +1143,37 @@ than fill and tap cells.
      - limit
      - cells
    * - added
-     - 4
+     - 2
      - 0.01%
-     - 3% (974)
-     - repair buffers ``load_slew6877`` to ``load_slew6880``
+     - 3% (950; locked 974)
+     - repair buffers ``load_slew7476`` and ``load_slew7477``
    * - resized
-     - 28
-     - 0.09%
+     - 14
+     - 0.04%
      -
-     - inverters and buffers, one drive strength up
+     - inverters and buffers, one or two drive strengths up
    * - moved
-     - 3
-     - 0.01%
-     - 2% (649)
-     - ``_22802_``, ``rebuffer947`` and ``rebuffer4633``, all three resized
+     - 5
+     - 0.02%
+     - 2% (633; locked 649)
+     - ``rebuffer874``, ``rebuffer914``, ``rebuffer916``, ``rebuffer918`` and
+       ``rebuffer3269``, all five resized
    * - removed
      - 0
      -
      -
      -
 
-Each moved cell grew and shifted by one row or up to two sites to find room. These three
-are the only exceptions to the frozen placement. The ECO routed 64 nets again, and
-sign-off counts 70 rerouted nets because it also counts those where the router added
-antenna jumpers. No hold buffer was added. The whole sign-off run of commit 77eba69 passed
-with the configuration ``srg_revb``, and so did the release run in ``make signoff`` of
-release 1.0 (commit b8caf1e), whose figures the integration notes give beside revision
-A's.
+Each moved cell grew and shifted by one row or by one or two sites to find room. These
+five are the only exceptions to the frozen placement. The ECO routed 31 nets again. No
+hold buffer was added.
+
+The locked limits bound the ECO at 974 instances added and 649 moved, 3% and 2% of the
+32,492 instances of release 1.0's layout. Revision A's layout of release 1.9 has 31,671,
+of which 3% and 2% are 950 and 633, so those bounds are looser than the requirement by 24
+and 16 instances. ``make revb-signoff`` therefore also holds the ECO's own counts to 3%
+and 2% of the layout it starts from (``scripts/check_eco_share.py``), and signoff/pending
+lists the difference as ``revb_eco_bounds``.
 
 100 MHz grade
 =============
@@ -1342,7 +1354,7 @@ bounds at its own periods. It adds none.
 
 In shift mode every bound stays at the 40 ns shift period, as in revision A. Sign-off's audit of the
 grade's whole run (commit 2467dda) counts the same 10 exceptions over the two modes and the
-same 19,200 excepted endpoints as revision A's, since the registers, chains and ports are
+same excepted endpoints as revision A's (19,200 then, 19,236 in release 1.9), since the registers, chains and ports are
 the same, and finds every exception with its reason and matching paths. The endpoint
 counts of each exception in the table of section Timing exceptions were not compared one
 by one for the grade; only the totals were. ``scripts/check_same_clock_paths.tcl`` (in
@@ -1415,8 +1427,8 @@ The ECO finds the head registers ``u_egress.entry_valid[0]`` and ``u_egress.entr
 behind the output buffers of ``m_axis_tvalid`` and ``m_axis_tlast``, about 120 to 160 um
 from the south edge, and the index pins about 70 um east of them. It starts its cells
 halfway between the valid register and the pins and lets the detailed placer find free
-sites with every other cell locked (at most 11.4 um away). The hop of chain 0 from
-``u_egress.entry_record[0][4]`` to ``u_egress.entry_record[0][36]`` passes nearest, 20.7 um
+sites with every other cell locked. In the layout of release 1.9 the hop of chain 0 from
+``u_egress.entry_record[0][20]`` to ``u_egress.entry_record[0][40]`` passes nearest, no
 longer with the index registers in it, so chain 0 grows from 1,144 to 1,148 flip-flops.
 The run takes a few seconds, and the router leaves no violation.
 
@@ -1432,7 +1444,7 @@ The run takes a few seconds, and the router leaves no violation.
    * - added
      - 16
      - 0.05%
-     - 1% (325)
+     - 1% (316)
      - 4 index registers (``sdfrtp_1``), the step and carry gates (``and3_1``, ``and2_1``,
        ``and3_1``, ``and4_1``), 4 ``xor2_1`` and 4 output buffers (``buf_1``)
    * - resized
@@ -1443,27 +1455,26 @@ The run takes a few seconds, and the router leaves no violation.
    * - moved
      - 0
      - 0%
-     - 0.5% (162)
+     - 0.5% (158)
      -
    * - removed
      - 4
      - 0.01%
      -
-     - the tie cells ``_36586__1`` to ``_36589__4`` of ``tdata[63:60]``
+     - the tie cells ``_35684__1`` to ``_35687__4`` of ``tdata[63:60]``
 
 All 20 are base-layer instances. The ECO routed 23 nets again: the nets of the new cells,
 the clock leaf net, the core reset and scan enable nets that gained pins, and the four
-port nets. One of them, ``m_axis_tdata[61]``, came back with its old wires, and the
-detailed router moved the wires of three neighbours whose pins are unchanged, so 25 nets
-differ from revision B's wiring, the figure that sign-off counts. The ECO note gives both.
-The ECO checks the new paths on estimated wires and repairs nothing, since none is short
-of its budget, its transition or its hold margin. The hold margins of the scan hops at ff
-with 60 ps are +0.294 ns into the index registers and +0.328 ns out of them, so no hold
-buffer was needed.
+port nets. None came back with its old wires, and the detailed router moved the wires of
+two neighbours whose pins are unchanged, so 25 nets differ from revision B's wiring, the
+figure that sign-off counts. The ECO note gives both. The ECO checks the new paths on
+estimated wires and repairs nothing, since none is short of its budget, its transition or
+its hold margin, so no hold buffer was needed.
 
 Sign-off's configuration ``srg_revc`` holds revision B's limits, and ``make limits`` checks
 that they equal revision B's but for the ECO's own bounds, at most 1% of revision B's
-32,496 instances added (325) and 0.5% moved (162). The frozen table compares macros,
+31,673 instances added (316) and 0.5% moved (158), rounded down; ``make revc-signoff``
+also holds the ECO note's counts to those shares. The frozen table compares macros,
 pins, pin order, outline, the met5 straps of the grid, the clock tree and the place of
 every cell with revision B's routed layout. The four new clock sinks and the removed
 constant drivers are its only exceptions. The base layers hold no spare cells, so no
@@ -1688,7 +1699,9 @@ and tie nets are dont_touch, so repair, resizing and fill leave them.
   and the kit's npc.2 rule forbids ``conb_1`` beside some gates.
 - Each flip-flop takes D, SCD and SCE low and RESET_B high. Its clock comes from ``clk`` at placement, and after
   the tree from its nearest ``clk`` leaf buffer (``flow/srg_compact_cts.tcl``), so it is a clocked register like
-  any other and adds 96 sinks to the tree. A flip-flop with a tied clock would be an unclocked register.
+  any other and adds 96 sinks to the tree; since release 1.9 a leaf of the first or second drive that reaches one
+  beyond 100 um takes the fourth drive, as in the five flop levels derivative, which keeps the register clock pins
+  under 150 ps at tt. A flip-flop with a tied clock would be an unclocked register.
 - The stitch step and the chain checks leave every ``spare_*`` flip-flop off the scan chains.
 
 ``scripts/check_spares.tcl`` (``make compact-spares`` on the placement, ``compact-spares-final`` on the final
@@ -2482,7 +2495,8 @@ layout on its extracted parasitics at all three corners and chooses the cells of
 registers lie near either end of the window of 0 to 0.2 ns ahead of the pin. Its estimate of a branch that it
 changes can be 65 ps off once the branch is routed again, so for the stepping it leaves alone every port that
 extraction finds inside the window at ss and takes a port again only beyond 0.195 ns ahead of its pin or within
-0.02 ns of it (runs/lp.rst, runs lp-4 and lp-6). A read branch made later takes hold margin from the scan paths
+0.04 ns of it (runs/lp.rst, runs lp-4 and lp-6; 0.02 ns until release 1.9, whose first layout left level 7's macro
+B port 0 at 28 ps ahead with data paths of 0.06 ns, 4 ps short of the race margin at ff). A read branch made later takes hold margin from the scan paths
 into its registers, so the stage then repairs hold to 0.04 ns on the extracted wires before the changed cells find
 their sites.
 
