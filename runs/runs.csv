@@ -121,3 +121,12 @@ release-1.8,8f39021,signoff,,,,,,,,make signoff on a clean clone: SIGNOFF PASS a
 ci-release-1.8,0e45dc7,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and the release run's last levels beside it: 40 passed 0 failed in 17.4 minutes
 ci-record-1.8,6b6c4d6,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 40 passed 0 failed in 15.0 minutes (release record and README on top of 8f39021)
 pending-probe,before cd49abf,signoff,,,,,,,,scratch clone of 9f792b0 with one project row (timing_model_crpr_srg_compact) in signoff/pending: sign-off of srg_compact with --release on release 1.7's build ends SIGNOFF PASS 30 passed; project rows leave the release bars alone
+inject-window,7dc5cad,bench,,,,,,,,make inject-window at three clock ratios: every refused write before the window's latest close and every accepted one after its earliest and armed; fails on the RTL of release 1.8 at all three
+new-rtl-1,1c268bc,layout,,,,,,,,make signoff on a clean clone with --record: sign-off refused (--record with --release); pin order changed at every level held to revision A's; read register +0.000 ns at level 6 (A B C); stepping read race -4 ps at ff; models without rst_n's clk recovery arc; fl5 spare flop 12.2 um from its leaf with one 9.4 um away; M1 stage stopped on nand2_2
+new-rtl-2,8ec5eb8,layout,,,,,,,,pins fixed at revision A's first places; revision A's read race stage; compact spare kinds named (inv_2 had left); M1 stage by function: 35 spares as before; sign-off of srg: scan_in[1] without a port buffer and 19236 excepted endpoints against 19200 recorded
+new-rtl-3,2f1675b,layout,2.924,0,0.064,,0,385059,31663,buffer at every scan input in the shared stitching; revision A 31671 instances; revision B adds 2 moves 5; record runs of all eight levels (figure checks) write runs/signoff.csv
+ci-new-rtl-1,096531f,ci,,,,,,,,.ci/run on a clean clone: 40 passed 1 failed (m1-compare: srg_apb_regs drawn otherwise in M1's reference netlist; border files held no time for the new port)
+new-rtl-4,2c3f883,layout,2.120,0,0.069,,0,410350,35609,compact derivative: sign-off clock check 153.79 ps at tt on a spare flop (6 pins over 150 ps) mended by the fourth drive on a weak leaf beyond 100 um; clock check passes in its record run
+race-trigger,2c3f883,layout,,,,,,,,scratch: revision A's read race stage taking only ports outside the check's window (-0.2 to 0): 8a1 9a0 9a1 chosen again; own check still fails at 8a0 (registers 0.043 to 0.203 ns ahead); not kept
+release-1.9,2c3f883,signoff,2.924,0,0.064,,0,385059,31663,sign-off at the release bars on the layouts built in a clean clone: PASS srg srg_revb srg_100m srg_revc srg_compact srg_compact_m1 (revb revc compact m1 run again after memory ended a first run); srg_fl5 fails clocks (226.36 ps at tt on spare flops); own read race fails on A B C (window 27 ps) and on the stepping (-0.012 ns at ff)
+ci-release-1.9,2c3f883,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: 41 passed 0 failed in 46.9 minutes

@@ -15,9 +15,112 @@ and metal only, so the next chip's base masks stay as taped out. The five flop l
 level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
 shorter scan test and more of the heap under parity. The low-power stepping (`srg_lp`) lays revision C's function
 out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
-registers, and draws 113.75 mW at ss against revision C's 129.94 mW (run lp-record, layout of commit 9ebe335). Every
-level's hand-off carries Liberty models at ss, tt and ff whose arcs come from the layout's own flat timing with its
-derates, each compared with that timing port by port (release 1.8).
+registers, and draws 113.90 mW at ss against revision C's 129.30 mW (run release-1.9). Every level's hand-off
+carries Liberty models at ss, tt and ff whose arcs come from the layout's own flat timing with its derates, each
+compared with that timing port by port. The register port refuses an `INJECT` request that the core can't take
+because of its reset, and every level is laid out again with that RTL (release 1.9).
+
+## Release 1.9
+
+Release 1.9's layouts are built from commit 2c3f883; the commits after it change only the sign-off record, the
+pending list and documents. Its RTL change (commit 1c268bc) mends the register port: an `INJECT` write while
+`rst_n` was low got OKAY when the request handshake looked idle, and the flush of the core's first cycles out of
+reset then acknowledged the request without arming its level, so software could not tell a dropped injection
+from one performed. The core's start state now crosses into `pclk` through a two-flop synchronizer that a reset
+synchronizer of `rst_n` in `pclk` clears as the reset falls, and an `INJECT` request gets `pslverr = 1` until
+`pclk` sees the core started; every request that gets OKAY is armed unless a later core reset cancels it. The
+interface description, section Core reset alone, states the window once (it closes at the latest 7 `clk` plus 4
+`pclk` cycles after `rst_n` rises, or 6 `pclk` cycles if later). The locked bench's run `core_reset` writes
+`INJECT` during the reset with a request pending and with none and passes at every level; on the RTL of release
+1.8 it fails. `make inject-window`, a step of CI, sweeps a write across the reset's release at three clock ratios
+and checks the window and that every accepted request is armed; it fails on the old RTL at all three.
+
+Every level carries the register block, so every level was laid out again: revisions A, B and C, the grade, the
+compact derivative and M1 (its metal change made again on the new derivative with the same 35 spares), the five
+flop levels derivative and the low-power stepping. The first layouts showed what release 1.8's had by chance, and
+the flow now holds each of those by rule (runs/release_1.9.rst): revision A's pins are fixed at the places of its
+first layouts, so a new run keeps the footprint and every level keeps revision A's pin order; revision A closes its
+read race by the grade's closing stage, and the stepping's stage also takes a port whose registers lie later than
+40 ps ahead of their pin; every scan input has a port buffer; the timing models give `rst_n` a recovery arc against
+each clock whose synchronizers it reaches; the compact derivative's spare kinds are named, as the five flop levels
+derivative's were; the shared closing stage puts every spare flip-flop on its nearest leaf where the cells stand;
+M1's stage finds its nets by function, not by the repair's cell sizes; and the kept modules' border files carry the
+new port's times, so M1's reference netlist keeps the derivative's register block. Nothing in the flows or
+constraints was loosened.
+
+The release run (run release-1.9, runs/release_1.9.rst) built every level in a clone of the repository that started
+with build/ empty and the lock beside it, and ran the steps of `make signoff` in parallel lines rather than by
+`make signoff` itself: the whole sign-off run of each level at the release bars, the project's own checks, scan
+shift, four-state, equivalence and hand-off with the timing models' correlation. Each level's record check
+compares the figures that its own record run wrote (runs/signoff.csv). The sign-off verdicts at the release bars:
+
+- `SIGNOFF PASS srg: 30 passed`
+- `SIGNOFF PASS srg_revb: 31 passed` (its first run ended in an error at the router check, which the machine ended
+  for memory; run again)
+- `SIGNOFF PASS srg_100m: 30 passed`
+- `SIGNOFF PASS srg_revc: 31 passed` (run again after a first run ended for memory)
+- `SIGNOFF PASS srg_compact: 30 passed` (run again on the layout of commit 2c3f883 after its clock check failed,
+  and its router check was ended for memory, on the layout before it)
+- `SIGNOFF PASS srg_compact_m1: 31 passed` (run again after a first run ended for memory)
+- `SIGNOFF PASS srg_lp: 30 passed` (on the stepping built again at 8 threads; its record check passes)
+- `srg_fl5`: not signed off; its clock check fails (below)
+
+Every run held the release bars, and each lock item compared its limits with the lock. The project's own checks
+pass on every layout but three (below): the read race window of revisions A, B and C, the stepping's read race
+margin, and, in sign-off, the five flop levels derivative's clock pins. Scan shift, four-state, equivalence,
+the spare checks, M1's module comparison and note, and every hand-off with its timing models' correlation pass.
+
+CI on a clean clone of commit 2c3f883, the last commit that changes the build (those after it change the record,
+the pending list and documents), passed 41 steps with 0 failed in 47 minutes beside the release run (run
+ci-release-1.9). The tables under "Targets and results" give the release run's figures where a row names no other
+run; a row that names an earlier run or commit was not measured again.
+
+The limits check (`make limits`) now compares each ECO goal's bound with the figure it stands for: revision B's
+974 added and 649 moved with 3% and 2% of the 32,492 instances from which the locked file took them, and revision
+C's with 1% and 0.5% of revision B's present 31,673 (316 and 158). It fails on a copy with a looser or a tighter
+bound. The interface description also gains the seven statements that a reader verifying the block had to
+guess (run index levels, `s_axis_tready` high at every other time, the gap between streams, the pending bound, the
+first snapshot after a core reset, transfers across an APB reset, and any clock ratio).
+
+Open at the release:
+
+- The five flop levels derivative is not signed off in release 1.9. Its sign-off run fails the clock check at tt:
+  226.36 ps at `spare_g54_sdfrtp_1_1` against 150 ps, 101 of its 6,423 register clock pins over, all spare
+  flip-flops on the trees of their own below the trunk taps (release 1.8's layout had 138.7 ps at its worst spare
+  flip-flop). The run was stopped after that finding, so its DRC item did not finish, and its router check had been
+  ended for memory. Its own checks, scan shift, placed paths, spare checks and hand-off with the timing models'
+  correlation ran and pass.
+- The low-power stepping fails the project's read race check at ff: -0.012 ns at two read registers of level 8's
+  macro A port 0 (`u_level8.read_l_a_q[30]` and `[31]`), which stand 17 ps ahead of the pin with data paths of
+  0.063 to 0.065 ns. The closing stage chose that port's cells again, as its widened trigger asks, and extraction
+  of the rerouted branch left the registers later than the stage estimated. This is a real hold race at ff that
+  sign-off's timing does not see (the macro's read data is launched at the falling edge); the stepping's read
+  branch of that port needs a delay cell or its registers moved earlier before it can be used. Sign-off passes.
+- Revisions A, B and C fail the project's read race window check at one port: level 8's macro B port 0 has its read
+  registers 0.038 to 0.227 ns ahead of its clock pin in A (0.039 to 0.230 ns in B and C), up to 30 ps beyond the
+  window of 0 to 0.2 ns. The race margin itself passes (+0.036 ns at ff in A, +0.016 ns in B and C with 60 ps of
+  hold uncertainty) and sign-off passes. The read race stage chose that port's cells again because it
+  lay within 20 ps of the window's far end, and extraction of the rerouted branch put it further out; a scratch run
+  that takes only ports outside the window left level 8's macro A port 0 3 ps out instead (run race-trigger, not
+  kept). That port's registers spread over 0.19 ns, nearly the whole window; the grade's read register bands would
+  hold them closer and were not tried for revision A.
+- Revision A's layout has 31,671 instances other than fill and tap cells, fewer than release 1.0's 32,492 from
+  which the locked limits took revision B's bounds. 3% and 2% of 31,671 are 950 and 633, so the locked 974 and 649
+  are looser than the requirements by 24 and 16; `make revb-signoff` holds the ECO's own counts to the shares of
+  the layout it starts from (scripts/check_eco_share.py; the ECO adds 2 and moves 5), and signoff/pending lists the
+  difference as `revb_eco_bounds`.
+- M1's thinnest margin is setup at ss, +0.385 ns from `m_axis_tready` to index register 3 (path 5.89 ns against
+  its budget of 6.8 ns), where release 1.8's M1 had +1.467 ns: the stage now takes the buffered copy of `pop` with
+  the most loads in the repair's tree, which lies behind more buffers than release 1.8's. No other copy was tried.
+- The timing models' output pessimism at the budget point, listed per level in signoff/pending, is up to 215.1 ps
+  (the grade at ss); the flat run's reconvergence credit explains all but 4.7 ps of every such miss.
+- The tables below keep release 1.7's figures where the release run did not measure them again (path classes,
+  channel counts, the stepping's power groups, the kept-module and mask comparisons); each such
+  row names its run or commit.
+- `flow/io.tcl`, which placed revision A's pins by region up to release 1.8 (commit 8f39021), stays in the tree;
+  no layout reads it now.
+- The sections of releases 1.8 and 1.7 below describe those releases' layouts, which release 1.9 replaces; their
+  open items stand where the new runs did not change them.
 
 ## Release 1.8
 
@@ -47,8 +150,7 @@ stands in signoff/pending as `release_gds_bytes`. No sign-off configuration or l
 limit changed. The harness needs routed layouts, so it runs in `make signoff`, not in CI. CI on a clean clone of
 0e45dc7 (the release commit with documents and the GDS digest script on top) passed 40 steps in 17.4 minutes
 (run ci-release-1.8), and on commit 6b6c4d6 (this record on top) in 15.0 minutes with nothing beside it (run
-ci-record-1.8). The layouts are release 1.7's, so the eight tables under "Targets and results" keep the
-figures of its run.
+ci-record-1.8). The layouts were release 1.7's; release 1.9 replaces them.
 
 Correlation of the models with the flat timing, run release-1.8: the largest amount by which a model is kinder than
 the flat timing at any point of its ranges (bar 10 ps), and more pessimistic at the budget point (bar 50 ps), over
@@ -102,8 +204,8 @@ lock item comparing the lock. The project's own checks, the limits check, the st
 shift and four-state simulations, the equivalence checks, the spare checks, M1's module comparison and mask list,
 the stepping's footprint comparison and the hand-off checks of all eight passed; exit 0 in 118 minutes, with the
 compact derivative, M1 and the five flop levels derivative running beside revision A's line of levels
-(runs/release_1.7_579f681.txt, runs/release_1.7.rst). Every figure in the eight tables below comes from that run
-unless its row names another. The first seven levels gave the same DEFs as at release 1.6 (commit 82029a5,
+(runs/release_1.7_579f681.txt, runs/release_1.7.rst). The eight tables under "Targets and results" gave that
+run's figures until release 1.9, whose run they now give. The first seven levels gave the same DEFs as at release 1.6 (commit 82029a5,
 runs/release_1.6.rst), and the stepping that of its record run (run lp-record, layout of commit 9ebe335), which
 sign-off's record check holds it to. CI on a clean clone of de0fc9f passed 40 steps in 13.2 minutes (run ci-lp);
 the commits after it change documents only.
@@ -282,232 +384,227 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 
 ![Routed layout of srg_lp](doc/images/layout_lp.png)
 
-The first picture is `make images` on revision A's layout of release 1.2 (commit 5a95877, the same DEF as releases
-1.0, 1.1, 1.3, 1.4, 1.5 and 1.6), reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is
-the grade's layout of commit 2467dda, which the release builds repeat. The third is `make compact-image` on the
-compact derivative's layout of commit 1e67a53, which the release run repeats, to the same scale of 900 pixels. The
-fourth is `make m1-image` on M1's layout of commit 056032d, which the release run repeats: groups 11 (top left), 03
-and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn. The fifth is
-`make fl5-image` on the five flop levels derivative's layout of commit 9469781, which the release run repeats:
-levels 7 and 8 along the north edge, level 6 as the outer and level 5 as the inner west column, level 9 on the
-east side, and the APB block in the south-west corner. The sixth is `make lp-image` on the low-power stepping's
-layout of commit 9ebe335 (run lp-6), which the record run and the release run repeat: revision A's macros, pins
-and floorplan, with the port gates beside the macros' clock pins.
+The pictures are of the layouts of release 1.9 (run release-1.9). The first is `make images` on revision A's layout,
+reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is the grade's,
+the third `make compact-image` on the compact derivative's, the fourth `make m1-image` on M1's (groups 11 (top
+left), 03 and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn),
+the fifth `make fl5-image` on the five flop levels derivative's (levels 7 and 8 along the north edge, level 6 as
+the outer and level 5 as the inner west column, level 9 on the east side, the APB block in the south-west corner;
+not signed off in this release), and the sixth `make lp-image` on the low-power stepping's (revision A's macros,
+pins and floorplan, with the port gates beside the macros' clock pins).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in `make signoff` of release 1.7 (the same figures as
-releases 1.0 to 1.6):
+Revision A, from the sign-off run of srg and the own checks in the release run of release 1.9 (run release-1.9):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.425 ns, TNS 0 | sign-off slack |
-| APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.581 / +8.715 ns | sign-off slack, `pclk` path group |
-| APB clock `pclk`, hold at ss / ff | 0 ns | +0.566 / +0.145 ns | sign-off slack, `pclk` path group |
-| scan shift, both clocks, setup at ss | 40 ns | slack +13.581 ns | sign-off slack |
-| hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.435 / +0.192 / +0.105 ns | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.924 ns, TNS 0 | sign-off slack |
+| APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.942 / +8.865 ns | sign-off slack, `pclk` path group |
+| APB clock `pclk`, hold at ss / ff | 0 ns | +0.686 / +0.184 ns | sign-off slack, `pclk` path group |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.942 ns | sign-off slack |
+| hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.412 / +0.154 / +0.064 ns | sign-off slack |
 | throughput, workload run | 39.0 M records/s | 39.062 M records/s | bench `workload`, sign-off goals |
 | latency, accepted record to released minimum | 5 cycles | 4 cycles | bench `workload` |
 | max transition, signal nets, every corner | 1.5 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss (0.254 at tt, 0.183 at ff) | scripts/check_clock_slew.tcl |
-| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
-| SRAM input transition at ss, all 444 macro inputs but the clocks | 0.2 ns | 0.162 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race, every corner | margin > 0 | +0.063 ns at ff | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.565% (564 buffers) | scripts/check_hold_buffers.tcl |
-| outline, fixed at RTL freeze | die area 4,761,152 um2 | 4,761,151 um2 (2,760.92 x 1,724.48 um), 46.1% utilization routed | sign-off goals, placement |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.431 ns at ss (0.248 at tt, 0.179 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.586 to 3.334 ns | scripts/check_insertion.tcl |
+| SRAM input transition at ss, all 444 macro inputs but the clocks | 0.2 ns | 0.136 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race, every corner; read registers 0 to 0.2 ns ahead of their macro pin | margin > 0 | +0.036 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.038 to 0.227 ns ahead | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
+| outline, fixed at RTL freeze | die area 4,761,152 um2 | 4,761,151 um2 (2,760.92 x 1,724.48 um), 46.0% utilization routed | sign-off goals, placement |
 | pins | streams south, APB and scan west | 238 pins on their edges | scripts/check_pins.tcl |
 | layers | signals on met1 to met4 | met1 to met4, grid on met5 | sign-off routing |
-| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.077% (1.24 mV) on VDD, 0.070% (1.11 mV) on VSS | sign-off ir |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.077% (1.24 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 54,000 cells planned (twice the 27,000 that synthesis gives) | 26,466 synthesized, 32,484 placed with scan and tree | sign-off size, placement |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| size | 54,000 cells planned (twice the 27,000 that synthesis gives) | 26,019 synthesized, 31,663 placed with scan and tree | sign-off size, placement |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30 (1 proved equal), 18 of 20 | sign-off coverage, mutants |
 | exceptions | none inside one clock | no `clk`-to-`clk` or `pclk`-to-`pclk` register path excepted | scripts/check_same_clock_paths.tcl |
 
 Revision B, the timing ECO for the extended-temperature stepping, from the sign-off run of srg_revb and the own
-checks at 60 ps in the same `make signoff`:
+checks at 60 ps in the same release run:
 
 | revision B target | limit | measured | source |
 |---|---|---|---|
-| every setup target of revision A | as above | `clk` +2.427 ns, `pclk` +4.028 ns at ss; shift +13.028 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns (`pclk` +0.546 ns at ss, +0.125 ns at ff) | sign-off slack |
+| every setup target of revision A | as above | `clk` +2.930 ns, `pclk` +4.942 ns at ss; shift +13.942 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.135 / +0.045 ns (`pclk` +0.666 ns at ss, +0.164 ns at ff) | sign-off slack |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical; sign-off sdc holds the SDC to 1.0 ns |
-| SRAM read data race at 60 ps | margin > 0 | +0.044 ns at ff | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.564% (564 buffers) | scripts/check_hold_buffers.tcl |
-| instances added / moved | 974 / 649 (3% / 2%) | 4 added, 3 moved, 28 resized, 0 removed | sign-off goals, frozen |
-| frozen: RTL, macros, pins, pin order, outline, clock tree, placement | unchanged | unchanged but for the 3 resized cells that moved | sign-off frozen |
+| SRAM read data race at 60 ps; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.016 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.039 to 0.230 ns ahead | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
+| instances added / moved | 974 / 649 locked; 3% / 2% of the 31,671 it starts from are 950 / 633 | 2 added, 5 moved, 14 resized, 0 removed | sign-off goals, frozen; scripts/check_eco_share.py |
+| frozen: RTL, macros, pins, pin order, outline, clock tree, placement | unchanged | unchanged but for the 5 resized cells that moved | sign-off frozen |
 | every other limit of revision A | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
 Revision B's limits file is revision A's locked one with 60 ps hold uncertainty and a 1.0 ns transition limit, so
-sign-off's constraint check binds both (runs/revb_eco.rst). The worst signal transition at ss, 1.068 ns before
-the ECO and 0.925 ns after, comes from our own timing of the layouts of commit 77eba69 (runs/revb_eco.rst). The
-ECO's log in `make signoff` of release 1.0 lists the same 29 pins over 1.0 ns before its repair, the worst at
-1.067 ns, and sign-off finds none after it.
+sign-off's constraint check binds both (runs/revb_eco.rst). On release 1.0's layouts the worst signal transition
+at ss was 1.068 ns before the ECO and 0.925 ns after (commit 77eba69, runs/revb_eco.rst). On release 1.9's the
+ECO's repair found 15 transitions over 0.9 ns, its 10% margin under the limit, and sign-off finds no pin over
+1.0 ns after it.
 
 The IR figure feeds each rail over the whole length of its met5 straps, which are the block's supply pins and
 which the chip's straps continue (doc/integration.rst). Fed only at the two ends of every strap, an earlier
 layout dropped 8.5 mV (runs/scan_en_crossing.rst). The SRAMs have typical timing views only, so every figure on
 an SRAM path is an estimate with a 10% derate.
 
-The RTL is frozen at commit 97ae5c6 with the outline above (runs/rtl_freeze.rst). The block is flat, so there is
+The RTL was frozen at commit 97ae5c6 with the outline above, and commit 1c268bc changes it for the `INJECT` refusal
+of release 1.9 (runs/rtl_freeze.rst). The block is flat, so there is
 no hierarchy to time across and no separate flat timing run: sign-off times the whole layout at once. Sign-off
-counts 10 exceptions and 19,200 excepted endpoints, 18,934 of them in scan shift. The specification lists them
+counts 10 exceptions and 19,236 excepted endpoints (19,200, 18,934 of them in scan shift, in release 1.0's layout). The specification lists them
 in its section Timing exceptions.
 
-The 100 MHz grade `srg_100m`, from its sign-off run and its own checks at 60 ps in the same `make signoff`:
+The 100 MHz grade `srg_100m`, from its sign-off run and its own checks at 60 ps in the release run:
 
 | grade target (specification, 100 MHz grade) | limit | measured | source |
 |---|---|---|---|
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 10.0 ns | slack +1.085 ns, TNS 0 | sign-off slack |
-| APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.717 / +8.771 ns | sign-off slack, `pclk` path group |
-| APB clock `pclk`, hold at ss / ff | 0 ns | +0.648 / +0.160 ns | sign-off slack, `pclk` path group |
-| scan shift, both clocks, setup at ss | 40 ns | slack +13.717 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.305 / +0.106 / +0.020 ns | sign-off slack |
-| stream budgets, input / output delay from the mean clock arrival | 4.0 / 5.0 ns | met; port paths +1.334 ns | sign-off slack, `make grade-path-classes` |
-| port registers' clock skew from the mean, ss / tt / ff | 0.5 ns | 0.286 / 0.159 / 0.102 ns | sign-off clocks, port skew |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 10.0 ns | slack +0.964 ns, TNS 0 | sign-off slack |
+| APB clock `pclk`, setup at ss / ff | 20 ns | slack +5.058 / +8.879 ns | sign-off slack, `pclk` path group |
+| APB clock `pclk`, hold at ss / ff | 0 ns | +0.683 / +0.168 ns | sign-off slack, `pclk` path group |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.801 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.470 / +0.181 / +0.084 ns | sign-off slack |
+| stream budgets, input / output delay from the mean clock arrival | 4.0 / 5.0 ns | met (sign-off slack); port paths +1.334 ns in release 1.7's layout, not measured again | sign-off slack, `make grade-path-classes` |
+| port registers' clock skew from the mean, ss / tt / ff | 0.5 ns | 0.259 / 0.149 / 0.102 ns | sign-off clocks, port skew |
 | throughput, workload run | 49.9 M records/s | 50.0 M records/s | bench `workload` at 10.0 ns, sign-off goals |
 | latency | 5 cycles | 4 cycles | bench `workload` |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.440 ns at ss (0.263 at tt, 0.187 at ff) | scripts/check_clock_slew.tcl |
-| register clock pin transition at tt | 150 ps | 128 ps | sign-off clocks |
-| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.277 to 3.137 ns | scripts/check_insertion.tcl |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.414 ns at ss (0.245 at tt, 0.175 at ff) | scripts/check_clock_slew.tcl |
+| register clock pin transition at tt | 150 ps | 110.6 ps | sign-off clocks |
+| core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.743 to 3.364 ns | scripts/check_insertion.tcl |
 | SRAM input transition at ss | 0.2 ns | 0.131 ns | scripts/check_sram_slew.tcl |
 | SRAM read data race at 60 ps, every corner | margin > 0 | +0.039 ns at ff; registers 0.022 to 0.182 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 1.175% (1,166 buffers) | scripts/check_hold_buffers.tcl |
 | outline, pins, layers | revision A's | die area 4,761,151 um2; 238 pins with revision A's edges, order and places; met1 to met4, grid on met5 | sign-off goals, routing; scripts/check_pin_order.py |
-| static IR drop per rail, 10.24 mW per macro | 2% | 0.099% (1.58 mV) on VDD, 0.089% (1.42 mV) on VSS | sign-off ir |
+| static IR drop per rail, 10.24 mW per macro | 2% | 0.099% (1.58 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 54,000 cells planned | 26,465 synthesized | sign-off size |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| size | 54,000 cells planned | 26,373 synthesized | sign-off size |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30, 18 of 20 | sign-off coverage, mutants |
 | equivalence, placed netlist against the RTL | equal | equal | `make grade-equivalence` |
 
-The grade's hold at ff (+0.020 ns with 60 ps) is its thinnest slack, on a scan path between two level-8 read
-registers. The gap measured at 10.0 ns on release 1.0's layout, the runs that decided the grade's flow and its read
+The grade's thinnest slack is hold at ff, +0.084 ns with 60 ps (+0.020 ns in release 1.7's layout). The gap measured at 10.0 ns on release 1.0's layout, the runs that decided the grade's flow and its read
 race ECO are in runs/grade_100m.rst; the specification's section 100 MHz grade gives its budgets and exceptions.
 
 Revision C `srg_revc`, the run index ECO, from its sign-off run at the release bars, `make revc-paths` and its own
-checks at 60 ps in the same `make signoff`:
+checks at 60 ps in the release run:
 
 | revision C target | limit | measured | source |
 |---|---|---|---|
 | run index in `m_axis_tdata[63:60]` | interface description, section Run index | every record of every run equal to the bench's own count of TLAST transfers; TLAST records under held, full-FIFO and pulsed `m_axis_tready`, a record after idle cycles behind a TLAST record from a full FIFO, a wrap, streams in a row, resets in mid-run | patched bench, 12 runs; sign-off bench and gatesim |
-| every setup target of revision A | as above | `clk` +2.427 ns at ss, shift +13.028 ns | sign-off slack |
-| index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.500 / +4.850 / +9.367 ns at ss | `make revc-paths` |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.415 / +0.172 / +0.085 ns; scan hops into and out of the index registers +0.294 / +0.328 ns at ff | sign-off slack; `make revc-paths` |
+| every setup target of revision A | as above | `clk` +2.930 ns at ss, shift +13.942 ns | sign-off slack |
+| index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.486 / +4.956 / +9.401 ns at ss | `make revc-paths` |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.135 / +0.045 ns; scan hops into and out of the index registers +0.292 / +0.316 ns at ff | sign-off slack; `make revc-paths` |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.417 ns at ss (0.254 at tt, 0.183 at ff) | scripts/check_clock_slew.tcl |
-| core clock insertion delay at ss, the four new sinks included | 3.5 ns | 2.516 to 3.146 ns | scripts/check_insertion.tcl |
-| register clock pin transition at tt | 150 ps | 138 ps, at the index registers on the leaf net that the ECO gave four more sinks (revision B: 113 ps) | sign-off clocks |
-| port registers' clock skew from the mean | 0.5 ns | 0.220 ns | sign-off clocks, port skew |
-| SRAM input transition, read data race at 60 ps | 0.2 ns, margin > 0 | 0.162 ns, +0.044 ns at ff | scripts/check_sram_slew.tcl, check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.564% (564 buffers) | scripts/check_hold_buffers.tcl |
-| instances added / moved | 325 / 162 (1% / 0.5% of revision B's 32,496) | 16 added, 0 moved, 0 resized, 4 removed; 25 nets with other wiring (23 routed again, one of them unchanged, 3 neighbours moved) | sign-off goals, frozen; ECO note |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.431 ns at ss (0.248 at tt, 0.179 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, the four new sinks included | 3.5 ns | 2.586 to 3.334 ns | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 114.0 ps, at an index register on the leaf net that the ECO gave four more sinks | sign-off clocks |
+| port registers' clock skew from the mean | 0.5 ns | 0.291 ns | sign-off clocks, port skew |
+| SRAM input transition, read data race at 60 ps; read registers 0 to 0.2 ns ahead of their pin | 0.2 ns, margin > 0 | 0.135 ns, +0.016 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.039 to 0.230 ns ahead | scripts/check_sram_slew.tcl, check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
+| instances added / moved | 316 / 158 (1% / 0.5% of revision B's 31,673) | 16 added, 0 moved, 0 resized, 4 removed; 25 nets with other wiring (23 routed again, 2 neighbours moved) | sign-off goals, frozen; ECO note; scripts/check_eco_share.py |
 | frozen against revision B: macros, pins, pin order, outline, met5 straps, clock tree, placement | unchanged | unchanged but for the four index registers (new clock sinks) and the four removed tie cells, the table's only exceptions | sign-off frozen |
 | pins and pin order | revision A's | 238 pins, the same order in the DEF and as revision A's | scripts/check_pin_order.py |
-| equivalence with the patched RTL | equal | proved equal by `make revc-equivalence`; sign-off equiv passes (6 of 6 items, every point decided); sign-off rtl passes (7 of 25,107 points on random cycles) | equivalence job; sign-off equiv, rtl |
+| equivalence with the patched RTL | equal | proved equal by `make revc-equivalence`; sign-off equiv passes (6 of 6 items, every point decided); sign-off rtl passes | equivalence job; sign-off equiv, rtl |
 | scan shift through every chain | pass | pass; chain 0 holds 1,148 flip-flops | `make revc-scan` |
-| static IR drop per rail | 2% | 0.077% (1.24 mV) on VDD | sign-off ir |
+| static IR drop per rail | 2% | 0.077% (1.24 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30 (1 proved equal), 18 of 20 | sign-off coverage, mutants |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
 | every other limit of revision B | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
 ![The ECO's corner of revision C: new cells and rerouted nets beside the m_axis pins](doc/images/revc_eco.png)
 
-The picture is `make revc-image` on revision C's layout of commit fc0357b, whose cells and wires the release run
-repeats; it is the same file, byte for byte, as the picture of release 1.2's layout.
+The picture is `make revc-image` on revision C's layout of release 1.9 (run release-1.9).
 
-The compact derivative `srg_compact`, from its sign-off run at the release bars, its own checks at 60 ps and
-`make compact-path-classes` on the same layout (the build of commit 1e67a53, whose DEF the release repeats):
+The compact derivative `srg_compact`, from its sign-off run at the release bars and its own checks at 60 ps in the
+release run, on the layout of commit 2c3f883:
 
 | compact derivative target (specification, Compact derivative) | limit | measured | source |
 |---|---|---|---|
 | die in the next chip's slot | at most 3,806,890 um2, 1.6:1 | 3,806,094 um2 (2,467.90 x 1,542.24 um, 1.600:1), 79.9% of revision A's 4,761,131 um2; 58.0% utilization routed | sign-off goals, placement |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.846 ns at `scan_out[6]`'s budget, +3.037 ns between registers (revision C: +2.427 ns), TNS 0 | sign-off slack |
-| paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns | `make compact-path-classes` on the build of commit 1e67a53 (run compact-2) |
-| scan shift, both clocks, setup at ss | 40 ns | slack +14.398 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (revision C: +0.415 / +0.172 / +0.085 ns) | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.120 ns (revision C: +2.930 ns), TNS 0 | sign-off slack |
+| paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns on the build of commit 1e67a53 (run compact-2), not measured again | `make compact-path-classes` |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.401 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.444 / +0.162 / +0.069 ns (revision C: +0.392 / +0.135 / +0.045 ns) | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload` on the patched RTL, sign-off goals |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.396 ns at ss (0.241 at tt, 0.174 at ff) | scripts/check_clock_slew.tcl |
-| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.606 to 3.196 ns | scripts/check_insertion.tcl |
-| register clock pin transition at tt | 150 ps | 110.7 ps, at a spare flip-flop | sign-off clocks |
-| port registers' clock skew from the mean, ss | 0.5 ns | 0.168 ns | sign-off clocks, port skew |
-| SRAM input transition at ss | 0.2 ns | 0.137 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race at 60 ps, every corner | margin > 0 | +0.030 ns at ff; registers 0.023 to 0.185 ns ahead of their macro pins | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.932% (977 buffers) | scripts/check_hold_buffers.tcl |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.409 ns at ss (0.236 at tt, 0.171 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.524 to 3.178 ns | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 117.5 ps, at a spare flip-flop | sign-off clocks |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.169 ns | sign-off clocks, port skew |
+| SRAM input transition at ss | 0.2 ns | 0.147 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.021 ns at ff; registers 0.023 to 0.173 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.744% (778 buffers) | scripts/check_hold_buffers.tcl |
 | utilization at the floorplan, densest 27.2 um flop square | 56.4% within a point, 75% | 56.4%, 67% | placed-design check in CI at commit 4109249 (run ci-release-1.4; the same at 94ad2fb) |
 | pins | revision A's edges, layers and order; streams between the side columns; `clk`, `rst_n` within 15 um of the middle | 238 pins; the same order in the DEF and as revision A's; streams from 650.21 to 1,336.07 um; `clk`, `rst_n` 13.8 and 14.7 um from the middle | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
 | grid | revision A's met4 stripes and met5 straps, pitch and offset | the same, 55 `VDD` and 56 `VSS` straps, every macro's rings on the straps | flow/pdn.tcl; sign-off grid |
-| spare cells | at least 48 groups, about 2% of the cells, placed, fixed, tied, clocked | 48 groups of 16, 768 cells, 2.2%; each check passes | `make compact-spares-final` |
+| spare cells | at least 48 groups, about 2% of the cells, placed, fixed, tied, clocked | 48 groups of 16, 768 cells, 2.16%; each check passes | `make compact-spares-final` |
 | kept modules | an edit rebuilds only its module | a one-gate edit in the egress: every other module byte-identical; sign-off's equiv decides every point (only `m_axis_tlast` differs) | scripts/compare_modules.py and sign-off equiv on the layout of commit 1e67a53, run compact-k2 |
-| power, wire length (activity of the workload) | against revision C's 129.94 mW, 2.29 m | 131.1 mW, 2.20 m | sign-off power, routing |
-| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV) on VDD | sign-off ir |
+| power, wire length (activity of the workload) | against revision C's 129.30 mW, 2.26 m | 129.79 mW, 2.19 m | sign-off power, routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers (npc.2 included), LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 54,000 cells planned | 27,744 synthesized (revision C: 26,380), 35,145 placed | sign-off size, placement |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| size | 54,000 cells planned | 27,744 synthesized (revision C: 26,278), 35,609 placed | sign-off size, placement |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
 | equivalence with the patched RTL | equal | proved equal by `make compact-equivalence`; sign-off equiv passes; sign-off rtl passes (1 of 25,107 points on random cycles) | equivalence job; sign-off equiv, rtl |
 | scan shift through every chain, four-state | pass | pass, eight chains, the 96 spare flip-flops off them; pass | `make compact-scan`, `compact-fourstate` |
 | every other limit of revision C | equal | equal but the die area and the ECO goals | `make limits` (tests/check_revb_limits.py) |
 
 Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `make m1-paths`, its own checks at
-60 ps and its note in the same `make signoff`:
+60 ps and its note in the release run:
 
 | M1 target (specification, Metal revision M1) | limit | measured | source |
 |---|---|---|---|
 | run index restarting with each stream | interface description, section Run index | every record's index equal to the bench's own count of TLAST transfers since its stream's first output; E1's stalls with 1 to 4 old records and next streams of 1 and 1,100 records, two stream ends waiting at once, a wrap inside one stream, resets with marked records waiting | M1's bench, 12 runs; sign-off bench and gatesim |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +1.467 ns, from `m_axis_tready` to the index registers (derivative: +2.846 ns), TNS 0 | sign-off slack |
-| new paths at ss: `clr`, marks and valid registers to the marks and index registers; `m_axis_tready` to them | 11.9 ns, 6.8 ns | 6.32, 4.81, 3.02 and 2.63 ns; 3.00 and 4.79 ns | `make m1-paths` |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.489 / +0.232 / +0.128 ns (the derivative's); scan hops into and out of the marks +0.220 / +0.264 ns at ff | sign-off slack; `make m1-paths` |
-| max transition, signal nets, every corner | 1.0 ns | 0 pins over; 0.812 ns worst of the stage's estimate before routing, 0.996 ns worst routed on a changed net (run m1-record of commit 056032d, the same DEF) | sign-off electrical; the ECO stage; runs/m1.rst |
-| cells added / removed / resized / moved | 0 | 0 / 0 / 0 / 0; 69 nets with other wiring (sign-off), of them 2 neighbours whose pins did not change | sign-off goals, frozen; ECO note |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +0.385 ns, from `m_axis_tready` to index register 3 (derivative: +2.120 ns), TNS 0 | sign-off slack |
+| new paths at ss: `clr`, marks and valid registers to the marks and index registers; `m_axis_tready` to them | 11.9 ns, 6.8 ns | 7.28, 2.55, 5.89, 1.43 and 3.63 ns; 3.63 and 5.89 ns (setup slack +0.422 ns) | `make m1-paths` |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.444 / +0.162 / +0.069 ns (the derivative's); scan hops into and out of the marks +0.207 / +0.223 ns at ff | sign-off slack; `make m1-paths` |
+| max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
+| cells added / removed / resized / moved | 0 | 0 / 0 / 0 / 0; 64 nets routed again, of them 1 neighbour whose pins did not change | sign-off goals, frozen; ECO note |
 | spares taken by kind | at most 4 flip-flops and about 30 gates | 4 `sdfrtp_1`; 3 each of `a21oi_1`, `a221oi_1`, `a22o_1`, `a22oi_1`, `inv_1`, `inv_2`, `nor2_1`, `o22ai_1`; 2 each of `buf_2`, `nand2_1`, `o21ai_0`; 1 `xor2_1` (31 gates) | doc/srg_compact_m1_eco_note.txt |
 | frozen against the derivative: base layers, pins, pin order, outline, clock tree, met5, via4 | unchanged | unchanged, no exception | sign-off frozen |
 | masks changed | mcon, met1 to met4 and their vias only | mcon, met1, via, met2, via2, met3, via3, met4; every base layer up to li1, met5 and via4 equal | `make m1-masks` (layer-by-layer XOR) |
 | scan chains | every chain, its new length | chains 0 and 2 now 1,147 flip-flops; shift passes through all eight | `make m1-scan`, `m1-chains` |
 | spare groups | untaken spares as before | 733 untaken spares pass every check; the 35 taken off their ties | `make m1-spares` |
-| equivalence with the twice-patched RTL | equal | proved equal by `make m1-equivalence`; sign-off equiv passes, every point decided; sign-off rtl passes (1 of 25,119 points on random cycles) | equivalence job; sign-off equiv, rtl |
-| reference netlist | only the top, the egress and its counter differ from the derivative's | 16 modules, 13 identical; border times of every other module equal | `make m1-compare`, `m1-borders` |
-| power, wire length (activity of the workload) | against the derivative's 131.1 mW, 2.20 m | 131.15 mW, 2.21 m | sign-off power, routing |
-| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV) on VSS | sign-off ir |
+| equivalence with the twice-patched RTL | equal | proved equal by `make m1-equivalence`; sign-off equiv passes, every point decided; sign-off rtl passes | equivalence job; sign-off equiv, rtl |
+| reference netlist | only the top, the egress and its counter differ from the derivative's | 16 modules, 13 identical; border times of every other module equal | `make m1-compare` (CI), `m1-borders` |
+| power, wire length (activity of the workload) | against the derivative's 129.79 mW, 2.19 m | 129.82 mW, 2.19 m | sign-off power, routing |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.078% (1.25 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| clock transition, insertion, SRAM slew, read race, hold buffers, pins, four-state | the derivative's bars | the derivative's figures, unchanged (clock tree and cells as released) | `make m1-checks`, `m1-fourstate` |
+| coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30 (1 proved equal), 18 of 20 | sign-off coverage, mutants |
+| clock transition, insertion, SRAM slew, read race, hold buffers, pins | the derivative's bars | the derivative's figures (clock tree and cells as laid out) | `make m1-checks` |
 | every other limit of the compact derivative | equal | equal but the four goals of no cell changed | `make limits` (tests/check_revb_limits.py) |
 
-The five flop levels derivative `srg_fl5`, from its sign-off run at the release bars, its own checks at 60 ps,
-`make fl5-paths` on its placement and `make fl5-path-classes` on the same layout (the build of commit 9469781,
-whose DEF the record run fl5-record and the release run repeat):
+The five flop levels derivative `srg_fl5`, from its sign-off run at the release bars (which fails its clock check,
+below), its own checks at 60 ps and `make fl5-paths` on its placement in the release run; the rows that name commit
+9469781 or run fl5-6 give release 1.7's layout and were not measured again:
 
 | five flop levels target (specification, Five flop levels derivative) | limit | measured | source |
 |---|---|---|---|
 | outline at 45% from the frozen netlist, 1.6:1 | at most 5,700,000 um2; 45% within a point | 5,568,801 um2 (2,984.48 x 1,865.92 um, 1.600:1); 44.6% at the floorplan, 45.8% routed | sign-off goals, placement; placed-design check |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.370 ns, sequencer to level 8 (M1: +1.467 ns), TNS 0 | sign-off slack |
-| paths by class at ss: macro address, read data, write pins, heap, ports | 11.9, 11.4, 11.4, 11.9, 6.8 in and 6.0 out | +2.539, +2.954, +2.667, +2.374, +2.497 ns | `make fl5-path-classes` |
-| level 4 to level 5's and level 5 to level 6's macro address at placement (F4) | 11.9 ns, against revision A's +2.425 ns | +2.813 to +3.787 ns; +2.269 to +2.702 ns | `make fl5-paths` |
-| scan shift, both clocks, setup at ss | 40 ns | slack +14.217 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.484 / +0.208 / +0.103 ns | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.241 ns (M1: +0.385 ns), TNS 0 | sign-off slack |
+| paths by class at ss: macro address, read data, write pins, heap, ports | 11.9, 11.4, 11.4, 11.9, 6.8 in and 6.0 out | +2.539, +2.954, +2.667, +2.374, +2.497 ns (commit 9469781, not measured again) | `make fl5-path-classes` |
+| level 4 to level 5's and level 5 to level 6's macro address at placement (F4) | 11.9 ns | +3.095 to +3.742 ns; +2.511 to +3.117 ns | `make fl5-paths` |
+| scan shift, both clocks, setup at ss | 40 ns | slack +14.293 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.421 / +0.183 / +0.082 ns | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload`, sign-off goals |
 | level 5 parity injection (F1) | `INJECT` 5 to 9, status of level 5 | accepted and refused as specified; `LEVEL` 5, `ADDRESS` 22 through level 4's forward and from the macro | the derivative's bench, 12 runs; sign-off bench and gatesim |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.387 ns at ss (0.236 at tt, 0.171 at ff) | scripts/check_clock_slew.tcl |
-| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.525 to 3.414 ns (level 7's macro A port 1) | scripts/check_insertion.tcl |
-| register clock pin transition at tt | 150 ps | 138.7 ps, at a spare flip-flop | sign-off clocks |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.384 ns at ss (0.234 at tt, 0.170 at ff) | scripts/check_clock_slew.tcl |
+| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.408 to 3.251 ns (a spare flip-flop) | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | **fails**: 226.36 ps at `spare_g54_sdfrtp_1_1`, 101 of 6,423 pins over | sign-off clocks |
 | port registers' clock skew from the mean, ss | 0.5 ns | 0.229 ns | sign-off clocks, port skew |
-| SRAM input transition at ss | 0.2 ns | 0.156 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race at 60 ps, every corner | margin > 0 | +0.129 ns at ff; registers 0.023 to 0.178 ns ahead of their macro pins | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.595% (514 buffers) | scripts/check_hold_buffers.tcl |
+| SRAM input transition at ss | 0.2 ns | 0.127 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.150 ns at ff; registers 0.021 to 0.172 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 0.578% (529 buffers) | scripts/check_hold_buffers.tcl |
 | channels (F2) | level 6's step 150 um, level 5's gap 250 um, 100 um above the west columns | 150.4, 251.1 and 106.2 um; 288, 196 and 84 routed nets across them; 166 tracks of global route overflow, 0 router violations | placed-design check; `make fl5-channels` (run fl5-6); runs/fl5.rst |
 | pins | revision A's edges, layers and order; streams in their halves; `clk`, `rst_n` within 15 um of the middle | 238 pins in revision A's order; `clk`, `rst_n` 14.03 and 14.95 um from the middle (1,492.24 um) | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
 | grid | revision A's met4 stripes and met5 straps, pitch and offset, every macro's rings on them | the same, 67 `VDD` and 68 `VSS` straps | flow/pdn.tcl; sign-off grid |
 | spare cells (F6) | a grid no wider than about 205 um, about 80 groups | 115 groups of 16 on a 197.6 x 204.9 um grid, 1,840 cells; every standard cell within 228 um of a group; 230 flip-flops on their nearest leaf | `make fl5-spares`, `fl5-spares-final` |
 | scan chains | every chain, against 1,144 | seven of 855 to 859 on `clk`, 180 on `pclk`; shift passes through all eight | `make fl5-scan`, placed-design check |
 | equivalence with the patched RTL | equal | proved equal by `make fl5-equivalence`; sign-off equiv passes; sign-off rtl passes (1 of 19,218 points on random cycles) | equivalence job; sign-off equiv, rtl |
-| power, wire length (activity of the workload) | no target; against M1's 131.1 mW, 2.21 m | 154.3 mW (113.0 in the ten macros), 2.41 m | sign-off power, routing |
+| power, wire length (activity of the workload) | no target; against M1's 129.82 mW, 2.19 m | 154.18 mW (112.99 in the ten macros), 2.40 m | sign-off power, routing |
 | static IR drop per rail, 8 mW per macro, ss 1.60 V (F3) | 2% | 0.077% (1.24 mV) on VSS | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 46,400 cells planned | 24,385 synthesized (plan 23,190), 32,520 placed | sign-off size, placement |
+| size | 46,400 cells planned | 24,380 synthesized (plan 23,190), 32,946 placed | sign-off size, placement |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 99.6% branches; 29 of 30, 19 of 20 | sign-off coverage, mutants |
 | four-state | no control output unknown after reset | pass | `make fl5-fourstate` |
 | every other limit of the compact derivative | equal | equal but the cell ceiling and the die area | `make limits` (tests/check_revb_limits.py) |
@@ -517,41 +614,43 @@ Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revisio
 (3,806,094 and 4,761,150), 154.3 mW at the workload's activity (131.1 and 129.9) and 2.41 m of wire (2.21 and
 2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
 
-The low-power stepping `srg_lp`, from its sign-off record (run lp-record, on the layout of run lp-6, which the
-release run repeats and signs off at the release bars), its own checks at 60 ps, `make lp-gating` and
-`make lp-power-groups`:
+The low-power stepping `srg_lp`, from its sign-off run at the release bars and its own checks at 60 ps in the release
+run, with `make lp-gating` run again on it (the same counts as before); the macros' power split by `make
+lp-power-groups` was not measured again:
 
 | low-power stepping target (specification, Low-power stepping) | limit | measured | source |
 |---|---|---|---|
-| power at the workload's activity, ss 1.60 V 100 C, mode `func`, 8 mW per macro | 120 mW (revision C 129.94 mW) | 113.75 mW: macros 82.73 (64.00 fixed, 18.44 port clocks against 26.61), clock tree 8.03 (10.19), sequential 11.32 (14.17), combinational 11.67 (14.63), leakage 0.32 (0.33) | sign-off power; `make lp-power-groups` |
+| power at the workload's activity, ss 1.60 V 100 C, mode `func`, 8 mW per macro | 120 mW (revision C 129.30 mW) | 113.90 mW: macros 82.74, clock tree 7.98 (revision C 9.78), sequential 11.32 (14.19), combinational 11.85 (14.46), leakage 0.32 (0.32); the split of the macros' share by `make lp-power-groups` was not measured again | sign-off power |
 | gated clocks | no port clocked with its chip select high, no gated register missing a load | 12 of 12 runs with 0 faults; the workload run clocks the ports on 69.6% and the phase gates on 50.6% of their cycles | `make lp-gating` (tb/srg_lp_gating.sv) |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns; at least +1.0 ns after power recovery | slack +1.987 ns (revision C +2.427 ns), TNS 0 | sign-off slack |
-| scan shift, both clocks, setup at ss | 40 ns | slack +13.395 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.535 / +0.239 / +0.130 ns (revision C +0.415 / +0.172 / +0.085 ns) | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns; at least +1.0 ns after power recovery | slack +1.922 ns (revision C +2.930 ns), TNS 0 | sign-off slack |
+| scan shift, both clocks, setup at ss | 40 ns | slack +13.417 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.520 / +0.214 / +0.108 ns (revision C +0.392 / +0.135 / +0.045 ns) | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | revision C's bench as it is, sign-off goals |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
-| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.422 ns at ss (0.250 at tt, 0.182 at ff) | scripts/check_clock_slew.tcl |
-| register clock pin transition at tt | 150 ps | 122.5 ps | sign-off clocks |
-| core clock insertion delay at ss, every flop and all 16 macro clock pins behind their gates | 3.5 ns | 2.558 to 3.414 ns (level 8 macro B `clk1`; plan about 3.25 ns) | scripts/check_insertion.tcl |
-| port registers' clock skew from the mean, ss | 0.5 ns | 0.355 ns (revision C 0.220 ns) | sign-off clocks |
-| SRAM input transition at ss | 0.2 ns | 0.145 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race at 60 ps, every corner; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.015 ns at ff (revision C +0.044 ns); registers 0.018 to 0.185 ns ahead | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 0.993% (914 buffers) | scripts/check_hold_buffers.tcl |
+| max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.368 ns at ss (0.224 at tt, 0.168 at ff) | scripts/check_clock_slew.tcl |
+| register clock pin transition at tt | 150 ps | 115.1 ps | sign-off clocks |
+| core clock insertion delay at ss, every flop and all 16 macro clock pins behind their gates | 3.5 ns | 2.470 to 3.315 ns (level 9 macro A `clk0`) | scripts/check_insertion.tcl |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.292 ns (revision C 0.291 ns) | sign-off clocks |
+| SRAM input transition at ss | 0.2 ns | 0.151 ns | scripts/check_sram_slew.tcl |
+| SRAM read data race at 60 ps, every corner; registers 0 to 0.2 ns ahead of their pin | margin > 0 | **fails**: -0.012 ns at ff at `u_level8.read_l_a_q[30]` and `[31]`, whose registers stand 17 ps ahead of level 8's macro A port 0; registers 0.016 to 0.192 ns ahead | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 1.101% (1,029 buffers) | scripts/check_hold_buffers.tcl |
 | outline, footprint, pins, grid | revision A's | die 4,761,151 um2 (2,760.92 x 1,724.48 um); LEF size, 240 pin shapes and 238 pins in order and place equal to revision C's hand-off; met1 to met4, grid on met5 | scripts/compare_footprint.py, check_pin_order.py; sign-off routing, grid |
 | utilization at the floorplan | about 44.5% | 44.7%, 45.8% routed | placed-design check; sign-off placement |
-| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.068% (1.09 mV) on VDD | sign-off ir |
+| static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.068% (1.09 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 52,800 cells planned | 23,461 synthesized (revision C 26,380), 30,585 placed; 8,190 registers; 105 clock gates (62 node, 27 phase, 16 port) | sign-off size, placement; synthesis |
+| size | 52,800 cells planned | 23,558 synthesized (revision C 26,278), 31,108 placed; 8,194 registers | sign-off size, placement; synthesis |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 99.5% branches; 28 of 30, 18 of 20 | sign-off coverage, mutants |
 | equivalence with the patched RTL | equal | proved equal by `make lp-equivalence` (placed netlist); sign-off equiv passes; sign-off rtl passes (3 of 8,199 registers and 2 of 460 macro inputs on random cycles) | equivalence job; sign-off equiv, rtl |
 | scan chains, four-state | every chain; no control output unknown after reset | seven of 1,140 to 1,145 on `clk` (revision C 1,144 to 1,148), 180 on `pclk`, shift passes; four-state passes | `make lp-scan`, `lp-fourstate` |
-| power, wire length (activity of the workload) | against revision C's 129.94 mW, 2.29 m | 113.75 mW, 2.20 m | sign-off power, routing |
+| power, wire length (activity of the workload) | against revision C's 129.30 mW, 2.26 m | 113.90 mW, 2.21 m | sign-off power, routing |
 | every other limit of the compact derivative | equal | equal but the cell ceiling, the die area, the power goal and its mode and corner | `make limits` (tests/check_revb_limits.py) |
 
-The stepping saves 16.2 mW against revision C: 8.2 mW at the macro ports (6.91 at port 1, 1.26 at port 0, as
-the measured breakdown estimated), 2.8 mW in the step registers, 2.2 mW in the clock tree and 3.0 mW of logic and
-repair buffers, most of it the enable logic that the phase gates replace. Power recovery in layout gave 0.05 mW
-of it (runs/lp.rst).
+In release 1.9 the stepping draws 113.90 mW against revision C's 129.30 mW, 15.4 mW less.
+In release 1.7's layouts (run lp-record) it saved 16.2 mW against revision C: 8.2 mW at
+the macro ports (6.91 at port 1, 1.26 at port 0, as the measured breakdown estimated), 2.8
+mW in the step registers, 2.2 mW in the clock tree and 3.0 mW of logic and repair buffers,
+most of it the enable logic that the phase gates replace. Power recovery in layout gave
+0.05 mW of it (runs/lp.rst).
 
 ## Building and testing
 
