@@ -130,3 +130,4 @@ new-rtl-4,2c3f883,layout,2.120,0,0.069,,0,410350,35609,compact derivative: sign-
 race-trigger,2c3f883,layout,,,,,,,,scratch: revision A's read race stage taking only ports outside the check's window (-0.2 to 0): 8a1 9a0 9a1 chosen again; own check still fails at 8a0 (registers 0.043 to 0.203 ns ahead); not kept
 release-1.9,2c3f883,signoff,2.924,0,0.064,,0,385059,31663,sign-off at the release bars on the layouts built in a clean clone: PASS srg srg_revb srg_100m srg_revc srg_compact srg_compact_m1 (revb revc compact m1 run again after memory ended a first run); srg_fl5 fails clocks (226.36 ps at tt on spare flops); own read race fails on A B C (window 27 ps) and on the stepping (-0.012 ns at ff)
 ci-release-1.9,2c3f883,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: 41 passed 0 failed in 46.9 minutes
+ci-record-1.9,c5c3ee0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 13.2 minutes

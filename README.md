@@ -72,7 +72,8 @@ the spare checks, M1's module comparison and note, and every hand-off with its t
 
 CI on a clean clone of commit 2c3f883, the last commit that changes the build (those after it change the record,
 the pending list and documents), passed 41 steps with 0 failed in 47 minutes beside the release run (run
-ci-release-1.9). The tables under "Targets and results" give the release run's figures where a row names no other
+ci-release-1.9), and on commit c5c3ee0 (the release record on top) 41 with 0 failed in 13.2 minutes with nothing
+beside it (run ci-record-1.9). The tables under "Targets and results" give the release run's figures where a row names no other
 run; a row that names an earlier run or commit was not measured again.
 
 The limits check (`make limits`) now compares each ECO goal's bound with the figure it stands for: revision B's
