@@ -131,3 +131,5 @@ race-trigger,2c3f883,layout,,,,,,,,scratch: revision A's read race stage taking 
 release-1.9,2c3f883,signoff,2.924,0,0.064,,0,385059,31663,sign-off at the release bars on the layouts built in a clean clone: PASS srg srg_revb srg_100m srg_revc srg_compact srg_compact_m1 (revb revc compact m1 run again after memory ended a first run); srg_fl5 fails clocks (226.36 ps at tt on spare flops); own read race fails on A B C (window 27 ps) and on the stepping (-0.012 ns at ff)
 ci-release-1.9,2c3f883,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the release run: 41 passed 0 failed in 46.9 minutes
 ci-record-1.9,c5c3ee0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 13.2 minutes
+record-1.9,2f1675b,signoff,,,,,,,,sign-off record runs (--record with bench size placement routing power slack exceptions constrained) of the eight levels write runs/signoff.csv; compact and M1 again on 2c3f883 with the clock check (passes); M1's size again with its new reference netlist (27769 cells)
+borders-1.9,096531f,synthesis,,,,,,,,border files of the compact and five flop levels derivatives written again by a report run against each old file (only srg_apb_regs's lines change; both netlists byte-identical); M1's by make m1-borders; make m1-compare 16 modules 0 failed

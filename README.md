@@ -83,7 +83,9 @@ bound. The interface description also gains the seven statements that a reader v
 guess (run index levels, `s_axis_tready` high at every other time, the gap between streams, the pending bound, the
 first snapshot after a core reset, transfers across an APB reset, and any clock ratio).
 
-Open at the release:
+Open at the release (each miss stands in signoff/pending with its figures: `srg_fl5:clocks:slew/*/tt_025C_1v80`,
+which makes `make signoff` run that level without the release bars, and the project rows `own_read_race_window_abc`,
+`own_read_race_lp` and `revb_eco_bounds`):
 
 - The five flop levels derivative is not signed off in release 1.9. Its sign-off run fails the clock check at tt:
   226.36 ps at `spare_g54_sdfrtp_1_1` against 150 ps, 101 of its 6,423 register clock pins over, all spare
