@@ -918,7 +918,8 @@ FL5_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 FL5_SETTINGS := BUILD=$(FL5_BUILD) FLOW_CONFIG=flow/srg_fl5.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
     RTL_FILES="$(FL5_RTL_FILES)" FOURSTATE_RTL=$(FL5_SRC)/rtl SYNTH_SCRIPT=$(FL5_SYNTH_SCRIPT) \
-    COMPACT_BORDERS=$(FL5_BORDERS) FINAL_ECO=eco/srg_compact_closure.tcl SIGNOFF_CONFIG=$(FL5_SIGNOFF_CONFIG) \
+    COMPACT_BORDERS=$(FL5_BORDERS) FINAL_ECO=eco/srg_compact_closure.tcl SPARE_LEAF_MAX_SLEW=0.2 \
+    SIGNOFF_CONFIG=$(FL5_SIGNOFF_CONFIG) \
     HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(FL5_BUILD)/handoff/srg_fl5 \
     HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt" \
     MODEL_EXTRA=eco/srg_revb.sdc PIN_ORDER_REFERENCE=$(HANDOFF_DIR)/srg_pins.txt RUN_INDEX=1 \
@@ -1071,7 +1072,7 @@ LP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LP_SETTINGS := BUILD=$(LP_BUILD) FLOW_CONFIG=flow/srg_lp.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
     RTL_FILES="$(LP_RTL_FILES)" FOURSTATE_RTL=$(LP_SRC)/rtl FINAL_ECO=eco/srg_100m_race.tcl ECO_HOLD_MARGIN=0.04 \
-    ECO_TRIGGER_WINDOW="-0.195 -0.04" \
+    ECO_TRIGGER_WINDOW="-0.195 -0.04" ECO_READ_DATA_MIN=0.15 \
     ECO_TITLE="Read race and hold ECO of the low-power stepping on its routed database" \
     SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(LP_BUILD)/handoff/srg_lp \
     HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc" \

@@ -137,6 +137,111 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Read data floor
+# The timer sees read data launched at the falling edge, so no hold repair lengthens a short path from a dout pin
+# to its read register, while the data in fact changes just after the rising edge. The project's read race check
+# needs the path's early delay at ff over the register's skew against the macro pin plus about 0.12 ns (derates,
+# library hold, hold uncertainty), and the skew may reach 0. In the stepping's layout of release 1.9, two registers
+# of level 8's macro A port 0 had 0.063 and 0.065 ns and failed by 12 ps. Where ECO_READ_DATA_MIN (ns, at ff, the
+# early delay over the constraints' 0.95 derate as the check counts it) is set, each read register whose data path
+# from any dout pin is shorter takes a delay cell at its D pin, the first of ECO_READ_DATA_CELLS that lifts the
+# path over the floor (the last one else), kept only while setup at ss keeps 1 ns.
+if {[info exists ::env(ECO_READ_DATA_MIN)]} {
+  set data_floor $::env(ECO_READ_DATA_MIN)
+  set data_cells [expr {[info exists ::env(ECO_READ_DATA_CELLS)] ? $::env(ECO_READ_DATA_CELLS)
+    : {buf_1 dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1}}]
+  proc read_data_delay {dout end} {
+    with_output_to_variable text {report_checks -through $dout -to $end -path_delay min -scenes ff_n40C_1v95 \
+      -format full -digits 5}
+    set start_time {}
+    set end_time {}
+    foreach line [split $text \n] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] >= 4 && [lindex $words 3] eq [get_full_name $dout]} {
+        set start_time [lindex $words 1]
+      }
+      if {[llength $words] >= 4 && [lindex $words 3] eq [get_full_name $end]} {
+        set end_time [lindex $words 1]
+      }
+    }
+    if {$start_time eq "" || $end_time eq ""} {
+      utl::error FLW 941 "No ff path from [get_full_name $dout] to [get_full_name $end]."
+    }
+    return [expr {($end_time - $start_time) / 0.95}]
+  }
+  proc read_data_shortest {ends} {
+    set shortest Inf
+    foreach {dout end} $ends {
+      set shortest [expr {min($shortest, [read_data_delay $dout $end])}]
+    }
+    return $shortest
+  }
+  proc setup_slack_ss {pin} {
+    with_output_to_variable text {report_checks -to $pin -path_delay max -scenes ss_100C_1v60 -format full -digits 4}
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+      utl::error FLW 942 "No setup check at [get_full_name $pin]."
+    }
+    return $slack
+  }
+  # Every read register D pin with the dout pins that reach it
+  set read_ends [dict create]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach dout [get_pins [$macro getName]/dout*] {
+      foreach end [get_fanout -from $dout -endpoints_only] {
+        if {[catch {get_cells -of_objects $end} register]
+            || [get_pins -quiet -of_objects $register -filter "name == CLK"] eq ""} {
+          continue
+        }
+        dict lappend read_ends [get_full_name $end] $dout $end
+      }
+    }
+  }
+  set delayed 0
+  dict for {name ends} $read_ends {
+    set before [read_data_shortest $ends]
+    if {$before >= $data_floor} {
+      continue
+    }
+    set end [lindex $ends 1]
+    set register [get_full_name [get_cells -of_objects $end]]
+    set inst [$block findInst $register]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $data_cells 0] -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name read_data_delay_$delayed -net_name read_data_delay_${delayed}_net
+    # The new cell is the driver of the D pin's net
+    set cell ""
+    foreach iterm [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "" || ![string match read_data_delay_* [$cell getName]]} {
+      utl::error FLW 945 "No delay cell drives $name."
+    }
+    set after 0.0
+    foreach kind $data_cells {
+      $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$kind]
+      set after [read_data_shortest $ends]
+      if {$after >= $data_floor} {
+        break
+      }
+    }
+    set slack [setup_slack_ss [get_pins $name]]
+    if {$slack < 1.0} {
+      utl::error FLW 943 [format "%s: setup slack %.3f ns at ss behind %s." $name $slack [[$cell getMaster] getName]]
+    }
+    utl::info FLW 940 [format "%s: read data %.3f ns at ff, %.3f behind %s; setup slack %.3f ns at ss." \
+      $name $before $after [[$cell getMaster] getName] $slack]
+    incr delayed
+  }
+  utl::info FLW 944 "$delayed read registers under the floor of $data_floor ns take a delay cell."
+}
+
 # Hold after the new read branches
 # A read branch made later takes hold margin from the scan paths into its registers. Where ECO_HOLD_MARGIN (ns) is
 # set, hold is repaired to that margin on the extracted wires before the changed cells find their sites.

@@ -164,6 +164,68 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 935 "$upsized gates behind tie cells with four or more loads take the second drive strength."
 
+# Leaves with spare flops
+# The hook after the tree hangs each spare flop on its nearest clk leaf and gives a leaf its fourth drive only for a
+# flop beyond its far reach. In the five flop levels derivative's routed layout of release 1.9, eleven leaves of
+# buf_2 to clkbuf_4 that had taken spare flops 70 to 100 um away drove 101 register clock pins over sign-off's
+# 150 ps at tt, up to 226 ps. Where SPARE_LEAF_MAX_SLEW (ns, the largest over the corners loaded) is set, each clk
+# leaf that drives a spare flop steps up its drive within its kind, on the extracted wires, until no pin on its net
+# is over that bound. The bound of the flow's tree, 0.22 ns at ss, keeps clock pins under 150 ps at tt (ss reads
+# about 1.56 times tt); 0.2 leaves room for the new routes.
+if {[info exists ::env(SPARE_LEAF_MAX_SLEW)]} {
+  source flow/srg_compact_spares.tcl
+  set leaf_bound $::env(SPARE_LEAF_MAX_SLEW)
+  set spare_leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![spare_is_flop [$inst getMaster]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [spare_driver $net]}]
+    if {$driver ne "NULL" && [spare_is_buffer [[$driver getInst] getMaster]]} {
+      dict set spare_leaves [$driver getInst] 1
+    }
+  }
+  proc leaf_slew {leaf} {
+    set slew 0.0
+    set output [$leaf findITerm [lindex [spare_signal_pins [$leaf getMaster] OUTPUT] 0]]
+    foreach iterm [[$output getNet] getITerms] {
+      set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+    return $slew
+  }
+  set stepped 0
+  foreach leaf [dict keys $spare_leaves] {
+    set first [[$leaf getMaster] getName]
+    set slew [leaf_slew $leaf]
+    while {$slew > $leaf_bound} {
+      if {![regexp {^sky130_fd_sc_hd__((?:clk)?buf)_([0-9]+)$} [[$leaf getMaster] getName] -> kind drive]} {
+        break
+      }
+      set step [lsearch -exact {1 2 4 8 16} $drive]
+      set next [expr {$step < 0 ? "" : [lindex {1 2 4 8 16} [expr {$step + 1}]]}]
+      set stronger [expr {$next eq "" ? "NULL" : [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_$next]}]
+      if {$stronger eq "NULL"} {
+        break
+      }
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      $leaf swapMaster $stronger
+      $leaf setDoNotTouch $kept
+      set slew [leaf_slew $leaf]
+    }
+    if {[[$leaf getMaster] getName] ne $first} {
+      incr stepped
+      utl::info FLW 937 [format "%s: %s to %s, %.3f ns on its net." [$leaf getName] $first \
+        [[$leaf getMaster] getName] $slew]
+    }
+    if {$slew > $leaf_bound} {
+      utl::warn FLW 938 [format "%s: %.3f ns on its net at its strongest drive." [$leaf getName] $slew]
+    }
+  }
+  utl::info FLW 939 "[dict size $spare_leaves] clk leaves drive spare flops, $stepped stepped up."
+}
+
 # Changed cells
 proc changed_cells {} {
   set found {}
