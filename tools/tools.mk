@@ -220,21 +220,40 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=revb do-gds
 
 # ECO stage of a grade (FINAL_ECO names its script) on the routed layout and its parasitics, in a flow variant of its
-# own, and the merged GDS of its result by the stock flow's stream step
+# own, and the merged GDS of its result by the stock flow's stream step. With ECO_ROUNDS = 2 the stage runs the script
+# a second time on the first round's layout (kept in round1/) and its parasitics extracted as the project's checks
+# extract them, with ECO_ROUND2_TRIGGER_WINDOW as its trigger; the note gives both rounds.
 ECO_RESULTS = $(abspath $(FLOW_WORK))/results/sky130hd/srg/eco
 ECO_LOGS = $(abspath $(FLOW_WORK))/logs/sky130hd/srg/eco
 ECO_START_SPEFS = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(ROUTED_DIR)/srg_$(corner).spef)
+ECO_ROUNDS ?= 1
+ECO_ROUND2_TRIGGER_WINDOW ?= -0.2 0.0
+ECO_FIRST = $(if $(filter 2,$(ECO_ROUNDS)),$(ECO_RESULTS)/round1,$(ECO_RESULTS))
+ECO_RUN = SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" ECO_SDC="$(FLOW_SDC)" \
+    LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre SIGNOFF_HOME=$(SIGNOFF_HOME) \
+    $(PNR_EXE) -no_splash -threads $(THREADS) -exit $(FINAL_ECO)
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/eco_note.txt &: $(ROUTED_DIR)/srg.def $(ECO_START_SPEFS) $(FINAL_ECO) \
     flow/read_skew.tcl flow/global_route.tcl $(SDC_FILES)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF_DIR=$(ROUTED_DIR) SRAM_LIBS="$(wildcard $(FLOW_WORK)/sram_views/*.lib)" \
-	    ECO_SDC="$(FLOW_SDC)" LAYOUT_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-	    RESULT_ODB=$(ECO_RESULTS)/6_final.odb RESULT_DEF=$(ECO_RESULTS)/6_final.def ECO_NOTE=$(ECO_RESULTS)/eco_note.txt \
-	    SIGNOFF_HOME=$(SIGNOFF_HOME) $(PNR_EXE) -no_splash -threads $(THREADS) -exit $(FINAL_ECO) \
-	    > $(ECO_LOGS)/eco.log 2>&1 || { rm -f $(ECO_RESULTS)/6_final.def; tail -20 $(ECO_LOGS)/eco.log; exit 1; }
-	grep -h "^Ports\|cells resized" $(ECO_RESULTS)/eco_note.txt
+	mkdir -p $(ECO_RESULTS) $(ECO_FIRST) $(ECO_LOGS)
+	START_ODB=$(FLOW_RESULTS)/6_final.odb START_SPEF_DIR=$(ROUTED_DIR) RESULT_ODB=$(ECO_FIRST)/6_final.odb \
+	    RESULT_DEF=$(ECO_FIRST)/6_final.def ECO_NOTE=$(ECO_FIRST)/eco_note.txt $(ECO_RUN) \
+	    > $(ECO_LOGS)/eco.log 2>&1 || { rm -f $(ECO_FIRST)/6_final.def; tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep -h "^Ports\|cells resized" $(ECO_FIRST)/eco_note.txt
+	test "$(ECO_ROUNDS)" != 2 || for corner in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	    LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(ECO_FIRST)/6_final.def SPEF=$(ECO_FIRST)/srg_$${corner%%:*}.spef \
+	    RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/extract.tcl > $(ECO_LOGS)/extract_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/extract_$${corner%%:*}.log; exit 1; }; \
+	done
+	test "$(ECO_ROUNDS)" != 2 || { START_ODB=$(ECO_FIRST)/6_final.odb START_SPEF_DIR=$(ECO_FIRST) \
+	    ECO_TRIGGER_WINDOW="$(ECO_ROUND2_TRIGGER_WINDOW)" ECO_TITLE="$(ECO_TITLE), second round" \
+	    RESULT_ODB=$(ECO_RESULTS)/6_final.odb RESULT_DEF=$(ECO_RESULTS)/6_final.def \
+	    ECO_NOTE=$(ECO_FIRST)/eco_note_round2.txt $(ECO_RUN) > $(ECO_LOGS)/eco_round2.log 2>&1 \
+	    || { rm -f $(ECO_RESULTS)/6_final.def; tail -20 $(ECO_LOGS)/eco_round2.log; exit 1; }; \
+	    grep -h "^Ports\|cells resized" $(ECO_FIRST)/eco_note_round2.txt; \
+	    { cat $(ECO_FIRST)/eco_note.txt; echo; cat $(ECO_FIRST)/eco_note_round2.txt; } > $(ECO_RESULTS)/eco_note.txt; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(ECO_LOGS)
