@@ -61,6 +61,12 @@ final: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg.gds
 # shape drawn on the metal as well, so that the chip's wires reach them. Revision A closes its read race by the
 # grade's ECO stage; every other level that lays out anew names its own stage.
 FINAL_ECO := eco/srg_100m_race.tcl
+# Revision A's stage runs twice. In release 1.9 its one round chose level 8's macro B port 0 again, within 20 ps of
+# the window's end, and the rerouted branch came out of extraction with the port's registers 0.227 ns ahead of its
+# pin, 27 ps outside the read race check's window. The second round starts from the first's extracted layout and
+# takes only ports outside the check's window (ECO_ROUND2_TRIGGER_WINDOW, -0.2 to 0 ns). Every other level that
+# names a stage sets one round.
+ECO_ROUNDS := 2
 ECO_TITLE ?= Read race ECO of revision A on its routed database
 export ECO_TITLE
 FINAL_RESULTS = $(if $(FINAL_ECO),$(ECO_RESULTS),$(FLOW_RESULTS))
@@ -561,7 +567,7 @@ lp-breakdown:
 GRADE_BUILD := $(BUILD)/srg_100m
 GRADE_SIGNOFF_CONFIG := signoff/srg_100m.toml
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/srg_100m.mk FLOW_SDC=constraints/srg_100m_flow.sdc \
-    SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 FINAL_ECO=eco/srg_100m_race.tcl \
+    SYNTH_SDC=constraints/srg_100m_func.sdc SYNTH_CLK_UNCERTAINTY=1.4 FINAL_ECO=eco/srg_100m_race.tcl ECO_ROUNDS=1 \
     ECO_TITLE="Read race ECO of the 100 MHz grade on its routed database" SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
     SDC_PREFIX=srg_100m HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(GRADE_BUILD)/handoff/srg_100m \
     HANDOFF_SDCS="srg_100m_func.sdc srg_100m_shift.sdc srg_common.sdc srg_shift.sdc srg_revb.sdc" \
@@ -603,7 +609,7 @@ COMPACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 COMPACT_SETTINGS := BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/srg_compact.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
     RTL_FILES="$(REVC_RTL_FILES)" FOURSTATE_RTL=$(REVC_SRC)/rtl SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) \
-    FINAL_ECO=eco/srg_compact_closure.tcl \
+    FINAL_ECO=eco/srg_compact_closure.tcl ECO_ROUNDS=1 \
     SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
     HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(COMPACT_BUILD)/handoff/srg_compact \
     HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt" \
@@ -918,7 +924,7 @@ FL5_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 FL5_SETTINGS := BUILD=$(FL5_BUILD) FLOW_CONFIG=flow/srg_fl5.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
     RTL_FILES="$(FL5_RTL_FILES)" FOURSTATE_RTL=$(FL5_SRC)/rtl SYNTH_SCRIPT=$(FL5_SYNTH_SCRIPT) \
-    COMPACT_BORDERS=$(FL5_BORDERS) FINAL_ECO=eco/srg_compact_closure.tcl SPARE_LEAF_MAX_SLEW=0.2 \
+    COMPACT_BORDERS=$(FL5_BORDERS) FINAL_ECO=eco/srg_compact_closure.tcl ECO_ROUNDS=1 SPARE_LEAF_MAX_SLEW=0.2 \
     SIGNOFF_CONFIG=$(FL5_SIGNOFF_CONFIG) \
     HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(FL5_BUILD)/handoff/srg_fl5 \
     HANDOFF_SDCS="srg_func.sdc srg_shift.sdc srg_common.sdc srg_revb.sdc" HANDOFF_EXTRA="srg_revb.sdc srg_spares.txt" \
@@ -1071,7 +1077,7 @@ LP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(LP_BUILD)/pnr/sram_views/*.lef)
 LP_SETTINGS := BUILD=$(LP_BUILD) FLOW_CONFIG=flow/srg_lp.mk FLOW_SDC=constraints/srg_compact_flow.sdc \
     SDC_FILES="$(filter-out constraints/srg_100m_%,$(wildcard constraints/*.sdc)) eco/srg_revb.sdc" \
-    RTL_FILES="$(LP_RTL_FILES)" FOURSTATE_RTL=$(LP_SRC)/rtl FINAL_ECO=eco/srg_100m_race.tcl ECO_HOLD_MARGIN=0.04 \
+    RTL_FILES="$(LP_RTL_FILES)" FOURSTATE_RTL=$(LP_SRC)/rtl FINAL_ECO=eco/srg_100m_race.tcl ECO_ROUNDS=1 ECO_HOLD_MARGIN=0.04 \
     ECO_TRIGGER_WINDOW="-0.195 -0.04" ECO_READ_DATA_MIN=0.15 \
     ECO_TITLE="Read race and hold ECO of the low-power stepping on its routed database" \
     SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) HOLD_UNCERTAINTY=0.06 HANDOFF_DIR=$(LP_BUILD)/handoff/srg_lp \
