@@ -39,6 +39,17 @@ REVC_SIGNOFF_CONFIG := signoff/srg_revc.toml
 HANDOFF_LAYOUT := $(FINAL_DIR)
 HANDOFF_EXTRA :=
 MODEL_EXTRA :=
+# Revision A closes its read race by the grade's ECO stage (set ahead of the include, whose rule names the script
+# among its prerequisites); every other level that lays out anew names its own stage.
+FINAL_ECO := eco/srg_100m_race.tcl
+# Revision A's stage runs twice. In release 1.9 its one round chose level 8's macro B port 0 again, within 20 ps of
+# the window's end, and the rerouted branch came out of extraction with the port's registers 0.227 ns ahead of its
+# pin, 27 ps outside the read race check's window. The second round starts from the first's extracted layout and
+# takes only ports outside the check's window (ECO_ROUND2_TRIGGER_WINDOW, -0.2 to 0 ns). Every other level that
+# names a stage sets one round.
+ECO_ROUNDS := 2
+ECO_TITLE ?= Read race ECO of revision A on its routed database
+export ECO_TITLE
 
 include tools/tools.mk
 
@@ -58,17 +69,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FINAL_DIR)/srg.def $(FINAL_DIR)/srg.gds
 
 # Final layout: the DEF as written by the flow, or by the ECO stage that FINAL_ECO names, and its GDS with every pin
-# shape drawn on the metal as well, so that the chip's wires reach them. Revision A closes its read race by the
-# grade's ECO stage; every other level that lays out anew names its own stage.
-FINAL_ECO := eco/srg_100m_race.tcl
-# Revision A's stage runs twice. In release 1.9 its one round chose level 8's macro B port 0 again, within 20 ps of
-# the window's end, and the rerouted branch came out of extraction with the port's registers 0.227 ns ahead of its
-# pin, 27 ps outside the read race check's window. The second round starts from the first's extracted layout and
-# takes only ports outside the check's window (ECO_ROUND2_TRIGGER_WINDOW, -0.2 to 0 ns). Every other level that
-# names a stage sets one round.
-ECO_ROUNDS := 2
-ECO_TITLE ?= Read race ECO of revision A on its routed database
-export ECO_TITLE
+# shape drawn on the metal as well, so that the chip's wires reach them. FINAL_ECO and ECO_ROUNDS are set above.
 FINAL_RESULTS = $(if $(FINAL_ECO),$(ECO_RESULTS),$(FLOW_RESULTS))
 $(FINAL_DIR)/srg.def: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
