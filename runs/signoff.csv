@@ -1,16 +1,16 @@
 name,figure,value
 srg,bench_latency_cycles,4
 srg,bench_throughput_mrps,39.062
-srg,cell_area_um2,385059
+srg,cell_area_um2,385042
 srg,core_area_um2,4.66661e+06
 srg,die_area_um2,4.76115e+06
 srg,excepted_endpoints,19236
 srg,exceptions,10
-srg,hold_slack_ns,0.06371
+srg,hold_slack_ns,0.084381
 srg,max_delays_ns,72.8
 srg,period_ns,12.8
-srg,power_mw,129.319
-srg,setup_slack_ns,2.9236
+srg,power_mw,129.309
+srg,setup_slack_ns,2.97442
 srg,synth_cells,26019
 srg,timed_endpoints,44374
 srg,wire_length_um,2.26675e+06
@@ -61,22 +61,22 @@ srg_compact_m1,timed_endpoints,44438
 srg_compact_m1,wire_length_um,2.19247e+06
 srg_fl5,bench_latency_cycles,4
 srg_fl5,bench_throughput_mrps,39.062
-srg_fl5,cell_area_um2,353798
+srg_fl5,cell_area_um2,353904
 srg_fl5,core_area_um2,5.46653e+06
 srg_fl5,die_area_um2,5.5688e+06
 srg_fl5,excepted_endpoints,15186
 srg_fl5,exceptions,10
-srg_fl5,hold_slack_ns,0.082335
+srg_fl5,hold_slack_ns,0.082275
 srg_fl5,max_delays_ns,72.8
 srg_fl5,period_ns,12.8
-srg_fl5,power_mw,154.177
-srg_fl5,setup_slack_ns,2.24128
+srg_fl5,power_mw,154.241
+srg_fl5,setup_slack_ns,2.24109
 srg_fl5,synth_cells,24380
 srg_fl5,timed_endpoints,34453
-srg_fl5,wire_length_um,2.40147e+06
+srg_fl5,wire_length_um,2.40157e+06
 srg_lp,bench_latency_cycles,4
 srg_lp,bench_throughput_mrps,39.062
-srg_lp,cell_area_um2,375921
+srg_lp,cell_area_um2,376157
 srg_lp,core_area_um2,4.66661e+06
 srg_lp,die_area_um2,4.76115e+06
 srg_lp,excepted_endpoints,19252
@@ -84,38 +84,38 @@ srg_lp,exceptions,10
 srg_lp,hold_slack_ns,0.108278
 srg_lp,max_delays_ns,72.8
 srg_lp,period_ns,12.8
-srg_lp,power_mw,113.897
-srg_lp,setup_slack_ns,1.92179
+srg_lp,power_mw,113.921
+srg_lp,setup_slack_ns,1.91819
 srg_lp,synth_cells,23558
 srg_lp,timed_endpoints,44494
-srg_lp,wire_length_um,2.21383e+06
+srg_lp,wire_length_um,2.2142e+06
 srg_revb,bench_latency_cycles,4
 srg_revb,bench_throughput_mrps,39.062
-srg_revb,cell_area_um2,385092
+srg_revb,cell_area_um2,385074
 srg_revb,core_area_um2,4.66661e+06
 srg_revb,die_area_um2,4.76115e+06
 srg_revb,excepted_endpoints,19236
 srg_revb,exceptions,10
-srg_revb,hold_slack_ns,0.044872
+srg_revb,hold_slack_ns,0.064381
 srg_revb,max_delays_ns,72.8
 srg_revb,period_ns,12.8
-srg_revb,power_mw,129.287
-srg_revb,setup_slack_ns,2.92951
+srg_revb,power_mw,129.277
+srg_revb,setup_slack_ns,2.93402
 srg_revb,synth_cells,26019
 srg_revb,timed_endpoints,44374
-srg_revb,wire_length_um,2.26148e+06
+srg_revb,wire_length_um,2.26149e+06
 srg_revc,bench_latency_cycles,4
 srg_revc,bench_throughput_mrps,39.062
-srg_revc,cell_area_um2,385280
+srg_revc,cell_area_um2,385262
 srg_revc,core_area_um2,4.66661e+06
 srg_revc,die_area_um2,4.76115e+06
 srg_revc,excepted_endpoints,19252
 srg_revc,exceptions,10
-srg_revc,hold_slack_ns,0.044872
+srg_revc,hold_slack_ns,0.064381
 srg_revc,max_delays_ns,72.8
 srg_revc,period_ns,12.8
-srg_revc,power_mw,129.305
-srg_revc,setup_slack_ns,2.9297
+srg_revc,power_mw,129.295
+srg_revc,setup_slack_ns,2.93402
 srg_revc,synth_cells,26278
 srg_revc,timed_endpoints,44410
-srg_revc,wire_length_um,2.26229e+06
+srg_revc,wire_length_um,2.2623e+06
