@@ -12,10 +12,13 @@ layouts have sections of their own: the 100 MHz grade, the compact derivative (r
 C's function in the next chip's smaller slot), its metal revision M1, the five flop levels
 derivative and the low-power stepping.
 
-All eight levels sign off at release 1.9, whose layouts are new for the register port's INJECT refusal. In the
-release run every level passed its whole sign-off run at the release bars, the project's own checks passed on each
-layout with its own hold uncertainty (40 ps in revision A, 60 ps in the others), and every timing model passed its
-comparison with the layout's flat timing (runs/release_1.9.rst). Figures below that name an earlier commit or run
+All eight levels sign off at release 1.10. Release 1.9 laid every level out again for the register port's INJECT
+refusal, and release 1.10 closes its three misses by the closing stages on the routed databases of revisions A, B
+and C, the five flop levels derivative and the low-power stepping; the grade, the compact derivative and M1 keep
+release 1.9's layouts. In the release runs every level passed its whole sign-off run at the release bars, the
+project's own checks passed on each layout with its own hold uncertainty (40 ps in revision A, 60 ps in the
+others), and every timing model passed its comparison with the layout's flat timing (runs/release_1.9.rst,
+runs/release_1.10.rst). Figures below that name an earlier commit or run
 are of that layout and were not measured again. Pins, clocks and power below apply to revisions A, B and
 C; the sections of the other levels say what differs for them.
 
@@ -630,8 +633,9 @@ The compact derivative's figures are in its section above, in the specification'
 in the README's fifth table, and M1's in the specification's section Metal revision M1 and the README's sixth
 table.
 
-The table gives the figures of the layouts of releases 1.0 to 1.8, which release 1.9 replaces; the README's tables
-give release 1.9's (run release-1.9), and its chain lengths are release 1.9's.
+The table gives the figures of the layouts of releases 1.0 to 1.8, which releases 1.9 and 1.10 replace; the README's
+tables give release 1.10's (run release-1.10, and run release-1.9 for the levels whose layouts release 1.10 keeps),
+and its chain lengths are release 1.9's, which release 1.10 does not change.
 Revisions A and B's figures come from the whole sign-off runs and the project's checks in
 ``make signoff`` of release 1.0 (commit b8caf1e), which releases 1.1 and 1.2 repeated,
 except the signal transitions, which come from revision B's ECO script's own timing.

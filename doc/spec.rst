@@ -953,6 +953,15 @@ The tree is built in four steps and routed on met3 and met4.
    extracted layout puts the pins 0.02 to 0.07 ns later against their registers at ss than
    the global routes do. After global routing (``flow/after_global_route.tcl``) the pairs
    are chosen again on the global routes, and hold is repaired.
+#. Closing stage on the routed database (``eco/srg_100m_race.tcl``, the 100 MHz grade's,
+   section 100 MHz grade), in two rounds. The first times the routed layout on its
+   extracted parasitics and chooses the pair of a port again where its registers lie within
+   20 ps of either end of the window. The second extracts the first round's layout as the
+   project's checks do and takes only ports outside the window of 0 to 0.2 ns, since the
+   first round's estimate of a branch that it changes can be 60 ps off once the branch is
+   routed: in the layout of release 1.10 the first round left level 8's macro B port 0 with
+   its registers 0.227 ns ahead at ss, and the second resized that port's two buffers, which
+   put every port 0.023 to 0.175 ns ahead.
 
 The ``pclk`` tree is local to the APB block in the south-west corner. The routed layout of
 commit 97ae5c6 measures as follows.
@@ -2144,7 +2153,13 @@ run (``flow/srg_fl5_trunk.tcl``). After the tree, the 133 spare flip-flops more 
 one ``clkbuf_8`` below their nearest trunk tap, and the tree builder builds those four nets on their own
 (``flow/srg_fl5_cts.tcl``). Every spare flip-flop then takes its nearest leaf of either tree, at most 230 um away,
 and a leaf of the first or second drive that reaches one beyond 100 um takes the fourth drive, since a ``buf_1``
-leaf gave two spare flip-flops 200 um away 403 ps of clock transition at tt, against sign-off's 150 ps. The spare
+leaf gave two spare flip-flops 200 um away 403 ps of clock transition at tt, against sign-off's 150 ps. Leaves
+that take spare flip-flops nearer than that keep the drive chosen for their own sinks, and in the layout of
+release 1.9 eleven of them, with spare flip-flops 70 to 100 um away, gave 101 register clock pins up to 226 ps at
+tt. The closing stage therefore steps up every leaf that drives a spare flip-flop, within its kind, until no pin
+on its net reads over 0.2 ns at any corner on the extracted wires (``SPARE_LEAF_MAX_SLEW``, about 130 ps at tt);
+in the layout of release 1.10 it stepped up 20 of the 103 such leaves, and the worst register clock pin is
+130.9 ps at tt. The spare
 check, the hand-off list (doc/srg_fl5_spares.txt) and the chain checks treat the spares as in the compact
 derivative. The same hook gives ``buf_2`` to the five ``buf_1`` that repair left as SRAM pin buffers, which gave up
 to 0.335 ns against the 0.2 ns of section Timing budgets.
@@ -2500,6 +2515,17 @@ B port 0 at 28 ps ahead with data paths of 0.06 ns, 4 ps short of the race margi
 into its registers, so the stage then repairs hold to 0.04 ns on the extracted wires before the changed cells find
 their sites.
 
+Where the data path from a macro's ``dout`` to its read register is short, no choice of clock cells keeps the race
+margin at every corner: the check needs the path's early delay at ff over the register's skew against the pin
+plus about 0.12 ns, and the skew may come to 0. In the layout of release 1.9 two registers of level 8's macro A
+port 0 had 0.063 and 0.065 ns and failed by 12 ps. The timer sees the read data launched at the falling edge, so
+no hold repair lengthens these paths. The stage therefore puts a delay cell at the D pin of every read register
+whose path from a ``dout`` pin is under 0.15 ns at ff (``ECO_READ_DATA_MIN``; the early delay over the
+constraints' 0.95 derate, as the check counts it), the first of ``buf_1``, ``dlygate4sd1_1``, ``dlygate4sd2_1``
+and ``dlygate4sd3_1`` that lifts it over that floor, and stops if setup at ss keeps less than 1 ns there. In the
+layout of release 1.10, 31 registers take one (28 of level 7's macro B port 0 and three of level 8's macro A port
+0), with at least 3.99 ns of setup left, and the race margin at ff is +0.097 ns.
+
 The stepping is timed in each mode with revision A's constraints followed by revision B's file, as revision C is
 (``signoff/srg_lp.toml``). Those files name ports and clocks only, never a register, pin or cell, so none needed
 adapting for the gated registers.
@@ -2648,6 +2674,11 @@ of the same port in revision C. It is the stepping's thinnest margin. That port'
 0.02 ns at ff and by 0.16 ns at ss, so a larger lead at ff would put them outside the window at ss (section Clock
 tree at the port gates). The insertion reaches 3.414 ns at level 8 macro B's ``clk1``, 0.16 ns later than the plan's
 estimate and 0.086 ns under the limit.
+
+These two paragraphs and the tables above give the layout of run lp-record (release 1.7). In the layouts of
+releases 1.9 and 1.10 the read race stage widens its trigger and, since release 1.10, puts a delay cell on every
+read data path under 0.15 ns at ff (section Clock tree at the port gates), and the margin is +0.097 ns at ff in
+release 1.10; the README gives that release's figures.
 
 Timing models for the chip
 ==========================

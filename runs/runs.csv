@@ -133,3 +133,9 @@ ci-release-1.9,2c3f883,ci,,,,,,,,.ci/run on a clean clone with an empty HOME bes
 ci-record-1.9,c5c3ee0,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 13.2 minutes
 record-1.9,2f1675b,signoff,,,,,,,,sign-off record runs (--record with bench size placement routing power slack exceptions constrained) of the eight levels write runs/signoff.csv; compact and M1 again on 2c3f883 with the clock check (passes); M1's size again with its new reference netlist (27769 cells)
 borders-1.9,096531f,synthesis,,,,,,,,border files of the compact and five flop levels derivatives written again by a report run against each old file (only srg_apb_regs's lines change; both netlists byte-identical); M1's by make m1-borders; make m1-compare 16 modules 0 failed
+eco-same,5fba518,layout,,,,,,,,scratch: revision A's grade's and compact derivative's ECO stages run by hand from their routed databases of release 1.9 with the new scripts and one round: DEF and note byte-identical to release 1.9's
+fl5-leaves,5fba518,layout,2.241,0,0.082,,0,353904,32946,five flop levels derivative's closing stage steps up 20 of 103 clk leaves that drive spare flops (SPARE_LEAF_MAX_SLEW 0.2 ns); sign-off clock pins 130.9 ps at tt (226.36 before)
+lp-data-floor,5fba518,layout,1.918,0,0.108,,0,376157,31139,stepping's read race stage puts a delay cell on 31 read data paths under 0.15 ns at ff (24 dlygate4sd1_1 7 buf_1); read race +0.097 ns at ff (-0.012 before)
+a-round2,09fef6b,layout,2.974,0,0.084,,0,385042,31663,scratch then make final: revision A's read race stage second round on the first's extracted layout chose 8b0 alone and resized its two buffers; registers 0.023 to 0.175 ns ahead of their pins (0.227 before)
+record-1.10,72fda73,signoff,,,,,,,,record runs (--record with bench size placement routing power slack exceptions constrained) of srg srg_revb srg_revc srg_lp srg_fl5 write runs/signoff.csv; the first of srg_fl5 and srg_lp stopped with one process group and run again
+release-1.10,72fda73,signoff,2.974,0,0.084,,0,385042,31663,sign-off at the release bars of the five new layouts: PASS srg srg_revb srg_revc srg_lp srg_fl5 (fl5 second run after the kernel ended its router check for memory); own checks scan four-state equivalence hand-offs pass after the model pessimism rows were given the new figures

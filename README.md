@@ -15,12 +15,64 @@ and metal only, so the next chip's base masks stay as taped out. The five flop l
 level 5 in a fifth pair of macros, ten in all, with M1's function in an outline of its own, for a part with a
 shorter scan test and more of the heap under parity. The low-power stepping (`srg_lp`) lays revision C's function
 out anew in revision A's slot, footprint and pins, with clock gates at the macro ports and over the heap's step
-registers, and draws 113.90 mW at ss against revision C's 129.30 mW (run release-1.9). Every level's hand-off
+registers, and draws 113.92 mW at ss against revision C's 129.30 mW (run release-1.10). Every level's hand-off
 carries Liberty models at ss, tt and ff whose arcs come from the layout's own flat timing with its derates, each
 compared with that timing port by port. The register port refuses an `INJECT` request that the core can't take
-because of its reset, and every level is laid out again with that RTL (release 1.9).
+because of its reset, and every level is laid out again with that RTL (release 1.9); release 1.10 closes the
+three misses that release 1.9 left on its layouts.
+
+## Release 1.10
+
+Release 1.10 closes the three misses that release 1.9 left open on its layouts, each by a step of the level's
+closing ECO on its routed database (runs/release_1.10.rst); no RTL, constraint, floorplan, clock tree or routing
+setting changed.
+
+- The five flop levels derivative is signed off. Its closing stage now steps up every clk leaf that drives a
+  spare flip-flop until no pin on its net reads over 0.2 ns on the extracted wires (about 130 ps at tt); 20 of 103
+  such leaves step up. Sign-off's worst register clock pin at tt is now 130.9 ps (226.36 ps in release 1.9), the
+  worst spare flip-flop 119.8 ps.
+- The low-power stepping's read race passes: its read race stage now puts a delay cell (`buf_1` or
+  `dlygate4sd1_1`) at each read register whose data path from the macro's `dout` is under 0.15 ns at ff, 31
+  registers of level 7's macro B port 0 and level 8's macro A port 0, with at least 3.99 ns of setup left. The
+  margin at ff is +0.097 ns (-0.012 ns in release 1.9).
+- Revisions A, B and C pass the read race window: revision A's read race stage runs a second round on its first
+  round's extracted layout, which chose level 8's macro B port 0 again and resized its two buffers. Every port's
+  registers now lie 0.023 to 0.175 ns ahead of their macro pins in revision A (0.227 ns at that port in release
+  1.9); revisions B and C start from it.
+
+The grade, the compact derivative and M1 keep release 1.9's layouts: their stages, run again with the new
+scripts, wrote byte-identical DEFs. Release 1.10's layouts are built from commit 72fda73, in the clone of the
+release 1.9 run (runs/release_1.10.rst): the five flop levels derivative's and the stepping's closing stages ran at
+commit 5fba518, and the commits after it leave their commands as they were.
+
+Each of the five new layouts had a record run of its own with `--record` (runs/signoff.csv) and then its whole
+sign-off run at the release bars (runs/release_1.10_signoff.txt):
+
+- `SIGNOFF PASS srg: 30 passed`
+- `SIGNOFF PASS srg_revb: 31 passed`
+- `SIGNOFF PASS srg_revc: 31 passed`
+- `SIGNOFF PASS srg_lp: 30 passed`
+- `SIGNOFF PASS srg_fl5: 30 passed` (its first run lost the router check to the kernel for memory, with three
+  sign-off runs at once, and was stopped; the second passed)
+
+The grade, the compact derivative and M1 stand on their release 1.9 runs (`SIGNOFF PASS srg_100m: 30 passed`,
+`srg_compact: 30 passed`, `srg_compact_m1: 31 passed`). The project's own checks now pass on every layout,
+with the read race of revisions A, B and C at +0.036, +0.016 and +0.016 ns and every port 0.023 to 0.175 ns
+ahead of its pin, and of the stepping at +0.097 ns. Scan shift, four-state, equivalence, the spare checks and every
+hand-off with its timing models' correlation pass. The new layouts moved the models' output pessimism at the
+budget point, so signoff/pending gives the new figures of revisions A, B and C, the five flop levels derivative
+and the stepping (up to 166.5 ps, the five flop levels derivative at ss; each within 50 ps once the flat run's
+reconvergence credit is taken off); the first hand-off runs of revisions A and B, the stepping and the five flop
+levels derivative failed on the old figures, and passed once the rows gave the new ones.
+
+Open at release 1.10: revision B's ECO bounds (`revb_eco_bounds`, as in release 1.9) and the timing models' output
+pessimism (`timing_model_crpr_*`, one row a level), which are the only rows of signoff/pending, and the rows of the
+tables below that name an earlier run. M1's setup slack of +0.385 ns (release 1.9's layout) stays its thinnest
+margin; it passes.
 
 ## Release 1.9
+
+Release 1.10 (above) closes the first three items that this section leaves open.
 
 Release 1.9's layouts are built from commit 2c3f883; the commits after it change only the sign-off record, the
 pending list and documents. Its RTL change (commit 1c268bc) mends the register port: an `INJECT` write while
@@ -387,13 +439,14 @@ Nothing stands in signoff/pending or tb/pending, and no check fails. Open at the
 
 ![Routed layout of srg_lp](doc/images/layout_lp.png)
 
-The pictures are of the layouts of release 1.9 (run release-1.9). The first is `make images` on revision A's layout,
+The pictures are of the layouts of release 1.10 (run release-1.10); the grade's, the compact derivative's and M1's
+are the layouts of release 1.9, which release 1.10 keeps. The first is `make images` on revision A's layout,
 reduced to 900 pixels; doc/images/clock_tree.png is its clock tree from the same run. The second is the grade's,
 the third `make compact-image` on the compact derivative's, the fourth `make m1-image` on M1's (groups 11 (top
 left), 03 and 04, with the egress below group 04, the taken spares highlighted and the nets routed again drawn),
 the fifth `make fl5-image` on the five flop levels derivative's (levels 7 and 8 along the north edge, level 6 as
-the outer and level 5 as the inner west column, level 9 on the east side, the APB block in the south-west corner;
-not signed off in this release), and the sixth `make lp-image` on the low-power stepping's (revision A's macros,
+the outer and level 5 as the inner west column, level 9 on the east side, the APB block in the south-west corner),
+and the sixth `make lp-image` on the low-power stepping's (revision A's macros,
 pins and floorplan, with the port gates beside the macros' clock pins).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -401,22 +454,22 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A, from the sign-off run of srg and the own checks in the release run of release 1.9 (run release-1.9):
+Revision A, from the sign-off run of srg and the own checks in the release run of release 1.10 (run release-1.10):
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.924 ns, TNS 0 | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.974 ns, TNS 0 | sign-off slack |
 | APB clock `pclk`, setup at ss / ff | 20 ns | slack +4.942 / +8.865 ns | sign-off slack, `pclk` path group |
 | APB clock `pclk`, hold at ss / ff | 0 ns | +0.686 / +0.184 ns | sign-off slack, `pclk` path group |
 | scan shift, both clocks, setup at ss | 40 ns | slack +13.942 ns | sign-off slack |
-| hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.412 / +0.154 / +0.064 ns | sign-off slack |
+| hold at ss / tt / ff, 40 ps uncertainty | 0 ns | +0.412 / +0.175 / +0.084 ns | sign-off slack |
 | throughput, workload run | 39.0 M records/s | 39.062 M records/s | bench `workload`, sign-off goals |
 | latency, accepted record to released minimum | 5 cycles | 4 cycles | bench `workload` |
 | max transition, signal nets, every corner | 1.5 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.431 ns at ss (0.248 at tt, 0.179 at ff) | scripts/check_clock_slew.tcl |
 | core clock insertion delay at ss, every flop and macro clock pin | 3.5 ns | 2.586 to 3.334 ns | scripts/check_insertion.tcl |
 | SRAM input transition at ss, all 444 macro inputs but the clocks | 0.2 ns | 0.136 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race, every corner; read registers 0 to 0.2 ns ahead of their macro pin | margin > 0 | +0.036 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.038 to 0.227 ns ahead | scripts/check_read_race.tcl |
+| SRAM read data race, every corner; read registers 0 to 0.2 ns ahead of their macro pin | margin > 0 | +0.036 ns at ff; registers 0.023 to 0.175 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
 | outline, fixed at RTL freeze | die area 4,761,152 um2 | 4,761,151 um2 (2,760.92 x 1,724.48 um), 46.0% utilization routed | sign-off goals, placement |
 | pins | streams south, APB and scan west | 238 pins on their edges | scripts/check_pins.tcl |
@@ -432,10 +485,10 @@ checks at 60 ps in the same release run:
 
 | revision B target | limit | measured | source |
 |---|---|---|---|
-| every setup target of revision A | as above | `clk` +2.930 ns, `pclk` +4.942 ns at ss; shift +13.942 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.135 / +0.045 ns (`pclk` +0.666 ns at ss, +0.164 ns at ff) | sign-off slack |
+| every setup target of revision A | as above | `clk` +2.934 ns, `pclk` +4.942 ns at ss; shift +13.942 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.155 / +0.064 ns (`pclk` +0.666 ns at ss, +0.164 ns at ff) | sign-off slack |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical; sign-off sdc holds the SDC to 1.0 ns |
-| SRAM read data race at 60 ps; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.016 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.039 to 0.230 ns ahead | scripts/check_read_race.tcl |
+| SRAM read data race at 60 ps; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.016 ns at ff; registers 0.023 to 0.175 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
 | instances added / moved | 974 / 649 locked; 3% / 2% of the 31,671 it starts from are 950 / 633 | 2 added, 5 moved, 14 resized, 0 removed | sign-off goals, frozen; scripts/check_eco_share.py |
 | frozen: RTL, macros, pins, pin order, outline, clock tree, placement | unchanged | unchanged but for the 5 resized cells that moved | sign-off frozen |
@@ -458,7 +511,8 @@ no hierarchy to time across and no separate flat timing run: sign-off times the 
 counts 10 exceptions and 19,236 excepted endpoints (19,200, 18,934 of them in scan shift, in release 1.0's layout). The specification lists them
 in its section Timing exceptions.
 
-The 100 MHz grade `srg_100m`, from its sign-off run and its own checks at 60 ps in the release run:
+The 100 MHz grade `srg_100m`, from its sign-off run and its own checks at 60 ps in the release run of release 1.9
+(run release-1.9; release 1.10 keeps its layout):
 
 | grade target (specification, 100 MHz grade) | limit | measured | source |
 |---|---|---|---|
@@ -489,20 +543,20 @@ The grade's thinnest slack is hold at ff, +0.084 ns with 60 ps (+0.020 ns in rel
 race ECO are in runs/grade_100m.rst; the specification's section 100 MHz grade gives its budgets and exceptions.
 
 Revision C `srg_revc`, the run index ECO, from its sign-off run at the release bars, `make revc-paths` and its own
-checks at 60 ps in the release run:
+checks at 60 ps in the release run of release 1.10:
 
 | revision C target | limit | measured | source |
 |---|---|---|---|
 | run index in `m_axis_tdata[63:60]` | interface description, section Run index | every record of every run equal to the bench's own count of TLAST transfers; TLAST records under held, full-FIFO and pulsed `m_axis_tready`, a record after idle cycles behind a TLAST record from a full FIFO, a wrap, streams in a row, resets in mid-run | patched bench, 12 runs; sign-off bench and gatesim |
-| every setup target of revision A | as above | `clk` +2.930 ns at ss, shift +13.942 ns | sign-off slack |
-| index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.486 / +4.956 / +9.401 ns at ss | `make revc-paths` |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.135 / +0.045 ns; scan hops into and out of the index registers +0.292 / +0.316 ns at ff | sign-off slack; `make revc-paths` |
+| every setup target of revision A | as above | `clk` +2.934 ns at ss, shift +13.942 ns | sign-off slack |
+| index register to `m_axis_tdata[63:60]`, `m_axis_tready` to the register, head registers to the register | 6.0 / 6.8 / 11.9 ns budgets | slack +4.483 / +4.956 / +9.400 ns at ss | `make revc-paths` |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.392 / +0.155 / +0.064 ns; scan hops into and out of the index registers +0.290 / +0.317 ns at ff | sign-off slack; `make revc-paths` |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.431 ns at ss (0.248 at tt, 0.179 at ff) | scripts/check_clock_slew.tcl |
 | core clock insertion delay at ss, the four new sinks included | 3.5 ns | 2.586 to 3.334 ns | scripts/check_insertion.tcl |
-| register clock pin transition at tt | 150 ps | 114.0 ps, at an index register on the leaf net that the ECO gave four more sinks | sign-off clocks |
-| port registers' clock skew from the mean | 0.5 ns | 0.291 ns | sign-off clocks, port skew |
-| SRAM input transition, read data race at 60 ps; read registers 0 to 0.2 ns ahead of their pin | 0.2 ns, margin > 0 | 0.135 ns, +0.016 ns at ff; **fails** the window at level 8's macro B port 0, registers 0.039 to 0.230 ns ahead | scripts/check_sram_slew.tcl, check_read_race.tcl |
+| register clock pin transition at tt | 150 ps | 114.3 ps, at an index register on the leaf net that the ECO gave four more sinks | sign-off clocks |
+| port registers' clock skew from the mean | 0.5 ns | 0.292 ns | sign-off clocks, port skew |
+| SRAM input transition, read data race at 60 ps; read registers 0 to 0.2 ns ahead of their pin | 0.2 ns, margin > 0 | 0.135 ns, +0.016 ns at ff; registers 0.023 to 0.175 ns ahead of their macro pins | scripts/check_sram_slew.tcl, check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
 | instances added / moved | 316 / 158 (1% / 0.5% of revision B's 31,673) | 16 added, 0 moved, 0 resized, 4 removed; 25 nets with other wiring (23 routed again, 2 neighbours moved) | sign-off goals, frozen; ECO note; scripts/check_eco_share.py |
 | frozen against revision B: macros, pins, pin order, outline, met5 straps, clock tree, placement | unchanged | unchanged but for the four index registers (new clock sinks) and the four removed tie cells, the table's only exceptions | sign-off frozen |
@@ -516,7 +570,7 @@ checks at 60 ps in the release run:
 
 ![The ECO's corner of revision C: new cells and rerouted nets beside the m_axis pins](doc/images/revc_eco.png)
 
-The picture is `make revc-image` on revision C's layout of release 1.9 (run release-1.9).
+The picture is `make revc-image` on revision C's layout of release 1.10 (run release-1.10).
 
 The compact derivative `srg_compact`, from its sign-off run at the release bars and its own checks at 60 ps in the
 release run, on the layout of commit 2c3f883:
@@ -524,10 +578,10 @@ release run, on the layout of commit 2c3f883:
 | compact derivative target (specification, Compact derivative) | limit | measured | source |
 |---|---|---|---|
 | die in the next chip's slot | at most 3,806,890 um2, 1.6:1 | 3,806,094 um2 (2,467.90 x 1,542.24 um, 1.600:1), 79.9% of revision A's 4,761,131 um2; 58.0% utilization routed | sign-off goals, placement |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.120 ns (revision C: +2.930 ns), TNS 0 | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns | slack +2.120 ns (revision C: +2.934 ns), TNS 0 | sign-off slack |
 | paths by class at ss: macro address, node and write pins, ports | 11.9, 11.4, 6.8 in and 6.0 out | +3.033, +3.122 and +3.227, +2.848 ns on the build of commit 1e67a53 (run compact-2), not measured again | `make compact-path-classes` |
 | scan shift, both clocks, setup at ss | 40 ns | slack +13.401 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.444 / +0.162 / +0.069 ns (revision C: +0.392 / +0.135 / +0.045 ns) | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.444 / +0.162 / +0.069 ns (revision C: +0.392 / +0.155 / +0.064 ns) | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload` on the patched RTL, sign-off goals |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.409 ns at ss (0.236 at tt, 0.171 at ff) | scripts/check_clock_slew.tcl |
@@ -576,9 +630,9 @@ Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `
 | clock transition, insertion, SRAM slew, read race, hold buffers, pins | the derivative's bars | the derivative's figures (clock tree and cells as laid out) | `make m1-checks` |
 | every other limit of the compact derivative | equal | equal but the four goals of no cell changed | `make limits` (tests/check_revb_limits.py) |
 
-The five flop levels derivative `srg_fl5`, from its sign-off run at the release bars (which fails its clock check,
-below), its own checks at 60 ps and `make fl5-paths` on its placement in the release run; the rows that name commit
-9469781 or run fl5-6 give release 1.7's layout and were not measured again:
+The five flop levels derivative `srg_fl5`, from its sign-off run at the release bars and its own checks at 60 ps in
+the release run of release 1.10, and `make fl5-paths` on its placement in that run (the placement is release
+1.9's); the rows that name commit 9469781 or run fl5-6 give release 1.7's layout and were not measured again:
 
 | five flop levels target (specification, Five flop levels derivative) | limit | measured | source |
 |---|---|---|---|
@@ -587,16 +641,16 @@ below), its own checks at 60 ps and `make fl5-paths` on its placement in the rel
 | paths by class at ss: macro address, read data, write pins, heap, ports | 11.9, 11.4, 11.4, 11.9, 6.8 in and 6.0 out | +2.539, +2.954, +2.667, +2.374, +2.497 ns (commit 9469781, not measured again) | `make fl5-path-classes` |
 | level 4 to level 5's and level 5 to level 6's macro address at placement (F4) | 11.9 ns | +3.095 to +3.742 ns; +2.511 to +3.117 ns | `make fl5-paths` |
 | scan shift, both clocks, setup at ss | 40 ns | slack +14.293 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.421 / +0.183 / +0.082 ns | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.414 / +0.183 / +0.082 ns | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | bench `workload`, sign-off goals |
 | level 5 parity injection (F1) | `INJECT` 5 to 9, status of level 5 | accepted and refused as specified; `LEVEL` 5, `ADDRESS` 22 through level 4's forward and from the macro | the derivative's bench, 12 runs; sign-off bench and gatesim |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.384 ns at ss (0.234 at tt, 0.170 at ff) | scripts/check_clock_slew.tcl |
-| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.408 to 3.251 ns (a spare flip-flop) | scripts/check_insertion.tcl |
-| register clock pin transition at tt | 150 ps | **fails**: 226.36 ps at `spare_g54_sdfrtp_1_1`, 101 of 6,423 pins over | sign-off clocks |
-| port registers' clock skew from the mean, ss | 0.5 ns | 0.229 ns | sign-off clocks, port skew |
+| core clock insertion delay at ss, every flop, spare flop and macro clock pin | 3.5 ns | 2.408 to 3.250 ns (a spare flip-flop) | scripts/check_insertion.tcl |
+| register clock pin transition at tt | 150 ps | 130.9 ps at `u_apb_regs.prdata[30]`; 119.8 ps at the worst spare flip-flop; 20 leaves with spare flops stepped up by the closing stage | sign-off clocks |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.230 ns | sign-off clocks, port skew |
 | SRAM input transition at ss | 0.2 ns | 0.127 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race at 60 ps, every corner | margin > 0 | +0.150 ns at ff; registers 0.021 to 0.172 ns ahead of their macro pins | scripts/check_read_race.tcl |
+| SRAM read data race at 60 ps, every corner | margin > 0 | +0.151 ns at ff; registers 0.020 to 0.172 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.578% (529 buffers) | scripts/check_hold_buffers.tcl |
 | channels (F2) | level 6's step 150 um, level 5's gap 250 um, 100 um above the west columns | 150.4, 251.1 and 106.2 um; 288, 196 and 84 routed nets across them; 166 tracks of global route overflow, 0 router violations | placed-design check; `make fl5-channels` (run fl5-6); runs/fl5.rst |
 | pins | revision A's edges, layers and order; streams in their halves; `clk`, `rst_n` within 15 um of the middle | 238 pins in revision A's order; `clk`, `rst_n` 14.03 and 14.95 um from the middle (1,492.24 um) | scripts/check_pins.tcl, check_pin_order.py, placed-design check |
@@ -604,7 +658,7 @@ below), its own checks at 60 ps and `make fl5-paths` on its placement in the rel
 | spare cells (F6) | a grid no wider than about 205 um, about 80 groups | 115 groups of 16 on a 197.6 x 204.9 um grid, 1,840 cells; every standard cell within 228 um of a group; 230 flip-flops on their nearest leaf | `make fl5-spares`, `fl5-spares-final` |
 | scan chains | every chain, against 1,144 | seven of 855 to 859 on `clk`, 180 on `pclk`; shift passes through all eight | `make fl5-scan`, placed-design check |
 | equivalence with the patched RTL | equal | proved equal by `make fl5-equivalence`; sign-off equiv passes; sign-off rtl passes (1 of 19,218 points on random cycles) | equivalence job; sign-off equiv, rtl |
-| power, wire length (activity of the workload) | no target; against M1's 129.82 mW, 2.19 m | 154.18 mW (112.99 in the ten macros), 2.40 m | sign-off power, routing |
+| power, wire length (activity of the workload) | no target; against M1's 129.82 mW, 2.19 m | 154.24 mW (112.99 in the ten macros), 2.40 m | sign-off power, routing |
 | static IR drop per rail, 8 mW per macro, ss 1.60 V (F3) | 2% | 0.077% (1.24 mV) on VSS | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
 | size | 46,400 cells planned | 24,380 synthesized (plan 23,190), 32,946 placed | sign-off size, placement |
@@ -618,37 +672,36 @@ Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revisio
 2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
 
 The low-power stepping `srg_lp`, from its sign-off run at the release bars and its own checks at 60 ps in the release
-run, with `make lp-gating` run again on it (the same counts as before); the macros' power split by `make
-lp-power-groups` was not measured again:
+run of release 1.10, with `make lp-gating` and `make lp-power-groups` run on it:
 
 | low-power stepping target (specification, Low-power stepping) | limit | measured | source |
 |---|---|---|---|
-| power at the workload's activity, ss 1.60 V 100 C, mode `func`, 8 mW per macro | 120 mW (revision C 129.30 mW) | 113.90 mW: macros 82.74, clock tree 7.98 (revision C 9.78), sequential 11.32 (14.19), combinational 11.85 (14.46), leakage 0.32 (0.32); the split of the macros' share by `make lp-power-groups` was not measured again | sign-off power |
+| power at the workload's activity, ss 1.60 V 100 C, mode `func`, 8 mW per macro | 120 mW (revision C 129.30 mW) | 113.92 mW: macros 82.74 (64.00 the fixed 8 mW each, 18.44 the port clocks, 12.04 at `clk0` and 6.40 at `clk1`, 0.21 read data), clock tree 7.98 (revision C 9.77), sequential 11.32 (14.19), combinational 11.88 (14.45), leakage 0.32 (0.32) | sign-off power; `make lp-power-groups` |
 | gated clocks | no port clocked with its chip select high, no gated register missing a load | 12 of 12 runs with 0 faults; the workload run clocks the ports on 69.6% and the phase gates on 50.6% of their cycles | `make lp-gating` (tb/srg_lp_gating.sv) |
-| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns; at least +1.0 ns after power recovery | slack +1.922 ns (revision C +2.930 ns), TNS 0 | sign-off slack |
+| core clock `clk`, setup at ss 1.60 V 100 C, OCV 5%, 0.4 ns uncertainty | 12.8 ns; at least +1.0 ns after power recovery | slack +1.918 ns (revision C +2.934 ns), TNS 0 | sign-off slack |
 | scan shift, both clocks, setup at ss | 40 ns | slack +13.417 ns | sign-off slack |
-| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.520 / +0.214 / +0.108 ns (revision C +0.392 / +0.135 / +0.045 ns) | sign-off slack |
+| hold at ss / tt / ff, 60 ps uncertainty | 0 ns | +0.520 / +0.214 / +0.108 ns (revision C +0.392 / +0.155 / +0.064 ns) | sign-off slack |
 | throughput, latency | 39.0 M records/s, 5 cycles | 39.062 M records/s, 4 cycles | revision C's bench as it is, sign-off goals |
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical |
 | max transition, clock nets, every tree pin, every corner and mode | 0.75 ns | 0.368 ns at ss (0.224 at tt, 0.168 at ff) | scripts/check_clock_slew.tcl |
 | register clock pin transition at tt | 150 ps | 115.1 ps | sign-off clocks |
 | core clock insertion delay at ss, every flop and all 16 macro clock pins behind their gates | 3.5 ns | 2.470 to 3.315 ns (level 9 macro A `clk0`) | scripts/check_insertion.tcl |
-| port registers' clock skew from the mean, ss | 0.5 ns | 0.292 ns (revision C 0.291 ns) | sign-off clocks |
+| port registers' clock skew from the mean, ss | 0.5 ns | 0.292 ns (revision C 0.292 ns) | sign-off clocks |
 | SRAM input transition at ss | 0.2 ns | 0.151 ns | scripts/check_sram_slew.tcl |
-| SRAM read data race at 60 ps, every corner; registers 0 to 0.2 ns ahead of their pin | margin > 0 | **fails**: -0.012 ns at ff at `u_level8.read_l_a_q[30]` and `[31]`, whose registers stand 17 ps ahead of level 8's macro A port 0; registers 0.016 to 0.192 ns ahead | scripts/check_read_race.tcl |
-| hold buffers | 8% of cell area | 1.101% (1,029 buffers) | scripts/check_hold_buffers.tcl |
+| SRAM read data race at 60 ps, every corner; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.097 ns at ff at `u_level8.read_l_a_q[22]`; registers 0.016 to 0.192 ns ahead of their macro pins; 31 read registers behind a delay cell on their data path | scripts/check_read_race.tcl |
+| hold buffers | 8% of cell area | 1.100% (1,029 buffers) | scripts/check_hold_buffers.tcl |
 | outline, footprint, pins, grid | revision A's | die 4,761,151 um2 (2,760.92 x 1,724.48 um); LEF size, 240 pin shapes and 238 pins in order and place equal to revision C's hand-off; met1 to met4, grid on met5 | scripts/compare_footprint.py, check_pin_order.py; sign-off routing, grid |
 | utilization at the floorplan | about 44.5% | 44.7%, 45.8% routed | placed-design check; sign-off placement |
 | static IR drop per rail, 8 mW per macro, ss 1.60 V | 2% | 0.068% (1.09 mV), the worst rail | sign-off ir |
 | DRC, LVS, router | clean | 0 markers, LVS pass, 0 violations | sign-off drc, lvs, routing |
-| size | 52,800 cells planned | 23,558 synthesized (revision C 26,278), 31,108 placed; 8,194 registers | sign-off size, placement; synthesis |
+| size | 52,800 cells planned | 23,558 synthesized (revision C 26,278), 31,139 placed; 8,194 registers | sign-off size, placement; synthesis |
 | coverage, mutants | 90%, 85% and 70% | 100% lines, 99.5% branches; 28 of 30, 18 of 20 | sign-off coverage, mutants |
-| equivalence with the patched RTL | equal | proved equal by `make lp-equivalence` (placed netlist); sign-off equiv passes; sign-off rtl passes (3 of 8,199 registers and 2 of 460 macro inputs on random cycles) | equivalence job; sign-off equiv, rtl |
+| equivalence with the patched RTL | equal | proved equal by `make lp-equivalence` (placed netlist); sign-off equiv passes; sign-off rtl passes (5 of 25,135 compare points on random cycles) | equivalence job; sign-off equiv, rtl |
 | scan chains, four-state | every chain; no control output unknown after reset | seven of 1,140 to 1,145 on `clk` (revision C 1,144 to 1,148), 180 on `pclk`, shift passes; four-state passes | `make lp-scan`, `lp-fourstate` |
-| power, wire length (activity of the workload) | against revision C's 129.30 mW, 2.26 m | 113.90 mW, 2.21 m | sign-off power, routing |
+| power, wire length (activity of the workload) | against revision C's 129.30 mW, 2.26 m | 113.92 mW, 2.21 m | sign-off power, routing |
 | every other limit of the compact derivative | equal | equal but the cell ceiling, the die area, the power goal and its mode and corner | `make limits` (tests/check_revb_limits.py) |
 
-In release 1.9 the stepping draws 113.90 mW against revision C's 129.30 mW, 15.4 mW less.
+In release 1.10 the stepping draws 113.92 mW against revision C's 129.30 mW, 15.4 mW less.
 In release 1.7's layouts (run lp-record) it saved 16.2 mW against revision C: 8.2 mW at
 the macro ports (6.91 at port 1, 1.26 at port 0, as the measured breakdown estimated), 2.8
 mW in the step registers, 2.2 mW in the clock tree and 3.0 mW of logic and repair buffers,
