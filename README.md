@@ -65,6 +65,10 @@ and the stepping (up to 166.5 ps, the five flop levels derivative at ss; each wi
 reconvergence credit is taken off); the first hand-off runs of revisions A and B, the stepping and the five flop
 levels derivative failed on the old figures, and passed once the rows gave the new ones.
 
+CI on a clean clone of commit f254f2a (the layouts' commit 72fda73 with the release's record, pictures and documents
+on top) with an empty HOME passed 41 steps with 0 failed in 14.5 minutes (run ci-release-1.10); the commit after it
+adds only this sentence and its run-table row.
+
 Open at release 1.10: revision B's ECO bounds (`revb_eco_bounds`, as in release 1.9) and the timing models' output
 pessimism (`timing_model_crpr_*`, one row a level), which are the only rows of signoff/pending, and the rows of the
 tables below that name an earlier run. M1's setup slack of +0.385 ns (release 1.9's layout) stays its thinnest
