@@ -66,8 +66,8 @@ reconvergence credit is taken off); the first hand-off runs of revisions A and B
 levels derivative failed on the old figures, and passed once the rows gave the new ones.
 
 CI on a clean clone of commit f254f2a (the layouts' commit 72fda73 with the release's record, pictures and documents
-on top) with an empty HOME passed 41 steps with 0 failed in 14.5 minutes (run ci-release-1.10); the commit after it
-adds only this sentence and its run-table row.
+on top) with an empty HOME passed 41 steps with 0 failed in 14.5 minutes (run ci-release-1.10); the commits after
+it add only this sentence, its run-table row and a layout fix of the step table in tools/README.rst.
 
 Open at release 1.10: revision B's ECO bounds (`revb_eco_bounds`, as in release 1.9) and the timing models' output
 pessimism (`timing_model_crpr_*`, one row a level), which are the only rows of signoff/pending, and the rows of the
