@@ -125,6 +125,15 @@ Scan shift and equivalence run on the placed netlist, which no closing stage cha
 for revision A, the stepping and the five flop levels derivative; sign-off's equiv and rtl checks judged each final
 layout. Revision C's scan and equivalence ran on its new netlist and pass.
 
+CI (runs ci-release-1.10 and ci-final-1.10)
+-------------------------------------------
+
+``.ci/run`` on a clean clone with an empty HOME and nothing else running: commit f254f2a (the layouts' commit
+72fda73 with this record, the pictures and the documents on top) passed 41 steps with 0 failed in 14.5 minutes;
+commit 1443253 (the README's CI sentence, its run-table row and a layout fix of tools/README.rst's step table on
+top) passed 41 with 0 failed in 13.5 minutes. CI builds no routed layout, so neither run judges the layouts; the
+release runs above do.
+
 Memory
 ------
 

@@ -66,8 +66,10 @@ reconvergence credit is taken off); the first hand-off runs of revisions A and B
 levels derivative failed on the old figures, and passed once the rows gave the new ones.
 
 CI on a clean clone of commit f254f2a (the layouts' commit 72fda73 with the release's record, pictures and documents
-on top) with an empty HOME passed 41 steps with 0 failed in 14.5 minutes (run ci-release-1.10); the commits after
-it add only this sentence, its run-table row and a layout fix of the step table in tools/README.rst.
+on top) with an empty HOME passed 41 steps with 0 failed in 14.5 minutes (run ci-release-1.10), and on commit
+1443253 (this sentence, its run-table row and a layout fix of the step table in tools/README.rst on top) 41 with 0
+failed in 13.5 minutes (run ci-final-1.10). The commits after 1443253 change only the README's and the run
+records' text.
 
 Open at release 1.10: revision B's ECO bounds (`revb_eco_bounds`, as in release 1.9) and the timing models' output
 pessimism (`timing_model_crpr_*`, one row a level), which are the only rows of signoff/pending, and the rows of the
@@ -577,7 +579,7 @@ checks at 60 ps in the release run of release 1.10:
 The picture is `make revc-image` on revision C's layout of release 1.10 (run release-1.10).
 
 The compact derivative `srg_compact`, from its sign-off run at the release bars and its own checks at 60 ps in the
-release run, on the layout of commit 2c3f883:
+release run of release 1.9 (run release-1.9; release 1.10 keeps its layout), on the layout of commit 2c3f883:
 
 | compact derivative target (specification, Compact derivative) | limit | measured | source |
 |---|---|---|---|
@@ -610,7 +612,7 @@ release run, on the layout of commit 2c3f883:
 | every other limit of revision C | equal | equal but the die area and the ECO goals | `make limits` (tests/check_revb_limits.py) |
 
 Metal revision M1 `srg_compact_m1`, from its sign-off run at the release bars, `make m1-paths`, its own checks at
-60 ps and its note in the release run:
+60 ps and its note in the release run of release 1.9 (run release-1.9; release 1.10 keeps its layout):
 
 | M1 target (specification, Metal revision M1) | limit | measured | source |
 |---|---|---|---|
@@ -670,10 +672,11 @@ the release run of release 1.10, and `make fl5-paths` on its placement in that r
 | four-state | no control output unknown after reset | pass | `make fl5-fourstate` |
 | every other limit of the compact derivative | equal | equal but the cell ceiling and the die area | `make limits` (tests/check_revb_limits.py) |
 
-Against M1 and revision A, the derivative has 6,190 registers (M1 8,195, revision A 8,186), scan chains of 859
+In release 1.6's layouts (commit 82029a5, runs/release_1.6.rst), against M1 and revision A, the derivative had
+6,190 registers (M1 8,195, revision A 8,186), scan chains of 859
 (1,147 and 1,144), ten macros (eight), 353,583 um2 of placed cells (410,775 and 387,165), a die of 5,568,801 um2
 (3,806,094 and 4,761,150), 154.3 mW at the workload's activity (131.1 and 129.9) and 2.41 m of wire (2.21 and
-2.29). The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
+2.29); the table above gives release 1.10's. The two new macros charge their clock energy at every edge, which outweighs the flip-flops that leave.
 
 The low-power stepping `srg_lp`, from its sign-off run at the release bars and its own checks at 60 ps in the release
 run of release 1.10, with `make lp-gating` and `make lp-power-groups` run on it:
