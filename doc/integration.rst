@@ -370,13 +370,12 @@ Revision B
 ==========
 
 Revision B is built by ``make revb``, an ECO script on revision A's routed database that
-repairs signal transitions for the 1.0 ns limit. Revision A's layout already met hold with
-60 ps, but 29 pins on 8 signal nets were over 1.0 ns at ss (worst 1.068 ns). The ECO added
-4 buffers, resized 28 cells one drive strength up and moved 3 of them, and removed none,
-against limits of 3% added and 2% moved of revision A's 32,492 instances. It routed 64 nets
-again, which sign-off counts as 70 with the antenna jumpers. Sign-off found no change to
-the logic, outline, pins, pin order or clock tree, and none to the placement besides the
-three moved cells.
+repairs signal transitions for the 1.0 ns limit, to 10% under it. Revision A's layout
+already meets hold with 60 ps. The ECO adds 2 buffers, resizes 14 cells one or two drive
+strengths up and moves 5 of them, and removes none, against limits of 950 instances added
+and 633 moved, 3% and 2% of revision A's 31,671 instances other than fill and tap cells.
+It routes 31 nets again. Sign-off finds no change to the logic, outline, pins, pin order or
+clock tree, and none to the placement besides the five moved cells.
 
 The chip times revision B with ``srg_revb.sdc`` read after the mode's own constraints.
 That file sets the hold uncertainty to 60 ps and the signal transition limit to 1.0 ns.

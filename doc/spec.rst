@@ -1154,7 +1154,7 @@ found 15 transitions over 0.9 ns, and hold with 60 ps was +0.044 ns at its worst
    * - added
      - 2
      - 0.01%
-     - 3% (950; locked 974)
+     - 3% (950)
      - repair buffers ``load_slew7476`` and ``load_slew7477``
    * - resized
      - 14
@@ -1164,7 +1164,7 @@ found 15 transitions over 0.9 ns, and hold with 60 ps was +0.044 ns at its worst
    * - moved
      - 5
      - 0.02%
-     - 2% (633; locked 649)
+     - 2% (633)
      - ``rebuffer874``, ``rebuffer914``, ``rebuffer916``, ``rebuffer918`` and
        ``rebuffer3269``, all five resized
    * - removed
@@ -1177,12 +1177,10 @@ Each moved cell grew and shifted by one row or by one or two sites to find room.
 five are the only exceptions to the frozen placement. The ECO routed 31 nets again. No
 hold buffer was added.
 
-The locked limits bound the ECO at 974 instances added and 649 moved, 3% and 2% of the
-32,492 instances of release 1.0's layout. Revision A's layout of release 1.9 has 31,671,
-of which 3% and 2% are 950 and 633, so those bounds are looser than the requirement by 24
-and 16 instances. ``make revb-signoff`` therefore also holds the ECO's own counts to 3%
-and 2% of the layout it starts from (``scripts/check_eco_share.py``), and signoff/pending
-lists the difference as ``revb_eco_bounds``.
+The limits bound the ECO at 950 instances added and 633 moved, 3% and 2% of revision A's
+31,671, rounded down; sign-off's goals judge the final layout against them, and
+``make revb-signoff`` holds the counts in the ECO's note to the same shares
+(``scripts/check_eco_share.py``).
 
 100 MHz grade
 =============

@@ -4,9 +4,9 @@
 
 NOTE is the ECO's note (revision B's or C's), whose table gives the instances added and moved and, in the row named
 after the start layout, that layout's instances other than fill and tap cells. Each count must be at most the given
-percentage of that count, rounded down. This holds revision B to the requirements' 3% added and 2% moved of the
-revision A layout that it changes, where the locked limits file states the bounds as counts taken from an earlier
-layout of revision A.
+percentage of that count, rounded down: 3% added and 2% moved for revision B (the requirements' Revision B), 1% and
+0.5% for revision C. Sign-off's goals hold the final layout to the limits files' counts; this holds the ECO's own
+note to the shares of the layout that it changed.
 """
 
 import re

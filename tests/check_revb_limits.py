@@ -14,11 +14,9 @@ its own cell ceiling, a power goal, and the functional mode and slow corner for 
 fails on any other difference.
 
 The ECO goals' bounds are compared with the figures they stand for: revision B's with 3% and 2% of revision A's
-32,492 instances, rounded down (the requirements' Revision B), the count from which the locked file's bounds were
-set, and revision C's with 1% and 0.5% of revision B's 31,673 instances, rounded down (the specification's section
-Revision C). A bound that differs from its figure, looser or tighter, fails. The present layout of revision A has
-fewer instances than 32,492, so make revb-signoff also holds the ECO's own counts to 3% and 2% of it
-(scripts/check_eco_share.py).
+31,671 instances other than fill and tap cells, rounded down (the requirements' Revision B), and revision C's with 1%
+and 0.5% of revision B's 31,673 instances, rounded down (the specification's section Revision C). A bound that
+differs from its figure, looser or tighter, fails.
 """
 
 import copy
@@ -37,7 +35,7 @@ HOLD_UNCERTAINTY_NS = 0.06
 MAX_SLEW_NS = 1.0
 ECO_GOALS = {"cells_added", "cells_moved"}
 # Revision B: up to 3% of revision A's instances added and 2% moved, rounded down
-REVISION_A_INSTANCES = 32492
+REVISION_A_INSTANCES = 31671
 REVISION_B_BOUNDS = {"cells_added": REVISION_A_INSTANCES * 3 // 100, "cells_moved": REVISION_A_INSTANCES * 2 // 100}
 # Revision C: up to 1% of revision B's instances added and 0.5% moved, rounded down, as its specification gives them
 REVISION_B_INSTANCES = 31673
