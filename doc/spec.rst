@@ -709,8 +709,9 @@ Core reset also clears every arm.
 The pclk side accepts a request only while it sees the core started: bit 2 of the core's
 start counter, which stops at 4 and so equals ``started``, crosses through
 ``u_core_ready_sync``, whose two flip-flops ``rst_n`` clears at once through
-``u_rst_sync_core_pclk`` and which that synchronizer releases by ``pclk`` while the bit is
-still 0. From the fall of ``rst_n`` until two ``pclk`` edges after the core has started, an
+``u_rst_sync_core_pclk``. That synchronizer releases them at the second ``pclk`` edge after
+``rst_n`` rises, and the core starts at the sixth ``clk`` edge. From the fall of ``rst_n``
+until two ``pclk`` edges after the later of that release and the core's start, an
 ``INJECT`` request gets ``pslverr = 1``, so the flush of the first cycles can't meet a new
 request, and every request that gets OKAY is armed unless a later core reset cancels it.
 ``make inject-window`` sweeps a write across the release of the reset at three clock

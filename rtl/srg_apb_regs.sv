@@ -188,8 +188,9 @@ module srg_apb_regs #(
   assign started = start_count == START_CYCLES;
 
   // The core's start state in pclk. start_count stops at START_CYCLES = 4, so its bit 2 is `started` straight from
-  // a register. The core reset clears both stages as it is asserted, and releases them by pclk while bit 2 is
-  // still 0, so core_ready is 0 from the fall of rst_n until two pclk edges after the core has started.
+  // a register. The core reset clears both stages as it is asserted; u_rst_sync_core_pclk releases them at the
+  // second pclk edge after rst_n rises, and the core starts at the sixth clk edge. core_ready is 0 from the fall of
+  // rst_n until two pclk edges after the later of that release and the core's start.
   srg_sync u_core_ready_sync (
     .clk   (pclk),
     .rst_n (core_rst_pclk_n),
