@@ -106,9 +106,9 @@ bench (M1 patch)                   a restart on the first empty-FIFO cycle after
                                    unpatched RTL; the plan's mark of every old entry   second 4 runs; revision C 9 of 12;
                                                                                        the plan's rule lengths, at the three
                                                                                        cases with two stream ends waiting
-tests/check_revb_limits.py (ECO    revision B's limits with both ECO bounds at         each fails, exit 1, naming the goal
-bounds)                            32,492; with cells_added at 975; revision C's       and the bound it should have (974,
-                                   with cells_added at 326                             649, 325)
+tests/check_revb_limits.py (ECO    revision B's limits with its ECO bounds at 974 and  each fails, exit 1, naming each goal
+bounds)                            649, at 949 and 632, at 950 and 632, and at 949     that differs and the bound it should
+                                   and 633; revision C's with cells_added at 317       have (950, 633, 316); run revb-bounds
 =================================  ==================================================  =====================================
 
 The pin order check passed on release 1.0's revision A and B hand-offs (238 pins; revision B in revision A's

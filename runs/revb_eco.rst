@@ -128,3 +128,25 @@ both bounds raised to 32,492 passed ``make limits``. It now compares each bound 
 and with revision C's ``cells_added`` at 326, it fails (exit 1) and names each goal with the bound it should have;
 on the files as committed it passes. signoff/srg_revb.limits.toml is also a locked file now, so sign-off's lock
 check compares it as well.
+
+The bounds of 950 and 633 (run revb-bounds)
+-------------------------------------------
+
+The locked limits of revision B took the ECO's bounds, 974 added and 649 moved, from release 1.0's layout of
+revision A with 32,492 instances; the layout that revision B now starts from has 31,671, so the bounds were looser
+than the requirements' 3% and 2% by 24 and 16, and signoff/pending listed the difference as ``revb_eco_bounds``
+from release 1.9 to release 1.10. The locked file now gives 950 and 633, 3% and 2% of 31,671 rounded down. At
+commit 46a340a the project's copy was taken from the lock unchanged, tests/check_revb_limits.py compares revision
+B's bounds with 3% and 2% of 31,671, and the pending row was taken out.
+
+``make limits`` passes on the committed files. On scratch copies of revision B's file with its bounds at 974 and
+649, at 949 and 632, at 950 and 632 and at 949 and 633, and of revision C's with ``cells_added`` at 317, it fails
+(exit 1) and names each goal that differs with the bound it should have.
+
+Run revb-bounds, at commit ee61624 on release 1.10's layout of revision B (no layout was run):
+``signoff run signoff/srg_revb.toml --only lock,bench,placement,frozen,goals`` gave ``SIGNOFF PARTIAL srg_revb:
+5 passed``, with lock (26 locked files equal) and goals (``cells_added`` 2 of at most 950, ``cells_moved`` 5 of at
+most 633, throughput 39.062 M records/s, die area at its bound). Bench, placement and frozen ran because goals
+reads their figures; a first run with only lock and goals ended in error for want of them. Excerpt:
+runs/revb_bounds_signoff.txt. ``python3 scripts/check_eco_share.py`` on the layout's ECO note passes (2 of at most
+950, 5 of at most 633).

@@ -141,3 +141,4 @@ record-1.10,72fda73,signoff,,,,,,,,record runs (--record with bench size placeme
 release-1.10,72fda73,signoff,2.974,0,0.084,,0,385042,31663,sign-off at the release bars of the five new layouts: PASS srg srg_revb srg_revc srg_lp srg_fl5 (fl5 second run after the kernel ended its router check for memory); own checks scan four-state equivalence hand-offs pass after the model pessimism rows were given the new figures
 ci-release-1.10,f254f2a,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 14.5 minutes (release 1.10's record and documents on top of 72fda73)
 ci-final-1.10,1443253,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 13.5 minutes
+revb-bounds,ee61624,signoff,,,,,,,,"lock bench placement frozen goals of srg_revb on release 1.10's layout with the copied limits (950 added, 633 moved): SIGNOFF PARTIAL 5 passed; cells_added 2, cells_moved 5; make limits fails on 974/649 and 949/632"

@@ -21,6 +21,22 @@ compared with that timing port by port. The register port refuses an `INJECT` re
 because of its reset, and every level is laid out again with that RTL (release 1.9); release 1.10 closes the
 three misses that release 1.9 left on its layouts.
 
+## After release 1.10
+
+No layout changed after release 1.10; the commits after it change a limits file, the limits check, the pending
+list, documents and one comment.
+
+- Revision B's ECO is bounded at 950 instances added and 633 moved, 3% and 2% of revision A's 31,671 instances
+  other than fill and tap cells, rounded down, as its limits file now gives them (`make limits` fails on 974 and
+  649 and on 949 and 632). Revision B's sign-off lock and goals checks, with the bench, placement and frozen
+  checks whose figures the goals read, passed against that file on release 1.10's layout (run revb-bounds, commit
+  ee61624; runs/revb_bounds_signoff.txt): `SIGNOFF PARTIAL srg_revb: 5 passed`, 2 instances added and 5 moved.
+  signoff/pending no longer lists the bounds.
+- The specification's section Crossings, Injection request, and the comment above `u_core_ready_sync` give when an
+  `INJECT` request stops getting `pslverr = 1` after a core reset: two `pclk` edges after the later of the release
+  of `u_rst_sync_core_pclk` (the second `pclk` edge after `rst_n` rises) and the core's start (the sixth `clk`
+  edge). The layouts' RTL differs from the present RTL in that comment alone.
+
 ## Release 1.10
 
 Release 1.10 closes the three misses that release 1.9 left open on its layouts, each by a step of the level's
