@@ -150,3 +150,11 @@ most 633, throughput 39.062 M records/s, die area at its bound). Bench, placemen
 reads their figures; a first run with only lock and goals ended in error for want of them. Excerpt:
 runs/revb_bounds_signoff.txt. ``python3 scripts/check_eco_share.py`` on the layout's ECO note passes (2 of at most
 950, 5 of at most 633).
+
+Run revb-bounds-release, on the same layout at the same commit: ``signoff run signoff/srg_revb.toml --release``
+gave ``SIGNOFF PASS srg_revb: 31 passed`` (rebuilt, levels and faults not applicable, as in release 1.10), so
+revision B stays signed off at the release bars under the new bounds and with the present RTL, whose only change
+since its layout is the comment above ``u_core_ready_sync``. Its check lines stand in the same excerpt.
+
+CI (run ci-revb-bounds): ``.ci/run`` on a clean clone of commit 341d004 with an empty HOME, beside that sign-off
+run, passed 41 steps with 0 failed in 17.4 minutes.

@@ -31,11 +31,15 @@ list, documents and one comment.
   649 and on 949 and 632). Revision B's sign-off lock and goals checks, with the bench, placement and frozen
   checks whose figures the goals read, passed against that file on release 1.10's layout (run revb-bounds, commit
   ee61624; runs/revb_bounds_signoff.txt): `SIGNOFF PARTIAL srg_revb: 5 passed`, 2 instances added and 5 moved.
-  signoff/pending no longer lists the bounds.
+  Revision B's whole sign-off run at the release bars on the same layout and commit gave `SIGNOFF PASS srg_revb: 31
+  passed` (run revb-bounds-release). signoff/pending no longer lists the bounds.
 - The specification's section Crossings, Injection request, and the comment above `u_core_ready_sync` give when an
   `INJECT` request stops getting `pslverr = 1` after a core reset: two `pclk` edges after the later of the release
   of `u_rst_sync_core_pclk` (the second `pclk` edge after `rst_n` rises) and the core's start (the sixth `clk`
   edge). The layouts' RTL differs from the present RTL in that comment alone.
+
+CI on a clean clone of commit 341d004 with an empty HOME passed 41 steps with 0 failed in 17.4 minutes, beside the
+whole sign-off run (run ci-revb-bounds); the commit after it adds that run's record and these lines.
 
 ## Release 1.10
 
