@@ -157,4 +157,6 @@ revision B stays signed off at the release bars under the new bounds and with th
 since its layout is the comment above ``u_core_ready_sync``. Its check lines stand in the same excerpt.
 
 CI (run ci-revb-bounds): ``.ci/run`` on a clean clone of commit 341d004 with an empty HOME, beside that sign-off
-run, passed 41 steps with 0 failed in 17.4 minutes.
+run, passed 41 steps with 0 failed in 17.4 minutes. CI (run ci-final-revb-bounds) on a clean clone of commit
+e924fa9, which adds the records of these runs, with an empty HOME and nothing beside it: 41 passed, 0 failed in 14.2
+minutes.

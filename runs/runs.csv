@@ -144,3 +144,5 @@ ci-final-1.10,1443253,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and 
 revb-bounds,ee61624,signoff,,,,,,,,"lock bench placement frozen goals of srg_revb on release 1.10's layout with the copied limits (950 added, 633 moved): SIGNOFF PARTIAL 5 passed; cells_added 2, cells_moved 5; make limits fails on 974/649 and 949/632"
 revb-bounds-release,ee61624,signoff,2.934,0,0.064,,0,385074,31665,"whole sign-off of srg_revb at the release bars on release 1.10's layout with the 950/633 bounds and the present RTL: SIGNOFF PASS 31 passed"
 ci-revb-bounds,341d004,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside run revb-bounds-release: 41 passed 0 failed in 17.4 minutes
+revb-lockgoals-first,ee61624,signoff,,,,,,,,"lock and goals alone of srg_revb on release 1.10's layout, on the working tree before that commit: lock passed, goals ERROR (no figures without bench placement frozen); run again as revb-bounds"
+ci-final-revb-bounds,e924fa9,ci,,,,,,,,.ci/run on a clean clone with an empty HOME and nothing else running: 41 passed 0 failed in 14.2 minutes

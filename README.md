@@ -39,7 +39,9 @@ list, documents and one comment.
   edge). The layouts' RTL differs from the present RTL in that comment alone.
 
 CI on a clean clone of commit 341d004 with an empty HOME passed 41 steps with 0 failed in 17.4 minutes, beside the
-whole sign-off run (run ci-revb-bounds); the commit after it adds that run's record and these lines.
+whole sign-off run (run ci-revb-bounds), and on commit e924fa9 (that run's record and these lines on top) 41 with 0
+failed in 14.2 minutes with nothing beside it (run ci-final-revb-bounds). The commit after e924fa9 adds only that
+run's record and its row.
 
 ## Release 1.10
 
@@ -509,7 +511,7 @@ checks at 60 ps in the same release run:
 | max transition, signal nets, every corner | 1.0 ns | 0 pins over | sign-off electrical; sign-off sdc holds the SDC to 1.0 ns |
 | SRAM read data race at 60 ps; registers 0 to 0.2 ns ahead of their pin | margin > 0 | +0.016 ns at ff; registers 0.023 to 0.175 ns ahead of their macro pins | scripts/check_read_race.tcl |
 | hold buffers | 8% of cell area | 0.725% (699 buffers) | scripts/check_hold_buffers.tcl |
-| instances added / moved | 950 / 633 (3% / 2% of revision A's 31,671) | 2 added, 5 moved, 14 resized, 0 removed | sign-off goals, frozen; scripts/check_eco_share.py |
+| instances added / moved | 950 / 633 (3% / 2% of revision A's 31,671) | 2 added, 5 moved, 14 resized, 0 removed | sign-off goals, frozen (bounds: run revb-bounds, commit ee61624); scripts/check_eco_share.py |
 | frozen: RTL, macros, pins, pin order, outline, clock tree, placement | unchanged | unchanged but for the 5 resized cells that moved | sign-off frozen |
 | every other limit of revision A | equal | equal | `make limits` (tests/check_revb_limits.py) |
 
